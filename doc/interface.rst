@@ -51,7 +51,10 @@ the block's per-channel minimum. Then, for every storage word
 ``n = 8*s + j`` from 0 to 63 and every channel ``c`` from 0 to 3, the
 unsigned delta from the base channel starts at bit ``32 + (4*n + c)*w`` and
 is ``w`` bits wide, least significant bit first. Bits from
-``32 + 256*w`` up to the end of the stored size are zero. A compressed block
+``32 + 256*w`` up to the end of the stored size are written as zero. The
+decompressor ignores them, and a matched copy carries them over unchanged.
+A channel whose base plus delta exceeds 255 wraps modulo 256. No block that
+the engine writes holds such a channel. A compressed block
 is stored in storage-word order, so the same bits decode under either
 layout, and only the crossbar moves pixels between layouts.
 
@@ -103,6 +106,9 @@ refused, with no memory traffic, when ``width`` or ``height`` is zero, when
 ``reserved`` is not zero, when ``dst_x + width`` exceeds the destination
 pitch, or when a matched copy has ``src_x + width`` over the source pitch. A
 refused descriptor sets ``ERROR.DESC`` and completes like any other.
+
+When the source and destination rectangles of one descriptor overlap in
+memory, the result is undefined.
 
 Descriptors run one at a time in the order accepted. The first read of a
 descriptor, metadata included, is issued only after the last write response
