@@ -1,0 +1,194 @@
+Kuusamo-CE design review
+========================
+
+Before design work the plan was reviewed by reviewers who had no part in it,
+working from the requirements and the plan alone. They worked concrete cases
+through it and reported each fault with its failing case. A second review of
+the changed specification found five more (rows 19 to 23). Every finding
+stands below with its fix and the bench run or check that covers it. Section
+references are to Kuusamo-CE interface and Kuusamo-CE plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 34 18
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A beat from column c passed c + 1 write stages, so a grant to lane 3
+       and one to lane 0 three cycles later met in one stage, and a later
+       grant could reach the port first. Lane 0's B response then went to
+       lane 3, which released payload before its own metadata B.
+     - serious
+     - The grant to column c passes 3 - c extra registers, so every beat
+       reaches the port a fixed time after its grant. The skid FIFO is sized
+       to that time (plan, Top level).
+     - stress, with the bench's check that no payload write precedes its
+       metadata B
+   * - 2
+     - In a matched run of 256 tiles a second metadata line, arriving two
+       cycles after the first, overwrote 14 entries that were still waiting
+       for the staging macro.
+     - serious
+     - The re-tiler has its own line register and keeps no more line reads
+       outstanding than free line registers.
+     - burst
+   * - 3
+     - A matched copy of 3 tiles at destination columns 5 to 7 wrote the
+       whole line of 16 entries, giving 13 tiles outside the rectangle stale
+       codes. Two lanes whose runs shared a line overwrote each other.
+     - serious
+     - Full strobes only on lines that the run covers whole, and 4-byte
+       strobes on every other entry (interface, Write order inside a
+       descriptor).
+     - matched_edges
+   * - 4
+     - The next fill started only after the first pass, and the second pass
+       waited for the metadata B, so a mismatched tile took 519 + L cycles,
+       619 at a memory latency of 100.
+     - serious
+     - The next tile's reads are issued during the first pass behind its
+       read pointer. The figure is measured at a latency of 100 and counts
+       the lead-in reads (plan, Mismatched copies).
+     - workload, mismatched_cycles_per_tile at most 72
+   * - 5
+     - With ``hresetn`` synchronized, the AHB block stayed in reset for two
+       ``hclk`` edges after the fabric released it, and a write in the first
+       cycle completed OKAY without effect.
+     - serious
+     - ``hresetn`` resets the ``hclk`` logic directly and is timed as an AHB
+       input. Only its copy into ``clk`` is synchronized.
+     - fabric_reset
+   * - 6
+     - A fabric reset cleared the surface-table request while the engine was
+       sampling it, and an engine reset made a short acknowledge that the
+       fabric side took for a completed read of a cleared register.
+     - serious
+     - A four-phase handshake whose payload and response registers no reset
+       clears and which change only while it is idle. The fabric side clears
+       its request only after the acknowledge, and table accesses during an
+       engine reset end in ERROR (interface, Resets).
+     - table_reset
+   * - 7
+     - Registers behind a clock gate enabled by their unit's idle logic saw
+       no edge during reset and kept old state, so a stale valid could issue
+       a write to a random address.
+     - serious
+     - The gate's enable is the functional enable or the local reset, and
+       ``rst_n`` stays low for at least 8 cycles.
+     - gate-level bench from random and all-ones starts, four_state_reset,
+       engine_reset with lanes stalled on ``axi_wready``
+   * - 8
+     - With the top's registers on their own tree from the root, every lane
+       boundary path parted at the root. At FF about 36 ps of hold was
+       needed against about 50 ps of data path, and the hold buffers came to
+       about 19% of the top's cell area.
+     - serious
+     - Spine registers facing a lane are clocked from that lane's column
+       buffer and balanced to it within 10 ps at FF, and the lane budgets
+       carry the unshared OCV (plan, Lane port budgets).
+     - flat_timing at FF, hold_buffers
+   * - 9
+     - At 1.5 to 1.8 W/mm2 one feed point a bump gave 2.5 to 3.0% of static
+       drop in the top alone, over its share of 2% at the time.
+     - serious
+     - Each bump is given as the M9 strap points under its 16 um pad, and the
+       3% is shared as 0.5% in the lane and 2.5% in the top (plan, Power grid
+       and IR drop).
+     - ``signoff run`` ir at both levels
+   * - 10
+     - Two rows of three lanes of the eight-lane shape gave a 379 x 251 um
+       die (1.51:1), and the H-tree was no longer binary.
+     - serious
+     - At six lanes the lane is 134.08 x 93.42 um with the 256x128 macros
+       along its far edge, and each row branch splits three ways with the
+       middle branch padded (plan, Six lanes).
+     - trial synthesis record in runs/
+   * - 11
+     - ``ring_out_credit`` crosses the spine on the same clocks as the
+       forward hop, so it needs the same hold delay.
+     - minor
+     - The lane's hold delay covers every ring input of both directions.
+     - flat_timing at FF
+   * - 12
+     - A descriptor accepted just after reset could reach a lane still in
+       reset.
+     - minor
+     - ``desc_ready`` stays low until the last lane has left reset.
+     - engine_reset
+   * - 13
+     - AW and W issued as a pair were sent twice when only one of them was
+       ready.
+     - minor
+     - The AW and W handshakes are tracked apart.
+     - stress
+   * - 14
+     - At six lanes a fixed scan width left chains without ports.
+     - minor
+     - The scan ports are 4 x ``LANES`` + 5 wide.
+     - scan_shift
+   * - 15
+     - A copy to an uncompressed destination would wait for a metadata B
+       response that never comes.
+     - minor
+     - A destination without metadata releases its payload as soon as it is
+       ready.
+     - basic
+   * - 16
+     - A ring FIFO of 4 entries capped the link at 0.8 half-sectors a cycle
+       against a credit loop of 5 cycles.
+     - minor
+     - The FIFO has 8 entries and moves two a cycle into slot B.
+     - workload
+   * - 17
+     - At eight lanes a raw destination fills the write port, so the lane
+       bound alone overstated the mismatched throughput.
+     - minor
+     - The throughput is stated as the slowest of the lane and port bounds
+       (plan, Throughput).
+     - workload
+   * - 18
+     - The top's registers and FIFOs come to about 15,000 cells synthesized,
+       above the estimate of 14,000.
+     - minor
+     - None needed now. The trial netlist settles the figure within the
+       top's limit of 28,000 cells, and the skid FIFO stands at the west end
+       of the spine.
+     - trial synthesis record in runs/
+   * - 19
+     - A queued descriptor could read a surface that the previous one was
+       still writing.
+     - serious
+     - Descriptors run one at a time. The next one issues its first read
+       only after the last write response of the previous one (interface,
+       Descriptors).
+     - queue
+   * - 20
+     - A shifted copy starting at source column 0 read source tile -1.
+     - serious
+     - Source columns outside the surface are zero pixels, and no read is
+       issued for them (interface, Descriptors).
+     - queue
+   * - 21
+     - A surface entry could change under an accepted descriptor, and a
+       40-bit base written in two halves could be used half old and half new.
+     - serious
+     - A write to an entry named by an accepted, unfinished descriptor is
+       refused with ERROR (interface, Surface table).
+     - queue
+   * - 22
+     - A metadata write that failed still released its tile's payload.
+     - serious
+     - Payload is released only after an OKAY response. An error discards the
+       tile's payload and the job still finishes (interface, Errors).
+     - errors
+   * - 23
+     - The mid-spine return register and the north-south write stages face
+       several lanes and cannot take the clock of every lane they face.
+     - serious
+     - ``rret_*`` and the write-beat pins are budgeted for clocks that part
+       at the root, like the ring (plan, Lane port budgets).
+     - flat_timing at FF

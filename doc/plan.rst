@@ -1,0 +1,762 @@
+Kuusamo-CE plan
+===============
+
+Kuusamo-CE copies compressed surfaces between memory layouts for the GPU's
+copy processors. It is built in ASAP7 as one top level, ``kuusamo``, that
+holds eight copies of one hardened lane, ``kuusamo_lane``. The engine clock
+``clk`` runs at 1.125 GHz (888.89 ps) and the AHB-Lite fabric clock ``hclk``
+at 500 MHz, asynchronous to it. The lane count is the parameter ``LANES`` of
+``kuusamo``, 8 as planned. Trial synthesis may set it to 6, and the section
+Six lanes gives that outline.
+
+Everything seen at the ports and registers, with exact bit positions, is in
+Kuusamo-CE interface. The lane's internal design is in Kuusamo-CE lane, and
+the model-checked protocols are in Kuusamo-CE protocol models.
+
+No layout or timing run has produced a figure in this document yet. Every
+number below is planned or derived, and those that rest on the SRAMs'
+abstract views or typical-only timing are marked as estimates.
+
+Block format and operations
+---------------------------
+
+A tile is 32 x 32 pixels of 32 bits, 4 KB, made of sixteen blocks of 8 x 8
+pixels. A block sits in its own 256-byte slot and is either raw or a base
+pixel with per-channel deltas of 1, 3 or 5 bits, stored in 64, 128 or 192
+bytes. Each tile of a compressed surface has a 32-bit metadata entry with a
+2-bit code per block. A sector is 8 pixels (256 bits), the lane datapath
+width, and a half-sector of 4 pixels is the unit of the ring. The exact
+formats are in Kuusamo-CE interface, section Memory format.
+
+A descriptor names a source and a destination surface of the surface table,
+a rectangle of whole destination tiles and a horizontal pixel offset ``o``
+from 0 to 28 in steps of 4 (Kuusamo-CE interface, section Descriptors). A
+copy is matched when both surfaces have the same format and layout and ``o``
+is 0. Its payload bytes are copied unchanged and only the metadata is
+re-tiled. Every other copy is mismatched. Each source tile is then
+decompressed, re-ordered by the crossbar and recompressed, and when ``o`` is
+not 0 its last ``o`` columns go to the next destination tile.
+
+Descriptors run one at a time in the order accepted. The first read of a
+descriptor waits for the last write response of the one before.
+
+Top level
+---------
+
+The top holds the shared logic in a horizontal spine between the two lane
+rows and in a strip along the west edge.
+
+=========================== ==================================================================
+unit                        pipeline
+=========================== ==================================================================
+descriptor queue            two entries behind ``desc_valid`` and ``desc_ready``, completion
+                            with the tag on ``desc_done_tag``
+tile-job splitter           one job a cycle onto a job bus along the spine, taken by the
+                            per-lane job register of the addressed lane
+read arbiter                per-lane request registers, round robin, the AR register in the
+                            west strip, and a FIFO of 128 lane numbers that steers each beat
+read return                 R register in the west strip, one mid-spine return register, then
+                            every lane's ``rret_*`` pins
+write arbiter               per-lane counters of requested beats, metadata first, round robin,
+                            3 - c extra registers on the grant to column c
+write bus                   one registered stage per column, merging its north and south lane,
+                            the stages chained west to a skid FIFO and the AW and W registers
+write responses             B register, FIFO of lane numbers in grant order, per-lane
+                            ``wrsp_*`` registers
+AHB-Lite registers          ``hclk`` registers, four-phase handshake to the surface table in
+                            the ``clk`` domain
+reset and scan              ``rst_n`` synchronizer, the same number of reset stages to every
+                            lane, retiming registers for the lane scan chains
+=========================== ==================================================================
+
+Read data passes the R register, the mid-spine register and the lane's input
+register, and is written into the tile buffer as two rows in the next two
+cycles. It reaches the tile buffer of the farthest lane 5 cycles after the
+west edge.
+
+Every beat on the write bus reaches the port a fixed number of cycles after
+its grant, because the grant to column c waits 3 - c extra cycles and the
+beat then passes c + 1 stages. Beats never meet in one stage or overtake one
+another, so the B responses can return to the lanes in grant order. The skid
+FIFO holds every beat that can be in flight after a grant.
+
+Lane
+----
+
+=================================== ==========================================================
+unit                                function
+=================================== ==========================================================
+read-return unpack                  holds one 512-bit beat and writes it as two tile-buffer
+                                    rows in the next two cycles, ahead of every other user
+delta decompressor                  reads a stored block row by row, one sector a cycle out
+sector crossbar                     8 x 8 words of 32 bits from the current sector or the one
+                                    staged before it
+recompressor                        per-channel minimum and maximum in a first pass, packing
+                                    in a second
+metadata re-tiler and tracker       own 512-bit line register, staging into the 256x32 macro
+                                    one entry a cycle, release of payload after the metadata
+                                    write's OKAY
+write packer                        builds 512-bit beats with strobes from two rows
+ring sender and receiver            half-sectors and tokens to the next lane, a FIFO of 8 from
+                                    the previous one
+=================================== ==========================================================
+
+The tile buffer is the two 256x128 macros used side by side as one 256-bit
+memory of 256 rows with two slots of 128 rows. Macro 0 holds words 0 to 3 of
+each sector and macro 1 words 4 to 7, so either half of a sector can be
+written alone. Each macro takes one access a cycle and its read data is valid
+in the cycle after the access. The 256x32 macro stages the metadata entries
+of up to 256 tiles.
+
+Matched copies
+~~~~~~~~~~~~~~
+
+The splitter cuts a matched copy into runs of up to 256 tiles of one row and
+spreads them over all lanes. A lane fills one slot while the other drains.
+Both need both macros for every row, so a lane moves one row (32 bytes) a
+cycle in all, 16 bytes each way, and four busy lanes fill both 64-byte ports.
+Only the stored size of each block is read and written.
+
+Mismatched copies
+~~~~~~~~~~~~~~~~~
+
+The splitter gives one job per source tile, in ring order, so that a tile's
+successor is always on the next lane. A row of n destination tiles reads
+n + 1 source tiles. The first is read only for its foreign part, and the
+foreign part of the last is dropped.
+
+A mismatched tile takes three passes over the tile buffer:
+
+#. The fill writes the source tile into slot A (up to 128 row writes).
+#. The first pass reads slot A through the decompressor and crossbar, writes
+   own half-sectors into slot B, sends foreign half-sectors on the ring and
+   writes the ones arriving from the ring into slot B (about 256 accesses a
+   macro).
+#. When the token for slot B's tile has arrived and the own part is
+   complete, the codes are final and the metadata entry is written. After
+   its B response the second pass reads slot B through the packer (128
+   reads).
+
+The next tile's reads are issued during the first pass, each row pair once
+the first pass has read it, so its beats land while the metadata write waits
+for its B response. The fill and the second pass then share the buffer for
+256 cycles. A tile therefore takes 256 + 256 = 512 buffer cycles, or about
+520 with the pipeline, as long as the read and write-response latencies stay
+under about 128 cycles.
+
+Throughput
+~~~~~~~~~~
+
+========================== ============================ ==============================
+case                       lane bound                   port bound
+========================== ============================ ==============================
+matched                    16 B a cycle each way        64 B a cycle each way
+                           a lane                       (four busy lanes)
+mismatched, 8 lanes        520 / 8 = 65 cycles a tile   65 write beats a tile for a
+                                                        raw destination
+========================== ============================ ==============================
+
+A raw destination needs 64 payload beats and one metadata beat a tile, so
+at eight lanes the write port and the lanes bind alike at 65 cycles a tile.
+The read port carries 64(n + 1)/n beats a destination tile for a raw source
+in rows of n tiles (72 at n = 8, 66 at n = 32), and fewer for compressed
+sources, which read only stored sizes. The mismatched figure is the slowest
+of these bounds. The goals are at least 60 bytes a cycle matched and at most
+72 cycles a tile mismatched, measured in the workload run against a memory
+that answers 100 cycles after each request.
+
+Ring link
+~~~~~~~~~
+
+Each lane sends to the next a forward link of ``ring_out_valid``,
+``ring_out_token`` and ``ring_out_data`` (one half-sector) and receives
+``ring_out_credit`` back. Every signal runs flop to flop in one cycle with no
+logic between the lanes. The receiver holds 8 half-sectors and moves up to
+two a cycle into slot B, one to each macro. It returns one credit for each
+entry it frees, which covers a credit loop of at least 5 cycles. A
+half-sector is written only once the receiver has started the matching job,
+so a full FIFO stalls the sender's first pass and never the receiver. The
+token follows the last foreign half-sector of a tile on the same link, so
+order is kept. The foreign part of a tile is at most 28 x 32 pixels (224
+half-sectors), which fits the 256-cycle first pass at one half-sector a
+cycle. The ring order is lanes 0 to 7 and back to 0 (Kuusamo-CE interface,
+section Ring link).
+
+Ordering rule
+~~~~~~~~~~~~~
+
+No payload write of a destination tile is issued before the write of its
+metadata entry has an OKAY response. The tracker in each lane enforces it. A
+destination without metadata releases its payload as soon as it is ready. An
+error response to a metadata write discards the payload of that tile, and
+the job still finishes with its ring traffic so that no other lane waits
+(Kuusamo-CE interface, sections Write order inside a descriptor and Errors).
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. The lanes stand in two rows of four north and
+south of a horizontal spine. North lanes are 0 to 3 from west to east in R0,
+and south lanes are 7, 6, 5 and 4 from west to east in R180, so every lane's
+spine edge faces the spine, and the ring runs east along the north row and
+west along the south row. The hops 3 to 4 and 7 to 0 cross the spine at its
+east and west ends. Top cells stand only in the spine and in the west strip.
+
+::
+
+   248.94 +------+--------+--+--------+--+--------+--+--------+
+          |      | lane 0 |  | lane 1 |  | lane 2 |  | lane 3 |  R0
+   139.59 |      +--------+--+--------+--+--------+--+--------+
+          | west |               spine, 30.24 um               |
+   109.35 | strip+--------+--+--------+--+--------+--+--------+
+          |      | lane 7 |  | lane 6 |  | lane 5 |  | lane 4 |  R180
+        0 +------+--------+--+--------+--+--------+--+--------+
+          0     16                                         497.92
+
+The ASAP7 rows are 0.27 um high and the site is 0.054 um wide, so every
+outline below is a whole number of rows and sites.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is sized from its cells and macros at the specified 56%
+utilization. The cell area is the estimate of 24,000 cells at 0.16 um2 each.
+
+================================== ==================================== =========
+item                               arithmetic                           um2
+================================== ==================================== =========
+cells                              24,000 x 0.16                        3,840
+two fakeram_256x128                2 x 16.72 x 84.0                     2,808.96
+one fakeram7_256x32                8.36 x 42.0                          351.12
+lane core                          (3,840 + 3,160.08) / 0.56            12,500
+================================== ==================================== =========
+
+The outline follows from the 2:1 die with a 30 um spine, channels of 8 um and
+a 16 um west strip. For a lane w wide and h high, 16 + 4w + 3 x 8 = 2(2h + 30)
+gives w = h + 5, and w x h = 12,500 then gives h = 109.3 um and w = 114.3 um.
+On the row and site grid the lane is 405 rows by 2,120
+sites, 114.48 x 109.35 um (12,518 um2), and cells and macros take 55.9% of
+it. The macro sizes come from the SRAMs' abstract views, so the outline is an
+estimate until the trial netlist confirms the cell area.
+
+The macros fit as follows, in the lane's own frame with the spine edge at
+y = 0:
+
+* The west 256x128 stands upright at x = 0, mirrored so that its pins face
+  east. The east one stands at x = 97.76 in R0, pins facing west.
+* Both have their lower edge on row 93 (y = 25.11) and their upper edge at
+  109.11, 0.24 um inside the far edge.
+* The 256x32 stands upright at x = 21.72, mirrored, from row 249
+  (y = 67.23) to 109.23. The 5 um channel between it and the west 256x128
+  gives access to the west macro's pins behind it, whose wires reach the
+  datapath on M5 over the 256x32 (the fakeram blockages cover M1 to M4
+  only).
+* The datapath and crossbar use the 67.7 um between x = 30.08 and 97.76.
+  The 25.11 um band between the macros and the spine edge holds the unpack
+  and the write packer.
+
+Every fakeram pin is on one long edge (M4), and each input needs about 50 ps
+of hold at every corner. The pin sides of the macros are therefore kept free
+of other blockages so that about five buffers an input can stand there. The
+other sides get a 2 um halo.
+
+Die
+~~~
+
+=========================== ================================================ ==========
+item                        arithmetic                                       um
+=========================== ================================================ ==========
+width                       16 + 4 x 114.48 + 3 x 8                          497.92
+height                      2 x 109.35 + 30.24                               248.94
+spine                       112 rows                                         30.24
+ratio                       497.92 / 248.94                                  2.0002
+area                        497.92 x 248.94                                  123,952 um2
+=========================== ================================================ ==========
+
+The planned figure of about 502 x 251 um came from rounded lanes. Its own
+parts add up to 500 x 248 um, which is 2.016:1, so the outline here replaces
+it. The lane columns start at x = 16.00, 138.48, 260.96 and 383.44, the south
+row spans y = 0 to 109.35 and the north row 139.59 to 248.94. The die is 922
+rows high. The channels hold no cells.
+
+Lane pins
+~~~~~~~~~
+
+All lane pins except ``clk`` are on the spine edge, on M3 and M5. ``clk`` is
+an M5 pin at the lane centre (57.24, 54.675), where the top drops its clock
+from M7.
+
+=========================================== ======= ===================================
+group (west to east along the edge, R0)     pins    contents
+=========================================== ======= ===================================
+ring input                                  131     ``ring_in_*``
+read return                                 514     ``rret_*``
+control, requests, status, reset and scan   212     ``job_*``, ``rreq_*``, ``wrsp_*``,
+                                                    ``wreq_request_*``, ``wreq_grant*``,
+                                                    ``sts_*``, ``rst_n``, scan ports
+write beat                                  611     ``wreq_valid``, ``wreq_addr``,
+                                                    ``wreq_data``, ``wreq_strobe``
+ring output                                 131     ``ring_out_*``
+total                                       1,599
+=========================================== ======= ===================================
+
+The technology LEF gives M3 a pitch of 0.036 um and M5 0.048 um, both
+vertical, so they reach the horizontal spine edge. Over 114.48 um that is
+3,180 M3 tracks and 2,385 M5 tracks. With a pin on every third track the edge
+holds 1,060 pins on M3 and 795 on M5, 1,855 in all, and the 1,599 pins fill
+86% of those places. With a pin on every other track there are 2,782 places
+and the pins fill 57%. The pin script spreads each group over its share of
+the edge on both layers. In the south lanes the R180 orientation reverses the
+order along the die, so the ring input is at the east corner there, which is
+where the ring arrives.
+
+Top pins
+~~~~~~~~
+
+``clk`` is an M7 pin at the middle of the north edge (x = 248.96). Every
+other top pin is on the west edge, centred on the spine.
+
+========================== ======= =======================================================
+interface                  pins    ports
+========================== ======= =======================================================
+AXI read                   558     ``axi_ar*`` (42 with address), ``axi_r*`` (516)
+AXI write                  624     ``axi_aw*`` (42), ``axi_w*`` (578), ``axi_b*`` (4)
+descriptor                 139     ``desc_*``
+AHB-Lite                   86      ``ahb_*``
+AXI, descriptor and AHB    1,407
+clocks and resets          3       ``hclk``, ``hresetn``, ``rst_n``
+scan                       76      ``scan_en``, ``test_mode``, ``scan_in[36:0]``,
+                                   ``scan_out[36:0]``
+west edge in all           1,486
+========================== ======= =======================================================
+
+The west edge is vertical, so its pins are on the horizontal layers M4
+(pitch 0.048 um) and M6 (0.064 um). With a pin on every other track the edge
+takes 10.4 pins a micrometre on M4 and 7.8 on M6. The 1,486 pins stand over
+90 um centred on the spine (y = 79.47 to 169.47), whose 1,640 places they
+fill to 91%.
+
+Spine routing
+~~~~~~~~~~~~~
+
+The 512-bit buses run along the spine on M4 and M6, and on M6 over the lane
+rows beside it, with their registers and repeaters in the spine. Near the
+west end the spine carries the read return (about 520 signals), the write bus
+(about 615), the job bus (161), the eight lanes' read requests (288) and
+about 130 control and scan signals, some 1,700 in all. The 30.24 um spine
+has 630 M4 tracks and 472 M6 tracks, of which the power via stacks under the
+M8 straps leave about 320. M6 over each lane row adds about 1,160 free
+tracks. That is about 3,300 tracks against 1,700 signals, so the buses fit at
+about half the tracks if the M6 routes over the lane rows are used.
+
+Clock
+-----
+
+The top builds a scripted H-tree on M6 and M7. A trunk runs on M7 from the
+north pin down to the spine and on M6 for 8 um east to the root buffer, which
+stands at the centre of the lane array (256.96, 124.47) in the middle of the
+spine. The die's centre line is 8 um west of the array's, because of the
+west strip. The trunk is shared by every tap, so the jog adds no skew. No
+cell can stand over lane 1 or in a channel, so the trunk runs its 124.47 um
+unbuffered.
+
+The root drives a north and a south subtree. Each is a balanced binary tree
+whose buffers stand in its half of the spine at the half-row centres
+(x = 134.48 and 379.44) and at the lane centres (x = 73.24, 195.72, 318.20
+and 440.68). The last segment of each branch runs on M7 over the lane to its
+centre tap. Every tap is about 254 um of wire from the root (122.48 um to
+the half-row buffer, 61.24 um to the lane buffer, about 62 um over the lane,
+and 8 um from the root to the subtree), so the tree is balanced by shape.
+The hops 3 to 4 and 7 to 0 join registers whose clocks part at the root.
+
+Every spine register that faces one lane takes its clock from that lane's
+buffer (its column buffer), through a local branch whose delay matches the
+lane's tap-to-register insertion. A path across the lane boundary then
+shares the tree down to that buffer. These column registers and the lane's
+spine-facing registers are balanced to within 10 ps at FF. Three kinds of
+spine register face more than one lane and cannot match every lane's clock:
+the mid-spine return register (all lanes), the write stages (a north and a
+south lane) and the grant registers, which may be shared by a column. Their
+pins are budgeted for clocks that part at the root, like the ring. The west
+strip's registers take their clock from the root, balanced to the lanes.
+
+=============================================== ==========
+clock budget (SS)                               ps
+=============================================== ==========
+tap arrival spread                              25
+H-tree insertion, pin to tap                    200
+lane insertion, tap to register                 300
+total insertion                                 595 at most
+skew over all registers, flat                   100
+=============================================== ==========
+
+The H-tree and lane parts add up to 500 ps, which leaves 95 ps of the 595 ps
+for the driving cell at the clock port (about 25 ps) and the 5% late derate
+on 500 ps (25 ps). Of the 100 ps of flat skew, 25 ps is the tap spread and
+10 ps the balance at the spine, so the lane's own tree keeps its skew within
+60 ps. Its port registers stay within 30 ps of its mean arrival at every
+corner. The lane's SRAM clock pins are on the register tree and not on a
+separate macro tree.
+
+Power grid and IR drop
+----------------------
+
+The lane has M1 and M2 rails (0.018 um, every 0.54 um for each net) and M5
+straps (0.12 um, each net every 5.4 um), which are its supply pins. The
+fakeram power pins are M4 strips across each macro (110 a net on the
+256x128), which the M5 straps cross.
+
+The top has an M8 and M9 mesh over the whole die. The straps are 1.6 um wide
+and each net has one every 10 um on both layers, M8 horizontal and M9
+vertical, with VDD centred at 7.5 + 10k um and VSS at 2.5 + 10k um from the
+die's lower-left corner. Via stacks join each M8 strap to the
+M5 straps of its net below, over the lanes and in the spine. The top's own
+cells have the lane's rail and M5 pattern, and M6 and M7 carry only the via
+landings. The top is fed at bumps 50 um apart for each net, with a 16 um pad.
+VDD pads are centred at (12.5 + 50i, 12.5 + 50j) and VSS pads at
+(37.5 + 50i, 37.5 + 50j), i = 0 to 9 and j = 0 to 4, so every pad covers two
+straps of its net on each layer. Each bump is given to the drop analysis as
+the points of its M9 straps under its pad.
+
+The static drop limit of 3% is shared as 0.5% in the lane and 2.5% in the top,
+because the two drops add. At the typical corner (0.7 V) that is 3.5 mV and
+17.5 mV.
+
+Power density
+~~~~~~~~~~~~~
+
+All power figures are estimates until the workload run gives the activity.
+The macro figures are the specification's assumption for SRAMs that have only
+an abstract view.
+
+======================= ========================================================= ==========
+item                    basis                                                     mW
+======================= ========================================================= ==========
+lane registers          about 6,500 at 1.3 fJ a cycle of clock-pin energy         6
+                        (kit Liberty, typical), 60% ungated
+lane clock tree         buffers from the tap                                      1.5
+lane logic              24,000 cells at 15% activity, about 1 fJ a transition     4
+lane leakage            typical corner                                            0.5
+lane macros             2 x 5 + 2                                                 12
+lane in all             24 mW on 12,518 um2, 1.92 W/mm2                           24
+top                     registers and logic 9 mW, the spine buses (about 95 pF    24
+                        at a quarter toggle a cycle) 13 mW, H-tree 2 mW, on
+                        23,805 um2, 1.01 W/mm2
+die                     8 x 24 + 24 = 216 mW on 123,952 um2, 1.74 W/mm2           216
+======================= ========================================================= ==========
+
+Each bump then feeds 50 x 50 um2 at 1.74 W/mm2, 4.35 mW or 6.2 mA for each
+net.
+
+Lane drop
+~~~~~~~~~
+
+The lane is fed over its M5 straps. A rail between two straps 5.4 um apart
+carries about 1.0 uA/um at 1.9 uA/um2 over the cell area (12 mW on about
+9,000 um2). M1 and M2 in parallel have 28 ohm/um, which gives
+1.0 uA/um x 28 ohm/um x 5.4 um x 5.4 um / 8 = 0.1 mV. The via stack at each
+crossing (V2 to V4, one cut each, 46 ohm) carries 5.6 uA, 0.26 mV. A 256x128
+draws 7.1 mA through about 330 single V4 cuts where the M5 straps cross its
+M4 strips, 0.25 mV, and its strips add under 0.1 mV. The lane's drop comes to
+about 0.1% (estimate), well inside its 0.5%.
+
+Top drop and the feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A feed point at one node of the mesh makes each bump's 6.2 mA enter one
+strap at one spot. A resistor-lattice estimate of one 50 um cell of the
+planned mesh (0.4 ohm a square on M8 and M9, load drawn at the strap
+crossings) gives these drops in the mesh alone:
+
+=========================================== ============
+feed                                        M8 and M9
+=========================================== ============
+one point a bump                            1.09%
+M9 strap points under the 16 um pad         0.33%
+=========================================== ============
+
+The feed model alone therefore moves 0.76% of the top's 2.5%. The drop below
+M8 (via stacks, the top's lower grid and its rails) comes on top. The
+sign-off tool's ASAP7 notes (signoff help closing) report 2.7% with one
+point a bump and 1.3% with the points under a 16 um pad, at 1.6 W/mm2 and the
+same bump pitch, which is 2.9% and 1.4% scaled to 1.74 W/mm2. Taking 1.4%
+less the mesh's 0.33% as the part below M8 (about 1.1%), the planned mesh
+comes to about 2.2% with one point a bump and 1.4% with the pad's strap
+points (estimates). One point a bump thus fails the top's 2.5% on the notes'
+grid and leaves 0.3% on the planned one, for a power figure that is itself
+an estimate. A bump also touches every strap under its pad, so the pad's
+strap points are the model that matches what is built.
+
+Timing budgets
+--------------
+
+The slow corner is SS (0.63 V, 100 C), and hold is also checked at FF.
+Setup uncertainty is 27 ps and hold uncertainty 10 ps, with 5% derates on
+cells and nets, early and late, and 10% on the SRAMs, which have only a
+typical view. SLVT stays under 35% of the cells and hold buffers under 10% of
+the cell area at each level.
+
+Top
+~~~
+
+============================== ===================================================================
+path                           budget
+============================== ===================================================================
+AXI ports                      490 ps outside, 398.89 ps inside, to or from a west-strip register
+descriptor                     355 ps outside, 533.89 ps inside
+AHB-Lite and ``hresetn``       900 ps outside of the 2 ns fabric period, 1,100 ps inside
+read data                      5 cycles from the west edge to the farthest tile buffer
+west strip to mid-spine        one cycle over about 250 um, repeated on M4 and M6
+mid-spine to lane pins         one cycle over at most 230 um, within the read-return budget
+write stage to write stage     one cycle over 122.48 um
+ring hop                       one cycle, flop to flop, no logic, hold delay in the receiver
+crossings                      set_max_delay -ignore_clock_latency of 888.89 ps with
+                               set_false_path -hold, through synchronizers and the handshake only
+============================== ===================================================================
+
+The SRAM clock-to-output of 218 ps and setup of 50 ps are estimates from the
+typical-only model. With the 10% derate a path from an SRAM read keeps about
+600 ps for logic, and a path into an SRAM about 715 ps, which is why the lane
+is pipelined for about 12 to 15 gate levels between registers.
+
+The lane's flow keeps 10 ps of hold margin, because flat timing reads hold
+inside a block a few picoseconds worse than the block alone.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane output is driven from a register and every input is registered
+before use (Kuusamo-CE interface, section Lane partition ports). Each
+boundary path therefore has a register at each end, and the budget shares
+out the period between the top (or the neighbouring lane) and the lane.
+Every delay counts from the lane's mean clock arrival (``at_mean_arrival
+clk``).
+
+The clock of the register at the far end of a path differs from the lane's
+mean arrival by an offset:
+
+* A column register is balanced to the lane within 10 ps at FF, and differs
+  from it only below the column buffer, where the tap segment (about 20 ps)
+  adds 5% a side, 1 ps each. Its offset is 10 + 1 + 1 = 12 ps.
+* A register whose clock parts from the lane's at the root (the ring hops
+  3 to 4 and 7 to 0, the mid-spine return register, the write stages, the
+  grant registers and the scan retiming registers) can differ by the tap
+  spread of 25 ps plus 5% of about 150 ps of H-tree on each side. Its offset
+  is 25 + 7.5 + 7.5 = 40 ps.
+
+The 300 ps inside each lane is not in these offsets. The lane's own run
+derates both its reference register and the register at the port by 5%,
+which stands for the lane's tree and for the same length of tree at the far
+end (15 ps a side at SS, about 9 ps at FF, where a BUFx2 takes 14 ps against
+25 ps at SS). For a hop that parts at the root, the hold margin in SS terms
+is 25 ps of spread, 2 x 5% x (150 + 300) = 45 ps of OCV and 10 ps of hold
+uncertainty, 80 ps in all. The lane's own run counts 30 ps of the OCV and
+the 10 ps of uncertainty, and the budget carries the spread and the H-tree
+OCV, 40 ps.
+
+The far-end registers are taken as LVT scan flops (SDFHx1). From the kit's
+Liberty their clock-to-output is at most 90 ps at SS with a boundary load and
+at least 27 ps at FF, their setup 25 ps at SS and their hold 10 ps at FF.
+These are estimates. With ``top max`` and ``top min`` the longest and shortest
+delay between the far-end register and the lane pin:
+
+* input max = offset + 90 + top max
+* input min = 27 + top min - offset
+* output max = top max + 25 + offset
+* output min = top min - 10 - offset
+
+============== ======= ======= ======= ====================================================== ======= =======
+group          dir     offset  top max top min and notes                                      max     min
+============== ======= ======= ======= ====================================================== ======= =======
+column in      in      12      198     0                                                      300     15
+column out     out     12      313     0, the arbiters may have logic after the pin           350     -22
+read return    in      40      270     50, a shared hold delay ahead of the broadcast         400     37
+grant          in      40      170     0                                                      300     -13
+write beat     out     40      235     10, the column stage's merge gate                      300     -40
+ring in        in      40      28      0, the sender's pin time (211.9 ps) replaces the 90    280     -13
+ring out       out     \-      \-      the receiver carries the hold delay                    650     0
+scan in        in      40      300     0, from the west strip                                 430     -13
+scan out       out     40      335     10, to the west strip                                  400     -40
+============== ======= ======= ======= ====================================================== ======= =======
+
+The two ring groups meet in one hop. A sender keeps 888.89 - 27 - 650 =
+211.9 ps from its register to its pin, the top's wire adds at most 28 ps
+(32 um across the spine at the end hops), and the receiver's clock can be
+40 ps early, which makes 279.9 ps against the ring input's 280 ps. An output
+min of 0 asks the sender only for its clock-to-output (about 28 ps at FF with
+its own derate and uncertainty), which is what the receiver's input min
+assumes.
+
+The lane keeps the rest of the period. For inputs that is 888.89 - 27 - max
+from the pin to the register (561.9 ps for the column inputs, 461.9 ps for
+the read return, 581.9 ps for the ring), and for outputs the same from the
+register to the pin (511.9 ps for the column outputs, 561.9 ps for the write
+beats, 211.9 ps for the ring).
+
+Lane SDC values
+~~~~~~~~~~~~~~~
+
+The lane's constraints use exactly these values, in ps against
+``[at_mean_arrival clk]``, in both modes. In mode ``shift`` the 10 ns period
+leaves the max values ample room, and hold does not depend on the period.
+
+============== ===================================================================== ===== =====
+group          ports                                                                 max   min
+============== ===================================================================== ===== =====
+column in      ``rst_n``, ``job_valid``, ``job_data``, ``rreq_ready``,               300   15
+               ``wrsp_valid``, ``wrsp_error``
+column out     ``job_ready``, ``rreq_valid``, ``rreq_addr``, ``wreq_request_meta``,  350   -22
+               ``wreq_request_data``, ``sts_busy``, ``sts_job_done``,
+               ``sts_read_error``, ``sts_write_error``
+read return    ``rret_valid``, ``rret_data``, ``rret_error``                         400   37
+grant          ``wreq_grant``, ``wreq_grant_meta``                                   300   -13
+write beat     ``wreq_valid``, ``wreq_addr``, ``wreq_data``, ``wreq_strobe``         300   -40
+ring in        ``ring_in_valid``, ``ring_in_token``, ``ring_in_data``,               280   -13
+               ``ring_out_credit``
+ring out       ``ring_out_valid``, ``ring_out_token``, ``ring_out_data``,            650   0
+               ``ring_in_credit``
+scan in        ``scan_in``                                                           430   -13
+scan out       ``scan_out``                                                          400   -40
+============== ===================================================================== ===== =====
+
+``scan_en`` and ``test_mode`` are held by case analysis, at 0 in ``func`` and
+at 1 in ``shift``. For an input the values are the -max and -min of
+set_input_delay, for an output those of set_output_delay. The clock
+uncertainty is 27 ps for setup and 10 ps for
+hold, as at the top.
+
+Hold buffers
+~~~~~~~~~~~~
+
+At FF the lane must add 38 ps minus the input min on an input (9 + 9 ps of
+its own derate, 10 ps of uncertainty, 10 ps of hold), and 1 ps minus the
+output min on an output (28 ps less the 27 ps clock-to-output). With a BUFx2
+of 14 ps and 0.0729 um2 (estimates from the kit's Liberty) that comes to:
+
+=========================== ======= =========== ==========
+item                        pins    buffers     um2
+=========================== ======= =========== ==========
+column in                   158     2 each      23.0
+column out                  42      2 each      6.1
+grant and ring in           133     4 each      38.8
+write beat                  611     3 each      133.6
+scan in and out             8       3 or 4      2.0
+SRAM inputs                 318     5 each      115.9
+read return and ring out    645     none        0
+lane in all                         4,383       319.5
+=========================== ======= =========== ==========
+
+That is 8.3% of the planned 3,840 um2 of cells, under the 10% limit but close
+to it. The write beats are the largest item, because their column stage
+cannot take both lanes' clocks. The SRAM figure is the upper bound from the
+50 ps that fakeram inputs need, and is an estimate.
+
+In the top the read-return delay ahead of the broadcast takes about four
+buffers on each of 514 bits (150 um2), and the write-bus hops between
+stages, whose clocks part at a half-row or subtree buffer, about one on each
+of 611 bits at three hops (134 um2). Those 284 um2 fit the top's 10% only if
+its cell area reaches 2,840 um2. If it does not, the mid-spine return
+register is clocked 40 ps after the lanes' mean instead, which moves its
+margin onto the path from the west strip, whose 250 um of wire already holds
+it. The lane budget stays as it is.
+
+Test and reset
+--------------
+
+Every register has a synchronous reset except the synchronizer of ``rst_n``,
+because no ASAP7 scan flop has an asynchronous reset. ``rst_n`` is asserted
+asynchronously, must stay low for at least 8 ``clk`` cycles, and is released
+through the synchronizer. The lanes leave reset a fixed number of cycles
+later, through the same number of register stages to every lane, and
+``desc_ready`` stays low until the last lane has left reset. ``hresetn`` is
+asserted and released on an ``hclk`` edge, resets the ``hclk`` logic
+directly and is timed like an AHB input. Only its copy into the ``clk``
+domain is synchronized, so the AHB block takes a transfer in the first cycle
+after ``hresetn`` rises. What each reset does alone is in Kuusamo-CE
+interface, section Resets.
+
+Clock gates are ICG cells behind the project's clock-gate wrapper. The enable is the
+functional enable or the local reset, so that every register sees edges
+during reset, and the test enable is ``scan_en``.
+
+Scan is full scan with clock gating. A lane has 4 chains and the top 4 in
+``clk`` and 1 in ``hclk``, so there are 4 x ``LANES`` + 5 scan ports each way
+(37 at eight lanes). Each lane chain's input and output pass one retiming
+register in the west strip, clocked by ``clk``. This keeps the lane scan
+paths inside the 490 ps port budget of ``func`` and the lane's own scan
+budget, and these registers are kept out of the top's own chains. In mode
+``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and
+every chain is one register longer through its retiming registers.
+
+The testbench runs each reset alone, in mid-traffic, and an access in the
+first cycle after each reset ends (runs engine_reset, fabric_reset and
+table_reset).
+
+Six lanes
+---------
+
+If trial synthesis sets ``LANES`` to 6, the lanes stand in two rows of three
+and the outline is derived again before it is frozen. With the same lane core
+of 12,500 um2, a 30.24 um spine and a 2:1 die, 32 + 3w = 2(2h + 30.24) gives
+h = 93.3 um and w = 133.9 um. On the grid the lane is 346 rows by 2,483
+sites, 134.08 x 93.42 um (12,526 um2, 55.9%), and the die is 434.25 x 217.08
+um (2.0004:1).
+
+The two 256x128 macros can no longer stand upright, since 84 um is most of
+the height. They lie along the far edge, turned so that their pins face the
+spine, one above the other with a 5 um pin channel between them (38.44 um in
+all), and 84 um long. They cannot lie side by side, because two of them
+would need 168 um of the 134.08 um edge. The outer one's wires reach the
+logic on M5 over the inner one. The 256x32 lies beside them along the far
+edge (42 x 8.36 um), which uses 128 of the 134.08 um. That leaves a band of
+55 um between the macros and the spine edge. The spine edge of 134.08 um
+holds 2,172 pins at every third track, and the 1,599 pins fill 74%.
+
+The north lanes are 0 to 2 and the south lanes 5, 4 and 3, from west to east,
+and the hops 2 to 3 and 5 to 0 cross the spine. The root stands above the
+middle column (x = 225.12), and each row branch of the H-tree splits three
+ways, to the lane buffers at 142.08 um on either side and to the middle
+lane's buffer next to it. The middle branch is padded with wire and buffer
+delay to match the other two, and the tap spread of 25 ps holds as before.
+The lane budgets do not change, and there are 29 scan ports each way.
+
+The mismatched goal does not hold at six lanes. The lane bound becomes
+520 / 6 = 86.7 cycles a tile, above the goal of 72.
+
+Sign-off names
+--------------
+
+=================================== =========================================================================
+item                                name
+=================================== =========================================================================
+levels                              ``kuusamo``, ``kuusamo_lane``
+configurations                      ``signoff/kuusamo.toml``, ``signoff/kuusamo_lane.toml``
+modes                               ``func``, ``shift``
+clocks                              ``clk``, ``hclk``
+throughput figures                  ``FIGURE matched_bytes_per_cycle``, ``FIGURE mismatched_cycles_per_tile``
+bench runs                          basic, offsets, matched_edges, burst, stress, errors, engine_reset,
+                                    fabric_reset, table_reset, queue, workload
+=================================== =========================================================================
+
+The project's own checks cover what ``signoff`` does not measure. Their names
+are also their keys in signoff/pending.
+
+======================= =====================================================================
+check                   what it holds
+======================= =====================================================================
+flat_timing             both levels' final netlists and parasitics, flat, at SS and FF in
+                        both modes: setup and hold on every lane boundary path and ring hop,
+                        total insertion within 595 ps, skew within 100 ps
+tap_spread              arrival spread at the eight lane clock pins within 25 ps, SS and FF
+hold_buffers            hold buffer area under 10% of the cell area at each level
+slvt_share              SLVT cells at most 35% at each level
+scan_shift              a shift simulation through every chain, with each chain's length and
+                        polarity
+four_state_reset        a four-state simulation (Icarus) in which no control output is
+                        unknown after reset
+floorplan_check         utilization, channels, keep-outs, pin sides, macro orientation,
+                        chains and routing layers of the placed design, in CI
+======================= =====================================================================
+
+The trial synthesis record in runs/ states the lane count chosen and, for
+six lanes, the outline derived above.
