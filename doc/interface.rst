@@ -281,9 +281,9 @@ port                        dir   function
 ``rret_error``              in    response was not OKAY
 ``wreq_request_meta``       out   one-cycle pulse: one more metadata beat is ready
 ``wreq_request_data``       out   one-cycle pulse: one more payload beat is ready
-``wreq_grant``              in    one-cycle pulse: send one beat in the next cycle
+``wreq_grant``              in    one-cycle pulse: send one beat two cycles later
 ``wreq_grant_meta``         in    with ``wreq_grant``: the beat is a metadata beat
-``wreq_valid``              out   the granted beat, one cycle after the grant
+``wreq_valid``              out   the granted beat, two cycles after the grant
 ``wreq_addr[33:0]``         out   address bits 39:6
 ``wreq_data[511:0]``        out   write data
 ``wreq_strobe[63:0]``       out   byte strobes
@@ -346,7 +346,10 @@ A lane pulses ``wreq_request_meta`` or ``wreq_request_data`` once for every
 beat that it holds ready, and the top counts them per lane. The top grants
 metadata beats first and round robin over lanes. For each grant the lane puts
 the oldest ready beat of the granted kind on ``wreq_valid``, ``wreq_addr``,
-``wreq_data`` and ``wreq_strobe`` in the next cycle. Write responses return
+``wreq_data`` and ``wreq_strobe`` in the second cycle after the grant,
+because the grant is registered at the lane's input like every other input.
+A lane keeps at most 64 beats granted and not yet answered, and stops
+requesting beats while it is at that bound. Write responses return
 to the lane in the order of its beats.
 
 Ring link
@@ -354,9 +357,12 @@ Ring link
 
 A lane sends the foreign half-sectors of a tile, in the order its first pass
 produces them, and then one beat with ``ring_out_token`` high, whose data is
-zero. The receiver holds eight entries and returns one credit for each entry
-that it frees, and the sender starts with eight credits after reset. The
-receiver writes a half-sector into its tile buffer only after it has started
-the job that the half-sector belongs to. The order in which the receiver
+zero. A token takes a FIFO entry and a credit like a half-sector. The
+receiver holds eight entries and returns one credit for each entry that it
+frees, and the sender starts with eight credits after reset. The receiver
+writes a half-sector into its tile buffer only after it has started the job
+that the half-sector belongs to, and a job has started once it holds slot B,
+that is once the previous job's second pass has read slot B out. Beats for a
+job that has not started wait in the FIFO. The order in which the receiver
 expects half-sectors is the same function of ``o`` and the two layouts as the
 sender's order.
