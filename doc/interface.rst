@@ -115,8 +115,8 @@ descriptor, metadata included, is issued only after the last write response
 of the previous descriptor, so a descriptor always sees the results of the
 ones before it. ``desc_done`` is high for one cycle with the descriptor's tag
 on ``desc_done_tag`` after the last write response of that descriptor has
-been received, or a fixed number of cycles after acceptance for a refused
-one.
+been received. A refused descriptor also completes in order, a fixed
+number of cycles after it starts.
 
 The queue holds two descriptors. ``desc_ready`` is low during an engine
 reset and until the last lane has left it.
@@ -178,7 +178,9 @@ protocol's defaults (``AxLEN`` 0, ``AxSIZE`` 6, ``AxBURST`` INCR, ``AxID``
 0). The engine never drops ``axi_arvalid``, ``axi_awvalid`` or
 ``axi_wvalid`` before the handshake, and tracks the AW and W handshakes
 apart, so either may complete first. Read data returns in request order,
-since there is one ID. ``axi_bready`` is always high. ``axi_rready`` is low
+since there is one ID. ``axi_bready`` is high except during an engine
+reset, and ``axi_rready`` is low during it too, because no port accepts a
+transfer while the logic behind it is in reset. ``axi_rready`` is low
 only in a cycle after the lane that owns the next beat took a beat, because
 a lane can take a beat every other cycle.
 
@@ -232,7 +234,8 @@ Resets
 ------
 
 ``rst_n`` resets every ``clk`` register through a synchronizer, and the
-lanes a fixed number of cycles later. An engine reset stops all engine work
+lanes through three more register stages in the top and one in the lane.
+``desc_ready`` can rise on the same edge on which the lanes leave reset. An engine reset stops all engine work
 at once. Writes in flight on AXI are abandoned, and the interconnect is reset
 with the engine, so no response from before the reset arrives after it. The
 descriptor queue and the surface table are cleared. The ``hclk`` registers
@@ -338,6 +341,11 @@ given to consecutive lanes in ring order: the lead-in job (``ring_out`` only,
 no destination tile), ``n - 1`` jobs with ``ring_in``, ``ring_out`` and
 ``own``, and a last job with ``ring_in`` and ``own``, whose foreign part is
 dropped. For ``n`` = 1 only the lead-in and the last job remain.
+
+Because every lane input is registered, ``job_ready`` and ``rreq_valid``
+reach the top a cycle late. The top therefore never offers one lane jobs in
+two consecutive cycles, and never raises ``rreq_ready`` for a lane in the two
+cycles after it took a request from that lane.
 
 Write beats and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,27 @@
+include = "signoff/kuusamo_lane.limits.toml"
+design = "designs/kuusamo_lane.json"
+
+[files]
+synth = "build/orfs/results/asap7/kuusamo_lane/base/1_synth.v"
+odb = "build/orfs/results/asap7/kuusamo_lane/base/6_final.odb"
+gds = "build/orfs/results/asap7/kuusamo_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kuusamo_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kuusamo_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"

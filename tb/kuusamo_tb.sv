@@ -1,0 +1,1213 @@
+// Kuusamo-CE top-level testbench
+
+`timescale 1ns/1ps
+
+module kuusamo_tb;
+
+  localparam int LANES = 8;
+  localparam int SCAN_WIDTH = 4 * LANES + 5;
+  localparam int MEMORY_LINES = 1 << 18;
+  localparam int MAX_DESCRIPTORS = 256;
+  localparam real HCLK_PERIOD = 2.0;
+  localparam real HCLK_PHASE = 0.377;
+
+  // Inputs change this long after an edge, because Verilator can let a design's
+  // always_ff blocks see a value driven by a resumed bench process in the same step
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // AHB outcomes, as the manager reports them
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+
+  // Register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] ERRORS = 12'h00c;
+  localparam logic [11:0] DONE_COUNT = 12'h010;
+  localparam logic [11:0] LANE_COUNT = 12'h014;
+  localparam logic [11:0] TABLE = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4b434501;
+  localparam logic [31:0] ERROR_READ = 32'h1;
+  localparam logic [31:0] ERROR_WRITE = 32'h2;
+  localparam logic [31:0] ERROR_DESC = 32'h4;
+
+  // Lines that expect.hex does not list keep this value
+  localparam logic [511:0] UNLISTED = {8{64'h5a3c_96e1_0f78_d2b4}};
+
+  logic                  clk;
+  logic                  rst_n;
+  logic                  hclk;
+  logic                  hresetn;
+  logic                  desc_valid;
+  logic                  desc_ready;
+  logic [127:0]          desc_data;
+  logic                  desc_done;
+  logic [7:0]            desc_done_tag;
+  logic [39:0]           axi_araddr;
+  logic                  axi_arvalid;
+  logic                  axi_arready;
+  logic [511:0]          axi_rdata;
+  logic [1:0]            axi_rresp;
+  logic                  axi_rvalid;
+  logic                  axi_rready;
+  logic [39:0]           axi_awaddr;
+  logic                  axi_awvalid;
+  logic                  axi_awready;
+  logic [511:0]          axi_wdata;
+  logic [63:0]           axi_wstrb;
+  logic                  axi_wvalid;
+  logic                  axi_wready;
+  logic [1:0]            axi_bresp;
+  logic                  axi_bvalid;
+  logic                  axi_bready;
+  logic                  ahb_hsel;
+  logic [11:0]           ahb_haddr;
+  logic [1:0]            ahb_htrans;
+  logic                  ahb_hwrite;
+  logic [2:0]            ahb_hsize;
+  logic [31:0]           ahb_hwdata;
+  logic                  ahb_hready;
+  logic [31:0]           ahb_hrdata;
+  logic                  ahb_hreadyout;
+  logic                  ahb_hresp;
+  logic                  scan_en;
+  logic                  test_mode;
+  logic [SCAN_WIDTH-1:0] scan_in;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  // Bench state
+  string  test_name;
+  string  case_root;
+  real    period_ns;
+  longint cycle;
+  longint watchdog_cycles;
+  int     failures;
+  logic   judge;
+  logic   engine_up;
+  bit     reset_acted;
+  bit     quiet;
+  int     gap_max;
+  int     reset_cycles;
+
+  // Case contents
+  logic [511:0] expected [0:MEMORY_LINES-1];
+  logic [31:0]  surface_words [0:39];
+  logic [127:0] descriptor_words [0:MAX_DESCRIPTORS-1];
+  int           descriptor_count;
+
+  kuusamo dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .desc_done     (desc_done),
+    .desc_done_tag (desc_done_tag),
+    .axi_araddr    (axi_araddr),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  kuusamo_tb_memory u_memory (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .judge       (judge),
+    .engine_up   (engine_up),
+    .axi_araddr  (axi_araddr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready)
+  );
+
+  kuusamo_tb_ahb u_ahb (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  kuusamo_tb_scoreboard u_scoreboard (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .judge         (judge),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .desc_done     (desc_done),
+    .desc_done_tag (desc_done_tag),
+    .axi_araddr    (axi_araddr),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready)
+  );
+
+  // Clocks
+
+  initial begin
+    realtime edge_time;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.88889;
+    end
+    clk = 0;
+    edge_time = 0;
+    // Place every edge from the start time, so rounding to the time precision never accumulates
+    forever begin
+      edge_time += period_ns / 2.0;
+      #(edge_time - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 0;
+    #(HCLK_PHASE);
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Failures, watchdog and output judging
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: %s: %s (cycle %0d)", test_name, message, cycle);
+    failures++;
+  endfunction
+
+  function automatic int all_failures();
+    return failures + u_memory.failures + u_ahb.failures + u_scoreboard.failures;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle == watchdog_cycles) begin
+      fail($sformatf("watchdog: the run has not finished after %0d cycles", watchdog_cycles));
+      $display("%s: stopped by the watchdog", test_name);
+      $finish;
+    end
+    if (all_failures() >= 20) begin
+      $display("%s: stopped after %0d failures", test_name, all_failures());
+      $finish;
+    end
+  end
+
+  // Engine outputs during reset and before any descriptor after it
+  always @(posedge clk) begin
+    if (judge) begin
+      if ($isunknown({desc_ready, desc_done, ahb_hreadyout})) begin
+        fail("desc_ready, desc_done or ahb_hreadyout is unknown");
+      end
+      if (!rst_n && (desc_ready || desc_done)) begin
+        fail($sformatf("desc_ready %b desc_done %b during engine reset", desc_ready, desc_done));
+      end
+      if (quiet && rst_n && (axi_arvalid || axi_awvalid || axi_wvalid || desc_done)) begin
+        fail($sformatf("engine active after reset with no descriptor: arvalid %b awvalid %b wvalid %b desc_done %b",
+                       axi_arvalid, axi_awvalid, axi_wvalid, desc_done));
+      end
+    end
+  end
+
+  // Judge outputs only once a reset has held for 8 cycles, and again after release
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles == 7) begin
+        reset_acted <= 1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+
+  assign judge = reset_acted && (rst_n || reset_cycles >= 8);
+
+  // Note when the engine has left reset, as seen at desc_ready
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_up <= 0;
+    end else if (desc_ready) begin
+      engine_up <= 1;
+    end
+  end
+
+  // Resets
+
+  task automatic engine_reset_assert();
+    // Assert between edges, as the reset is asynchronous
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+  endtask
+
+  task automatic engine_reset_release();
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    quiet = 1;
+  endtask
+
+  task automatic fabric_reset_assert();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 0;
+  endtask
+
+  task automatic fabric_reset_release();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1;
+  endtask
+
+  // Wait until the engine takes descriptors again
+  task automatic wait_engine_ready();
+    int waited = 0;
+    while (!desc_ready) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("%s: desc_ready rose %0d cycles after the engine reset ended", test_name, waited);
+  endtask
+
+  // Wait until the fabric side sees the engine out of reset, as the table refuses accesses until then
+  task automatic wait_status_running();
+    logic [31:0] data;
+    int outcome;
+    for (int n = 0; n < 50; n++) begin
+      ahb_read(STATUS, data, outcome);
+      if (outcome == OKAY && data[0] == 1'b0) begin
+        return;
+      end
+    end
+    fail("STATUS.ENGINE_RESET still reads 1 after 50 reads");
+  endtask
+
+  // AHB accesses
+
+  // Start on an hclk edge unless asked to drive at once
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output int outcome, input bit at_once = 0);
+    if (!at_once) begin
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+    end
+    u_ahb.transfer(write, address, data, 3'd2, read_data, outcome);
+    if (outcome != ABORTED && address < TABLE && u_ahb.data_waits != 0) begin
+      fail($sformatf("register %h answered after %0d wait states, expected none", address, u_ahb.data_waits));
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output int outcome,
+                           input bit at_once = 0);
+    logic [31:0] ignored;
+    ahb_access(1, address, data, ignored, outcome, at_once);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output int outcome,
+                          input bit at_once = 0);
+    ahb_access(0, address, 32'($urandom()), data, outcome, at_once);
+  endtask
+
+  function automatic string outcome_name(input int outcome);
+    return outcome == OKAY ? "OKAY" : outcome == ERROR ? "ERROR" : "aborted";
+  endfunction
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input int expected_outcome);
+    int outcome;
+    ahb_write(address, data, outcome);
+    if (outcome != expected_outcome) begin
+      fail($sformatf("AHB write of %h to %h ended %s, expected %s", data, address, outcome_name(outcome),
+                     outcome_name(expected_outcome)));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    int outcome;
+    ahb_read(address, data, outcome);
+    if (outcome != OKAY) begin
+      fail($sformatf("AHB read of %h ended %s, expected OKAY", address, outcome_name(outcome)));
+    end else if ((data & mask) != (value & mask)) begin
+      fail($sformatf("AHB read of %h gave %h, expected %h (mask %h)", address, data, value, mask));
+    end
+  endtask
+
+  // Check that an access of another size ends with ERROR
+  task automatic sized_expect(input bit write, input logic [11:0] address, input logic [2:0] size);
+    logic [31:0] data;
+    int outcome;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    u_ahb.transfer(write, address, 32'h0000_1001, size, data, outcome);
+    if (outcome != ERROR) begin
+      fail($sformatf("%s of size %0d at %h ended %s, expected ERROR", write ? "write" : "read", size, address,
+                     outcome_name(outcome)));
+    end
+  endtask
+
+  // Bits of a table word that read back
+  function automatic logic [31:0] table_mask(input int k);
+    case (k)
+      0: return 32'hffff_f000;
+      1: return 32'h0000_00ff;
+      2: return 32'hffff_ffc0;
+      3: return 32'h0000_00ff;
+      default: return 32'h0003_ffff;
+    endcase
+  endfunction
+
+  function automatic logic [11:0] table_address(input int word);
+    return TABLE + 12'(32 * (word / 5) + 4 * (word % 5));
+  endfunction
+
+  task automatic program_table();
+    for (int word = 0; word < 40; word++) begin
+      write_expect(table_address(word), surface_words[word], OKAY);
+      u_scoreboard.table_words[word] = surface_words[word];
+    end
+    for (int word = 0; word < 40; word++) begin
+      read_expect(table_address(word), surface_words[word], table_mask(word % 5));
+    end
+    $display("%s: surface table written and read back at cycle %0d", test_name, cycle);
+  endtask
+
+  // Wait for clock-domain events to reach the hclk registers
+  task automatic settle();
+    repeat (40) @(posedge hclk);
+  endtask
+
+  // Case files
+
+  function automatic bit file_exists(input string path);
+    int handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder = {case_root, "/", name};
+    string files [4] = '{"memory.hex", "expect.hex", "surfaces.hex", "descriptors.hex"};
+    foreach (files[f]) begin
+      if (!file_exists({folder, "/", files[f]})) begin
+        fail($sformatf("case file %s/%s is missing", folder, files[f]));
+        finish_run();
+      end
+    end
+    u_memory.load({folder, "/memory.hex"});
+    load_expected({folder, "/expect.hex"}, UNLISTED);
+    for (int i = 0; i < 40; i++) begin
+      surface_words[i] = '0;
+    end
+    $readmemh({folder, "/surfaces.hex"}, surface_words);
+    for (int i = 0; i < MAX_DESCRIPTORS; i++) begin
+      descriptor_words[i] = '1;
+    end
+    $readmemh({folder, "/descriptors.hex"}, descriptor_words);
+    descriptor_count = 0;
+    while (descriptor_count < MAX_DESCRIPTORS && descriptor_words[descriptor_count] != '1) begin
+      descriptor_count++;
+    end
+    if (descriptor_count == 0) begin
+      fail($sformatf("case %s has no descriptors", name));
+    end
+    $display("%s: case %s loaded, %0d descriptors", test_name, name, descriptor_count);
+  endtask
+
+  // Descriptor driver
+
+  task automatic send_descriptor(input logic [127:0] data);
+    repeat ($urandom_range(gap_max, 0)) @(posedge clk);
+    #(DRIVE_DELAY);
+    quiet = 0;
+    desc_valid = 1;
+    desc_data = data;
+    do begin
+      @(posedge clk);
+    end while (!desc_ready);
+    #(DRIVE_DELAY);
+    desc_valid = 0;
+    desc_data = {$urandom(), $urandom(), $urandom(), $urandom()};
+  endtask
+
+  // Offer descriptors in order, waiting for each to finish when asked
+  task automatic send_descriptors(input int first, input int count, input bit one_at_a_time);
+    for (int n = first; n < first + count; n++) begin
+      int target = u_scoreboard.done_count + 1;
+      send_descriptor(descriptor_words[n]);
+      if (one_at_a_time) begin
+        wait_done(target);
+      end
+    end
+  endtask
+
+  task automatic wait_done(input int target);
+    while (u_scoreboard.done_count < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Case checks
+
+  task automatic wait_axi_idle();
+    repeat (4) @(posedge clk);
+    if (u_memory.pending() != 0 || axi_arvalid || axi_awvalid || axi_wvalid) begin
+      fail($sformatf("AXI not idle after the last descriptor: %0d transfers pending, arvalid %b awvalid %b wvalid %b",
+                     u_memory.pending(), axi_arvalid, axi_awvalid, axi_wvalid));
+    end
+  endtask
+
+  function automatic string hex_bytes(input logic [511:0] line, input int first, input int count);
+    string text = "";
+    for (int k = first + count - 1; k >= first; k--) begin
+      text = {text, $sformatf("%h", line[8*k +: 8])};
+    end
+    return text;
+  endfunction
+
+  function automatic void report_line(input int line, input logic [511:0] want, input logic [511:0] seen,
+                                      input string what);
+    for (int k = 0; k < 64; k += 16) begin
+      if (want[8*k +: 128] != seen[8*k +: 128]) begin
+        fail($sformatf("%s at %h (line %h, bytes %0d to %0d): expected %s, seen %s", what, 40'(line) << 6 | 40'(k),
+                       line, k, k + 15, hex_bytes(want, k, 16), hex_bytes(seen, k, 16)));
+        return;
+      end
+    end
+  endfunction
+
+  // Compare every line that the expected image lists
+  function automatic void check_memory();
+    int checked = 0;
+    int wrong = 0;
+    for (int i = 0; i < MEMORY_LINES; i++) begin
+      if (expected[i] == UNLISTED) begin
+        continue;
+      end
+      checked++;
+      if (u_memory.lines[i] != expected[i]) begin
+        wrong++;
+        if (wrong <= 6) begin
+          report_line(i, expected[i], u_memory.lines[i], "memory differs from expect.hex");
+        end
+      end
+    end
+    if (wrong > 6) begin
+      fail($sformatf("%0d lines differ from expect.hex in all", wrong));
+    end
+    if (checked == 0) begin
+      fail("expect.hex lists no lines");
+    end
+    $display("%s: %0d of %0d listed lines match expect.hex", test_name, checked - wrong, checked);
+  endfunction
+
+  // Run a whole case and check it
+  task automatic run_case(input string name, input bit one_at_a_time);
+    int first_done;
+    load_case(name);
+    program_table();
+    first_done = u_scoreboard.done_count;
+    send_descriptors(0, descriptor_count, one_at_a_time);
+    wait_done(first_done + descriptor_count);
+    wait_axi_idle();
+    check_memory();
+    $display("%s: case %s finished at cycle %0d", test_name, name, cycle);
+  endtask
+
+  // Check ERROR, DONE_COUNT against every completion since reset, and an idle STATUS
+  task automatic check_registers(input logic [31:0] errors);
+    settle();
+    read_expect(ERRORS, errors, 32'h7);
+    read_expect(DONE_COUNT, u_scoreboard.done_count, 32'hffff_ffff);
+    read_expect(STATUS, 32'h0, 32'h3);
+  endtask
+
+  task automatic clear_errors();
+    write_expect(ERRORS, 32'h7, OKAY);
+    read_expect(ERRORS, 32'h0, 32'h7);
+  endtask
+
+  // Tests
+
+  task automatic test_basic();
+    logic [31:0] data;
+    int outcome;
+    read_expect(ID, ID_VALUE, 32'hffff_ffff);
+    read_expect(LANE_COUNT, LANES, 32'hffff_ffff);
+    read_expect(CTRL, 32'h0, 32'h1);
+    read_expect(ERRORS, 32'h0, 32'h7);
+    read_expect(DONE_COUNT, 32'h0, 32'hffff_ffff);
+    read_expect(STATUS, 32'h0, 32'h3);
+
+    // Check unlisted addresses and other sizes
+    write_expect(12'h018, 32'hffff_ffff, OKAY);
+    read_expect(12'h018, 32'h0, 32'hffff_ffff);
+    read_expect(12'h0fc, 32'h0, 32'hffff_ffff);
+    sized_expect(0, ID, 3'd1);
+    sized_expect(1, CTRL, 3'd0);
+    read_expect(CTRL, 32'h0, 32'h1);
+    sized_expect(1, TABLE, 3'd1);
+    read_expect(TABLE, 32'h0, 32'hffff_ffff);
+
+    run_case("basic", 0);
+    check_registers(32'h0);
+  endtask
+
+  // Fill the expected image from a file
+  task automatic load_expected(input string path, input logic [511:0] fill);
+    for (int i = 0; i < MEMORY_LINES; i++) begin
+      expected[i] = fill;
+    end
+    $readmemh(path, expected);
+  endtask
+
+  task automatic test_errors();
+    int first_done;
+    logic [39:0] entry;
+    logic [511:0] old_lines [int];
+
+    load_case("basic");
+    program_table();
+
+    // Fail the fifth read, and the first metadata write of each descriptor
+    u_memory.read_error_beat = 4;
+    first_done = u_scoreboard.done_count;
+    fork
+      send_descriptors(0, descriptor_count, 0);
+      for (int n = 0; n < 2; n++) begin
+        wait_done(first_done + n);
+        entry = u_scoreboard.entry_address(descriptor_words[n], 0, 0);
+        u_memory.write_error_line = longint'(entry[23:6]);
+        u_memory.write_error_armed = 1;
+        $display("%s: metadata line %h armed to fail at cycle %0d", test_name, entry & ~40'h3f, cycle);
+      end
+    join
+    wait_done(first_done + descriptor_count);
+    wait_axi_idle();
+    if (u_memory.read_errors_sent != 1) begin
+      fail($sformatf("%0d read errors were returned, expected 1", u_memory.read_errors_sent));
+    end
+    if (u_memory.write_errors_sent != 2 || u_scoreboard.failed_tiles.size() < 2) begin
+      fail($sformatf("%0d metadata write errors were returned for %0d tiles, expected one write for each descriptor",
+                     u_memory.write_errors_sent, u_scoreboard.failed_tiles.size()));
+    end
+
+    // Tiles of the failed beat keep their old payload and entries
+    load_expected({case_root, "/basic/memory.hex"}, '0);
+    foreach (u_scoreboard.failed_tiles[t]) begin
+      $display("%s: tile at %h lost its metadata write", test_name, u_scoreboard.failed_tiles[t]);
+      for (int line = 0; line < 64; line++) begin
+        int index = int'(u_scoreboard.failed_tiles[t][23:6]) + line;
+        old_lines[index] = expected[index];
+      end
+    end
+    foreach (u_scoreboard.failed_entries[e]) begin
+      int index = int'(u_scoreboard.failed_entries[e][23:6]);
+      old_lines[index] = expected[index];
+    end
+    load_expected({case_root, "/basic/expect.hex"}, UNLISTED);
+    foreach (u_scoreboard.failed_tiles[t]) begin
+      for (int line = 0; line < 64; line++) begin
+        int index = int'(u_scoreboard.failed_tiles[t][23:6]) + line;
+        expected[index] = old_lines[index];
+      end
+    end
+    foreach (u_scoreboard.failed_entries[e]) begin
+      int index = int'(u_scoreboard.failed_entries[e][23:6]);
+      int offset = int'(u_scoreboard.failed_entries[e][5:0]);
+      if (expected[index] == UNLISTED) begin
+        expected[index] = u_memory.lines[index];
+      end
+      expected[index][8*offset +: 32] = old_lines[index][8*offset +: 32];
+    end
+    check_memory();
+    check_registers(ERROR_READ | ERROR_WRITE);
+    clear_errors();
+  endtask
+
+  // Keep traffic going until some write beats have been taken
+  task automatic wait_traffic(input int beats);
+    longint first = u_memory.writes_committed;
+    while (u_memory.writes_committed < first + beats) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_engine_reset();
+    logic [31:0] data;
+    logic [31:0] done_before;
+    int outcome;
+    int first_outcome;
+    int accepted_at;
+    int first_done;
+    logic [127:0] probe;
+
+    // Reset in mid-traffic
+    load_case("basic");
+    program_table();
+    write_expect(DONE_COUNT, 32'h100, OKAY);
+    fork
+      send_descriptors(0, descriptor_count, 0);
+    join_none
+    wait_traffic(8);
+    $display("%s: engine reset asserted in mid-traffic at cycle %0d", test_name, cycle);
+    engine_reset_assert();
+    disable fork;
+    desc_valid = 0;
+    repeat (40) @(posedge clk);
+
+    // hclk side during the reset
+    ahb_read(STATUS, data, outcome);
+    if (outcome != OKAY || data[0] != 1'b1) begin
+      fail($sformatf("STATUS read during engine reset gave %h (%s), expected ENGINE_RESET set", data,
+                     outcome_name(outcome)));
+    end
+    ahb_read(DONE_COUNT, done_before, outcome);
+    read_expect(ID, ID_VALUE, 32'hffff_ffff);
+    ahb_read(TABLE + 12'h10, data, outcome);
+    if (outcome != ERROR) begin
+      fail($sformatf("surface-table read during engine reset ended %s, expected ERROR", outcome_name(outcome)));
+    end
+    write_expect(TABLE + 12'h20, 32'h0012_3000, ERROR);
+    repeat (100) @(posedge clk);
+
+    // Offer a descriptor and a table write in the first cycle after the reset
+    probe = {16'd1, 16'd1, 16'd0, 16'd0, 16'd0, 16'd0, 15'd0, 3'd0, 3'd1, 3'd0, 8'he0};
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    quiet = 0;
+    desc_valid = 1;
+    desc_data = probe;
+    accepted_at = -1;
+    fork
+      begin
+        for (int n = 0; accepted_at < 0; n++) begin
+          @(posedge clk);
+          if (desc_ready) begin
+            accepted_at = n;
+          end
+        end
+        #(DRIVE_DELAY);
+        desc_valid = 0;
+      end
+      ahb_write(TABLE + 12'he0, 32'h00ab_c000, first_outcome, 1);
+    join
+    $display("%s: descriptor after the reset taken at edge %0d, table write ended %s", test_name, accepted_at,
+             outcome_name(first_outcome));
+    wait_status_running();
+    if (accepted_at < 2) begin
+      fail($sformatf("descriptor taken at edge %0d after the engine reset ended, before the engine left reset",
+                     accepted_at));
+    end
+    ahb_read(TABLE + 12'he0, data, outcome);
+    if (outcome != OKAY) begin
+      fail($sformatf("surface-table read after the engine reset ended %s", outcome_name(outcome)));
+    end else if (data != (first_outcome == OKAY ? 32'h00ab_c000 : 32'h0)) begin
+      fail($sformatf("entry 7 reads %h after a write in the first cycle after the reset that ended %s", data,
+                     outcome_name(first_outcome)));
+    end
+    u_scoreboard.table_words[35] = data;
+    while (u_scoreboard.active.size() != 0) begin
+      @(posedge clk);
+    end
+    settle();
+    read_expect(ERRORS, ERROR_DESC, 32'h7);
+    ahb_read(DONE_COUNT, data, outcome);
+    if (data != done_before + 1) begin
+      fail($sformatf("DONE_COUNT is %h after the reset and one descriptor, expected %h", data, done_before + 1));
+    end
+    if (done_before < 32'h100) begin
+      fail($sformatf("DONE_COUNT read %h during the reset, below the %h written before it", done_before, 32'h100));
+    end
+    clear_errors();
+
+    // Run the case again from a fresh table
+    run_case("basic", 0);
+
+    // Reset while lanes stall on wready
+    load_case("basic");
+    program_table();
+    u_memory.w_stall = 100;
+    first_done = u_scoreboard.done_count;
+    fork
+      send_descriptors(0, descriptor_count, 0);
+    join_none
+    while (!axi_wvalid) begin
+      @(posedge clk);
+    end
+    repeat (300) @(posedge clk);
+    $display("%s: engine reset asserted with writes stalled on wready at cycle %0d", test_name, cycle);
+    engine_reset_assert();
+    disable fork;
+    desc_valid = 0;
+    repeat (20) @(posedge clk);
+    u_memory.w_stall = 0;
+    engine_reset_release();
+    wait_engine_ready();
+    repeat (300) @(posedge clk);
+    wait_status_running();
+    run_case("basic", 0);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    int outcome;
+    int first_done;
+    int done_at_reset;
+    int done_at_write;
+    int done_after;
+    localparam logic [31:0] COUNT_START = 32'h1000_0000;
+
+    load_case("mixed");
+    program_table();
+    first_done = u_scoreboard.done_count;
+    fork
+      send_descriptors(0, descriptor_count, 0);
+      begin
+        wait_done(first_done + 1);
+        wait_traffic(16);
+        $display("%s: fabric reset asserted in mid-traffic at cycle %0d", test_name, cycle);
+        fabric_reset_assert();
+        done_at_reset = u_scoreboard.done_count;
+        repeat (4) @(posedge hclk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("hreadyout %b hresp %b during fabric reset", ahb_hreadyout, ahb_hresp));
+        end
+
+        // Write in the first cycle after the release
+        fabric_reset_release();
+        done_at_write = u_scoreboard.done_count;
+        ahb_write(DONE_COUNT, COUNT_START, outcome, 1);
+        if (outcome != OKAY || u_ahb.address_waits != 0) begin
+          fail($sformatf("write in the first cycle after the fabric reset ended %s after %0d address waits",
+                         outcome_name(outcome), u_ahb.address_waits));
+        end
+        ahb_read(DONE_COUNT, data, outcome);
+        done_after = u_scoreboard.done_count;
+        if (outcome != OKAY || data < COUNT_START || data > COUNT_START + 32'(done_after - done_at_reset)) begin
+          fail($sformatf("DONE_COUNT reads %h (%s) after the first write, expected %h plus at most %0d", data,
+                         outcome_name(outcome), COUNT_START, done_after - done_at_reset));
+        end
+        read_expect(ERRORS, 32'h0, 32'h7);
+        read_expect(CTRL, 32'h0, 32'h1);
+      end
+    join
+    wait_done(first_done + descriptor_count);
+    wait_axi_idle();
+    check_memory();
+    settle();
+    ahb_read(DONE_COUNT, data, outcome);
+    done_after = u_scoreboard.done_count;
+    if (data < COUNT_START + 32'(done_after - done_at_write) || data > COUNT_START + 32'(done_after - done_at_reset)) begin
+      fail($sformatf("DONE_COUNT is %h at the end, expected %h plus %0d to %0d", data, COUNT_START,
+                     done_after - done_at_write, done_after - done_at_reset));
+    end
+    read_expect(ERRORS, 32'h0, 32'h7);
+  endtask
+
+  // One surface-table access cut by a reset of either side
+  task automatic table_access_under_reset(input bit engine, input bit write, input int phase);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] old;
+    int outcome;
+    string what;
+    logic [11:0] address;
+    logic [11:0] other;
+
+    what = $sformatf("%s reset %0d cycles into a table %s", engine ? "engine" : "fabric", phase,
+                     write ? "write" : "read");
+    address = TABLE + 12'(32 * (phase % 8));
+    other = TABLE + 12'(32 * ((phase + 3) % 8)) + 12'h10;
+    old = 32'h0000_1000 * 32'(phase + 1) + 32'h0050_0000;
+    value = old ^ 32'h00aa_5000;
+    write_expect(address, old, OKAY);
+    write_expect(other, 32'h0001_0000 + 32'(phase), OKAY);
+
+    fork
+      ahb_access(write, address, value, data, outcome);
+      begin
+        if (engine) begin
+          repeat (phase) @(posedge clk);
+          engine_reset_assert();
+        end else begin
+          repeat (phase) @(posedge hclk);
+          fabric_reset_assert();
+        end
+      end
+    join
+
+    if (engine) begin
+      // Outcomes with the engine side reset
+      if (outcome == ABORTED) begin
+        fail($sformatf("%s: the access was aborted", what));
+      end
+      if (!write && outcome == OKAY && data != old) begin
+        fail($sformatf("%s: OKAY with data %h, expected %h", what, data, old));
+      end
+      repeat (12) @(posedge clk);
+      ahb_access(write, address, value, data, outcome);
+      if (outcome != ERROR) begin
+        fail($sformatf("%s: access during the reset ended %s, expected ERROR", what, outcome_name(outcome)));
+      end
+      engine_reset_release();
+      wait_engine_ready();
+      wait_status_running();
+      read_expect(address, 32'h0, 32'hffff_ffff);
+      read_expect(other, 32'h0, 32'hffff_ffff);
+    end else begin
+      // Outcomes with the fabric side reset, and a read in the first cycle after it
+      repeat (3) @(posedge hclk);
+      fabric_reset_release();
+      ahb_read(other, data, outcome, 1);
+      if (outcome != OKAY || data != 32'h0001_0000 + 32'(phase)) begin
+        fail($sformatf("%s: read of another entry in the first cycle after the reset gave %h (%s), expected %h", what,
+                       data, outcome_name(outcome), 32'h0001_0000 + 32'(phase)));
+      end
+      ahb_read(address, data, outcome);
+      if (outcome != OKAY || (data != old && !(write && data == value))) begin
+        fail($sformatf("%s: entry reads %h (%s) afterwards, expected %h%s", what, data, outcome_name(outcome), old,
+                       write ? $sformatf(" or %h", value) : ""));
+      end
+      repeat (20) @(posedge clk);
+      read_expect(address, data, 32'hffff_ffff);
+    end
+    $display("%s: %s checked at cycle %0d", test_name, what, cycle);
+  endtask
+
+  task automatic test_table_reset();
+    for (int phase = 0; phase < 24; phase += 2) begin
+      table_access_under_reset(1, 1, phase);
+      table_access_under_reset(1, 0, phase + 1);
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      table_access_under_reset(0, 1, phase);
+      table_access_under_reset(0, 0, phase);
+    end
+
+    // The engine still runs a case afterwards
+    run_case("basic", 0);
+  endtask
+
+  // Entry that descriptor n names as source or destination
+  function automatic int named_entry(input int n);
+    return int'(descriptor_words[n][10:8]);
+  endfunction
+
+  function automatic bit entry_named(input int entry, input int first, input int count);
+    for (int n = first; n < first + count; n++) begin
+      if (int'(descriptor_words[n][10:8]) == entry || int'(descriptor_words[n][13:11]) == entry) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_queue();
+    int first_done;
+    int accepted;
+    int entry;
+    int unused;
+    longint reads;
+    logic [31:0] data;
+    int outcome;
+
+    load_case("queue");
+    program_table();
+    write_expect(CTRL, 32'h1, OKAY);
+    read_expect(CTRL, 32'h1, 32'h1);
+    settle();
+    first_done = u_scoreboard.done_count;
+    accepted = u_scoreboard.accepted_count;
+    reads = u_memory.reads_accepted;
+    fork
+      send_descriptors(0, descriptor_count, 0);
+    join_none
+
+    // Paused: two descriptors wait in the queue and nothing starts
+    repeat (400) @(posedge clk);
+    if (u_scoreboard.accepted_count - accepted != 2) begin
+      fail($sformatf("%0d descriptors accepted while paused, expected 2 for the queue",
+                     u_scoreboard.accepted_count - accepted));
+    end
+    if (u_memory.reads_accepted != reads || u_memory.pending() != 0) begin
+      fail($sformatf("%0d reads issued while paused", u_memory.reads_accepted - reads));
+    end
+
+    // Writes to a named entry are refused, reads are not
+    entry = named_entry(0);
+    ahb_write(table_address(5 * entry), surface_words[5 * entry], outcome);
+    if (outcome != ERROR) begin
+      fail($sformatf("write to entry %0d, named by an accepted descriptor, ended %s, expected ERROR", entry,
+                     outcome_name(outcome)));
+    end
+    read_expect(table_address(5 * entry), surface_words[5 * entry], table_mask(0));
+    unused = -1;
+    for (int e = 7; e >= 0; e--) begin
+      if (!entry_named(e, 0, 2)) begin
+        unused = e;
+        break;
+      end
+    end
+    if (unused >= 0) begin
+      write_expect(table_address(5 * unused + 4), surface_words[5 * unused + 4], OKAY);
+    end
+
+    // Resume and finish
+    write_expect(CTRL, 32'h0, OKAY);
+    wait_done(first_done + descriptor_count);
+    wait_axi_idle();
+    check_memory();
+    write_expect(table_address(5 * entry), surface_words[5 * entry], OKAY);
+    check_registers(ERROR_DESC);
+    if (u_scoreboard.refused_count == 0) begin
+      fail("the queue case has no refused descriptor");
+    end
+    clear_errors();
+  endtask
+
+  task automatic test_workload();
+    int seq;
+    real bytes_per_cycle;
+    real cycles_per_tile;
+    longint tiles;
+    logic [31:0] data;
+    int outcome;
+
+    load_case("workload");
+    program_table();
+    seq = u_scoreboard.accepted_count;
+    fork
+      send_descriptors(0, descriptor_count, 1);
+      begin
+        // Look at STATUS while the first descriptor runs
+        wait (u_scoreboard.accepted_count > seq);
+        repeat (500) @(posedge clk);
+        ahb_read(STATUS, data, outcome);
+        if (outcome != OKAY || data[1:0] != 2'b10) begin
+          fail($sformatf("STATUS reads %h during a copy, expected BUSY only", data));
+        end
+      end
+    join
+    wait_axi_idle();
+    check_memory();
+
+    bytes_per_cycle = real'(u_scoreboard.payload_bytes[seq]) / real'(u_scoreboard.done_cycle[seq] - u_scoreboard.accept_cycle[seq]);
+    tiles = longint'(descriptor_words[1][111:96]) * longint'(descriptor_words[1][127:112]);
+    cycles_per_tile = real'(u_scoreboard.done_cycle[seq + 1] - u_scoreboard.accept_cycle[seq + 1]) / real'(tiles);
+    $display("%s: matched descriptor wrote %0d payload bytes in %0d cycles", test_name, u_scoreboard.payload_bytes[seq],
+             u_scoreboard.done_cycle[seq] - u_scoreboard.accept_cycle[seq]);
+    $display("%s: mismatched descriptor took %0d cycles for %0d tiles", test_name,
+             u_scoreboard.done_cycle[seq + 1] - u_scoreboard.accept_cycle[seq + 1], tiles);
+    $display("FIGURE matched_bytes_per_cycle %0.2f", bytes_per_cycle);
+    $display("FIGURE mismatched_cycles_per_tile %0.2f", cycles_per_tile);
+    if (bytes_per_cycle < 60.0) begin
+      $display("%s: matched_bytes_per_cycle %0.2f misses its goal of at least 60", test_name, bytes_per_cycle);
+    end
+    if (cycles_per_tile > 72.0) begin
+      $display("%s: mismatched_cycles_per_tile %0.2f misses its goal of at most 72", test_name, cycles_per_tile);
+    end
+    check_registers(32'h0);
+  endtask
+
+  // Run
+
+  // Cycles a run may take, about three times what it needs
+  function automatic longint watchdog_limit(input string name);
+    case (name)
+      "offsets": return 100000;
+      "workload": return 80000;
+      "matched_edges": return 60000;
+      "stress": return 50000;
+      "engine_reset", "fabric_reset": return 40000;
+      "burst", "table_reset": return 30000;
+      default: return 20000;
+    endcase
+  endfunction
+
+  // Take a stall setting from the plusargs, else the test's own
+  function automatic int setting(input string name, input int value);
+    int given;
+    if ($value$plusargs({name, "=%d"}, given)) begin
+      return given;
+    end
+    return value;
+  endfunction
+
+  // Set the memory's stall percentages and burst return
+  task automatic configure_memory(input int ar, input int r, input int aw, input int w, input int b, input int burst);
+    u_memory.ar_stall = setting("ar_stall", ar);
+    u_memory.r_gap = setting("r_gap", r);
+    u_memory.aw_stall = setting("aw_stall", aw);
+    u_memory.w_stall = setting("w_stall", w);
+    u_memory.b_gap = setting("b_gap", b);
+    u_memory.burst_mode = setting("burst", burst) != 0;
+    $display("%s: memory stalls ar %0d%% r %0d%% aw %0d%% w %0d%% b %0d%%, burst return %0d", test_name,
+             u_memory.ar_stall, u_memory.r_gap, u_memory.aw_stall, u_memory.w_stall, u_memory.b_gap,
+             u_memory.burst_mode);
+  endtask
+
+  task automatic finish_run();
+    repeat (10) @(posedge clk);
+    $display("%s: %0d descriptors done, %0d reads and %0d writes checked", test_name, u_scoreboard.done_count,
+             u_scoreboard.read_count, u_scoreboard.write_count);
+    if (all_failures() == 0) begin
+      $display("%s: finished at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d failures", test_name, all_failures());
+    end
+    $finish;
+  endtask
+
+  initial begin
+    cycle = 0;
+    failures = 0;
+    reset_acted = 0;
+    quiet = 1;
+    gap_max = 3;
+    reset_cycles = 0;
+    rst_n = 0;
+    hresetn = 0;
+    desc_valid = 0;
+    desc_data = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    watchdog_cycles = watchdog_limit(test_name);
+    u_scoreboard.label = test_name;
+    u_memory.label = test_name;
+    $display("%s: clk period %0.5f ns, hclk period %0.1f ns, watchdog at %0d cycles", test_name, period_ns,
+             HCLK_PERIOD, watchdog_cycles);
+
+    // Reset both sides
+    repeat (16) @(posedge clk);
+    fabric_reset_release();
+    engine_reset_release();
+    wait_engine_ready();
+    wait_status_running();
+
+    case (test_name)
+      "basic": begin
+        configure_memory(0, 0, 0, 0, 0, 0);
+        test_basic();
+      end
+      "offsets": begin
+        configure_memory(20, 20, 20, 20, 20, 0);
+        run_case("offsets", 0);
+        check_registers(32'h0);
+      end
+      "matched_edges": begin
+        configure_memory(0, 10, 0, 10, 0, 0);
+        run_case("matched_edges", 0);
+        check_registers(32'h0);
+      end
+      "burst": begin
+        configure_memory(0, 0, 0, 0, 0, 1);
+        run_case("burst", 0);
+        check_registers(32'h0);
+      end
+      "stress": begin
+        configure_memory(0, 0, 40, 40, 40, 0);
+        run_case("mixed", 0);
+        check_registers(32'h0);
+      end
+      "errors": begin
+        configure_memory(0, 0, 0, 0, 0, 0);
+        test_errors();
+      end
+      "engine_reset": begin
+        configure_memory(0, 0, 0, 0, 0, 0);
+        test_engine_reset();
+      end
+      "fabric_reset": begin
+        configure_memory(10, 10, 10, 10, 10, 0);
+        test_fabric_reset();
+      end
+      "table_reset": begin
+        configure_memory(0, 0, 0, 0, 0, 0);
+        test_table_reset();
+      end
+      "queue": begin
+        configure_memory(10, 10, 10, 10, 10, 0);
+        test_queue();
+      end
+      "workload": begin
+        configure_memory(0, 0, 0, 0, 0, 0);
+        test_workload();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

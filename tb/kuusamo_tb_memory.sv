@@ -1,0 +1,352 @@
+// AXI memory model
+
+`timescale 1ns/1ps
+
+module kuusamo_tb_memory (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         judge,
+  input  logic         engine_up,
+  input  logic [39:0]  axi_araddr,
+  input  logic         axi_arvalid,
+  output logic         axi_arready,
+  output logic [511:0] axi_rdata,
+  output logic [1:0]   axi_rresp,
+  output logic         axi_rvalid,
+  input  logic         axi_rready,
+  input  logic [39:0]  axi_awaddr,
+  input  logic         axi_awvalid,
+  output logic         axi_awready,
+  input  logic [511:0] axi_wdata,
+  input  logic [63:0]  axi_wstrb,
+  input  logic         axi_wvalid,
+  output logic         axi_wready,
+  output logic [1:0]   axi_bresp,
+  output logic         axi_bvalid,
+  input  logic         axi_bready
+);
+
+  localparam int LATENCY = 100;
+  localparam int LINES = 1 << 18;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  logic [511:0] lines [0:LINES-1];
+
+  // Stall percentages and burst return, set by the bench top
+  int  ar_stall;
+  int  aw_stall;
+  int  w_stall;
+  int  r_gap;
+  int  b_gap;
+  bit  burst_mode;
+
+  // Error injection, set by the bench top
+  int     read_error_beat;
+  bit     write_error_armed;
+  longint write_error_line;
+
+  // Counters
+  string  label;
+  longint cycle;
+  int     failures;
+  longint reads_accepted;
+  longint writes_committed;
+  int     read_errors_sent;
+  int     write_errors_sent;
+
+  // Pending transfers
+  longint       read_due [$];
+  logic [511:0] read_data [$];
+  logic [1:0]   read_resp [$];
+  longint       aw_time [$];
+  logic [17:0]  aw_line [$];
+  longint       w_time [$];
+  logic [511:0] w_data [$];
+  logic [63:0]  w_strobe [$];
+  longint       b_due [$];
+  logic [17:0]  b_line [$];
+  logic [511:0] b_data [$];
+  logic [63:0]  b_strobe [$];
+  logic [1:0]   b_resp [$];
+
+  bit bursting;
+
+  // Previous cycle, for the protocol checks
+  logic         last_rst_n;
+  logic         last_arvalid;
+  logic         last_arready;
+  logic [39:0]  last_araddr;
+  logic         last_awvalid;
+  logic         last_awready;
+  logic [39:0]  last_awaddr;
+  logic         last_wvalid;
+  logic         last_wready;
+  logic [511:0] last_wdata;
+  logic [63:0]  last_wstrb;
+  logic         last_r_taken;
+
+  initial begin
+    ar_stall = 0;
+    aw_stall = 0;
+    w_stall = 0;
+    r_gap = 0;
+    b_gap = 0;
+    burst_mode = 0;
+    read_error_beat = -1;
+    write_error_armed = 0;
+    write_error_line = 0;
+    label = "memory";
+    cycle = 0;
+    failures = 0;
+    reads_accepted = 0;
+    writes_committed = 0;
+    read_errors_sent = 0;
+    write_errors_sent = 0;
+    bursting = 0;
+    axi_arready = 0;
+    axi_awready = 0;
+    axi_wready = 0;
+    axi_rvalid = 0;
+    axi_rdata = '0;
+    axi_rresp = OKAY;
+    axi_bvalid = 0;
+    axi_bresp = OKAY;
+    last_rst_n = 0;
+    last_arvalid = 0;
+    last_arready = 0;
+    last_araddr = '0;
+    last_awvalid = 0;
+    last_awready = 0;
+    last_awaddr = '0;
+    last_wvalid = 0;
+    last_wready = 0;
+    last_wdata = '0;
+    last_wstrb = '0;
+    last_r_taken = 0;
+  end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: %s: %s (cycle %0d)", label, message, cycle);
+    failures++;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] value;
+    for (int k = 0; k < 16; k++) begin
+      value[32*k +: 32] = $urandom();
+    end
+    return value;
+  endfunction
+
+  // Clear and load the contents
+  task automatic load(input string path);
+    for (int i = 0; i < LINES; i++) begin
+      lines[i] = '0;
+    end
+    $readmemh(path, lines);
+  endtask
+
+  function automatic int pending();
+    return read_due.size() + aw_time.size() + w_time.size() + b_due.size() + (axi_rvalid ? 1 : 0) + (axi_bvalid ? 1 : 0);
+  endfunction
+
+  function automatic void flush();
+    read_due.delete();
+    read_data.delete();
+    read_resp.delete();
+    aw_time.delete();
+    aw_line.delete();
+    w_time.delete();
+    w_data.delete();
+    w_strobe.delete();
+    b_due.delete();
+    b_line.delete();
+    b_data.delete();
+    b_strobe.delete();
+    b_resp.delete();
+    bursting = 0;
+  endfunction
+
+  // Count beats whose latency has passed
+  function automatic int due_beats();
+    int count = 0;
+    foreach (read_due[i]) begin
+      if (read_due[i] > cycle) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  // Commit a write under its strobes
+  function automatic void commit(input logic [17:0] line, input logic [511:0] data, input logic [63:0] strobe);
+    for (int k = 0; k < 64; k++) begin
+      if (strobe[k]) begin
+        lines[line][8*k +: 8] = data[8*k +: 8];
+      end
+    end
+    writes_committed++;
+  endfunction
+
+  // Manager-side protocol checks
+  always @(posedge clk) begin
+    if (judge) begin
+      if ($isunknown({axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready})) begin
+        fail("a valid or ready output is unknown");
+      end
+      if (!rst_n && (axi_arvalid || axi_awvalid || axi_wvalid)) begin
+        fail($sformatf("valid during engine reset: arvalid %b awvalid %b wvalid %b", axi_arvalid, axi_awvalid, axi_wvalid));
+      end
+    end
+    if (judge && rst_n && last_rst_n) begin
+      if (last_arvalid && !last_arready && (!axi_arvalid || axi_araddr != last_araddr)) begin
+        fail($sformatf("arvalid dropped or araddr changed before arready (was %h, now valid %b addr %h)", last_araddr, axi_arvalid, axi_araddr));
+      end
+      if (last_awvalid && !last_awready && (!axi_awvalid || axi_awaddr != last_awaddr)) begin
+        fail($sformatf("awvalid dropped or awaddr changed before awready (was %h, now valid %b addr %h)", last_awaddr, axi_awvalid, axi_awaddr));
+      end
+      if (last_wvalid && !last_wready && (!axi_wvalid || axi_wdata != last_wdata || axi_wstrb != last_wstrb)) begin
+        fail("wvalid dropped or wdata or wstrb changed before wready");
+      end
+      if (axi_arvalid && axi_araddr[5:0] != 6'd0) begin
+        fail($sformatf("araddr %h is not 64-byte aligned", axi_araddr));
+      end
+      if (axi_awvalid && axi_awaddr[5:0] != 6'd0) begin
+        fail($sformatf("awaddr %h is not 64-byte aligned", axi_awaddr));
+      end
+      if (!axi_bready && (engine_up || axi_bvalid)) begin
+        fail("bready is low");
+      end
+      if (axi_rvalid && !axi_rready && !last_r_taken) begin
+        fail("rready low with rvalid high although no beat was taken in the cycle before");
+      end
+    end
+    last_rst_n <= rst_n;
+    last_arvalid <= axi_arvalid;
+    last_arready <= axi_arready;
+    last_araddr <= axi_araddr;
+    last_awvalid <= axi_awvalid;
+    last_awready <= axi_awready;
+    last_awaddr <= axi_awaddr;
+    last_wvalid <= axi_wvalid;
+    last_wready <= axi_wready;
+    last_wdata <= axi_wdata;
+    last_wstrb <= axi_wstrb;
+    last_r_taken <= axi_rvalid && axi_rready;
+  end
+
+  // Subordinate side
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      flush();
+      axi_arready <= 0;
+      axi_awready <= 0;
+      axi_wready <= 0;
+      axi_rvalid <= 0;
+      axi_rdata <= random_line();
+      axi_rresp <= 2'($urandom());
+      axi_bvalid <= 0;
+      axi_bresp <= 2'($urandom());
+    end else begin
+      // Take requests. A response is driven one cycle before it is due, so its handshake
+      // comes exactly LATENCY edges after the request's.
+      if (axi_arvalid && axi_arready) begin
+        read_due.push_back(cycle + LATENCY - 1);
+        read_data.push_back(lines[axi_araddr[23:6]]);
+        if (reads_accepted == longint'(read_error_beat)) begin
+          read_resp.push_back(SLVERR);
+        end else begin
+          read_resp.push_back(OKAY);
+        end
+        reads_accepted++;
+      end
+      if (axi_awvalid && axi_awready) begin
+        aw_time.push_back(cycle);
+        aw_line.push_back(axi_awaddr[23:6]);
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_time.push_back(cycle);
+        w_data.push_back(axi_wdata);
+        w_strobe.push_back(axi_wstrb);
+      end
+
+      // Pair address and data into write responses
+      while (aw_time.size() > 0 && w_time.size() > 0) begin
+        automatic longint start = (aw_time[0] > w_time[0]) ? aw_time[0] : w_time[0];
+        automatic logic [17:0] line = aw_line.pop_front();
+        void'(aw_time.pop_front());
+        void'(w_time.pop_front());
+        b_due.push_back(start + LATENCY - 1);
+        b_line.push_back(line);
+        b_data.push_back(w_data.pop_front());
+        b_strobe.push_back(w_strobe.pop_front());
+        if (write_error_armed && longint'(line) == write_error_line) begin
+          b_resp.push_back(SLVERR);
+          write_error_armed = 0;
+        end else begin
+          b_resp.push_back(OKAY);
+        end
+      end
+
+      // Return read data
+      if (axi_rvalid && axi_rready) begin
+        axi_rvalid <= 0;
+        axi_rdata <= random_line();
+        axi_rresp <= 2'($urandom());
+      end
+      if (burst_mode && !bursting && read_due.size() > 0) begin
+        bursting = due_beats() >= 16 || (read_due.size() > 0 && cycle - read_due[0] >= 48);
+      end
+      if (!axi_rvalid || axi_rready) begin
+        if (read_due.size() > 0 && read_due[0] <= cycle && (!burst_mode || bursting) && (burst_mode || !chance(r_gap))) begin
+          automatic logic [1:0] response = read_resp.pop_front();
+          void'(read_due.pop_front());
+          axi_rvalid <= 1;
+          axi_rdata <= read_data.pop_front();
+          axi_rresp <= response;
+          if (response != OKAY) begin
+            read_errors_sent++;
+          end
+        end
+      end
+      if (burst_mode && (read_due.size() == 0 || read_due[0] > cycle)) begin
+        bursting = 0;
+      end
+
+      // Return write responses and commit the data
+      if (axi_bvalid && axi_bready) begin
+        axi_bvalid <= 0;
+        axi_bresp <= 2'($urandom());
+      end
+      if (!axi_bvalid || axi_bready) begin
+        if (b_due.size() > 0 && b_due[0] <= cycle && !chance(b_gap)) begin
+          automatic logic [1:0] response = b_resp.pop_front();
+          automatic logic [17:0] line = b_line.pop_front();
+          automatic logic [511:0] data = b_data.pop_front();
+          automatic logic [63:0] strobe = b_strobe.pop_front();
+          void'(b_due.pop_front());
+          axi_bvalid <= 1;
+          axi_bresp <= response;
+          // A failed write is not committed, so the case shows whether the engine relied on it
+          if (response == OKAY) begin
+            commit(line, data, strobe);
+          end else begin
+            write_errors_sent++;
+          end
+        end
+      end
+
+      axi_arready <= !chance(ar_stall);
+      axi_awready <= !chance(aw_stall);
+      axi_wready <= !chance(w_stall);
+    end
+  end
+
+endmodule
