@@ -116,7 +116,8 @@ of the previous descriptor, so a descriptor always sees the results of the
 ones before it. ``desc_done`` is high for one cycle with the descriptor's tag
 on ``desc_done_tag`` after the last write response of that descriptor has
 been received. A refused descriptor also completes in order, a fixed
-number of cycles after it starts.
+number of cycles after the previous descriptor has completed. ``CTRL.PAUSE``
+holds refused descriptors like any other.
 
 The queue holds two descriptors. ``desc_ready`` is low during an engine
 reset and until the last lane has left it.
@@ -179,8 +180,9 @@ protocol's defaults (``AxLEN`` 0, ``AxSIZE`` 6, ``AxBURST`` INCR, ``AxID``
 ``axi_wvalid`` before the handshake, and tracks the AW and W handshakes
 apart, so either may complete first. Read data returns in request order,
 since there is one ID. ``axi_bready`` is high except during an engine
-reset, and ``axi_rready`` is low during it too, because no port accepts a
-transfer while the logic behind it is in reset. ``axi_rready`` is low
+reset and for a few cycles after it, and ``axi_rready`` is low then too,
+because no port accepts a transfer while the logic behind it is in reset.
+Both are high from the cycle in which ``desc_ready`` first rises. ``axi_rready`` is low
 only in a cycle after the lane that owns the next beat took a beat, because
 a lane can take a beat every other cycle.
 
@@ -205,7 +207,8 @@ address   name         access reset    contents
 ========= ============ ====== ======== ==================================================
 
 ``ERROR`` and ``DONE_COUNT`` follow events of the ``clk`` domain a few
-``hclk`` cycles late. No event is lost, however close together they come.
+``hclk`` cycles late. No event is lost, however close together they come,
+except that completions while ``hresetn`` is low are not counted.
 
 Surface table
 ~~~~~~~~~~~~~
@@ -236,7 +239,8 @@ Resets
 ``rst_n`` resets every ``clk`` register through a synchronizer, and the
 lanes through three more register stages in the top and one in the lane.
 ``desc_ready`` can rise on the same edge on which the lanes leave reset. An engine reset stops all engine work
-at once. Writes in flight on AXI are abandoned, and the interconnect is reset
+within 8 cycles of ``rst_n`` falling, which is its shortest allowed length:
+from then on every valid output, ``desc_ready`` and ``desc_done`` are low. Writes in flight on AXI are abandoned, and the interconnect is reset
 with the engine, so no response from before the reset arrives after it. The
 descriptor queue and the surface table are cleared. The ``hclk`` registers
 keep their values, and ``STATUS.ENGINE_RESET`` reads 1 until the engine has
@@ -249,7 +253,8 @@ surface table running.
 ======================================== ===================================================
 case                                     outcome
 ======================================== ===================================================
-surface-table access during engine reset ERROR response, no effect
+surface-table access while               ERROR response, no effect
+``STATUS.ENGINE_RESET`` reads 1
 engine reset before the access is        ERROR response, no effect
 carried out
 engine reset after the access is         write: the table is cleared by the reset;

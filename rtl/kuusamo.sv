@@ -1,7 +1,7 @@
 // Kuusamo-CE top level
 
 module kuusamo #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

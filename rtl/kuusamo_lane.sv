@@ -119,9 +119,10 @@ module kuusamo_lane (
   // Tile buffer and reader
   logic         buffer_read0_valid;
   logic         buffer_read0_ready;
+  logic [7:0]   buffer_read0_address;
   logic         buffer_read1_valid;
   logic         buffer_read1_ready;
-  logic [7:0]   buffer_read_address;
+  logic [7:0]   buffer_read1_address;
   logic [255:0] buffer_read_data;
   logic         row_valid;
   logic         row_ready;
@@ -139,6 +140,10 @@ module kuusamo_lane (
   logic [127:0] stat1_data;
   logic         ring0_free;
   logic         ring1_free;
+  logic         ring0_spare;
+  logic         ring1_spare;
+  logic         ring0_want;
+  logic         ring1_want;
   logic         ring0_write;
   logic         ring1_write;
   logic [7:0]   ring0_address;
@@ -369,9 +374,10 @@ module kuusamo_lane (
     .consume_position (consume_position),
     .read0_valid      (buffer_read0_valid),
     .read0_ready      (buffer_read0_ready),
+    .read0_address    (buffer_read0_address),
     .read1_valid      (buffer_read1_valid),
     .read1_ready      (buffer_read1_ready),
-    .read_address     (buffer_read_address),
+    .read1_address    (buffer_read1_address),
     .read_data        (buffer_read_data),
     .row_valid        (row_valid),
     .row_ready        (row_ready),
@@ -401,6 +407,10 @@ module kuusamo_lane (
     .own1_ready     (own1_buffer_ready),
     .own1_address   ({1'b1, own1_block, own1_sector}),
     .own1_data      (own1_data),
+    .ring0_want     (ring0_want),
+    .ring1_want     (ring1_want),
+    .ring0_spare    (ring0_spare),
+    .ring1_spare    (ring1_spare),
     .ring0_free     (ring0_free),
     .ring0_write    (ring0_write),
     .ring0_address  (ring0_address),
@@ -411,9 +421,10 @@ module kuusamo_lane (
     .ring1_data     (ring1_data),
     .read0_valid    (buffer_read0_valid),
     .read0_ready    (buffer_read0_ready),
+    .read0_address  (buffer_read0_address),
     .read1_valid    (buffer_read1_valid),
     .read1_ready    (buffer_read1_ready),
-    .read_address   (buffer_read_address),
+    .read1_address  (buffer_read1_address),
     .read_data      (buffer_read_data),
     .stat0_valid    (stat0_valid),
     .stat0_block    (stat0_block),
@@ -527,6 +538,10 @@ module kuusamo_lane (
     .token_received (token_received),
     .free0          (ring0_free),
     .free1          (ring1_free),
+    .spare0         (ring0_spare),
+    .spare1         (ring1_spare),
+    .want0          (ring0_want),
+    .want1          (ring1_want),
     .write0         (ring0_write),
     .address0       (ring0_address),
     .data0          (ring0_data),

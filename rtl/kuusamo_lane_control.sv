@@ -61,6 +61,11 @@ module kuusamo_lane_control (
   localparam logic [1:0] WALK_ZERO = 2'd2;
   localparam logic [1:0] WALK_DESTINATION = 2'd3;
 
+  // The codes are read four cycles after the last statistics input, which
+  // follows the last write into slot B by one cycle. The recompressor's codes
+  // are final three cycles after that input, and the fourth cycle is margin.
+  localparam logic [1:0] SETTLED = 2'd3;
+
   typedef enum logic [2:0] {
     IDLE,
     MATCHED,
@@ -139,7 +144,7 @@ module kuusamo_lane_control (
         pass_entry <= head_job[152:115];
       end
 
-      started <= head_pop | (state == SETTLE & settle == 2'd3 & ~pass_dst_compressed)
+      started <= head_pop | (state == SETTLE & settle == SETTLED & ~pass_dst_compressed)
                | (state == ENTRY & entry_done & ~entry_failed);
 
       if (started) begin
@@ -176,12 +181,12 @@ module kuusamo_lane_control (
           settle <= '0;
         end
 
-        // Give the recompressor time to settle its codes
+        // Wait for the recompressor's codes
         SETTLE: begin
           settle <= settle + 2'd1;
-          if (settle == 2'd3 && pass_dst_compressed) begin
+          if (settle == SETTLED && pass_dst_compressed) begin
             state <= ENTRY;
-          end else if (settle == 2'd3) begin
+          end else if (settle == SETTLED) begin
             state <= SECOND;
           end
         end
@@ -213,7 +218,7 @@ module kuusamo_lane_control (
   assign packer_start = started & ((state == MATCHED) | (state == SECOND));
   assign ring_start = started & (state == FIRST);
   assign recompress_clear = ring_start & pass_own;
-  assign entry_start = (state == SETTLE) & (settle == 2'd3) & pass_dst_compressed;
+  assign entry_start = (state == SETTLE) & (settle == SETTLED) & pass_dst_compressed;
   assign first_pass = state == FIRST;
   assign second_pass = state == SECOND;
   assign ring_enable = first_pass & ~started;

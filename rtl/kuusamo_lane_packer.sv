@@ -252,7 +252,7 @@ module kuusamo_lane_packer (
     end
   end
 
-  // Register the grant and send the oldest beat of its kind in the next cycle
+  // Register the grant and load the oldest beat of its kind a cycle later
   always_ff @(posedge clk) begin
     grant_valid <= wreq_grant;
     grant_meta <= wreq_grant_meta;

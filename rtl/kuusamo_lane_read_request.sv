@@ -44,7 +44,7 @@ module kuusamo_lane_read_request (
 );
 
   localparam int DEPTH = 32;
-  localparam int THRESHOLD = 40;
+  localparam int FILL_START = 40;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -67,6 +67,9 @@ module kuusamo_lane_read_request (
   logic         block_end;
   logic         unit_end;
   logic [1:0]   distance;
+  logic         passed;
+  logic         matched_free;
+  logic         mismatched_free;
   logic         slot_free;
   logic         ready_previous;
   logic         valid_previous;
@@ -97,14 +100,14 @@ module kuusamo_lane_read_request (
   assign unit_end = block_end & (block == 4'd15);
 
   // Wait for the consumer of the slot's previous tile to pass this row pair.
-  // A mismatched fill waits until the first pass has read the whole source
-  // tile, so that its beats land while the metadata write and the second
-  // pass leave the tile buffer idle.
+  // A mismatched fill also waits until the first pass has read blocks 0 to
+  // 9, so that most of its beats land while the metadata write waits for its
+  // response and not in the first pass.
   assign distance = fill_unit - consume_unit;
-  assign slot_free = matched ? ((distance < 2'd2) | ((distance == 2'd2) & (consume_position > {1'b0, block, beat})))
-                             : ((distance == 2'd0)
-                                | ((distance == 2'd1) & (consume_position >= 7'(THRESHOLD))
-                                   & (consume_position > {1'b0, block, beat})));
+  assign passed = consume_position > {1'b0, block, beat};
+  assign matched_free = (distance < 2'd2) | ((distance == 2'd2) & passed);
+  assign mismatched_free = (distance == 2'd0) | ((distance == 2'd1) & passed & (consume_position >= 7'(FILL_START)));
+  assign slot_free = matched ? matched_free : mismatched_free;
 
   assign issue_line = request_free & room & line_valid;
   assign issue_beat = request_free & room & ~line_valid & (state == BEATS) & slot_free;

@@ -27,17 +27,44 @@ module kuusamo_lane_recompress (
 
   import kuusamo_lane_pkg::*;
 
-  // Per-channel minimum and maximum of two pixels from one comparison each
-  function automatic logic [63:0] pair_range(input logic [31:0] left, input logic [31:0] right);
+  // Per-channel minimum and maximum of four pixels, {max, min}. All six pairs
+  // are compared at once, and each comparison serves both results, since
+  // equal values may come from either pixel.
+  function automatic logic [63:0] quad_range(input logic [127:0] pixels);
     logic [63:0] range;
+    logic [7:0]  value [4];
+    logic        later_smaller [4][4];
+    logic        is_min;
+    logic        is_max;
 
+    range = '0;
     for (int channel = 0; channel < 4; channel++) begin
-      if (left[8*channel +: 8] < right[8*channel +: 8]) begin
-        range[8*channel +: 8] = left[8*channel +: 8];
-        range[32 + 8*channel +: 8] = right[8*channel +: 8];
-      end else begin
-        range[8*channel +: 8] = right[8*channel +: 8];
-        range[32 + 8*channel +: 8] = left[8*channel +: 8];
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        value[pixel] = pixels[32*pixel + 8*channel +: 8];
+      end
+      for (int first = 0; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          later_smaller[first][second] = (first < second) && (value[second] < value[first]);
+        end
+      end
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        is_min = 1'b1;
+        is_max = 1'b1;
+        for (int other = 0; other < 4; other++) begin
+          if (other > pixel) begin
+            is_min = is_min && !later_smaller[pixel][other];
+            is_max = is_max && later_smaller[pixel][other];
+          end else if (other < pixel) begin
+            is_min = is_min && later_smaller[other][pixel];
+            is_max = is_max && !later_smaller[other][pixel];
+          end
+        end
+        if (is_min) begin
+          range[8*channel +: 8] = range[8*channel +: 8] | value[pixel];
+        end
+        if (is_max) begin
+          range[32 + 8*channel +: 8] = range[32 + 8*channel +: 8] | value[pixel];
+        end
       end
     end
     return range;
@@ -101,10 +128,7 @@ module kuusamo_lane_recompress (
   logic [1:0]   stat_valid;
   logic [15:0]  stat_onehot [2];
   logic         stat_same;
-  logic [63:0]  low_pair [2];
-  logic [63:0]  high_pair [2];
-  logic [63:0]  low_range [2];
-  logic [63:0]  high_range [2];
+  logic [63:0]  stat_range [2];
   logic [31:0]  read_min [2];
   logic [31:0]  read_max [2];
 
@@ -141,10 +165,7 @@ module kuusamo_lane_recompress (
   // Reduce each half over its four pixels
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      low_pair[port] = pair_range(stat_data[port][31:0], stat_data[port][63:32]);
-      high_pair[port] = pair_range(stat_data[port][95:64], stat_data[port][127:96]);
-      low_range[port] = pair_range(low_pair[port][31:0], high_pair[port][31:0]);
-      high_range[port] = pair_range(low_pair[port][63:32], high_pair[port][63:32]);
+      stat_range[port] = quad_range(stat_data[port]);
       stat_onehot[port] = 16'(1) << stat_block[port];
     end
     stat_same = stat_valid[0] && stat_valid[1] && (stat_block[0] == stat_block[1]);
@@ -191,8 +212,8 @@ module kuusamo_lane_recompress (
   always_ff @(posedge clk) begin
     reduced_same <= stat_same;
     for (int port = 0; port < 2; port++) begin
-      reduced_min[port] <= low_range[port][31:0];
-      reduced_max[port] <= high_range[port][63:32];
+      reduced_min[port] <= stat_range[port][31:0];
+      reduced_max[port] <= stat_range[port][63:32];
       old_min[port] <= read_min[port];
       old_max[port] <= read_max[port];
     end

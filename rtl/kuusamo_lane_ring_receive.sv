@@ -18,9 +18,14 @@ module kuusamo_lane_ring_receive (
   input  logic         dst_quad,
   output logic         token_received,
 
-  // halves into slot B, one a macro
+  // halves into slot B, one a macro. The oldest half goes ahead of the
+  // reader, the second one after it.
   input  logic         free0,
   input  logic         free1,
+  input  logic         spare0,
+  input  logic         spare1,
+  output logic         want0,
+  output logic         want1,
   output logic         write0,
   output logic [7:0]   address0,
   output logic [127:0] data0,
@@ -49,6 +54,8 @@ module kuusamo_lane_ring_receive (
   logic         fire0;
   logic         fire1;
   logic [1:0]   free;
+  logic [1:0]   spare;
+  logic         head_ready;
   logic         macro0;
   logic         macro1;
 
@@ -101,13 +108,16 @@ module kuusamo_lane_ring_receive (
 
   // Write the oldest half, and the next one too when it goes to the other macro
   assign free = {free1, free0};
+  assign spare = {spare1, spare0};
   assign macro0 = queue[0][0];
   assign macro1 = queue[1][0];
   assign token_pop = enable & ~token_received & (count != 4'd0) & head_token;
-  assign fire0 = enable & ~token_received & (count != 4'd0) & ~head_token
-               & (queue_count != 3'd0) & free[macro0];
+  assign head_ready = enable & ~token_received & (count != 4'd0) & ~head_token & (queue_count != 3'd0);
+  assign want0 = head_ready & ~macro0;
+  assign want1 = head_ready & macro0;
+  assign fire0 = head_ready & free[macro0];
   assign fire1 = fire0 & (count > 4'd1) & ~next_token & (queue_count > 3'd1)
-               & (macro1 != macro0) & free[macro1];
+               & (macro1 != macro0) & spare[macro1];
   assign pops = {1'b0, fire0 | token_pop} + {1'b0, fire1};
 
   assign write0 = (fire0 & ~macro0) | (fire1 & ~macro1);

@@ -21,6 +21,10 @@ module kuusamo_lane_tile_buffer (
   input  logic [127:0] own1_data,
 
   // ring halves into slot B
+  input  logic         ring0_want,
+  input  logic         ring1_want,
+  output logic         ring0_spare,
+  output logic         ring1_spare,
   output logic         ring0_free,
   input  logic         ring0_write,
   input  logic [7:0]   ring0_address,
@@ -33,9 +37,10 @@ module kuusamo_lane_tile_buffer (
   // half-row reads, one a macro, data in the next cycle
   input  logic         read0_valid,
   output logic         read0_ready,
+  input  logic [7:0]   read0_address,
   input  logic         read1_valid,
   output logic         read1_ready,
-  input  logic [7:0]   read_address,
+  input  logic [7:0]   read1_address,
   output logic [255:0] read_data,
 
   // halves written into slot B, one cycle later
@@ -52,6 +57,7 @@ module kuusamo_lane_tile_buffer (
   logic [7:0]   own_address [2];
   logic [127:0] own_data [2];
   logic         ring_write [2];
+  logic         ring_want [2];
   logic [7:0]   ring_address [2];
   logic [127:0] ring_data [2];
   logic         half_write [2];
@@ -60,6 +66,7 @@ module kuusamo_lane_tile_buffer (
   logic         read_valid [2];
   logic         read_ready [2];
   logic         read_fire [2];
+  logic [7:0]   read_address [2];
   logic [1:0]   stat_clock;
   logic         stat_valid [2];
   logic [3:0]   stat_block [2];
@@ -72,6 +79,8 @@ module kuusamo_lane_tile_buffer (
   assign own_address[1] = own1_address;
   assign own_data[0] = own0_data;
   assign own_data[1] = own1_data;
+  assign ring_want[0] = ring0_want;
+  assign ring_want[1] = ring1_want;
   assign ring_write[0] = ring0_write;
   assign ring_write[1] = ring1_write;
   assign ring_address[0] = ring0_address;
@@ -80,28 +89,34 @@ module kuusamo_lane_tile_buffer (
   assign ring_data[1] = ring1_data;
   assign read_valid[0] = read0_valid;
   assign read_valid[1] = read1_valid;
+  assign read_address[0] = read0_address;
+  assign read_address[1] = read1_address;
   assign read0_ready = read_ready[0];
   assign read1_ready = read_ready[1];
 
-  // Give each macro to the unpack, then own halves, then ring halves, then reads
+  // Give each macro to the unpack, then own halves, then the oldest ring
+  // half, then reads, then the second ring half. Reads yield to what the
+  // ring wants and not to what it writes, because the ring decides late.
   assign own0_ready = ~unpack_valid;
   assign own1_ready = ~unpack_valid;
   assign ring0_free = ~unpack_valid & ~own0_valid;
   assign ring1_free = ~unpack_valid & ~own1_valid;
+  assign ring0_spare = ring0_free & ~read0_valid;
+  assign ring1_spare = ring1_free & ~read1_valid;
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     assign own_fire[m] = own_valid[m] & ~unpack_valid;
     assign half_write[m] = own_fire[m] | ring_write[m];
     assign half_address[m] = own_fire[m] ? own_address[m] : ring_address[m];
     assign half_data[m] = own_fire[m] ? own_data[m] : ring_data[m];
-    assign read_ready[m] = ~unpack_valid & ~half_write[m];
+    assign read_ready[m] = ~unpack_valid & ~own_fire[m] & ~ring_want[m];
     assign read_fire[m] = read_valid[m] & read_ready[m];
 
     kuusamo_sram_256x128 u_macro (
       .clk        (clk),
       .enable     (unpack_valid | half_write[m] | read_fire[m]),
       .write      (unpack_valid | half_write[m]),
-      .address    (unpack_valid ? unpack_address : (half_write[m] ? half_address[m] : read_address)),
+      .address    (unpack_valid ? unpack_address : (read_fire[m] ? read_address[m] : half_address[m])),
       .write_data (unpack_valid ? unpack_data[128*m +: 128] : half_data[m]),
       .read_data  (macro_read[m])
     );

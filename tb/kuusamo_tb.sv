@@ -4,7 +4,7 @@
 
 module kuusamo_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int SCAN_WIDTH = 4 * LANES + 5;
   localparam int MEMORY_LINES = 1 << 18;
   localparam int MAX_DESCRIPTORS = 256;
@@ -787,14 +787,15 @@ module kuusamo_tb;
     // Run the case again from a fresh table
     run_case("basic", 0);
 
-    // Reset while lanes stall on wready
+    // Reset while lanes of the mismatched copy stall on wready
     load_case("basic");
     program_table();
-    u_memory.w_stall = 100;
     first_done = u_scoreboard.done_count;
     fork
       send_descriptors(0, descriptor_count, 0);
     join_none
+    wait_done(first_done + 1);
+    u_memory.w_stall = 100;
     while (!axi_wvalid) begin
       @(posedge clk);
     end
@@ -966,6 +967,32 @@ module kuusamo_tb;
     return 0;
   endfunction
 
+  // Offer, while paused, two empty descriptors that name four entries, and write every entry.
+  // The second call swaps the pairs, so each entry is named from both places of the queue.
+  task automatic check_named_entries(input int first_entry, input bit swap);
+    int first_done = u_scoreboard.done_count;
+    write_expect(CTRL, 32'h1, OKAY);
+    settle();
+    for (int n = 0; n < 2; n++) begin
+      int pair = swap ? 1 - n : n;
+      logic [2:0] source = 3'(first_entry + 2 * pair);
+      logic [2:0] destination = 3'(first_entry + 2 * pair + 1);
+      send_descriptor({16'd1, 16'd0, 64'd0, 15'd0, 3'd0, destination, source, 8'(8'hd0 + first_entry + n)});
+    end
+    repeat (20) @(posedge clk);
+    for (int entry = 0; entry < 8; entry++) begin
+      bit named = entry >= first_entry && entry < first_entry + 4;
+      write_expect(table_address(5 * entry + 4), surface_words[5 * entry + 4], named ? ERROR : OKAY);
+    end
+    if (u_scoreboard.done_count != first_done) begin
+      fail($sformatf("%0d descriptors completed while paused", u_scoreboard.done_count - first_done));
+    end
+    write_expect(CTRL, 32'h0, OKAY);
+    wait_done(first_done + 2);
+    $display("%s: writes to entries %0d to %0d refused while descriptors named them", test_name, first_entry,
+             first_entry + 3);
+  endtask
+
   task automatic test_queue();
     int first_done;
     int accepted;
@@ -977,6 +1004,10 @@ module kuusamo_tb;
 
     load_case("queue");
     program_table();
+    for (int first_entry = 0; first_entry < 8; first_entry += 4) begin
+      check_named_entries(first_entry, 0);
+      check_named_entries(first_entry, 1);
+    end
     write_expect(CTRL, 32'h1, OKAY);
     read_expect(CTRL, 32'h1, 32'h1);
     settle();
@@ -1097,23 +1128,30 @@ module kuusamo_tb;
     return value;
   endfunction
 
-  // Set the memory's stall percentages and burst return
-  task automatic configure_memory(input int ar, input int r, input int aw, input int w, input int b, input int burst);
+  // Set the memory's stalls, each a percentage and a longest length in cycles, and burst return
+  task automatic configure_memory(input int ar, input int r, input int aw, input int w, input int b, input int burst,
+                                  input int b_length = 1);
     u_memory.ar_stall = setting("ar_stall", ar);
     u_memory.r_gap = setting("r_gap", r);
     u_memory.aw_stall = setting("aw_stall", aw);
     u_memory.w_stall = setting("w_stall", w);
     u_memory.b_gap = setting("b_gap", b);
+    u_memory.ar_length = setting("ar_length", 1);
+    u_memory.r_length = setting("r_length", 1);
+    u_memory.aw_length = setting("aw_length", 1);
+    u_memory.w_length = setting("w_length", 1);
+    u_memory.b_length = setting("b_length", b_length);
     u_memory.burst_mode = setting("burst", burst) != 0;
-    $display("%s: memory stalls ar %0d%% r %0d%% aw %0d%% w %0d%% b %0d%%, burst return %0d", test_name,
+    $display("%s: memory stalls ar %0d%% r %0d%% aw %0d%% w %0d%% b %0d%% up to %0d cycles, burst return %0d", test_name,
              u_memory.ar_stall, u_memory.r_gap, u_memory.aw_stall, u_memory.w_stall, u_memory.b_gap,
-             u_memory.burst_mode);
+             u_memory.b_length, u_memory.burst_mode);
   endtask
 
   task automatic finish_run();
     repeat (10) @(posedge clk);
-    $display("%s: %0d descriptors done, %0d reads and %0d writes checked", test_name, u_scoreboard.done_count,
-             u_scoreboard.read_count, u_scoreboard.write_count);
+    $display("%s: %0d descriptors done, %0d reads and %0d writes checked, at most %0d reads and %0d writes in flight",
+             test_name, u_scoreboard.done_count, u_scoreboard.read_count, u_scoreboard.write_count, u_memory.most_reads,
+             u_memory.most_writes);
     if (all_failures() == 0) begin
       $display("%s: finished at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
@@ -1177,7 +1215,8 @@ module kuusamo_tb;
         check_registers(32'h0);
       end
       "stress": begin
-        configure_memory(0, 0, 40, 40, 40, 0);
+        // Pause write responses for up to 60 cycles, so writes pile up behind them
+        configure_memory(0, 0, 30, 30, 4, 0, 60);
         run_case("mixed", 0);
         check_registers(32'h0);
       end

@@ -33,12 +33,18 @@ module kuusamo_tb_memory (
 
   logic [511:0] lines [0:LINES-1];
 
-  // Stall percentages and burst return, set by the bench top
+  // Stalls and burst return, set by the bench top. A stall starts in the given percentage
+  // of cycles and lasts from 1 to the given number of cycles.
   int  ar_stall;
   int  aw_stall;
   int  w_stall;
   int  r_gap;
   int  b_gap;
+  int  ar_length;
+  int  aw_length;
+  int  w_length;
+  int  r_length;
+  int  b_length;
   bit  burst_mode;
 
   // Error injection, set by the bench top
@@ -54,6 +60,8 @@ module kuusamo_tb_memory (
   longint writes_committed;
   int     read_errors_sent;
   int     write_errors_sent;
+  int     most_reads;
+  int     most_writes;
 
   // Pending transfers
   longint       read_due [$];
@@ -71,6 +79,13 @@ module kuusamo_tb_memory (
   logic [1:0]   b_resp [$];
 
   bit bursting;
+
+  // Cycles left of each stall
+  int ar_left;
+  int aw_left;
+  int w_left;
+  int r_left;
+  int b_left;
 
   // Previous cycle, for the protocol checks
   logic         last_rst_n;
@@ -92,6 +107,16 @@ module kuusamo_tb_memory (
     w_stall = 0;
     r_gap = 0;
     b_gap = 0;
+    ar_length = 1;
+    aw_length = 1;
+    w_length = 1;
+    r_length = 1;
+    b_length = 1;
+    ar_left = 0;
+    aw_left = 0;
+    w_left = 0;
+    r_left = 0;
+    b_left = 0;
     burst_mode = 0;
     read_error_beat = -1;
     write_error_armed = 0;
@@ -103,6 +128,8 @@ module kuusamo_tb_memory (
     writes_committed = 0;
     read_errors_sent = 0;
     write_errors_sent = 0;
+    most_reads = 0;
+    most_writes = 0;
     bursting = 0;
     axi_arready = 0;
     axi_awready = 0;
@@ -133,6 +160,19 @@ module kuusamo_tb_memory (
 
   function automatic bit chance(input int percent);
     return $urandom_range(99, 0) < percent;
+  endfunction
+
+  // Decide whether a channel stalls in this cycle
+  function automatic bit stall(ref int left, input int percent, input int length);
+    if (left > 0) begin
+      left--;
+      return 1;
+    end
+    if (chance(percent)) begin
+      left = $urandom_range(length > 1 ? length : 1, 1) - 1;
+      return 1;
+    end
+    return 0;
   endfunction
 
   function automatic logic [511:0] random_line();
@@ -295,6 +335,14 @@ module kuusamo_tb_memory (
         end
       end
 
+      // Note the most transfers waiting for a response
+      if (read_due.size() > most_reads) begin
+        most_reads = read_due.size();
+      end
+      if (b_due.size() > most_writes) begin
+        most_writes = b_due.size();
+      end
+
       // Return read data
       if (axi_rvalid && axi_rready) begin
         axi_rvalid <= 0;
@@ -305,7 +353,7 @@ module kuusamo_tb_memory (
         bursting = due_beats() >= 16 || (read_due.size() > 0 && cycle - read_due[0] >= 48);
       end
       if (!axi_rvalid || axi_rready) begin
-        if (read_due.size() > 0 && read_due[0] <= cycle && (!burst_mode || bursting) && (burst_mode || !chance(r_gap))) begin
+        if (read_due.size() > 0 && read_due[0] <= cycle && (!burst_mode || bursting) && (burst_mode || !stall(r_left, r_gap, r_length))) begin
           automatic logic [1:0] response = read_resp.pop_front();
           void'(read_due.pop_front());
           axi_rvalid <= 1;
@@ -326,7 +374,7 @@ module kuusamo_tb_memory (
         axi_bresp <= 2'($urandom());
       end
       if (!axi_bvalid || axi_bready) begin
-        if (b_due.size() > 0 && b_due[0] <= cycle && !chance(b_gap)) begin
+        if (b_due.size() > 0 && b_due[0] <= cycle && !stall(b_left, b_gap, b_length)) begin
           automatic logic [1:0] response = b_resp.pop_front();
           automatic logic [17:0] line = b_line.pop_front();
           automatic logic [511:0] data = b_data.pop_front();
@@ -343,9 +391,9 @@ module kuusamo_tb_memory (
         end
       end
 
-      axi_arready <= !chance(ar_stall);
-      axi_awready <= !chance(aw_stall);
-      axi_wready <= !chance(w_stall);
+      axi_arready <= !stall(ar_left, ar_stall, ar_length);
+      axi_awready <= !stall(aw_left, aw_stall, aw_length);
+      axi_wready <= !stall(w_left, w_stall, w_length);
     end
   end
 
