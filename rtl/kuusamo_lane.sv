@@ -440,6 +440,7 @@ module kuusamo_lane (
   kuusamo_lane_decompress u_decompress (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .row_valid    (row_valid & first_pass),
     .row_ready    (decompress_ready),
     .row_code     (row_code),
@@ -453,6 +454,7 @@ module kuusamo_lane (
   kuusamo_lane_crossbar u_crossbar (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .offset        (pass_offset),
     .src_quad      (pass_src_quad),
     .dst_quad      (pass_dst_quad),
@@ -483,6 +485,7 @@ module kuusamo_lane (
   kuusamo_lane_recompress u_recompress (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .force_raw    (~pass_dst_compressed),
     .clear        (recompress_clear),
     .stat0_valid  (stat0_valid),

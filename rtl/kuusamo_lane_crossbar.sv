@@ -3,6 +3,7 @@
 module kuusamo_lane_crossbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [2:0]   offset,
   input  logic         src_quad,
   input  logic         dst_quad,
@@ -161,11 +162,25 @@ module kuusamo_lane_crossbar (
     for (int index = 0; index < HALVES; index++) begin
       destination[index] <= destination_next[index];
     end
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (accept && tail == 2'(slot)) begin
-        slot_data[slot] <= sector_data;
-      end
+  end
+
+  // Load each slot through its own clock gate
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic         slot_clock;
+    logic [255:0] held;
+
+    kuusamo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((accept && tail == 2'(slot)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      held <= sector_data;
     end
+
+    assign slot_data[slot] = held;
   end
 
   // Drive each port from its chosen half

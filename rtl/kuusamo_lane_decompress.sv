@@ -3,6 +3,7 @@
 module kuusamo_lane_decompress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         row_valid,
   output logic         row_ready,
   input  logic [1:0]   row_code,
@@ -34,7 +35,7 @@ module kuusamo_lane_decompress (
   logic         raw;
   logic         output_free;
   logic         pending;
-  logic         issue;
+  logic         send;
   logic         last_of_block;
   logic         last_of_row;
 
@@ -92,10 +93,10 @@ module kuusamo_lane_decompress (
   // Issue the sectors that end in the offered row, and take the row with the last
   assign output_free = !sector_valid || sector_ready;
   assign pending = row_valid && (sector_last_row(row_code, next_sector) == row_index);
-  assign issue = pending && output_free;
+  assign send = pending && output_free;
   assign last_of_block = (next_sector == 3'd7);
   assign last_of_row = last_of_block || (sector_last_row(row_code, following) != row_index);
-  assign row_ready = issue && last_of_row;
+  assign row_ready = send && last_of_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,14 +106,14 @@ module kuusamo_lane_decompress (
       sector_valid <= 1'b0;
       sector_index <= '0;
     end else begin
-      if (issue) begin
+      if (send) begin
         next_sector <= following;
         start_word <= next_start_word;
       end
 
-      if (issue && last_of_block) begin
+      if (send && last_of_block) begin
         row_index <= '0;
-      end else if (issue && last_of_row) begin
+      end else if (send && last_of_row) begin
         row_index <= row_index + 3'd1;
       end
 
@@ -123,18 +124,42 @@ module kuusamo_lane_decompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && last_of_row) begin
-      previous_high <= row_data[255:128];
-    end
+  // Load the data registers through clock gates
+  logic row_clock;
+  logic base_clock;
+  logic sector_clock;
 
-    if (issue && row_index == 3'd0) begin
-      block_base <= row_data[31:0];
-    end
+  kuusamo_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      ((send && last_of_row) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (row_clock)
+  );
 
-    if (output_free && row_valid) begin
-      sector_data <= decoded;
-    end
+  kuusamo_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      ((send && row_index == 3'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (base_clock)
+  );
+
+  kuusamo_clock_gate u_sector_gate (
+    .clk         (clk),
+    .enable      ((output_free && row_valid) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sector_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    previous_high <= row_data[255:128];
+  end
+
+  always_ff @(posedge base_clock) begin
+    block_base <= row_data[31:0];
+  end
+
+  always_ff @(posedge sector_clock) begin
+    sector_data <= decoded;
   end
 
 endmodule

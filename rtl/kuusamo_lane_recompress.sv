@@ -3,6 +3,7 @@
 module kuusamo_lane_recompress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         force_raw,
   input  logic         clear,
   input  logic         stat0_valid,
@@ -238,16 +239,26 @@ module kuusamo_lane_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int block = 0; block < 16; block++) begin
-      if (write[0][block]) begin
-        block_min[block] <= new_min[0];
-        block_max[block] <= new_max[0];
-      end else if (write[1][block]) begin
-        block_min[block] <= new_min[1];
-        block_max[block] <= new_max[1];
-      end
+  // Write each block through its own clock gate
+  for (genvar block = 0; block < 16; block++) begin : g_block
+    logic        block_clock;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    kuusamo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write[0][block] || write[1][block] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      low <= write[0][block] ? new_min[0] : new_min[1];
+      high <= write[0][block] ? new_max[0] : new_max[1];
     end
+
+    assign block_min[block] = low;
+    assign block_max[block] = high;
   end
 
   // Code the written blocks in the next cycle
@@ -354,19 +365,27 @@ module kuusamo_lane_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (raw_take) begin
-      pack_block <= raw_block;
-      pack_sector <= raw_sector;
-      pack_raw <= (raw_code == 2'd3);
-      pack_width <= {raw_code == 2'd2, raw_code == 2'd1, raw_code == 2'd0};
-      pack_word <= place_word;
-      pack_closes <= place_closes;
-      pack_spills <= place_spills;
-      pack_last <= (raw_sector == 3'd7);
-      pack_base <= block_min[raw_block];
-      pack_data <= raw_data;
-    end
+  // Load the input stage through a clock gate
+  logic take_clock;
+
+  kuusamo_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (raw_take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (take_clock)
+  );
+
+  always_ff @(posedge take_clock) begin
+    pack_block <= raw_block;
+    pack_sector <= raw_sector;
+    pack_raw <= (raw_code == 2'd3);
+    pack_width <= {raw_code == 2'd2, raw_code == 2'd1, raw_code == 2'd0};
+    pack_word <= place_word;
+    pack_closes <= place_closes;
+    pack_spills <= place_spills;
+    pack_last <= (raw_sector == 3'd7);
+    pack_base <= block_min[raw_block];
+    pack_data <= raw_data;
   end
 
   // Keep the low bits of each difference, which is all that a width of 5 or less needs
@@ -427,10 +446,17 @@ module kuusamo_lane_recompress (
   end
 
   // Keep the spill into the next row, or the partial row
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      accumulator <= emit ? {128'd0, contribution[383:256]} : filled;
-    end
+  logic fill_clock;
+
+  kuusamo_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (consume || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    accumulator <= emit ? {128'd0, contribution[383:256]} : filled;
   end
 
   // The last sector of width 3 or 5 closes one row and leaves a partial one,
@@ -450,12 +476,17 @@ module kuusamo_lane_recompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free && flush_pending) begin
-      stored_data <= accumulator;
-    end else if (consume && emit) begin
-      stored_data <= pack_raw ? pack_data : filled;
-    end
+  logic row_clock;
+
+  kuusamo_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      ((output_free && flush_pending) || (consume && emit) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    stored_data <= flush_pending ? accumulator : (pack_raw ? pack_data : filled);
   end
 
 endmodule
