@@ -7,10 +7,11 @@ JOBS ?= 4
 
 LEVELS := kuusamo_lane kuusamo
 
-.PHONY: ci test-model cases model bench early signoff clean
+.PHONY: ci test-model cases model function bench early signoff clean lane-picture
 
 # Continuous integration
-ci: test-model bench lane-ci-place early floorplan-check
+ci: test-model function ci-place early
+	$(MAKE) lane-check
 
 # Reference model
 test-model:
@@ -23,12 +24,27 @@ cases:
 model:
 	bash model/run_models.sh
 
-# Testbench at both levels
+# Bench, mutants and coverage at both levels
+function:
+	$(SIGNOFF) run signoff/kuusamo_lane.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function_kuusamo_lane
+	$(SIGNOFF) run signoff/kuusamo.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function_kuusamo
+
 bench:
 	$(SIGNOFF) run signoff/kuusamo_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_kuusamo_lane
 	$(SIGNOFF) run signoff/kuusamo.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_kuusamo
+
+# Constraints and taps of both levels before routing: the lane as CI placed it, the top
+# as synthesized
+early: ci-place top-synth
+	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early_kuusamo_lane
+	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/early_kuusamo
 
 clean:
 	rm -rf build/*
 
 include flow/flow.mk
+
+# Picture of the placed lane for the README, drawn under a virtual display
+lane-picture: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+	PICTURE_ODB=$< PICTURE_PNG=doc/images/lane_placed.png \
+	  xvfb-run -a openroad -no_splash -exit flow/scripts/layout_picture.tcl

@@ -6,8 +6,11 @@ copy processors. It is built in ASAP7 as one top level, ``kuusamo``, that
 holds eight copies of one hardened lane, ``kuusamo_lane``. The engine clock
 ``clk`` runs at 1.125 GHz (888.89 ps) and the AHB-Lite fabric clock ``hclk``
 at 500 MHz, asynchronous to it. The lane count is the parameter ``LANES`` of
-``kuusamo``, 8 as planned. Trial synthesis may set it to 6, and the section
-Six lanes gives that outline.
+``kuusamo``, 8 as planned. Trial synthesis set it to 6, because the lane
+came out at about twice its estimated size and six lanes bring the placed
+total nearest the planned 206,000 cells. The sections below derive the plan
+at eight lanes and the estimated cell area, and the section Six lanes gives
+the outline that the trial netlist sets.
 
 Everything seen at the ports and registers, with exact bit positions, is in
 Kuusamo-CE interface. The lane's internal design is in Kuusamo-CE lane, and
@@ -695,33 +698,43 @@ table_reset).
 Six lanes
 ---------
 
-If trial synthesis sets ``LANES`` to 6, the lanes stand in two rows of three
-and the outline is derived again before it is frozen. With the same lane core
-of 12,500 um2, a 30.24 um spine and a 2:1 die, 32 + 3w = 2(2h + 30.24) gives
-h = 93.3 um and w = 133.9 um. On the grid the lane is 346 rows by 2,483
-sites, 134.08 x 93.42 um (12,526 um2, 55.9%), and the die is 434.25 x 217.08
-um (2.0004:1).
+Trial synthesis set ``LANES`` to 6 (runs, Trial synthesis and the lane
+count): the lane synthesized to 49,500 cells and the top to 32,547, against
+24,000 and 14,000 planned, so eight lanes would total about 432,000 cells
+and six about 330,000. The lanes stand in two rows of three, and the outline
+is derived again from the placed lane.
 
-The two 256x128 macros can no longer stand upright, since 84 um is most of
-the height. They lie along the far edge, turned so that their pins face the
-spine, one above the other with a 5 um pin channel between them (38.44 um in
-all), and 84 um long. They cannot lie side by side, because two of them
-would need 168 um of the 134.08 um edge. The outer one's wires reach the
-logic on M5 over the inner one. The 256x32 lies beside them along the far
-edge (42 x 8.36 um), which uses 128 of the 134.08 um. That leaves a band of
-55 um between the macros and the spine edge. The spine edge of 134.08 um
-holds 2,172 pins at every third track, and the 1,599 pins fill 74%.
+================================== ==================================== ============
+item                               arithmetic                           value
+================================== ==================================== ============
+lane core at 56%                   cells and macros after placement     20,640 um2
+                                   and repair / 0.56
+lane height h                      16.416 + 3w + 2 x 7.776 =            120.96 um
+                                   2(2h + 30.24 + 0.27), w x h = 20,640 (448 rows)
+lane width w                       as above, a multiple of 0.432 um     170.64 um
+                                                                        (3,160 sites)
+die                                16.416 + 3 x 170.64 + 2 x 7.776      543.89 x
+                                   by 2 x 120.96 + 30.24 + 0.27         272.43 um
+ratio                              543.89 / 272.43                      1.996
+================================== ==================================== ============
+
+At 120.96 um the lane is tall enough for the 256x128 macros to stand
+upright at its west and east sides as at eight lanes, with a band of about
+37 um between their lower ends and the spine edge. The first placement of
+this outline gave 54.3% utilization (runs, Lane placement), and the outline
+is fixed at the freeze from the placed area then.
 
 The north lanes are 0 to 2 and the south lanes 5, 4 and 3, from west to east,
 and the hops 2 to 3 and 5 to 0 cross the spine. The root stands above the
-middle column (x = 225.12), and each row branch of the H-tree splits three
-ways, to the lane buffers at 142.08 um on either side and to the middle
-lane's buffer next to it. The middle branch is padded with wire and buffer
-delay to match the other two, and the tap spread of 25 ps holds as before.
-The lane budgets do not change, and there are 29 scan ports each way.
+middle column, and each row branch of the H-tree splits three ways, to the
+two outer lane buffers and to the middle lane's buffer beside the root. The
+middle branch is padded with wire and buffer delay to match the other two,
+and the tap spread of 25 ps holds as before. The lane budgets do not change,
+and there are 29 scan ports each way.
 
 The mismatched goal does not hold at six lanes. The lane bound becomes
-520 / 6 = 86.7 cycles a tile, above the goal of 72.
+520 / 6 = 86.7 cycles a tile, above the goal of 72, and the requirements
+let this throughput scale with the lane count.
 
 Sign-off names
 --------------

@@ -2,6 +2,9 @@ include = "signoff/kuusamo.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+lane_views = "build/orfs/results/asap7/kuusamo_lane/base"
+
 [files]
 synth = "build/orfs/results/asap7/kuusamo/base/1_synth.v"
 odb = "build/orfs/results/asap7/kuusamo/base/6_final.odb"
@@ -14,6 +17,11 @@ sdc = ["constraints/kuusamo_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kuusamo_shift.sdc"]
+
+[[macro]]
+name = "kuusamo_lane"
+lef = "$lane_views/kuusamo_lane.lef"
+lib = { slow = "$lane_views/kuusamo_lane_slow.lib", typical = "$lane_views/kuusamo_lane_typical.lib", fast = "$lane_views/kuusamo_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

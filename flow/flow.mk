@@ -1,0 +1,149 @@
+# Physical flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+STAMP_DIR = $(BUILD_DIR)/stamps
+LANE_DESIGN ?= $(PROJECT_DIR)/designs/kuusamo_lane.json
+TOP_DESIGN ?= $(PROJECT_DIR)/design.json
+LANE_ABSTRACT = $(call results,kuusamo_lane)
+
+# Pin every tool to 4 threads. The platform overwrites DONT_USE_CELLS and MAKE_TRACKS,
+# so they are given on the command line: DFFHQx4 has no scan twin, and the own tracks
+# suit lanes placed in R0 and R180.
+FLOW_THREADS = 4
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# orfs LEVEL, TARGETS: run ORFS steps of a level from the project root, without its date checks
+orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	MAKE_TRACKS=$(FLOW_DIR)/scripts/tracks.tcl \
+	LANE_DESIGN=$(LANE_DESIGN) TOP_DESIGN=$(TOP_DESIGN) LANE_ABSTRACT_DIR=$(LANE_ABSTRACT) $(2)
+
+# run_script LEVEL, SCRIPT, SETTINGS: an own script with the settings of a level
+run_script = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) $(3))
+
+results = $(BUILD_DIR)/orfs/results/asap7/$(1)/base
+design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# stamp LEVEL, VARIABLES, FILES: write the level's settings as ORFS reads them and the
+# hashes of the files, and replace the stamp only when that text changes. A stage then
+# runs again when the content of its inputs changes, not their dates, which are new in
+# every checkout.
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ $(call orfs,$(1),$(addprefix print-,$(2))) && cd $(PROJECT_DIR) && sha256sum $(sort $(3)); } \
+	  | sed 's|$(BUILD_DIR)/||g; s|$(PROJECT_DIR)/||g' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+SYNTH_SETTINGS = VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_ARGS ADDER_MAP_FILE \
+	ABC_AREA ABC_CLOCK_PERIOD_IN_PS ASAP7_USE_VT CORNER ADDITIONAL_LIBS DONT_USE_CELLS
+LAYOUT_SETTINGS = DIE_AREA CORE_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES MAKE_TRACKS
+# layout_sources LEVEL, SCRIPTS: the settings, scripts and constraints of a level's layout.
+# The outline counts by the areas that ORFS reads.
+layout_sources = $(addprefix $(FLOW_DIR)/,common.mk $(1)/config.mk) \
+	$(addprefix $(FLOW_DIR)/scripts/,floorplan_utils.tcl scan_replace.tcl tracks.tcl parasitics.tcl $(2)) \
+	$(addprefix $(PROJECT_DIR)/constraints/$(1),.sdc _func.sdc _shift.sdc _flow.sdc)
+
+.PHONY: flow-force
+flow-force:
+
+# Lane
+
+LANE_RESULTS = $(call results,kuusamo_lane)
+
+$(STAMP_DIR)/lane_synth.sum: flow-force
+	$(call stamp,kuusamo_lane,$(SYNTH_SETTINGS),$(call design_sources,$(LANE_DESIGN)))
+
+$(STAMP_DIR)/lane_layout.sum: flow-force
+	$(call stamp,kuusamo_lane,$(LAYOUT_SETTINGS),$(call layout_sources,kuusamo_lane,lane_floorplan.tcl lane_pdn.tcl))
+
+$(LANE_RESULTS)/1_synth.odb: $(STAMP_DIR)/lane_synth.sum
+	$(call orfs,kuusamo_lane,do-yosys-canonicalize do-yosys do-1_synth)
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(STAMP_DIR)/lane_layout.sum
+	cp $(PROJECT_DIR)/constraints/kuusamo_lane_flow.sdc $(LANE_RESULTS)/1_synth.sdc
+	$(call orfs,kuusamo_lane,do-floorplan)
+
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb
+	$(call orfs,kuusamo_lane,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,kuusamo_lane,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing)
+
+# Write the lane's abstract and one timing view a corner, each in a session of its own
+$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+	$(foreach corner,slow fast typical,$(call run_script,kuusamo_lane,lane_abstract.tcl,CORNERS=$(corner) \
+	  ABSTRACT_ODB=3_6_place_repair_timing.odb ABSTRACT_SDC=3_place.sdc ABSTRACT_DIR=$(LANE_ABSTRACT) \
+	  RUN_LOG_NAME_STEM=abstract_$(corner)) &&) true
+
+.PHONY: lane-synth lane-floorplan lane-place lane-placed lane-abstract lane-report
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
+lane-placed: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+lane-abstract: $(LANE_ABSTRACT)/kuusamo_lane.lef
+
+lane-report: lane-placed
+	$(call run_script,kuusamo_lane,report_placed.tcl,REPORT_ODB=3_6_place_repair_timing.odb \
+	  REPORT_SDC=3_place.sdc RUN_LOG_NAME_STEM=report_placed)
+
+# Check the lane placed globally: constraints, macros and supplies
+.PHONY: ci-place
+ci-place: lane-place
+	$(call run_script,kuusamo_lane,ci_checks.tcl,CHECK_ODB=3_3_place_gp.odb \
+	  CHECK_SDC='$(addprefix constraints/kuusamo_lane_,shift.sdc func.sdc)' RUN_LOG_NAME_STEM=ci_place)
+
+# Top
+
+TOP_RESULTS = $(call results,kuusamo)
+
+$(STAMP_DIR)/top_synth.sum: flow-force
+	$(call stamp,kuusamo,$(SYNTH_SETTINGS),$(call design_sources,$(TOP_DESIGN)))
+
+$(STAMP_DIR)/top_layout.sum: flow-force
+	$(call stamp,kuusamo,$(LAYOUT_SETTINGS),$(call layout_sources,kuusamo,top_floorplan.tcl top_pdn.tcl))
+
+# The lane is a black box to synthesis, and the database takes the lane's abstract
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/top_synth.sum | $(LANE_ABSTRACT)/kuusamo_lane.lef
+	$(call orfs,kuusamo,do-yosys-canonicalize do-yosys)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_ABSTRACT)/kuusamo_lane.lef
+	$(call orfs,kuusamo,do-1_synth)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMP_DIR)/top_layout.sum
+	cp $(PROJECT_DIR)/constraints/kuusamo_flow.sdc $(TOP_RESULTS)/1_synth.sdc
+	$(call orfs,kuusamo,do-floorplan)
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(call orfs,kuusamo,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+
+.PHONY: top-synth top-floorplan top-placed top-report
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-placed: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+top-report: top-placed
+	$(call run_script,kuusamo,report_placed.tcl,REPORT_ODB=3_6_place_repair_timing.odb \
+	  REPORT_SDC=3_place.sdc RUN_LOG_NAME_STEM=report_placed)
+
+# Floorplan and scan checks
+
+# check_level LEVEL, DATABASE: hold a placed level and the flow's settings to the targets
+check_level = $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py \
+	CHECK_ODB=$(2) RUN_LOG_NAME_STEM=check_floorplan)
+
+LANE_CHECK_ODB ?= 3_6_place_repair_timing.odb
+TOP_CHECK_ODB ?= 3_6_place_repair_timing.odb
+
+.PHONY: lane-check top-check
+lane-check: $(LANE_RESULTS)/$(LANE_CHECK_ODB)
+	$(call check_level,kuusamo_lane,$(LANE_CHECK_ODB))
+
+top-check: $(TOP_RESULTS)/$(TOP_CHECK_ODB)
+	$(call check_level,kuusamo,$(TOP_CHECK_ODB))
