@@ -11,3 +11,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 unset_input_delay -clock hclk $test_controls
 set_multicycle_path -setup 11 -from $test_controls
 set_multicycle_path -hold 10 -from $test_controls
+
+# The crossing bound would hold them to one clk period into the hclk registers: give
+# those paths the same shift period
+set_max_delay -ignore_clock_latency -from $test_controls -to [get_clocks hclk] [expr {11 * $crossing}]

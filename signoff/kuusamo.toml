@@ -6,7 +6,7 @@ patience = 4
 lane_views = "build/orfs/results/asap7/kuusamo_lane/base"
 
 [files]
-synth = "build/orfs/results/asap7/kuusamo/base/1_synth.v"
+synth = "build/orfs/results/asap7/kuusamo/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/kuusamo/base/6_final.odb"
 gds = "build/orfs/results/asap7/kuusamo/base/6_final.gds"
 

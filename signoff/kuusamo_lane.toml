@@ -2,7 +2,7 @@ include = "signoff/kuusamo_lane.limits.toml"
 design = "designs/kuusamo_lane.json"
 
 [files]
-synth = "build/orfs/results/asap7/kuusamo_lane/base/1_synth.v"
+synth = "build/orfs/results/asap7/kuusamo_lane/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/kuusamo_lane/base/6_final.odb"
 gds = "build/orfs/results/asap7/kuusamo_lane/base/6_final.gds"
 

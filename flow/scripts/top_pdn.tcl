@@ -6,10 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps for the top's own cells as in the lane, and the M8 and M9 mesh
-# over the die with VDD centred at 7.5 + 10k um and VSS at 2.5 + 10k um from its corner
-set core [[ord::get_db_block] getCoreArea]
-set core_y [expr {[$core yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set vdd_edge [expr {7.5 - $::env(MESH_WIDTH) / 2}]
+# over the die with VSS centred at 2.5 + 10k um and VDD at 7.5 + 10k um from its corner.
+# pdngen centres the first strap of each pair, the ground one, on the offset.
 set spacing [expr {$::env(MESH_PITCH) / 2 - $::env(MESH_WIDTH)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,9 +15,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $::env(STRAP_WIDTH) -spacing 0.072 \
   -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width $::env(MESH_WIDTH) -spacing $spacing \
-  -pitch $::env(MESH_PITCH) -offset [expr {$vdd_edge - $core_y}]
+  -pitch $::env(MESH_PITCH) -offset 2.5
 add_pdn_stripe -grid top -layer M9 -width $::env(MESH_WIDTH) -spacing $spacing \
-  -pitch $::env(MESH_PITCH) -offset $vdd_edge
+  -pitch $::env(MESH_PITCH) -offset 2.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
