@@ -105,6 +105,7 @@
   "spec": "doc/plan.rst",
   "model": "model/kuusamo_model.py",
   "macros": [
+    "kuusamo_lane",
     "fakeram_256x128",
     "fakeram7_256x32"
   ],
