@@ -14,6 +14,7 @@ R2    lane, 8-lane     (a)      placement      +5.0      0.0       +23.9      no
       outline
 R3    lane, 6-lane     5887b86  placement      +27.7     0.0       +23.7      not run    not run  54.3  11,173        lane_placement.rst
       outline
+R4    top, 6 lanes     3866077  placement      -342.2    -1068765  met        not run    not run  \-    \-            top_placement.rst
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 No run has reached clock tree synthesis or routing yet, so there is no

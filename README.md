@@ -18,9 +18,10 @@ at the west and east sides and the metadata SRAM beside the west one. The
 picture is drawn by `make lane-picture`.
 
 **Status: not signed off.** This is the trial-netlist stage. Both levels are
-at full size and pass the bench; the lane is placed with timing met at SS, and
-the top is floorplanned. Nothing is routed, and `signoff/pending` lists every
-check that has not passed yet, with its reason.
+at full size and pass the bench. The lane is placed with timing met at SS; the
+top is placed but misses setup by 342 ps (runs/top_placement.rst gives the
+paths and the fixes that follow). Nothing is routed, and `signoff/pending`
+lists every check that has not passed yet, with its reason.
 
 ## Targets and measured results
 
@@ -28,7 +29,8 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock | 1.125 GHz (888.89 ps) at SS | lane placed: setup WNS +27.7 ps at SS, estimated parasitics; top not yet placed | R3 |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup WNS +27.7 ps after placement, estimated parasitics | R3 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup WNS -342.2 ps after placement (open) | R4 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 5887b86 |
 | mismatched throughput | at most 72 cycles a tile | 100.14 cycles a tile at 6 lanes (open, see below) | bench workload, 5887b86 |
 | lane utilization | 56% | 54.3% after placement and repair | R3 |
@@ -42,8 +44,9 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | not built yet | |
 | static IR drop | 0.5% lane, 2.5% top | not built yet | |
 | bench | all runs pass | 11 of 11 pass, 15 s of simulation | 5887b86 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes) | e17b443 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (8 lanes) | e17b443 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
+| mutants, top | 26 of 30, 14 of 20 in control | pass | make function, 4bbcac7 |
+| mutants, lane | 26 of 30, 14 of 20 in control | 25 of 30 (open) | make function, 4bbcac7 |
 
 The mismatched goal assumes eight lanes. At six lanes the plan's own bound is
 520 / 6 = 86.7 cycles a tile, and the lane's tile time is about 600 cycles
