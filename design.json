@@ -88,7 +88,8 @@
       "+test=fabric_reset",
       "+test=table_reset",
       "+test=queue",
-      "+test=workload"
+      "+test=workload",
+      "+test=protocol"
     ]
   },
   "flow": {

@@ -77,7 +77,8 @@
       "+test=fabric_reset",
       "+test=table_reset",
       "+test=queue",
-      "+test=workload"
+      "+test=workload",
+      "+test=protocol"
     ]
   },
   "flow": {

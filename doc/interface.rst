@@ -347,6 +347,10 @@ no destination tile), ``n - 1`` jobs with ``ring_in``, ``ring_out`` and
 ``own``, and a last job with ``ring_in`` and ``own``, whose foreign part is
 dropped. For ``n`` = 1 only the lead-in and the last job remain.
 
+The top takes read requests round robin over the lanes, so a lane that
+holds ``rreq_valid`` high sees at most ``LANES - 1`` requests of other lanes
+taken before its own.
+
 Because every lane input is registered, ``job_ready`` and ``rreq_valid``
 reach the top a cycle late. The top therefore never offers one lane jobs in
 two consecutive cycles, and never raises ``rreq_ready`` for a lane in the two

@@ -748,7 +748,7 @@ modes                               ``func``, ``shift``
 clocks                              ``clk``, ``hclk``
 throughput figures                  ``FIGURE matched_bytes_per_cycle``, ``FIGURE mismatched_cycles_per_tile``
 bench runs                          basic, offsets, matched_edges, burst, stress, errors, engine_reset,
-                                    fabric_reset, table_reset, queue, workload
+                                    fabric_reset, table_reset, queue, workload, protocol
 =================================== =========================================================================
 
 The project's own checks cover what ``signoff`` does not measure. Their names

@@ -589,7 +589,57 @@ def queue():
     return case
 
 
-BUILDERS = (basic, offsets, matched_edges, burst, mixed, workload, queue)
+# A matched copy of 1540 tiles, more than six lanes take in runs of 256, so
+# that one lane gets a second run. Every run of 256 starts at entry 15 of a
+# line and reads 17 source metadata lines.
+def long_run():
+    case = Case("long_run", 909)
+    width = 1540
+    case.surface(0, pitch=width + 15, rows=1, compressed=True, quad=False)
+    case.surface(1, pitch=width, rows=1, compressed=True, quad=False)
+    case.put_code_tiles(0, 0, range(15, width + 15), (97, 1, 1, 1))
+    case.copy(0, 1, (15, 0), (0, 0), width=width, stale=64, thin=64)
+    return case
+
+
+# Copies for the protocol run. Each writes its own destination rows, so that
+# the bench can put back the old contents of a tile whose write it failed.
+def protocol():
+    case = Case("protocol", 808)
+    case.surface(0, pitch=18, rows=2, compressed=True, quad=False)
+    case.surface(1, pitch=18, rows=2, compressed=True, quad=True)
+    case.surface(2, pitch=24, rows=1, compressed=True, quad=True)
+    case.surface(3, pitch=24, rows=1, compressed=True, quad=True)
+    case.surface(4, pitch=6, rows=2, compressed=True, quad=True)
+    case.surface(5, pitch=8, rows=2, compressed=False, quad=True)
+    case.surface(6, pitch=8, rows=1, compressed=False, quad=False)
+    case.surface(7, pitch=8, rows=1, compressed=True, quad=True)
+
+    for ty in range(2):
+        case.put_row(0, ty, band_rows(case.random, 18, (1, 7, 31, 200)), range(18))
+    case.put_code_tiles(2, 0, range(24), (1, 1, 1, 1))
+    case.put_row(6, 0, gradient_rows(case.random, 8, 0), range(8))
+
+    # slot handover and metadata error on ring, o = 12, a row of 16 tiles each
+    case.copy(0, 1, (1, 0), (1, 0), width=16, offset=12)
+    case.copy(0, 1, (1, 1), (1, 1), width=16, offset=12)
+
+    # shared metadata beat, matched runs of 3 tiles
+    case.copy(2, 3, (2, 0), (5, 0), width=18)
+
+    # response order, o = 0 in two rows
+    case.copy(0, 4, (0, 0), (0, 0), width=6, height=2)
+
+    # responses held and done after responses, raw destination
+    case.copy(0, 5, (2, 0), (0, 0), width=7)
+    case.copy(0, 5, (0, 1), (1, 1), width=6, offset=8)
+
+    # read order, a raw source tile for every lane
+    case.copy(6, 7, (1, 0), (1, 0), width=6)
+    return case
+
+
+BUILDERS = (basic, offsets, matched_edges, burst, mixed, workload, queue, protocol, long_run)
 
 
 def main():

@@ -154,6 +154,16 @@ module kuusamo_lane_ring_receive (
     end
   end
 
+  // Check the link at the ports. Beats received less credits returned, counted
+  // on ring_in_valid and ring_in_credit, is count + credits_owed +
+  // arrival_valid + ring_in_valid, and it must stay within the 8 entries.
+  credit_balance: assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, count} + {1'b0, credits_owed} + {4'd0, arrival_valid} + {4'd0, ring_in_valid} <= 5'd8);
+
+  // Take a token only after every foreign half that the walk has placed
+  token_last: assert property (@(posedge clk) disable iff (!rst_n)
+    !token_pop || (queue_count == 3'd0));
+
   // Keep the destination queue in order, oldest at 0. New places are added
   // behind the queued ones first, and the halves written in this cycle are
   // then shifted out, so that the late write decision selects last.

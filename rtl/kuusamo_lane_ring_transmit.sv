@@ -64,6 +64,16 @@ module kuusamo_lane_ring_transmit (
     end
   end
 
+  // Check the link at the ports. Beats sent less credits returned, counted on
+  // ring_out_valid and ring_out_credit, is 8 - credits - credit_return -
+  // ring_out_credit, and it must stay within 0 to 8.
+  credit_balance: assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, credits} + {4'd0, credit_return} + {4'd0, ring_out_credit} <= 5'd8);
+
+  // Send the token with zero data
+  token_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    !ring_out_token || (ring_out_valid && (ring_out_data == '0)));
+
   kuusamo_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (send | ~rst_n),

@@ -80,6 +80,7 @@ module kuusamo_tb;
   // Bench state
   string  test_name;
   string  case_root;
+  string  case_folder;
   real    period_ns;
   longint cycle;
   longint watchdog_cycles;
@@ -90,6 +91,8 @@ module kuusamo_tb;
   bit     quiet;
   int     gap_max;
   int     reset_cycles;
+  int     read_errors_cleared;
+  int     write_errors_cleared;
 
   // Case contents
   logic [511:0] expected [0:MEMORY_LINES-1];
@@ -179,7 +182,9 @@ module kuusamo_tb;
     .ahb_hresp     (ahb_hresp)
   );
 
-  kuusamo_tb_scoreboard u_scoreboard (
+  kuusamo_tb_scoreboard #(
+    .LANES (LANES)
+  ) u_scoreboard (
     .clk           (clk),
     .rst_n         (rst_n),
     .judge         (judge),
@@ -272,8 +277,9 @@ module kuusamo_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles <= reset_cycles + 1;
-      if (reset_cycles == 7) begin
+      if (reset_cycles == 7 && !reset_acted) begin
         reset_acted <= 1;
+        $asserton;
       end
     end else begin
       reset_cycles <= 0;
@@ -456,8 +462,10 @@ module kuusamo_tb;
         finish_run();
       end
     end
+    case_folder = folder;
     u_memory.load({folder, "/memory.hex"});
     load_expected({folder, "/expect.hex"}, UNLISTED);
+    u_scoreboard.clear_failures();
     for (int i = 0; i < 40; i++) begin
       surface_words[i] = '0;
     end
@@ -572,13 +580,21 @@ module kuusamo_tb;
     send_descriptors(0, descriptor_count, one_at_a_time);
     wait_done(first_done + descriptor_count);
     wait_axi_idle();
+    expect_failed_writes();
     check_memory();
     $display("%s: case %s finished at cycle %0d", test_name, name, cycle);
   endtask
 
-  // Check ERROR, DONE_COUNT against every completion since reset, and an idle STATUS
+  // Check ERROR, DONE_COUNT against every completion since reset, and an idle STATUS. Errors
+  // that the memory returned since the last clear are expected too.
   task automatic check_registers(input logic [31:0] errors);
     settle();
+    if (u_memory.read_errors_sent != read_errors_cleared) begin
+      errors |= ERROR_READ;
+    end
+    if (u_memory.write_errors_sent != write_errors_cleared) begin
+      errors |= ERROR_WRITE;
+    end
     read_expect(ERRORS, errors, 32'h7);
     read_expect(DONE_COUNT, u_scoreboard.done_count, 32'hffff_ffff);
     read_expect(STATUS, 32'h0, 32'h3);
@@ -587,6 +603,8 @@ module kuusamo_tb;
   task automatic clear_errors();
     write_expect(ERRORS, 32'h7, OKAY);
     read_expect(ERRORS, 32'h0, 32'h7);
+    read_errors_cleared = u_memory.read_errors_sent;
+    write_errors_cleared = u_memory.write_errors_sent;
   endtask
 
   // Tests
@@ -623,10 +641,54 @@ module kuusamo_tb;
     $readmemh(path, expected);
   endtask
 
+  // Expect the old contents wherever a write failed: every line of a tile whose metadata
+  // write failed, its entry, and every payload line whose write failed
+  task automatic expect_failed_writes();
+    logic [511:0] old_lines [int];
+    int lines [$];
+    int index;
+    int offset;
+    foreach (u_scoreboard.failed_tiles[t]) begin
+      $display("%s: tile at %h lost its metadata write", test_name, u_scoreboard.failed_tiles[t]);
+      for (int line = 0; line < 64; line++) begin
+        lines.push_back(int'(u_scoreboard.failed_tiles[t][23:6]) + line);
+      end
+    end
+    foreach (u_scoreboard.failed_lines[l]) begin
+      $display("%s: payload line at %h lost its write", test_name, u_scoreboard.failed_lines[l]);
+      lines.push_back(int'(u_scoreboard.failed_lines[l][23:6]));
+    end
+    if (lines.size() + u_scoreboard.failed_entries.size() == 0) begin
+      return;
+    end
+
+    // Take the old lines from the case's initial image
+    load_expected({case_folder, "/memory.hex"}, '0);
+    foreach (lines[n]) begin
+      old_lines[lines[n]] = expected[lines[n]];
+    end
+    foreach (u_scoreboard.failed_entries[e]) begin
+      index = int'(u_scoreboard.failed_entries[e][23:6]);
+      old_lines[index] = expected[index];
+    end
+
+    load_expected({case_folder, "/expect.hex"}, UNLISTED);
+    foreach (lines[n]) begin
+      expected[lines[n]] = old_lines[lines[n]];
+    end
+    foreach (u_scoreboard.failed_entries[e]) begin
+      index = int'(u_scoreboard.failed_entries[e][23:6]);
+      offset = int'(u_scoreboard.failed_entries[e][5:0]);
+      if (expected[index] == UNLISTED) begin
+        expected[index] = u_memory.lines[index];
+      end
+      expected[index][8*offset +: 32] = old_lines[index][8*offset +: 32];
+    end
+  endtask
+
   task automatic test_errors();
     int first_done;
     logic [39:0] entry;
-    logic [511:0] old_lines [int];
 
     load_case("basic");
     program_table();
@@ -655,33 +717,7 @@ module kuusamo_tb;
     end
 
     // Tiles of the failed beat keep their old payload and entries
-    load_expected({case_root, "/basic/memory.hex"}, '0);
-    foreach (u_scoreboard.failed_tiles[t]) begin
-      $display("%s: tile at %h lost its metadata write", test_name, u_scoreboard.failed_tiles[t]);
-      for (int line = 0; line < 64; line++) begin
-        int index = int'(u_scoreboard.failed_tiles[t][23:6]) + line;
-        old_lines[index] = expected[index];
-      end
-    end
-    foreach (u_scoreboard.failed_entries[e]) begin
-      int index = int'(u_scoreboard.failed_entries[e][23:6]);
-      old_lines[index] = expected[index];
-    end
-    load_expected({case_root, "/basic/expect.hex"}, UNLISTED);
-    foreach (u_scoreboard.failed_tiles[t]) begin
-      for (int line = 0; line < 64; line++) begin
-        int index = int'(u_scoreboard.failed_tiles[t][23:6]) + line;
-        expected[index] = old_lines[index];
-      end
-    end
-    foreach (u_scoreboard.failed_entries[e]) begin
-      int index = int'(u_scoreboard.failed_entries[e][23:6]);
-      int offset = int'(u_scoreboard.failed_entries[e][5:0]);
-      if (expected[index] == UNLISTED) begin
-        expected[index] = u_memory.lines[index];
-      end
-      expected[index][8*offset +: 32] = old_lines[index][8*offset +: 32];
-    end
+    expect_failed_writes();
     check_memory();
     check_registers(ERROR_READ | ERROR_WRITE);
     clear_errors();
@@ -1104,17 +1140,158 @@ module kuusamo_tb;
     check_registers(32'h0);
   endtask
 
+  // Protocol cases
+
+  // Line and strobes of the metadata entry, and first payload line, of destination tile (i, k)
+  // of descriptor n
+  function automatic longint entry_line(input int n, input int i, input int k);
+    logic [39:0] entry = u_scoreboard.entry_address(descriptor_words[n], i, k);
+    return longint'(entry[23:6]);
+  endfunction
+
+  function automatic logic [63:0] entry_strobes(input int n, input int i, input int k);
+    logic [39:0] entry = u_scoreboard.entry_address(descriptor_words[n], i, k);
+    return 64'hf << entry[5:0];
+  endfunction
+
+  function automatic longint tile_line(input int n, input int i, input int k);
+    logic [39:0] tile = u_scoreboard.tile_address_of(descriptor_words[n], i, k);
+    return longint'(tile[23:6]);
+  endfunction
+
+  // Code of block b of destination tile (i, k) of descriptor n, as the expected image has it
+  function automatic int expected_code(input int n, input int i, input int k, input int b);
+    logic [39:0] entry = u_scoreboard.entry_address(descriptor_words[n], i, k);
+    return int'(expected[entry[23:6]][8*entry[5:0] + 2*b +: 2]);
+  endfunction
+
+  // Hold the response to the first write to a line (any line for -1) that meets the strobes
+  task automatic hold_write(input longint line, input logic [63:0] strobes, input int cycles);
+    u_memory.hold_line = line;
+    u_memory.hold_mask = strobes;
+    u_memory.hold_cycles = cycles;
+    u_memory.hold_taken = -1;
+    u_memory.hold_released = -1;
+    u_memory.hold_armed = 1;
+  endtask
+
+  task automatic fail_write(input longint line, input logic [63:0] strobes);
+    u_memory.write_error_line = line;
+    u_memory.write_error_mask = strobes;
+    u_memory.write_error_armed = 1;
+  endtask
+
+  // Run descriptor n alone and check that it used what the memory was armed with
+  task automatic run_protocol_case(input int n, input string what, input int tiles_failing, input int lines_failing);
+    int tiles_before = u_scoreboard.failed_tiles.size();
+    int lines_before = u_scoreboard.failed_lines.size();
+    send_descriptors(n, 1, 1);
+    wait_axi_idle();
+    if (u_memory.hold_armed || u_memory.write_error_armed) begin
+      fail($sformatf("%s: a held response or error of the memory found no write", what));
+    end
+    if (u_scoreboard.failed_tiles.size() - tiles_before != tiles_failing
+        || u_scoreboard.failed_lines.size() - lines_before != lines_failing) begin
+      fail($sformatf("%s: %0d tiles and %0d payload lines failed, expected %0d and %0d", what,
+                     u_scoreboard.failed_tiles.size() - tiles_before, u_scoreboard.failed_lines.size() - lines_before,
+                     tiles_failing, lines_failing));
+    end
+    u_memory.hold_armed = 0;
+    u_memory.write_error_armed = 0;
+    u_memory.write_error_from = -1;
+    $display("%s: %s done at cycle %0d", test_name, what, cycle);
+    if (u_memory.hold_taken >= 0) begin
+      $display("%s: held response to the write at cycle %0d returned at cycle %0d", test_name, u_memory.hold_taken,
+               u_memory.hold_released);
+    end
+    u_memory.hold_taken = -1;
+    check_registers(tiles_failing + lines_failing != 0 ? ERROR_WRITE : 32'h0);
+    clear_errors();
+  endtask
+
+  task automatic test_protocol();
+    int seq;
+    int width;
+    longint last_line;
+    longint next_key;
+
+    load_case("protocol");
+    program_table();
+
+    // Slot handover: the first metadata response of an o = 12 row waits, so that later jobs
+    // of that lane queue behind a slot B that is still full
+    hold_write(entry_line(0, 0, 0), entry_strobes(0, 0, 0), 500);
+    run_protocol_case(0, "slot handover", 0, 0);
+
+    // Metadata error on ring: job LANES + 3 is the second tile of its lane, and its successor's
+    // lane waits for the held response of job 4, so the failing job still has foreign half-sectors
+    // to send when its error arrives. Job j writes destination tile j - 1.
+    hold_write(entry_line(1, 3, 0), entry_strobes(1, 3, 0), 500);
+    fail_write(entry_line(1, LANES + 2, 0), entry_strobes(1, LANES + 2, 0));
+    run_protocol_case(1, "metadata error on ring", 1, 0);
+
+    // Shared metadata beat: every metadata write of a matched copy in runs of 3 tiles fails
+    width = int'(descriptor_words[2][111:96]);
+    u_memory.write_error_from = entry_line(2, 0, 0);
+    run_protocol_case(2, "shared metadata beat", width, 0);
+
+    // Response order: the last payload beat of the first tile is held and fails, while the
+    // metadata beat of the next tile of the same lane, LANES jobs later, goes out behind it
+    width = int'(descriptor_words[3][111:96]);
+    last_line = tile_line(3, 0, 0) + 60 + longint'(expected_code(3, 0, 0, 15));
+    hold_write(last_line, '1, 600);
+    fail_write(last_line, '1);
+    seq = u_scoreboard.accepted_count;
+    run_protocol_case(3, "response order", 0, 1);
+    next_key = u_scoreboard.tile_key(descriptor_words[3], seq, LANES % width, LANES / width);
+    if (!u_scoreboard.meta_sent.exists(next_key) || u_scoreboard.meta_sent[next_key] >= u_memory.hold_released) begin
+      fail("response order: the next tile's metadata beat was not in flight with the held payload beat");
+    end
+
+    // Responses held: in a raw copy of LANES + 1 tiles, the response to the last beat of the
+    // first tile waits while the same lane fills its table with the last tile's beats
+    hold_write(tile_line(4, 0, 0) + 63, '1, 700);
+    run_protocol_case(4, "responses held", 0, 0);
+    $display("%s: up to %0d writes in flight, and up to %0d of one lane", test_name, u_memory.most_writes,
+             u_scoreboard.most_lane_flight);
+
+    // Done after responses: the response to the last beat of the last tile waits
+    width = int'(descriptor_words[5][111:96]);
+    hold_write(tile_line(5, width - 1, 0) + 63, '1, 200);
+    seq = u_scoreboard.accepted_count;
+    run_protocol_case(5, "done after responses", 0, 0);
+    if (u_scoreboard.done_cycle[seq] <= u_memory.hold_released) begin
+      fail($sformatf("done after responses: desc_done at cycle %0d, the held response at %0d",
+                     u_scoreboard.done_cycle[seq], u_memory.hold_released));
+    end
+
+    // Read order: with reads stalled, every lane fetches its raw source tile at once
+    u_memory.ar_stall = setting("ar_stall", 70);
+    u_memory.ar_length = setting("ar_length", 3);
+    u_scoreboard.order_check = 1;
+    run_protocol_case(6, "read order", 0, 0);
+    u_scoreboard.order_check = 0;
+    u_memory.ar_stall = 0;
+    u_memory.ar_length = 1;
+    $display("%s: at most %0d reads of other lanes came between two reads of one lane", test_name,
+             u_scoreboard.most_read_gap);
+
+    expect_failed_writes();
+    check_memory();
+  endtask
+
   // Run
 
   // Cycles a run may take, about three times what it needs
   function automatic longint watchdog_limit(input string name);
     case (name)
-      "offsets": return 100000;
+      "offsets", "burst": return 100000;
+      "protocol": return 60000;
       "workload": return 80000;
       "matched_edges": return 60000;
       "stress": return 50000;
       "engine_reset", "fabric_reset": return 40000;
-      "burst", "table_reset": return 30000;
+      "table_reset": return 30000;
       default: return 20000;
     endcase
   endfunction
@@ -1161,13 +1338,17 @@ module kuusamo_tb;
     $finish;
   endtask
 
+  // The design's assertions hold only once a reset has acted, like its outputs
   initial begin
+    $assertoff;
     cycle = 0;
     failures = 0;
     reset_acted = 0;
     quiet = 1;
     gap_max = 3;
     reset_cycles = 0;
+    read_errors_cleared = 0;
+    write_errors_cleared = 0;
     rst_n = 0;
     hresetn = 0;
     desc_valid = 0;
@@ -1213,6 +1394,8 @@ module kuusamo_tb;
         configure_memory(0, 0, 0, 0, 0, 1);
         run_case("burst", 0);
         check_registers(32'h0);
+        run_case("long_run", 0);
+        check_registers(32'h0);
       end
       "stress": begin
         // Pause write responses for up to 60 cycles, so writes pile up behind them
@@ -1243,6 +1426,10 @@ module kuusamo_tb;
       "workload": begin
         configure_memory(0, 0, 0, 0, 0, 0);
         test_workload();
+      end
+      "protocol": begin
+        configure_memory(0, 0, 0, 0, 0, 0);
+        test_protocol();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

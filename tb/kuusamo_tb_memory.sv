@@ -47,10 +47,20 @@ module kuusamo_tb_memory (
   int  b_length;
   bit  burst_mode;
 
-  // Error injection, set by the bench top
-  int     read_error_beat;
-  bit     write_error_armed;
-  longint write_error_line;
+  // Error injection and held write responses, set by the bench top or by plusargs.
+  // An armed rule takes the first write to its line (any line for -1) whose strobes
+  // meet its mask, once.
+  int          read_error_beat;
+  bit          write_error_armed;
+  longint      write_error_line;
+  logic [63:0] write_error_mask;
+  longint      write_error_from;
+  bit          hold_armed;
+  longint      hold_line;
+  logic [63:0] hold_mask;
+  int          hold_cycles;
+  longint      hold_taken;
+  longint      hold_released;
 
   // Counters
   string  label;
@@ -77,6 +87,7 @@ module kuusamo_tb_memory (
   logic [511:0] b_data [$];
   logic [63:0]  b_strobe [$];
   logic [1:0]   b_resp [$];
+  bit           b_held [$];
 
   bit bursting;
 
@@ -121,6 +132,22 @@ module kuusamo_tb_memory (
     read_error_beat = -1;
     write_error_armed = 0;
     write_error_line = 0;
+    write_error_mask = '1;
+    write_error_from = -1;
+    hold_armed = 0;
+    hold_line = -1;
+    hold_mask = '1;
+    hold_cycles = 0;
+    hold_taken = -1;
+    hold_released = -1;
+    if ($value$plusargs("fail_writes_from=%h", write_error_from)) begin
+      $display("memory: every write from line %h on fails", write_error_from);
+    end
+    if ($value$plusargs("hold_cycles=%d", hold_cycles)) begin
+      hold_armed = 1;
+      void'($value$plusargs("hold_line=%h", hold_line));
+      $display("memory: the response to the first write to line %h is held %0d cycles", hold_line, hold_cycles);
+    end
     label = "memory";
     cycle = 0;
     failures = 0;
@@ -209,6 +236,7 @@ module kuusamo_tb_memory (
     b_data.delete();
     b_strobe.delete();
     b_resp.delete();
+    b_held.delete();
     bursting = 0;
   endfunction
 
@@ -222,6 +250,11 @@ module kuusamo_tb_memory (
       count++;
     end
     return count;
+  endfunction
+
+  function automatic bit rule_takes(input logic [17:0] line, input logic [63:0] strobe, input longint rule_line,
+                                    input logic [63:0] mask);
+    return (rule_line < 0 || longint'(line) == rule_line) && (strobe & mask) != '0;
   endfunction
 
   // Commit a write under its strobes
@@ -317,19 +350,29 @@ module kuusamo_tb_memory (
         w_strobe.push_back(axi_wstrb);
       end
 
-      // Pair address and data into write responses
+      // Pair address and data into write responses. A held response keeps every later one
+      // waiting too, since responses return in order.
       while (aw_time.size() > 0 && w_time.size() > 0) begin
         automatic longint start = (aw_time[0] > w_time[0]) ? aw_time[0] : w_time[0];
         automatic logic [17:0] line = aw_line.pop_front();
+        automatic logic [63:0] strobe = w_strobe.pop_front();
+        automatic bit held = hold_armed && rule_takes(line, strobe, hold_line, hold_mask);
         void'(aw_time.pop_front());
         void'(w_time.pop_front());
-        b_due.push_back(start + LATENCY - 1);
+        b_due.push_back(start + LATENCY - 1 + (held ? longint'(hold_cycles) : 0));
         b_line.push_back(line);
         b_data.push_back(w_data.pop_front());
-        b_strobe.push_back(w_strobe.pop_front());
-        if (write_error_armed && longint'(line) == write_error_line) begin
+        b_strobe.push_back(strobe);
+        b_held.push_back(held);
+        if (held) begin
+          hold_armed = 0;
+          hold_taken = cycle;
+        end
+        if (write_error_armed && rule_takes(line, strobe, write_error_line, write_error_mask)) begin
           b_resp.push_back(SLVERR);
           write_error_armed = 0;
+        end else if (write_error_from >= 0 && longint'(line) >= write_error_from) begin
+          b_resp.push_back(SLVERR);
         end else begin
           b_resp.push_back(OKAY);
         end
@@ -380,6 +423,9 @@ module kuusamo_tb_memory (
           automatic logic [511:0] data = b_data.pop_front();
           automatic logic [63:0] strobe = b_strobe.pop_front();
           void'(b_due.pop_front());
+          if (b_held.pop_front()) begin
+            hold_released = cycle + 1;
+          end
           axi_bvalid <= 1;
           axi_bresp <= response;
           // A failed write is not committed, so the case shows whether the engine relied on it

@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module kuusamo_tb_scoreboard (
+module kuusamo_tb_scoreboard #(
+  parameter int LANES = 6
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         judge,
@@ -74,13 +76,17 @@ module kuusamo_tb_scoreboard (
   int     outstanding [int];
 
   // Per destination tile, keyed by descriptor and tile index
-  bit meta_ok [longint];
+  longint meta_ok [longint];
   bit meta_failed [longint];
   int payload_beats [longint];
 
-  // Tiles and entries whose metadata write failed
+  // Cycle in which each tile's metadata write had both address and data
+  longint meta_sent [longint];
+
+  // Tiles and entries whose metadata write failed, and payload lines whose write failed
   longint failed_tiles [$];
   longint failed_entries [$];
+  longint failed_lines [$];
 
   // Writes in flight
   int          aw_seq [$];
@@ -88,13 +94,27 @@ module kuusamo_tb_scoreboard (
   longint      aw_tile [$];
   logic [39:0] aw_address [$];
   logic [63:0] w_strobe [$];
+  longint      w_offered [$];
   int          b_seq [$];
   int          b_kind [$];
   logic [39:0] b_address [$];
   logic [63:0] b_strobe [$];
+  int          b_lane [$];
+
+  // Writes in flight for each lane of a mismatched copy, by descriptor and lane
+  int lane_flight [int];
+  int most_lane_flight;
+
+  // Read order, checked when the bench asks
+  bit     order_check;
+  longint last_read [longint];
+  int     most_read_gap;
 
   logic last_awvalid;
   logic last_awready;
+  logic last_wvalid;
+  logic last_wready;
+  longint w_offer;
   longint read_count;
   longint write_count;
 
@@ -110,8 +130,14 @@ module kuusamo_tb_scoreboard (
     refused_count = 0;
     last_awvalid = 0;
     last_awready = 0;
+    last_wvalid = 0;
+    last_wready = 0;
+    w_offer = 0;
     read_count = 0;
     write_count = 0;
+    most_lane_flight = 0;
+    order_check = 0;
+    most_read_gap = 0;
   end
 
   function automatic void fail(input string message);
@@ -238,6 +264,20 @@ module kuusamo_tb_scoreboard (
     return d.dst.payload + 40'(4096 * index);
   endfunction
 
+  // Payload address and key of destination tile (i, k) of a descriptor, for the tests
+  function automatic longint tile_index(input logic [127:0] data, input int i, input int k);
+    descriptor_t d = decode(data);
+    return (longint'(d.dst_y) + k) * d.dst.pitch + d.dst_x + i;
+  endfunction
+
+  function automatic logic [39:0] tile_address_of(input logic [127:0] data, input int i, input int k);
+    return tile_address(decode(data), tile_index(data, i, k));
+  endfunction
+
+  function automatic longint tile_key(input logic [127:0] data, input int seq, input int i, input int k);
+    return key(seq, tile_index(data, i, k));
+  endfunction
+
   // Kind of a write address: the oldest descriptor in flight that it belongs to
   function automatic int classify_write(input logic [39:0] address, output int position, output longint tile);
     for (int n = 0; n < active.size(); n++) begin
@@ -255,6 +295,62 @@ module kuusamo_tb_scoreboard (
     position = -1;
     tile = -1;
     return NONE;
+  endfunction
+
+  // Lane of a destination tile of a mismatched copy, counted in ring order from the lane of the
+  // descriptor's first job, or -1 for a matched copy, whose run lengths the interface leaves open
+  function automatic int tile_lane(input descriptor_t d, input longint tile);
+    longint column = tile % longint'(d.dst.pitch) - longint'(d.dst_x);
+    longint row = tile / longint'(d.dst.pitch) - longint'(d.dst_y);
+    longint job;
+    if (d.matched || tile < 0) begin
+      return -1;
+    end
+    job = (d.offset != 0) ? row * (longint'(d.width) + 1) + column + 1 : row * longint'(d.width) + column;
+    return int'(job % LANES);
+  endfunction
+
+  // Job of a payload read of a mismatched copy from a raw source, or -1
+  function automatic int source_job(input descriptor_t d, input logic [39:0] address);
+    longint index;
+    longint column;
+    longint row;
+    longint first;
+    if (d.refused || d.matched || d.src.compressed || address < d.src.payload) begin
+      return -1;
+    end
+    index = longint'(address - d.src.payload) >> 12;
+    column = index % longint'(d.src.pitch);
+    row = index / longint'(d.src.pitch) - longint'(d.src_y);
+    first = longint'(d.src_x) - ((d.offset != 0) ? 1 : 0);
+    if (row < 0 || row >= d.height || column < first || column >= longint'(d.src_x) + d.width) begin
+      return -1;
+    end
+    return int'(row * (longint'(d.width) + ((d.offset != 0) ? 1 : 0)) + column - first);
+  endfunction
+
+  // The first LANES jobs of a copy fill an empty slot A, so each lane keeps a read request up
+  // while it fetches a raw source tile. Round robin then lets at most LANES - 1 reads of other
+  // lanes pass between two reads of that tile.
+  function automatic void check_read_order(input descriptor_t d, input logic [39:0] address);
+    int job = source_job(d, address);
+    longint id;
+    longint gap;
+    if (job < 0 || job >= LANES) begin
+      return;
+    end
+    id = key(d.seq, job);
+    if (last_read.exists(id)) begin
+      gap = read_count - last_read[id] - 1;
+      if (gap > most_read_gap) begin
+        most_read_gap = int'(gap);
+      end
+      if (gap > LANES - 1) begin
+        fail($sformatf("read %h of job %0d of descriptor %0d came after %0d reads of other lanes, above %0d",
+                       address, job, d.seq, gap, LANES - 1));
+      end
+    end
+    last_read[id] = read_count;
   endfunction
 
   function automatic int find_active(input int seq);
@@ -282,9 +378,9 @@ module kuusamo_tb_scoreboard (
     end
   endfunction
 
-  // Check the strobes of a metadata beat and return the tiles it covers
+  // Return the tiles that a metadata beat covers, and check its strobes when asked
   function automatic void metadata_tiles(input descriptor_t d, input logic [39:0] address, input logic [63:0] strobe,
-                                         ref longint tiles [$]);
+                                         input bit check, ref longint tiles [$]);
     for (int k = 0; k < 16; k++) begin
       logic [3:0] bytes = strobe[4*k +: 4];
       longint tile;
@@ -292,16 +388,24 @@ module kuusamo_tb_scoreboard (
         continue;
       end
       tile = dst_entry(d, address + 40'(4 * k));
-      if (bytes != 4'b1111) begin
+      if (check && bytes != 4'b1111) begin
         fail($sformatf("metadata write %h has partial strobes %b on entry %0d", address, bytes, k));
       end
       if (tile < 0) begin
-        fail($sformatf("metadata write %h strobes entry %0d, which lies outside the destination of descriptor %0d",
-                       address, k, d.seq));
+        if (check) begin
+          fail($sformatf("metadata write %h strobes entry %0d, which lies outside the destination of descriptor %0d",
+                         address, k, d.seq));
+        end
       end else begin
         tiles.push_back(tile);
       end
     end
+  endfunction
+
+  function automatic void clear_failures();
+    failed_tiles.delete();
+    failed_entries.delete();
+    failed_lines.delete();
   endfunction
 
   function automatic void descriptor_finished(input descriptor_t d);
@@ -338,10 +442,13 @@ module kuusamo_tb_scoreboard (
     aw_tile.delete();
     aw_address.delete();
     w_strobe.delete();
+    w_offered.delete();
     b_seq.delete();
     b_kind.delete();
     b_address.delete();
     b_strobe.delete();
+    b_lane.delete();
+    lane_flight.delete();
   endfunction
 
   always @(posedge clk) begin
@@ -399,6 +506,8 @@ module kuusamo_tb_scoreboard (
         end
         if (owner < 0) begin
           fail($sformatf("read %h lies outside the sources of the descriptors in flight", axi_araddr));
+        end else if (order_check) begin
+          check_read_order(active[owner], axi_araddr);
         end
         for (int n = 0; n < owner; n++) begin
           if (outstanding[active[n].seq] != 0) begin
@@ -432,8 +541,12 @@ module kuusamo_tb_scoreboard (
         end
         write_count++;
       end
+      if (axi_wvalid && !(last_wvalid && !last_wready)) begin
+        w_offer = cycle;
+      end
       if (axi_wvalid && axi_wready) begin
         w_strobe.push_back(axi_wstrb);
+        w_offered.push_back(w_offer);
       end
 
       // Pair address and data
@@ -443,15 +556,46 @@ module kuusamo_tb_scoreboard (
         automatic longint write_tile = aw_tile.pop_front();
         automatic logic [39:0] address = aw_address.pop_front();
         automatic logic [63:0] strobe = w_strobe.pop_front();
+        automatic longint offered = w_offered.pop_front();
+        automatic int owner = find_active(seq);
+        automatic int lane = -1;
+        automatic int slot = -1;
         if (write_kind == PAYLOAD) begin
           automatic longint id = key(seq, write_tile);
+          // The data beat may come ahead of its address, and it is issued no earlier than that
+          if (meta_ok.exists(id) && offered <= meta_ok[id]) begin
+            fail($sformatf("payload data for %h offered at cycle %0d, not after the OKAY response for its metadata at %0d",
+                           address, offered, meta_ok[id]));
+          end
           payload_bytes[seq] += $countones(strobe);
           payload_beats[id] = payload_beats.exists(id) ? payload_beats[id] + 1 : 1;
+          lane = (owner >= 0) ? tile_lane(active[owner], write_tile) : -1;
+        end else if (write_kind == METADATA && owner >= 0) begin
+          automatic longint tiles [$];
+          metadata_tiles(active[owner], address, strobe, 0, tiles);
+          foreach (tiles[t]) begin
+            meta_sent[key(seq, tiles[t])] = cycle;
+          end
+          lane = (tiles.size() > 0) ? tile_lane(active[owner], tiles[0]) : -1;
+        end
+
+        // A lane keeps at most 64 beats granted and not answered, and every beat here was granted
+        if (lane >= 0) begin
+          slot = LANES * seq + lane;
+          lane_flight[slot] = lane_flight.exists(slot) ? lane_flight[slot] + 1 : 1;
+          if (lane_flight[slot] > most_lane_flight) begin
+            most_lane_flight = lane_flight[slot];
+          end
+          if (lane_flight[slot] > 64) begin
+            fail($sformatf("%0d writes of lane %0d (in ring order from descriptor %0d's first job) in flight, above 64",
+                           lane_flight[slot], lane, seq));
+          end
         end
         b_seq.push_back(seq);
         b_kind.push_back(write_kind);
         b_address.push_back(address);
         b_strobe.push_back(strobe);
+        b_lane.push_back(slot);
       end
 
       // Write responses
@@ -463,19 +607,26 @@ module kuusamo_tb_scoreboard (
           automatic int write_kind = b_kind.pop_front();
           automatic logic [39:0] address = b_address.pop_front();
           automatic logic [63:0] strobe = b_strobe.pop_front();
+          automatic int slot = b_lane.pop_front();
           automatic int owner = find_active(seq);
+          if (slot >= 0) begin
+            lane_flight[slot]--;
+          end
           if (seq >= 0 && owner < 0) begin
             fail($sformatf("write response for %h arrived after descriptor %0d was done", address, seq));
           end
           if (seq >= 0) begin
             outstanding[seq]--;
           end
+          if (write_kind == PAYLOAD && axi_bresp != 2'b00) begin
+            failed_lines.push_back(longint'(address));
+          end
           if (write_kind == METADATA && owner >= 0) begin
             automatic longint tiles [$];
-            metadata_tiles(active[owner], address, strobe, tiles);
+            metadata_tiles(active[owner], address, strobe, 1, tiles);
             foreach (tiles[t]) begin
               if (axi_bresp == 2'b00) begin
-                meta_ok[key(seq, tiles[t])] = 1;
+                meta_ok[key(seq, tiles[t])] = cycle;
               end else begin
                 meta_failed[key(seq, tiles[t])] = 1;
                 failed_tiles.push_back(longint'(tile_address(active[owner], tiles[t])));
@@ -488,6 +639,8 @@ module kuusamo_tb_scoreboard (
     end
     last_awvalid <= axi_awvalid && rst_n;
     last_awready <= axi_awready;
+    last_wvalid <= axi_wvalid && rst_n;
+    last_wready <= axi_wready;
   end
 
 endmodule

@@ -43,10 +43,10 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | SLVT | at most 35% of cells | not measured yet | |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | not built yet | |
 | static IR drop | 0.5% lane, 2.5% top | not built yet | |
-| bench | all runs pass | 11 of 11 pass, 15 s of simulation | 5887b86 |
+| bench | all runs pass | 12 of 12 pass, 21 s of simulation | make function, this commit |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
-| mutants, top | 26 of 30, 14 of 20 in control | pass | make function, 4bbcac7 |
-| mutants, lane | 26 of 30, 14 of 20 in control | 25 of 30 (open) | make function, 4bbcac7 |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | make function, this commit |
+| mutants, lane | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | make function, this commit |
 
 The mismatched goal assumes eight lanes. At six lanes the plan's own bound is
 520 / 6 = 86.7 cycles a tile, and the lane's tile time is about 600 cycles
