@@ -43,6 +43,7 @@ clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include checks.mk
 
 # Picture of the placed lane for the README, drawn under a virtual display
 lane-picture: $(LANE_RESULTS)/3_6_place_repair_timing.odb

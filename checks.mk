@@ -1,0 +1,1 @@
+# Own checks beyond sign-off
