@@ -42,6 +42,7 @@ early: ci-place top-synth
 clean:
 	rm -rf build/*
 
+include flow/outline.mk
 include flow/flow.mk
 include checks.mk
 
@@ -49,3 +50,9 @@ include checks.mk
 lane-picture: $(LANE_RESULTS)/3_6_place_repair_timing.odb
 	PICTURE_ODB=$< PICTURE_PNG=doc/images/lane_placed.png \
 	  xvfb-run -a openroad -no_splash -exit flow/scripts/layout_picture.tcl
+
+# Bump feed points of the top's drop analysis, from the die size
+.PHONY: bumps
+bumps:
+	$(PYTHON) scripts/bump_sources.py --width $(TOP_WIDTH) --height $(TOP_HEIGHT) \
+	  --out signoff/kuusamo.bumps.toml

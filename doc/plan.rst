@@ -732,6 +732,14 @@ middle branch is padded with wire and buffer delay to match the other two,
 and the tap spread of 25 ps holds as before. The lane budgets do not change,
 and there are 29 scan ports each way.
 
+The bumps keep their 50 um pitch and their offsets from the die's
+lower-left corner, and every pad that fits wholly inside the smaller die is
+used: 66 VDD pads (i = 0 to 10, j = 0 to 5) and 50 VSS pads (i = 0 to 9,
+j = 0 to 4). Each pad covers two M9 straps of its net, and the drop analysis
+takes eight points on each, 2 um apart, so that VDD has 1,056 feed points and
+VSS 800. The sign-off configuration includes them from a generated file,
+written by ``make bumps`` from the die size.
+
 The mismatched goal does not hold at six lanes. The lane bound becomes
 520 / 6 = 86.7 cycles a tile, above the goal of 72, and the requirements
 let this throughput scale with the lane count.

@@ -1,4 +1,4 @@
-include = "signoff/kuusamo.limits.toml"
+include = ["signoff/kuusamo.limits.toml", "signoff/kuusamo.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -21,6 +21,7 @@ sdc = ["constraints/kuusamo_shift.sdc"]
 [[macro]]
 name = "kuusamo_lane"
 lef = "$lane_views/kuusamo_lane.lef"
+gds = "$lane_views/6_final.gds"
 lib = { slow = "$lane_views/kuusamo_lane_slow.lib", typical = "$lane_views/kuusamo_lane_typical.lib", fast = "$lane_views/kuusamo_lane_fast.lib" }
 
 [[macro]]
