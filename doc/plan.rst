@@ -57,7 +57,9 @@ descriptor queue            two entries behind ``desc_valid`` and ``desc_ready``
 tile-job splitter           one job a cycle onto a job bus along the spine, taken by the
                             per-lane job register of the addressed lane
 read arbiter                per-lane request registers, round robin, the AR register in the
-                            west strip, and a FIFO of 128 lane numbers that steers each beat
+                            west strip with one spare entry behind it, so that ``axi_arready``
+                            loads only the port, and a FIFO of 128 lane numbers that steers
+                            each beat from registered R handshakes
 read return                 R register in the west strip, one mid-spine return register, then
                             every lane's ``rret_*`` pins
 write arbiter               per-lane counters of requested beats, metadata first, round robin,
@@ -68,8 +70,9 @@ write responses             B register, FIFO of lane numbers in grant order, per
                             ``wrsp_*`` registers
 AHB-Lite registers          ``hclk`` registers, four-phase handshake to the surface table in
                             the ``clk`` domain
-reset and scan              ``rst_n`` synchronizer, the same number of reset stages to every
-                            lane, retiming registers for the lane scan chains
+reset and scan              ``rst_n`` synchronizer, a tree of reset registers (root, column,
+                            leaf) with the same number of stages to every lane, retiming
+                            registers for the lane scan chains
 =========================== ==================================================================
 
 Read data passes the R register, the mid-spine register and the lane's input

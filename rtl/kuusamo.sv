@@ -51,7 +51,11 @@ module kuusamo #(
   localparam int SKID_DEPTH = LANES / 2 + 4;
   localparam int FINISHED_BITS = $clog2(LANES + 1);
 
-  logic engine_rst_n;
+  localparam int UNITS = 9;
+
+  // Engine reset, one leaf of the tree a lane and a unit
+  logic [LANES-1:0] lane_rst_n;
+  logic [UNITS-1:0] unit_rst_n;
 
   // Descriptor path
   logic         table_claim;
@@ -87,6 +91,7 @@ module kuusamo #(
   // Read and write paths
   logic [LANES-1:0] rreq_ready;
   logic [LANES-1:0] beat_lane;
+  logic             beat_valid;
   logic [LANES-1:0] rret_valid;
   logic [511:0]     rret_data;
   logic             rret_error;
@@ -119,16 +124,20 @@ module kuusamo #(
   wire [LANES-1:0]        sts_write_error;
   wire [LANES-1:0][3:0]   lane_scan_out;
 
-  kuusamo_reset u_reset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .engine_rst_n (engine_rst_n)
+  kuusamo_reset #(
+    .LANES (LANES),
+    .UNITS (UNITS)
+  ) u_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .lane_rst_n (lane_rst_n),
+    .unit_rst_n (unit_rst_n)
   );
 
   kuusamo_desc_queue u_desc_queue (
     .clk        (clk),
-    .rst_n      (engine_rst_n),
+    .rst_n      (unit_rst_n[0]),
     .scan_en    (scan_en),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready),
@@ -144,7 +153,7 @@ module kuusamo #(
     .LANES (LANES)
   ) u_splitter (
     .clk                 (clk),
-    .rst_n               (engine_rst_n),
+    .rst_n               (unit_rst_n[1]),
     .scan_en             (scan_en),
     .pause               (pause),
     .head_valid          (head_valid),
@@ -165,7 +174,7 @@ module kuusamo #(
 
   kuusamo_table u_table (
     .clk                 (clk),
-    .rst_n               (engine_rst_n),
+    .rst_n               (unit_rst_n[2]),
     .scan_en             (scan_en),
     .request             (table_request),
     .request_address     (table_address),
@@ -215,7 +224,7 @@ module kuusamo #(
     .LANES (LANES)
   ) u_status (
     .clk             (clk),
-    .rst_n           (engine_rst_n),
+    .rst_n           (unit_rst_n[3]),
     .sts_busy        (sts_busy),
     .sts_job_done    (sts_job_done),
     .sts_read_error  (sts_read_error),
@@ -228,7 +237,7 @@ module kuusamo #(
 
   kuusamo_event_sync u_event_sync (
     .clk          (clk),
-    .rst_n        (engine_rst_n),
+    .rst_n        (unit_rst_n[4]),
     .event_pulse  ({desc_done, refused_event, write_error, read_error}),
     .busy         (head_valid || any_busy),
     .hclk         (hclk),
@@ -241,7 +250,7 @@ module kuusamo #(
     .LANES (LANES)
   ) u_read_arbiter (
     .clk         (clk),
-    .rst_n       (engine_rst_n),
+    .rst_n       (unit_rst_n[5]),
     .scan_en     (scan_en),
     .rreq_valid  (rreq_valid),
     .rreq_addr   (rreq_addr),
@@ -251,18 +260,20 @@ module kuusamo #(
     .axi_arready (axi_arready),
     .axi_rvalid  (axi_rvalid),
     .axi_rready  (axi_rready),
-    .beat_lane   (beat_lane)
+    .beat_lane   (beat_lane),
+    .beat_valid  (beat_valid)
   );
 
   kuusamo_read_return #(
     .LANES (LANES)
   ) u_read_return (
     .clk        (clk),
-    .rst_n      (engine_rst_n),
+    .rst_n      (unit_rst_n[6]),
     .scan_en    (scan_en),
     .axi_rdata  (axi_rdata),
     .axi_rresp  (axi_rresp),
     .beat_lane  (beat_lane),
+    .beat_valid (beat_valid),
     .rret_valid (rret_valid),
     .rret_data  (rret_data),
     .rret_error (rret_error)
@@ -273,7 +284,7 @@ module kuusamo #(
     .SKID_DEPTH (SKID_DEPTH)
   ) u_write_arbiter (
     .clk               (clk),
-    .rst_n             (engine_rst_n),
+    .rst_n             (unit_rst_n[7]),
     .wreq_request_meta (wreq_request_meta),
     .wreq_request_data (wreq_request_data),
     .grant             (grant),
@@ -292,7 +303,7 @@ module kuusamo #(
     .SKID_DEPTH (SKID_DEPTH)
   ) u_write_bus (
     .clk             (clk),
-    .rst_n           (engine_rst_n),
+    .rst_n           (unit_rst_n[8]),
     .scan_en         (scan_en),
     .grant           (grant),
     .grant_meta      (grant_meta),
@@ -320,7 +331,7 @@ module kuusamo #(
 
     kuusamo_lane u_lane (
       .clk               (clk),
-      .rst_n             (engine_rst_n),
+      .rst_n             (lane_rst_n[i]),
       .job_valid         (job_valid[i]),
       .job_ready         (job_ready[i]),
       .job_data          (job_data),

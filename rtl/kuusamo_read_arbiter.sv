@@ -14,7 +14,8 @@ module kuusamo_read_arbiter #(
   input  logic                   axi_arready,
   input  logic                   axi_rvalid,
   output logic                   axi_rready,
-  output logic [LANES-1:0]       beat_lane
+  output logic [LANES-1:0]       beat_lane,
+  output logic                   beat_valid
 );
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -43,17 +44,27 @@ module kuusamo_read_arbiter #(
   logic                   reserve_open;
   logic                   outstanding_open;
   logic                   queue_filled;
-  logic                   port_free;
   logic                   queue_pop;
+  logic                   spare_valid;
+  logic [LANE_BITS-1:0]   spare_lane;
+  logic [33:0]            spare_address;
+  logic                   spare_clk;
+  logic                   port_free;
+  logic                   port_load;
   logic [LANE_BITS-1:0]   port_lane;
   logic [33:0]            port_address;
   logic                   port_clk;
 
   logic                   address_done;
+  logic                   done_held;
+  logic [LANE_BITS-1:0]   done_lane;
   logic                   beat_taken;
+  logic                   beat_held;
   logic [LANE_BITS-1:0]   head;
   logic [LANE_BITS-1:0]   second;
+  logic [LANE_BITS-1:0]   third;
   logic                   several;
+  logic                   plenty;
   logic                   same_lane_next;
 
   // Skip a lane for two cycles after its request was taken, because its
@@ -102,15 +113,15 @@ module kuusamo_read_arbiter #(
     end
   end
 
-  // Queue ahead of the port register
+  // Queue ahead of the port stage. It hands an entry on whenever the spare
+  // is empty, so it never waits on the port.
   always_ff @(posedge clk) begin
     if (queue_open) begin
       queue[queue_write] <= {ready_index, taken_address};
     end
   end
 
-  assign port_free = !axi_arvalid || axi_arready;
-  assign queue_pop = port_free && queue_filled;
+  assign queue_pop = queue_filled && !spare_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,36 +171,81 @@ module kuusamo_read_arbiter #(
     .clk        (clk),
     .rst_n      (rst_n),
     .up         (decide),
-    .down       (beat_taken),
+    .down       (beat_held),
     .extra_down (wasted),
     .nonzero    (),
     .below      (outstanding_open)
   );
 
-  // Port register
+  // Port stage at the west edge: the AR register and one spare entry, so
+  // that the late arready steers only these registers
+  assign port_free = !axi_arvalid || axi_arready;
+  assign port_load = port_free && (spare_valid || queue_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
-    end else if (port_free) begin
-      axi_arvalid <= queue_filled;
+      spare_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        axi_arvalid <= spare_valid || queue_pop;
+      end
+      if (spare_valid) begin
+        spare_valid <= !port_free;
+      end else begin
+        spare_valid <= queue_pop && !port_free;
+      end
     end
+  end
+
+  kuusamo_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (queue_pop || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    {spare_lane, spare_address} <= queue[queue_read];
   end
 
   // Clock the port register only when it loads, so that the late arready
   // drives a gate instead of a wide hold mux
   kuusamo_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (queue_pop || !rst_n),
+    .enable      (port_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    {port_lane, port_address} <= queue[queue_read];
+    if (spare_valid) begin
+      {port_lane, port_address} <= {spare_lane, spare_address};
+    end else begin
+      {port_lane, port_address} <= queue[queue_read];
+    end
   end
 
   assign axi_araddr = {port_address, 6'd0};
   assign address_done = axi_arvalid && axi_arready;
+
+  // Hold the AR and R handshakes in flops at the port, so that the late
+  // inputs stop there. The lane FIFO and the counts follow a cycle later.
+  assign beat_taken = axi_rvalid && axi_rready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_held <= 1'b0;
+      beat_held <= 1'b0;
+    end else begin
+      done_held <= address_done;
+      beat_held <= beat_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_lane <= port_lane;
+  end
 
   // Lane of every read in flight, in issue order
   kuusamo_route_fifo #(
@@ -198,29 +254,34 @@ module kuusamo_read_arbiter #(
   ) u_route_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (address_done),
-    .push_lane (port_lane),
-    .pop       (beat_taken),
+    .push      (done_held),
+    .push_lane (done_lane),
+    .pop       (beat_held),
     .head      (head),
     .second    (second),
+    .third     (third),
     .several   (several),
+    .plenty    (plenty),
     .space     ()
   );
 
-  assign beat_taken = axi_rvalid && axi_rready;
-
+  // The FIFO pops a beat one cycle late, so its head is still the lane of
+  // the held beat while one is held
   always_comb begin
     beat_lane = '0;
-    beat_lane[head] = beat_taken;
+    beat_lane[head] = beat_held;
   end
 
+  assign beat_valid = beat_held;
+
   // Hold rready low for one cycle when the next beat goes to the lane that
-  // has just taken one
+  // takes this one. A read not yet in the FIFO counts as the same lane,
+  // which costs a cycle only when the FIFO runs nearly empty.
   always_comb begin
-    if (several) begin
-      same_lane_next = (second == head);
+    if (beat_held) begin
+      same_lane_next = !plenty || (third == second);
     end else begin
-      same_lane_next = address_done && (port_lane == head);
+      same_lane_next = !several || (second == head);
     end
   end
 

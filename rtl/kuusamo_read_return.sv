@@ -9,6 +9,7 @@ module kuusamo_read_return #(
   input  logic [511:0]     axi_rdata,
   input  logic [1:0]       axi_rresp,
   input  logic [LANES-1:0] beat_lane,
+  input  logic             beat_valid,
   output logic [LANES-1:0] rret_valid,
   output logic [511:0]     rret_data,
   output logic             rret_error
@@ -16,7 +17,6 @@ module kuusamo_read_return #(
 
   logic [511:0]     edge_data;
   logic             edge_error;
-  logic [LANES-1:0] edge_valid;
   logic             middle_load;
   logic             middle_clk;
 
@@ -26,18 +26,18 @@ module kuusamo_read_return #(
     edge_error <= (axi_rresp != 2'b00);
   end
 
+  // The arbiter gives the beat's lane in the cycle after the beat, in step
+  // with the edge register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      edge_valid <= '0;
       rret_valid <= '0;
     end else begin
-      edge_valid <= beat_lane;
-      rret_valid <= edge_valid;
+      rret_valid <= beat_lane;
     end
   end
 
   // Middle of the spine, clocked only when a beat passes
-  assign middle_load = (edge_valid != '0) || !rst_n;
+  assign middle_load = beat_valid || !rst_n;
 
   kuusamo_clock_gate u_middle_gate (
     .clk         (clk),

@@ -11,7 +11,9 @@ module kuusamo_route_fifo #(
   input  logic             pop,
   output logic [WIDTH-1:0] head,
   output logic [WIDTH-1:0] second,
+  output logic [WIDTH-1:0] third,
   output logic             several,
+  output logic             plenty,
   output logic             space
 );
 
@@ -25,6 +27,7 @@ module kuusamo_route_fifo #(
   logic [WIDTH-1:0]      held_lane;
   logic                  slots_empty;
   logic                  slots_single;
+  logic                  slots_double;
 
   // Hold each push and pop for a cycle, so that the late AXI handshakes
   // reach only flops. The head sits in slot 0, or in slot 1 while the entry
@@ -69,12 +72,15 @@ module kuusamo_route_fifo #(
     assign slot[k] = entry;
   end
 
-  // Read the first two entries, the held push included
+  // Read the first three entries, the held push included
   assign slots_empty = consumed ? stored_at[1] : stored_at[0];
   assign slots_single = consumed ? stored_at[2] : stored_at[1];
+  assign slots_double = consumed ? stored_at[3] : stored_at[2];
   assign head = slots_empty ? held_lane : (consumed ? slot[1] : slot[0]);
   assign second = slots_single ? held_lane : (consumed ? slot[2] : slot[1]);
+  assign third = slots_double ? held_lane : (consumed ? slot[3] : slot[2]);
   assign several = !slots_empty && (!slots_single || pushed);
+  assign plenty = !slots_empty && !slots_single && (!slots_double || pushed);
 
   // Room for one more push than the one that may be arriving
   always_comb begin

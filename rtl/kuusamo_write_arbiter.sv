@@ -39,6 +39,8 @@ module kuusamo_write_arbiter #(
   logic                            data_open;
   logic                            response_open;
   logic [LANE_BITS-1:0]            response_head;
+  logic                            response_taken;
+  logic                            response_error;
 
   // Count the beats each lane holds ready
   for (genvar i = 0; i < LANES; i++) begin : g_count
@@ -131,6 +133,20 @@ module kuusamo_write_arbiter #(
     .below      (data_open)
   );
 
+  // B register at the port. The lane-facing response registers stand far
+  // along the spine, so the late bvalid reaches only this flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_taken <= 1'b0;
+    end else begin
+      response_taken <= axi_bvalid && axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_error <= (axi_bresp != 2'b00);
+  end
+
   // Route write responses in grant order
   kuusamo_route_fifo #(
     .DEPTH (RESPONSE_DEPTH),
@@ -140,10 +156,12 @@ module kuusamo_write_arbiter #(
     .rst_n     (rst_n),
     .push      (grant_any),
     .push_lane (grant_index),
-    .pop       (axi_bvalid && axi_bready),
+    .pop       (response_taken),
     .head      (response_head),
     .second    (),
+    .third     (),
     .several   (),
+    .plenty    (),
     .space     (response_open)
   );
 
@@ -154,12 +172,12 @@ module kuusamo_write_arbiter #(
     end else begin
       axi_bready <= 1'b1;
       wrsp_valid <= '0;
-      wrsp_valid[response_head] <= axi_bvalid && axi_bready;
+      wrsp_valid[response_head] <= response_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    wrsp_error <= (axi_bresp != 2'b00);
+    wrsp_error <= response_error;
   end
 
 endmodule
