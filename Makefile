@@ -7,7 +7,7 @@ JOBS ?= 4
 
 LEVELS := kuusamo_lane kuusamo
 
-.PHONY: ci test-model cases model function bench early signoff clean lane-picture
+.PHONY: ci test-model cases model function bench early signoff handoff clean lane-picture
 
 # Continuous integration
 ci: test-model function ci-place early
@@ -38,6 +38,29 @@ bench:
 early: ci-place top-synth
 	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early_kuusamo_lane
 	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/early_kuusamo
+
+# Every level from RTL to GDS, then sign-off at each level and the own checks. A level
+# that fails does not stop the others, so that one run lists every miss.
+signoff: lane-final lane-abstract top-final
+	status=0; \
+	$(SIGNOFF) run signoff/kuusamo_lane.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/kuusamo.toml -j $(JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Views for chip integration: layout, abstract, timing, netlist, parasitics, constraints
+HANDOFF_DIR = build/handoff
+handoff: lane-final lane-abstract top-final
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LANE_RESULTS)/kuusamo_lane.lef $(LANE_RESULTS)/kuusamo_lane_slow.lib $(LANE_RESULTS)/kuusamo_lane_fast.lib \
+	  $(LANE_RESULTS)/kuusamo_lane_typical.lib $(HANDOFF_DIR)/
+	for file in 6_final.gds 6_final.v 6_final.spef; do \
+	  cp $(LANE_RESULTS)/$$file $(HANDOFF_DIR)/kuusamo_lane_$$file && \
+	  cp $(TOP_RESULTS)/$$file $(HANDOFF_DIR)/kuusamo_$$file || exit 1; \
+	done
+	cp constraints/kuusamo.sdc constraints/kuusamo_func.sdc constraints/kuusamo_shift.sdc \
+	  constraints/kuusamo_lane.sdc constraints/kuusamo_lane_func.sdc constraints/kuusamo_lane_shift.sdc \
+	  $(HANDOFF_DIR)/
 
 clean:
 	rm -rf build/*
