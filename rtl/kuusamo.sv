@@ -123,6 +123,8 @@ module kuusamo #(
   wire [LANES-1:0]        sts_read_error;
   wire [LANES-1:0]        sts_write_error;
   wire [LANES-1:0][3:0]   lane_scan_out;
+  logic [4*LANES-1:0]     scan_retime_in;
+  logic [4*LANES-1:0]     scan_retime_out;
 
   kuusamo_reset #(
     .LANES (LANES),
@@ -365,13 +367,24 @@ module kuusamo #(
       .sts_write_error   (sts_write_error[i]),
       .scan_en           (scan_en),
       .test_mode         (test_mode),
-      .scan_in           (scan_in[4*i+3:4*i]),
+      .scan_in           (scan_retime_in[4*i+3:4*i]),
       .scan_out          (lane_scan_out[i])
     );
   end
 
-  // Pass the lane chains through. The top's own five chains are stitched in
-  // the flow, so their outputs are tied low here.
-  assign scan_out = {5'd0, lane_scan_out};
+  // Retime the lane chains in the west strip. Each half of the way between
+  // the scan ports and the far lanes then has a whole clk cycle in func mode.
+  // The flow keeps these registers out of the top's own chains.
+  always_ff @(posedge clk) begin
+    scan_retime_in <= scan_in[4*LANES-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    scan_retime_out <= lane_scan_out;
+  end
+
+  // The top's own five chains are stitched in the flow, so their outputs are
+  // tied low here
+  assign scan_out = {5'd0, scan_retime_out};
 
 endmodule
