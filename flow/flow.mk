@@ -56,16 +56,21 @@ include $(FLOW_DIR)/top.mk
 
 # Floorplan and scan checks
 
-# check_level LEVEL, DATABASE: hold a placed level and the flow's settings to the targets
+# check_level LEVEL, DATABASE, CHAINS: hold a placed level and the flow's settings to the targets
 check_level = $(call orfs,$(1),run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py \
-	CHECK_ODB=$(2) RUN_LOG_NAME_STEM=check_floorplan)
+	CHECK_ODB=$(2) CHECK_CHAINS=$(3) RUN_LOG_NAME_STEM=check_floorplan)
+
+# Chains that end on a scan flop: four a lane, and at the top the lane chains through
+# their retiming registers and the top's own five
+LANE_CHAINS = 4
+TOP_CHAINS = $(shell expr 4 \* $(LANES) + 5)
 
 LANE_CHECK_ODB ?= 3_6_place_repair_timing.odb
 TOP_CHECK_ODB ?= 3_6_place_repair_timing.odb
 
 .PHONY: lane-check top-check
 lane-check: $(LANE_RESULTS)/$(LANE_CHECK_ODB)
-	$(call check_level,kuusamo_lane,$(LANE_CHECK_ODB))
+	$(call check_level,kuusamo_lane,$(LANE_CHECK_ODB),$(LANE_CHAINS))
 
 top-check: $(TOP_RESULTS)/$(TOP_CHECK_ODB)
-	$(call check_level,kuusamo,$(TOP_CHECK_ODB))
+	$(call check_level,kuusamo,$(TOP_CHECK_ODB),$(TOP_CHAINS))

@@ -15,24 +15,68 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(STAMP_DIR)/lane_l
 	cp $(PROJECT_DIR)/constraints/kuusamo_lane_flow.sdc $(LANE_RESULTS)/1_synth.sdc
 	$(call orfs,kuusamo_lane,do-floorplan)
 
-$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb
+$(STAMP_DIR)/lane_place.sum: flow-force
+	$(call stamp,kuusamo_lane,SCAN_CHAINS,$(FLOW_DIR)/scripts/scan_stitch.tcl)
+
+$(STAMP_DIR)/lane_cts.sum: flow-force
+	$(call stamp,kuusamo_lane,CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,lane_cts_prepare.tcl lane_cts.tcl lane_clock_report.tcl))
+
+$(STAMP_DIR)/lane_route.sum: flow-force
+	$(call stamp,kuusamo_lane,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER,$(addprefix $(FLOW_DIR)/scripts/,lane_global_route.tcl lane_clock_report.tcl))
+
+# The first step stitches the scan chains
+$(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(STAMP_DIR)/lane_place.sum
 	$(call orfs,kuusamo_lane,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 $(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/3_3_place_gp.odb
 	$(call orfs,kuusamo_lane,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing)
 
-# Write the lane's abstract and one timing view a corner, each in a session of its own
-$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/3_6_place_repair_timing.odb
-	$(foreach corner,slow fast typical,$(call run_script,kuusamo_lane,lane_abstract.tcl,CORNERS=$(corner) \
-	  ABSTRACT_ODB=3_6_place_repair_timing.odb ABSTRACT_SDC=3_place.sdc ABSTRACT_DIR=$(LANE_ABSTRACT) \
-	  RUN_LOG_NAME_STEM=abstract_$(corner)) &&) true
+# The tree starts from the repaired placement
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_6_place_repair_timing.odb $(STAMP_DIR)/lane_cts.sum
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+	$(call orfs,kuusamo_lane,do-4_1_cts do-4_cts)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-placed lane-abstract lane-report
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(STAMP_DIR)/lane_route.sum
+	$(call orfs,kuusamo_lane,do-5_1_grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(call orfs,kuusamo_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
+	$(call orfs,kuusamo_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# lane_views SOURCE, SDC, FOLDER, PARASITICS: the abstract and one timing view a corner,
+# each written in a session of its own
+lane_views = $(foreach corner,slow fast typical,$(call run_script,kuusamo_lane,lane_abstract.tcl,CORNERS=$(corner) \
+	  ABSTRACT_ODB=$(1) ABSTRACT_SDC=$(2) ABSTRACT_DIR=$(3) ABSTRACT_SPEF=$(4) \
+	  RUN_LOG_NAME_STEM=abstract_$(notdir $(3))_$(corner)) &&) true
+
+# Views with the tree's insertion, for the top to start from before the lane is routed
+LANE_CTS_VIEWS ?= $(BUILD_DIR)/cts_views
+$(LANE_CTS_VIEWS)/kuusamo_lane.lef: $(LANE_RESULTS)/4_cts.odb
+	$(call lane_views,4_cts.odb,4_cts.sdc,$(LANE_CTS_VIEWS),)
+	touch $(BUILD_DIR)/CTS_VIEWS_READY
+
+# Views from the routed lane and its extracted parasitics
+LANE_FINAL_VIEWS ?= $(BUILD_DIR)/final_views
+$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_final.gds
+	$(call lane_views,6_final.odb,6_final.sdc,$(LANE_ABSTRACT),$(LANE_RESULTS)/6_final.spef)
+	mkdir -p $(LANE_FINAL_VIEWS)
+	cp $(addprefix $(LANE_ABSTRACT)/kuusamo_lane,.lef _slow.lib _fast.lib _typical.lib) $(LANE_FINAL_VIEWS)/
+	touch $(BUILD_DIR)/FINAL_VIEWS_READY
+
+.PHONY: lane-synth lane-floorplan lane-place lane-placed lane-cts lane-cts-views lane-grt \
+	lane-route lane-final lane-abstract lane-report
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
 lane-placed: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-cts-views: $(LANE_CTS_VIEWS)/kuusamo_lane.lef
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.gds
 lane-abstract: $(LANE_ABSTRACT)/kuusamo_lane.lef
 
 lane-report: lane-placed

@@ -69,6 +69,22 @@ def check_routing_layers(block, layers, supply_layer):
     check(f"pins on {high} at most, supplies on {supply_layer}", not above, ", ".join(sorted(above)[:5]))
 
 
+def chain_driver(net):
+    # Look through the buffers and inverters that port and hold repair put after the flop
+    for _ in range(64):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if not re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+            return inst
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        if len(inputs) != 1 or inputs[0].getNet() is None:
+            return inst
+        net = inputs[0].getNet()
+    return None
+
+
 def check_scan(block, level):
     plain = []
     scan = 0
@@ -91,8 +107,8 @@ def check_scan(block, level):
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("scan_out") or bterm.getNet() is None:
             continue
-        drivers = [iterm for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()]
-        if drivers and drivers[0].getInst().getMaster().getName().startswith("SDF"):
+        driver = chain_driver(bterm.getNet())
+        if driver is not None and driver.getMaster().getName().startswith("SDF"):
             chains += 1
     check("scan chains stitched", chains == int(expected), f"{chains} of {expected}")
 

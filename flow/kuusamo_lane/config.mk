@@ -26,3 +26,19 @@ export PDN_TCL = $(FLOW_SCRIPTS)/lane_pdn.tcl
 
 # Routing stays on M1 to M5
 export MAX_ROUTING_LAYER = M5
+
+# Scan chains, stitched by location once the cells have a place
+export SCAN_CHAINS = clk 0 4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree from the centre pin, with timing repair in the hook once the tree is built.
+# The SRAMs leave the tree builder and join the register tree afterwards.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts.tcl
+export LANE_FLOW_SDC = $(PROJECT_DIR)/constraints/kuusamo_lane_flow.sdc
+
+# Antennas are repaired with margin in the hook after global routing
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_global_route.tcl
