@@ -6,12 +6,10 @@ source constraints/kuusamo_func.sdc
 # case analysis nor repairs hold on the shift paths while scan_en is held
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Time them from clk alone and give them the shift period for setup, since they change
-# only in the test modes, where both clocks run at 10 ns. Their trees span the die.
-unset_input_delay -clock hclk $test_controls
-set_multicycle_path -setup 11 -from $test_controls
-set_multicycle_path -hold 10 -from $test_controls
-
-# The crossing bound would hold them to one clk period into the hclk registers: give
-# those paths the same shift period
-set_max_delay -ignore_clock_latency -from $test_controls -to [get_clocks hclk] [expr {11 * $crossing}]
+# Give them the shift period for setup, since they change only in the test modes, where
+# both clocks run at 10 ns. Their trees span the die. This is a maximum delay and not a
+# multicycle path: each keeps an input delay on clk and on hclk (once the tree is built
+# those count from a register pin, which OpenSTA can neither unset nor replace), and
+# the crossing bound, as a maximum delay, would take precedence over a multicycle path
+# and hold the copy on hclk to one clk period. Hold stays on the edge of the launch.
+set_max_delay -ignore_clock_latency -from $test_controls [expr {11 * $crossing}]

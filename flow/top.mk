@@ -19,14 +19,45 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMP_DIR)/top_layo
 	cp $(PROJECT_DIR)/constraints/kuusamo_flow.sdc $(TOP_RESULTS)/1_synth.sdc
 	$(call orfs,kuusamo,do-floorplan)
 
-$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(STAMP_DIR)/top_place.sum: flow-force
+	$(call stamp,kuusamo,SCAN_CHAINS TOP_SCAN_RETIME GPL_ROUTABILITY_DRIVEN,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl top_scan.tcl))
+
+# The first step stitches the scan chains
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMP_DIR)/top_place.sum
 	$(call orfs,kuusamo,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
 
-.PHONY: top-synth top-floorplan top-placed top-report
+TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_BALANCE_TOLERANCE CTS_BUF_LIST \
+	SKIP_CTS_REPAIR_TIMING TOP_CTS_REPAIR_HOLD HOLD_SLACK_MARGIN
+
+$(STAMP_DIR)/top_cts.sum: flow-force
+	$(call stamp,kuusamo,$(TOP_CTS_SETTINGS),$(addprefix $(FLOW_DIR)/scripts/,top_clock_tree.tcl top_cts_repair.tcl))
+
+# The tree starts from the repaired placement. Its hook reads the committed constraints
+# again, because the stages after the floorplan read only the copy that the floorplan
+# wrote, and a copy from before a change in the constraints would stand.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(STAMP_DIR)/top_cts.sum
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call orfs,kuusamo,do-4_1_cts do-4_cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call orfs,kuusamo,do-5_1_grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,kuusamo,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The GDS merges the lane's own, which ORFS reads from the lane's folder. It is no
+# prerequisite here, so that make never builds the lane for the top.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(call orfs,kuusamo,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+.PHONY: top-synth top-floorplan top-placed top-cts top-route top-final top-report
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-placed: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 top-report: top-placed
 	$(call run_script,kuusamo,report_placed.tcl,REPORT_ODB=3_6_place_repair_timing.odb \

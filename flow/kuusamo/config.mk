@@ -31,3 +31,39 @@ export MESH_WIDTH = 1.6
 
 # Routing to M7, with M8 and M9 for the supplies
 export MAX_ROUTING_LAYER = M7
+
+# Global placement without routability inflation, which diverged in every try: the
+# top's cells fill only a 30 um spine and a 16 um strip, where inflated cells do not fit
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Placement: the top's own chains, four on clk from scan port 24 and one on hclk from
+# port 28, stitched by location after the first global placement
+export SCAN_CHAINS = clk 24 4 hclk 28 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
+
+# The lane chains' retiming registers stay out of the top's chains
+export TOP_SCAN_RETIME = scan_retime_in* scan_retime_out*
+
+# Clock tree: the scripted H-tree to the lane taps, and the tree builder below its branches
+export HTREE_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
+
+# Branches wait for the lanes' registers in steps of this buffer, to within the tolerance
+# in ps
+export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export HTREE_BALANCE_TOLERANCE = 10
+
+# Repair after the tree in the hook, which reads the constraints again. ORFS unsets
+# SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
+export TOP_FLOW_SDC := $(SDC_FILE)
+export TOP_CTS_REPAIR_HOLD ?= 1
+
+# Routing. The kit has no antenna diode cell (GRT-0246), and a repair without one leaves
+# the database without its global routes (EST-0005), so antennas are only checked.
+export SKIP_ANTENNA_REPAIR = 1
+
+# GDS with the lane's own layout
+export ADDITIONAL_GDS = $(LANE_ABSTRACT_DIR)/6_final.gds

@@ -1,0 +1,253 @@
+# Top clock H-tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
+if {$buffer_master eq "NULL"} {
+  error "no master $::env(HTREE_BUFFER) for the H-tree"
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Put a buffer with its centre near x y, on the row that holds y. Legalization moves it
+# by a few sites at most.
+proc new_buffer {name x y input output} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
+  set inst [odb::dbInst_create $block $buffer_master $name]
+  set width [$buffer_master getWidth]
+  set row ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq ""} {
+    error "no row under the H-tree buffer $name at $x $y"
+  }
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set left [expr {[$box xMin] + round(($x - $width / 2 - [$box xMin]) / double($site)) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Drop the database's escapes, which the timer's names lack
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Find the lanes' clock pins and the clock port
+set clock_net [$block findNet clk]
+set lanes {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend lanes [list $inst $iterm {*}[centre [$iterm getBBox]]]
+  }
+}
+if {[llength $lanes] == 0 || [llength $lanes] % 2} {
+  error "found [llength $lanes] lane clock pins on clk, expected an even number"
+}
+lassign [centre [[$block findBTerm clk] getBBox]] port_x port_y
+
+# Find the spine between the rows and the middle of the lane array
+set die [$block getDieArea]
+set array_west [$die xMax]
+set array_east 0
+set spine_low 0
+set spine_high [$die yMax]
+set mid_y [expr {[$die yMax] / 2}]
+foreach lane $lanes {
+  set box [[lindex $lane 0] getBBox]
+  set array_west [expr {min($array_west, [$box xMin])}]
+  set array_east [expr {max($array_east, [$box xMax])}]
+  if {[$box yMin] > $mid_y} {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  } else {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  }
+}
+set root_x [expr {($array_west + $array_east) / 2}]
+set root_y [expr {($spine_low + $spine_high) / 2}]
+set quarter [expr {($spine_high - $spine_low) / 4}]
+puts [format "H-tree root at %.3f %.3f, spine %.3f to %.3f, trunk from %.3f %.3f" \
+  [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] \
+  [expr {$spine_low / double($dbu)}] [expr {$spine_high / double($dbu)}] \
+  [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
+
+# Find the column farthest from the root, whose wire length every branch matches
+set reach 0
+foreach lane $lanes {
+  set reach [expr {max($reach, abs([lindex $lane 2] - $root_x))}]
+}
+
+# Cut the trunk at the root: the port drives the root buffer alone from here
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set root_net [new_net htree_root]
+new_buffer htree_root $root_x $root_y $clock_net $root_net
+
+# Give the registers that part at the root their own branch beside the root buffer, and
+# their clock gates another. The tree builder would put the gates on a subtree of their
+# own, well ahead of the registers, which their enables would then lose; on a branch of
+# their own they wait for the registers like the lanes' branches.
+set root_branch [new_net htree_root_branch]
+new_buffer htree_root_branch $root_x $root_y $root_net $root_branch
+set gate_branch [new_net htree_root_gates]
+new_buffer htree_root_gates $root_x $root_y $root_net $gate_branch
+
+# Build each row: a row buffer in its half of the spine, a side buffer for each column
+# halfway to the farthest column, and a column buffer at the lane's pin x, which drives
+# the tap over the lane. The middle column's side buffer stands out and its wire comes
+# back, so that every branch has the same length of wire.
+set column_branches {}
+foreach {row side sign} {north 1 1 south -1 -1} {
+  set row_y [expr {$root_y + $side * $quarter}]
+  set row_net [new_net htree_${row}]
+  new_buffer htree_${row} $root_x $row_y $root_net $row_net
+  foreach lane $lanes {
+    lassign $lane inst pin pin_x pin_y
+    if {($pin_y > $root_y) != ($side > 0)} continue
+    set offset [expr {$pin_x - $root_x}]
+    set direction [expr {abs($offset) * 2 < [$buffer_master getWidth] ? $sign : ($offset > 0 ? 1 : -1)}]
+    set side_x [expr {round($root_x + $direction * $reach / 2.0)}]
+    regexp {\[(\d+)} [$inst getName] -> index
+    set side_net [new_net htree_lane${index}_side]
+    set tap_net [new_net htree_lane${index}_tap]
+    new_buffer htree_lane${index}_side $side_x $row_y $row_net $side_net
+    new_buffer htree_lane${index}_column $pin_x $row_y $side_net $tap_net
+    $pin connect $tap_net
+
+    # Branch off the tap for the spine registers that face this lane
+    set branch_net [new_net htree_lane${index}_spine]
+    new_buffer htree_lane${index}_spine $pin_x [expr {$row_y - $side * 2 * [$buffer_master getHeight]}] \
+      $tap_net $branch_net
+    dict set column_branches [plain [$inst getName]] $branch_net
+  }
+}
+
+# Find the lanes that each register faces, through logic either way, from the timing graph
+set faces [dict create]
+foreach lane $lanes {
+  set inst [lindex $lane 0]
+  set name [$inst getName]
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    if {[$iterm isInputSignal]} {
+      lappend inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    }
+  }
+  set found {}
+  if {[llength $inputs]} {
+    foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+      lappend found [get_full_name $cell]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach cell [get_fanout -from $outputs -endpoints_only -flat -only_cells] {
+      lappend found [get_full_name $cell]
+    }
+  }
+  foreach register [lsort -unique $found] {
+    dict lappend faces $register [plain $name]
+  }
+}
+
+# Give each clock gate the lanes of the registers behind it
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set lanes_behind {}
+  foreach load [$gated getITerms] {
+    set register [plain [[$load getInst] getName]]
+    if {[dict exists $faces $register]} {
+      lappend lanes_behind {*}[dict get $faces $register]
+    } else {
+      lappend lanes_behind none
+    }
+  }
+  dict set faces [plain [$inst getName]] [lsort -unique $lanes_behind]
+}
+
+# Move each sink to its branch: the column of the one lane that it faces, else the root
+set west_strip [expr {$array_west - 1}]
+set counts [dict create]
+set branch_registers [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set name [plain [$inst getName]]
+  set branch $root_branch
+  set facing [expr {[dict exists $faces $name] ? [lsort -unique [dict get $faces $name]] : {}}]
+  lassign [centre [$inst getBBox]] x y
+  set lane [lindex $facing 0]
+  if {$x > $west_strip && [llength $facing] == 1 && [dict exists $column_branches $lane]} {
+    set branch [dict get $column_branches $lane]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set branch $gate_branch
+  }
+  $iterm connect $branch
+  dict incr counts [$branch getName]
+
+  # Record the registers of each branch, those behind a gate included, for its balance
+  set registers [list $name]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend registers [plain [[$load getInst] getName]]
+      }
+    }
+  }
+  dict lappend branch_registers [$branch getName] {*}$registers
+}
+dict for {net count} $counts {
+  puts "H-tree branch $net: $count sinks"
+}
+
+# Keep each branch's registers on its buffer, where the repair after the tree finds them
+dict for {branch registers} $branch_registers {
+  odb::dbStringProperty_create [$block findInst $branch] htree_registers $registers
+}
+
+# Let the tree builder work below the branches only, so that the trunk, the root, the
+# rows, the sides and the taps stay as built here. A gated net gets a tree only if listed.
+set names [list [$root_branch getName] [$gate_branch getName] hclk]
+foreach net [dict values $column_branches] {
+  lappend names [$net getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend names [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# Leave out the repair of clock nets, which buffers the H-tree's nets again.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -apply_ndr none -dont_use_dummy_load \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $names " "]]
+puts "Clock tree nets: [llength $names]"

@@ -1,0 +1,198 @@
+# Top repair after the clock tree
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the clock arrivals, late at the slow corner and early at the fast one: at each
+# lane tap, and over the top's own registers of clk
+proc report_clock_arrivals {} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set taps {}
+    foreach pin [get_pins g_lane*/clk] {
+      lappend taps [get_property $pin $property]
+    }
+    set arrivals {}
+    foreach pin $registers {
+      set arrival [get_property $pin $property]
+      if {$arrival > -1e6 && $arrival < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "Clock %s: taps %.1f to %.1f (spread %.1f), %d registers %.1f to %.1f, mean %.1f" \
+      $property [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] \
+      [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}] \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+  }
+}
+report_clock_arrivals
+
+# The lane's clock insertion from its slow view, which carries it as the clock pin's
+# max_clock_tree_path
+proc lane_insertion {} {
+  set file [open $::env(LANE_ABSTRACT_DIR)/kuusamo_lane_slow.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
+    error "no max_clock_tree_path in the lane's slow view"
+  }
+  return $insertion
+}
+
+proc mean_arrival {names} {
+  set arrivals {}
+  foreach name $names {
+    set pin [sta::find_pin $name/CLK]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no clock pin $name/CLK on an H-tree branch"
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Put one delay buffer ahead of a branch buffer and of the copies of it that the tree
+# builder made when it split the branch's sinks. The buffer stands at the driver, since
+# the tree builder moves the copies towards their sinks, far from the branch buffer.
+proc delay_branch {branch_name} {
+  set block [ord::get_db_block]
+  set branch [$block findInst $branch_name]
+  set index 1
+  while {[$block findInst ${branch_name}_delay$index] ne "NULL"} {
+    incr index
+  }
+  set net [[$branch findITerm A] getNet]
+  set inputs {}
+  set driver $branch
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } elseif {$name eq $branch_name || [string match clone_*_$branch_name $name]} {
+      lappend inputs $iterm
+    }
+  }
+  set master [expr {$index == 1 ? $::env(HTREE_BUFFER) : $::env(HTREE_DELAY_BUFFER)}]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${branch_name}_delay$index]
+  set delay_net [odb::dbNet_create $block ${branch_name}_delay$index]
+  $delay_net setSigType CLOCK
+  $delay setOrient [$driver getOrient]
+  $delay setLocation {*}[$driver getLocation]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delay_net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $delay_net
+  }
+}
+
+# Delay each branch until its registers' mean arrival at the slow corner meets that of
+# the lanes' registers: the tap of the branch's lane, or the mean tap for the root's,
+# plus the lane's insertion
+set insertion [lane_insertion]
+set taps {}
+foreach pin [get_pins g_lane*/clk] {
+  dict set taps [regsub {/clk$} [get_full_name $pin] ""] [get_property $pin arrival_max_rise]
+}
+set mean_tap [expr {[tcl::mathop::+ {*}[dict values $taps]] / [dict size $taps]}]
+set branches [dict create]
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst htree_registers]
+  if {$property ne "NULL"} {
+    dict set branches [$inst getName] [$property getValue]
+  }
+}
+# The first buffer ahead of a branch is as strong as the branch buffer, since it drives
+# that and the tree builder's copies of it. The second gives the step of a delay buffer,
+# from which two rounds make up the rest, rounded down.
+set late {}
+dict for {branch registers} $branches {
+  if {[regexp {^htree_lane(\d+)_spine$} $branch -> index]} {
+    set target [expr {[dict get $taps "g_lane\[$index\].u_lane"] + $insertion}]
+  } else {
+    set target [expr {$mean_tap + $insertion}]
+  }
+  set mean [mean_arrival $registers]
+  puts [format "Branch %s: %d registers at %.1f, lane registers at %.1f" $branch [llength $registers] $mean $target]
+  if {$target - $mean > $::env(HTREE_BALANCE_TOLERANCE)} {
+    dict set late $branch $target
+  }
+}
+set steps {}
+for {set round 0} {$round < 4 && [dict size $late]} {incr round} {
+  dict for {branch target} $late {
+    set mean [mean_arrival [dict get $branches $branch]]
+    set more [expr {$round < 2 ? 1 : int(floor(($target - $mean) / [dict get $steps $branch]))}]
+    dict set late $branch [list $target $mean]
+    for {set count 0} {$count < $more} {incr count} {
+      delay_branch $branch
+    }
+    puts [format "Branch %s: registers at %.1f for %.1f, %d more delay buffers" $branch $mean $target $more]
+  }
+  estimate_parasitics -placement
+  set next {}
+  dict for {branch state} $late {
+    lassign $state target before
+    set mean [mean_arrival [dict get $branches $branch]]
+    if {$round == 1} {
+      dict set steps $branch [expr {$mean - $before}]
+      if {[dict get $steps $branch] < 2.0} {
+        puts [format "Warning: branch %s moved %.1f ps for a delay buffer, left as it is" $branch [dict get $steps $branch]]
+        continue
+      }
+    }
+    if {$target - $mean > $::env(HTREE_BALANCE_TOLERANCE)} {
+      dict set next $branch $target
+    } else {
+      puts [format "Branch %s: registers at %.1f for %.1f" $branch $mean $target]
+    }
+  }
+  set late $next
+}
+dict for {branch target} $late {
+  puts [format "Warning: branch %s left at %.1f for %.1f" $branch [mean_arrival [dict get $branches $branch]] $target]
+}
+
+# Keep repair off the H-tree above the tree builder's branches. The tree builder refuses
+# to work with these marks, so they are set only now.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regexp {^htree_(root|north|south|lane\d+_side|lane\d+_tap|.*_delay\d+)$} $name]} {
+    $net setDoNotTouch 1
+  }
+}
+[$block findNet clk] setDoNotTouch 1
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Read the constraints again, so that the port budgets count from the built and balanced
+# tree. OpenSTA cannot replace an input delay that counts from a pin, so this comes last.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold, and legalize. Hold repair can be left out while the lane's
+# views come from its placement: their clock insertion, up to 1.7 ns, is not the tree's.
+repair_timing_helper -setup
+if {$::env(TOP_CTS_REPAIR_HOLD)} {
+  repair_timing_helper -hold
+} else {
+  puts "Warning: hold repair after the clock tree left out (TOP_CTS_REPAIR_HOLD = 0)"
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals
+report_worst_slack -max
+report_worst_slack -min
