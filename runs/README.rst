@@ -15,10 +15,19 @@ R2    lane, 8-lane     (a)      placement      +5.0      0.0       +23.9      no
 R3    lane, 6-lane     5887b86  placement      +27.7     0.0       +23.7      not run    not run  54.3  11,173        lane_placement.rst
       outline
 R4    top, 6 lanes     3866077  placement      -342.2    -1068765  met        not run    not run  \-    \-            top_placement.rst
+R5    top, 6 lanes     a6e329e  placement      +5.5      0.0       met        not run    not run  \-    \-            top_placement.rst
+R6    top, 6 lanes     b9bac11  placement      +1.2      0.0       met        not run    not run  \-    \-            top_placement.rst
+R7    lane, 6-lane     27dce12  global route   +1.9      0.0       +21.2      0          (b)      54.2  \-            first_pass.rst
+      outline
+R8    top, 6 lanes     456963d  global route   -352.3    -31991    -299.3     410,852    not run  \-    \-            first_pass.rst
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
-No run has reached clock tree synthesis or routing yet, so there is no
-overflow, DRC count or extracted slack to report.
+R5 left the scan and table paths out of its figure (top_placement.rst).
+R7's clock tree and R8's figures are after the tree; R8's slack is with
+placement parasitics, read after the tree and before global routing.
+
+(b) Detailed routing of the lane left 27,470 violations after its first
+pass; first_pass.rst follows the run.
 
 (a) The first full lane RTL, taken between commits e17b443 and ad1900c
 while the lane was still being finished; the same logic as ad1900c but for

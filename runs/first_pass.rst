@@ -1,0 +1,81 @@
+First pass to layout
+====================
+
+These runs take the six-lane design from placement towards GDS at both
+levels, with the scan chains stitched, the clock trees built and the lane's
+views written after its tree. They were run stage by stage with the
+targets of flow/lane.mk and flow/top.mk, at 8 to 10 threads for the lane
+and 4 for the top.
+
+R7: lane, scan to routing
+-------------------------
+
+The lane was synthesized again from commit f198462 (the ring's credit
+assertions changed its RTL files, not its logic) and placed as in R3. The
+scan hook stitched four chains by location after the first global
+placement, 2,856 to 2,857 flops each, with no flop on the falling edge and
+none skipped. It traces every chain back from its ``scan_out`` before it
+ends, and stops on a wrong triplet in ``SCAN_CHAINS`` or a missing port.
+The tree grows from the centre pin with BUFx12f buffers, and the three
+SRAM clock pins are taken off the net before the tree and hung afterwards
+on a copy of the nearest ungated register leaf buffer::
+
+   Placed (3_6)       corner slow: setup WNS  -1.0 ps, hold met
+   Clock tree (4_cts) corner slow: setup WNS  +0.3 ps, TNS 0.0 ps; hold WNS 21.9 ps
+                      corner fast: setup WNS +80.1 ps, TNS 0.0 ps; hold WNS  9.8 ps
+   Global route       corner slow: setup WNS  +1.9 ps; hold WNS 21.2 ps
+                      corner fast: setup WNS +73.2 ps; hold WNS  9.7 ps
+   Global route overflow 0 on M2 to M5 (M2 54%, M3 51%, M4 45%, M5 11% used)
+
+At SS the registers' clocks arrive between 216.8 and 279.1 ps (views
+written without the port's driving cell), so the lane's insertion is
+inside its 300 ps share and its spread, 62.2 ps, is 2 ps over the 60 ps
+that the plan leaves it. The SRAMs' clocks arrive at 274.0 to 292.7 ps.
+Hold repair left 4,512 buffers at global route, 333 um2 or 3.8% of the
+cell area. Utilization after placement repair is 54.2%, and the floorplan
+check passes 19 of 19 items, the four chains among them.
+
+Detailed routing is slow on this lane. Its first pass, at 8 threads, took
+48 minutes and left 27,470 violations, most of them on M2 (7,218 end-of-line
+keep-out, 4,405 recheck and 2,912 shorts), while global routing had put
+11% of its demand on M5. That run was stopped at its second pass, and a
+second one at 10 threads, from the same global route, is the one that
+this record follows.
+
+R8: top, clock tree and global route
+------------------------------------
+
+The top was placed from commit b9bac11 (run R6), with the lane's views
+after its tree, and its tree was built by flow/scripts/top_clock_tree.tcl.
+The trunk runs unbuffered from the north pin to the root buffer in the
+middle of the spine, and BUFx24 row, side and column buffers lead to one
+tap a lane, with the middle column taken out and back so that every branch
+has the same wire. The lanes' spine registers, the root's registers and
+the clock gates hang on branches of their own below the tree builder::
+
+   taps 371.8 to 385.0 ps at SS (spread 13.2 ps), 215.7 to 223.5 ps at FF
+   10,783 registers 109.4 to 979.7 ps at SS, mean 641.6 ps
+   repair_timing: 7,905 hold buffers, RSZ-0064 on scan_retime_in[8]
+
+The taps meet the 25 ps spread, but the tree is not yet what the plan
+sets. The trunk alone takes about 118 ps, because the port's BUFx2 drives
+136 um of wire into the root, and the taps arrive near 380 ps against the
+200 ps budget. The top's own registers spread over several hundred
+picoseconds, well beyond the 100 ps of flat skew and the 595 ps of
+insertion. After the tree, with placement parasitics::
+
+   worst slack max -352.3 ps (TNS -31,991 ps), worst slack min -299.3 ps
+   clone_1_u_read_arbiter.u_port_gate.u_icg/ENA       -352.3 ps (SS), -157.5 ps (FF)
+   u_read_return.edge_data[295]/D                     -171.5 ps
+   scan_retime_in[8]/SI (hold)                        -299.3 ps
+   axi_araddr[23] (output, hold)                        -6.3 ps
+
+Two causes stand out. A clock gate whose enable comes from a port
+(``axi_arready`` into the AR port register's gate, and ``axi_wready`` into
+the write data gate) loses the insertion of its own subtree, since the gate
+is clocked ahead of the registers behind it, and the port budgets count from
+the registers' mean arrival. These gates should become load enables on the
+registers. The west strip's registers, the R register and the scan retiming
+registers among them, take their clock from the root through the tree
+builder's subtree of 3,770 sinks, late and spread, where the plan gives
+them a branch balanced to the lanes.

@@ -17,11 +17,15 @@ The lane after placement and timing repair (run R3, commit 5887b86), 170.64 x
 at the west and east sides and the metadata SRAM beside the west one. The
 picture is drawn by `make lane-picture`.
 
-**Status: not signed off.** This is the trial-netlist stage. Both levels are
-at full size and pass the bench. The lane is placed with timing met at SS; the
-top is placed but misses setup by 342 ps (runs/top_placement.rst gives the
-paths and the fixes that follow). Nothing is routed, and `signoff/pending`
-lists every check that has not passed yet, with its reason.
+**Status: not signed off.** Both levels are at full size, pass the bench
+and meet setup at SS after placement: the lane by +27.7 ps (run R3) and, with
+its scan chains and clock tree, +0.3 ps (R7), and the top by +1.2 ps with
+the lane's views after its tree (R6). The lane is routed globally with no
+overflow and its detailed routing is the open step. The top has its
+scripted H-tree, but after the tree it misses setup by 352 ps and hold by
+299 ps, and its global routing overflows by 410,852 on the spine's
+horizontal layers (R8). `signoff/pending` lists every check that has not
+passed yet, with its figure or reason.
 
 ## Targets and measured results
 
@@ -29,24 +33,26 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup WNS +27.7 ps after placement, estimated parasitics | R3 |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup WNS -342.2 ps after placement (open) | R4 |
-| matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 5887b86 |
-| mismatched throughput | at most 72 cycles a tile | 100.14 cycles a tile at 6 lanes (open, see below) | bench workload, 5887b86 |
-| lane utilization | 56% | 54.3% after placement and repair | R3 |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup WNS +0.3 ps after the clock tree, +1.9 ps at global route (placement parasitics, then global-route parasitics); hold +21.2 ps SS, +9.7 ps FF | R7 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup WNS +1.2 ps after placement; -352.3 ps after the clock tree (open) | R6, R8 |
+| matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
+| mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
+| lane utilization | 56% | 54.2% after placement and repair | R7 |
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane placed with M5 as its top layer | R3 |
-| read data to the farthest tile buffer | at most 5 cycles | 5 cycles by construction (port, spine and lane registers, two row writes) | RTL |
-| hold buffers | under 10% of cell area | not measured yet | |
-| SLVT | at most 35% of cells | not measured yet | |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | not built yet | |
-| static IR drop | 0.5% lane, 2.5% top | not built yet | |
-| bench | all runs pass | 12 of 12 pass, 21 s of simulation | make function, this commit |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed globally on M2 to M5 | R7 |
+| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on R8's top and R7's lane | R7, R8 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the same data | R7, R8 |
+| hold buffers | under 10% of cell area | lane 3.86% at global route, top 7.95% after its tree (`make check-cells`) | R7, R8 |
+| SLVT | at most 35% of cells | lane 11.67%, top 4.97% (`make check-cells`) | R7, R8 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | tap spread 13.2 ps; taps at 385 ps and top registers up to 980 ps (open) | R8 |
+| static IR drop | 0.5% lane, 2.5% top | not run yet; the top's feed points are the bumps' M9 strap points | |
+| bench | all runs pass | 12 of 12 pass | signoff bench, b9bac11 |
+| four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 69f8f03 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
-| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | make function, this commit |
-| mutants, lane | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | make function, this commit |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants, a6e329e |
+| mutants, lane | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | make function, f198462 |
 
 The mismatched goal assumes eight lanes. At six lanes the plan's own bound is
 520 / 6 = 86.7 cycles a tile, and the lane's tile time is about 600 cycles
@@ -80,8 +86,13 @@ Other targets:
 | `make cases` | writes the bench's cases in tests/cases from the reference model |
 | `make model` | model-checks the ring link and the dependency tracker (outside CI) |
 | `make bench` | the bench at both levels through `signoff` |
-| `make lane-placed`, `make lane-report`, `make lane-check` | the lane through placement and timing repair, its timing report and its floorplan checks |
-| `make top-placed` | the top through placement with the lane's abstract |
+| `make lane-placed`, `make lane-report`, `make lane-check` | the lane through placement and timing repair, its timing report and its floorplan and scan checks |
+| `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-abstract` | the lane's clock tree, routing, GDS, and its abstract and timing views for the top |
+| `make top-placed`, `make top-cts`, `make top-route`, `make top-final` | the top through placement with the lane's abstract, its H-tree, routing and GDS |
+| `make signoff` | every level from RTL to GDS, `signoff run` at each level, then `make own-checks` |
+| `make own-checks` | the project's own checks: scan shift, four-state reset, flat timing, H-tree tap spread, SLVT share, hold buffers, ring hops and read latency; `make own-checks-demo-fail` shows each failing on a bad input |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in build/handoff |
+| `make bumps` | writes the top's bump feed points for the drop analysis from the die size |
 
 `build/` is where every run writes; make it a link to a folder under
 /var/cache. Each flow stage runs again when the content of its inputs changes.
@@ -91,12 +102,12 @@ Other targets:
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level bench |
+| tb/ | the self-checking top-level bench, and the four-state benches of the own checks |
 | model/ | the reference model, the case generator and the protocol models |
 | tests/cases/ | the bench's cases, generated by model/make_cases.py |
 | constraints/ | SDC for each level and mode |
 | flow/ | ORFS settings and the project's floorplan, power-grid, scan and report scripts |
-| scripts/ | the floorplan and scan check |
+| scripts/ | the floorplan and scan check, the own checks beyond sign-off and the bump generator |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | plan, interface, lane, protocol models, design review, integration notes |
 | runs/ | the table of runs and their records |
