@@ -161,6 +161,10 @@ dict for {branch target} $late {
   puts [format "Warning: branch %s left at %.1f for %.1f" $branch [mean_arrival [dict get $branches $branch]] $target]
 }
 
+# Join the tree's buffers to the supplies first, because global_connect skips every cell
+# marked below (ODB-0383 in the final report)
+global_connect
+
 # Keep repair off the H-tree above the tree builder's branches. The tree builder refuses
 # to work with these marks, so they are set only now.
 foreach net [$block getNets] {
