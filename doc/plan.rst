@@ -735,6 +735,15 @@ middle branch is padded with wire and buffer delay to match the other two,
 and the tap spread of 25 ps holds as before. The lane budgets do not change,
 and there are 29 scan ports each way.
 
+For the freeze the outline is proposed again from the placed lane of run
+R7 (runs, First pass to layout), whose cells and macros take 54.2% of the
+20,595 um2 core, 11,162 um2. At 56% that asks for a core of 19,933 um2, and
+the same arithmetic as above gives 440 rows by 3,112 sites: a lane of
+168.048 x 118.8 um with a core of 19,919 um2 (56.0%), and a die of
+536.11 x 268.11 um (1.9996). This holds the spine at 30.24 um, which run R8
+found too narrow for the buses at global routing, so the spine's height is
+settled with the top's routing before the outline is frozen.
+
 The bumps keep their 50 um pitch and their offsets from the die's
 lower-left corner, and every pad that fits wholly inside the smaller die is
 used: 66 VDD pads (i = 0 to 10, j = 0 to 5) and 50 VSS pads (i = 0 to 9,
