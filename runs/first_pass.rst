@@ -79,3 +79,27 @@ registers. The west strip's registers, the R register and the scan retiming
 registers among them, take their clock from the root through the tree
 builder's subtree of 3,770 sinks, late and spread, where the plan gives
 them a branch balanced to the lanes.
+
+Global routing of the top ran with congestion allowed and no repair, so
+that its overflow could be read::
+
+   M2  67.70%  overflow  48,925
+   M4  75.56%  overflow  61,710
+   M6  53.92%  overflow 268,255
+   M7  13.26%  overflow  13,988
+   Total       overflow 410,852
+
+The congestion report's regions sum to 77,076 of overflow in both
+directions, and 61,436 of it lies west of x = 200 um and nearly all of it
+between y = 80 and 180 um, that is in the spine and the lane rows' first
+40 um on either side, where the top's horizontal routes can use only M6
+over the lanes. The nets named most often are repair buffers on the long
+buses, then ``axi_rdata``, the write bus's ``wreq_data`` and merged beats,
+``rret_data``, ``job_data`` and ``ring_data``. The west strip and the west
+end of the spine carry both the 1,700 west-edge ports and the trunks of
+the read-return and write buses, and M7, which runs north to south, stays
+at 13%. The spine's height, the west strip's width and the spread of the
+west-edge pins are therefore the next floorplan decisions; no flow setting
+recovers this much overflow. Detailed routing of the top was not run, and
+its final database and GDS from this run hold global routes only, with the
+lane cell empty.
