@@ -180,6 +180,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Rename the tree's nets that share a name with their driving buffer, since a Verilog
+# netlist cannot hold a net and an instance of one name
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match htree_* $name] && [$block findInst $name] ne "NULL"} {
+    $net rename ${name}_clock
+  }
+}
+
 # Read the constraints again, so that the port budgets count from the built and balanced
 # tree. OpenSTA cannot replace an input delay that counts from a pin, so this comes last.
 set ::clock_tree_built 1
