@@ -53,7 +53,6 @@ module kuusamo_read_arbiter #(
   logic                   port_load;
   logic [LANE_BITS-1:0]   port_lane;
   logic [33:0]            port_address;
-  logic                   port_clk;
 
   logic                   address_done;
   logic                   done_held;
@@ -209,20 +208,16 @@ module kuusamo_read_arbiter #(
     {spare_lane, spare_address} <= queue[queue_read];
   end
 
-  // Clock the port register only when it loads, so that the late arready
-  // drives a gate instead of a wide hold mux
-  kuusamo_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_load || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    if (spare_valid) begin
-      {port_lane, port_address} <= {spare_lane, spare_address};
-    end else begin
-      {port_lane, port_address} <= queue[queue_read];
+  // Load the port register through an enable, not a clock gate. A gate
+  // enabled by the late arready would be clocked ahead of the registers
+  // behind it, by the insertion of its own subtree.
+  always_ff @(posedge clk) begin
+    if (port_load || !rst_n) begin
+      if (spare_valid) begin
+        {port_lane, port_address} <= {spare_lane, spare_address};
+      end else begin
+        {port_lane, port_address} <= queue[queue_read];
+      end
     end
   end
 

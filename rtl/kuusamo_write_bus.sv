@@ -46,8 +46,6 @@ module kuusamo_write_bus #(
   logic                            data_filled;
   logic                            address_free;
   logic                            data_free;
-  logic                            address_clk;
-  logic                            data_clk;
   logic [33:0]                     port_address;
 
   // Columns from west to east. Column c holds north lane c and south lane
@@ -216,28 +214,19 @@ module kuusamo_write_bus #(
     end
   end
 
-  // Port registers, clocked only when they load so that the late ready
-  // inputs drive a gate instead of a wide hold mux
-  kuusamo_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (address_pop || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  kuusamo_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_pop || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    port_address <= address_head;
+  // Port registers, loaded through enables. A gate enabled by the late ready
+  // inputs would be clocked ahead of the registers behind it, by the
+  // insertion of its own subtree.
+  always_ff @(posedge clk) begin
+    if (address_pop || !rst_n) begin
+      port_address <= address_head;
+    end
   end
 
-  always_ff @(posedge data_clk) begin
-    {axi_wstrb, axi_wdata} <= data_head;
+  always_ff @(posedge clk) begin
+    if (data_pop || !rst_n) begin
+      {axi_wstrb, axi_wdata} <= data_head;
+    end
   end
 
   assign axi_awaddr = {port_address, 6'd0};
