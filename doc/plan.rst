@@ -710,22 +710,35 @@ is derived again from the placed lane.
 ================================== ==================================== ============
 item                               arithmetic                           value
 ================================== ==================================== ============
-lane core at 56%                   cells and macros after placement     20,640 um2
-                                   and repair / 0.56
-lane height h                      16.416 + 3w + 2 x 7.776 =            120.96 um
-                                   2(2h + 30.24 + 0.27), w x h = 20,640 (448 rows)
-lane width w                       as above, a multiple of 0.432 um     170.64 um
-                                                                        (3,160 sites)
-die                                16.416 + 3 x 170.64 + 2 x 7.776      543.89 x
-                                   by 2 x 120.96 + 30.24 + 0.27         272.43 um
-ratio                              543.89 / 272.43                      1.996
+lane core                          the core of run R3, whose cells      20,640 um2
+                                   and macros took 54.3% of it
+spine                              200 rows                             54.0 um
+west strip                         600 sites                            32.4 um
+lane height h                      32.4 + 3w + 2 x 7.776 =              117.18 um
+                                   2(2h + 54.0 + 0.27), w x h = 20,640  (434 rows)
+lane width w                       as above, a multiple of 0.432 um     176.256 um
+                                                                        (3,264 sites)
+die                                32.4 + 3 x 176.256 + 2 x 7.776       576.72 x
+                                   by 2 x 117.18 + 54.0 + 0.27          288.63 um
+ratio                              576.72 / 288.63                      1.998
 ================================== ==================================== ============
 
-At 120.96 um the lane is tall enough for the 256x128 macros to stand
-upright at its west and east sides as at eight lanes, with a band of about
-37 um between their lower ends and the spine edge. The first placement of
-this outline gave 54.3% utilization (runs, Lane placement), and the outline
-is fixed at the freeze from the placed area then.
+The first six-lane outline kept the spine at 30.24 um and the west strip at
+16.4 um, with lanes of 170.64 x 120.96 um and a die of 543.89 x 272.43 um.
+Global routing of the top on that outline (run R8) overflowed by 410,852,
+most of it at the west end of the spine and in the first 40 um of the lane
+rows beside it, on M6 above all. Two causes are taken out here. The spine
+and the strip are too small for the buses and the port registers at the
+west end, so the spine grows to 54 um and the strip to 32.4 um, and the
+lanes become wider and lower to keep the die 2:1 at the same lane core.
+And the supply stacks from the M5 straps to the M8 mesh took the whole
+1.6 um width of each M8 strap on M6, which closed about a third of the M6
+tracks over the die; they now take four rows of cuts, about 0.3 um. The die
+grows by 12%, to 166,460 um2.
+
+At 117.18 um the lane is still tall enough for the 256x128 macros to stand
+upright at its west and east sides, with a band of about 33 um between
+their lower ends and the spine edge.
 
 The north lanes are 0 to 2 and the south lanes 5, 4 and 3, from west to east,
 and the hops 2 to 3 and 5 to 0 cross the spine. The root stands above the

@@ -22,7 +22,7 @@ $(STAMP_DIR)/lane_cts.sum: flow-force
 	$(call stamp,kuusamo_lane,CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,lane_cts_prepare.tcl lane_cts.tcl lane_clock_report.tcl))
 
 $(STAMP_DIR)/lane_route.sum: flow-force
-	$(call stamp,kuusamo_lane,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER,$(addprefix $(FLOW_DIR)/scripts/,lane_global_route.tcl lane_clock_report.tcl))
+	$(call stamp,kuusamo_lane,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER,$(addprefix $(FLOW_DIR)/scripts/,lane_pre_global_route.tcl lane_global_route.tcl lane_clock_report.tcl))
 
 # The first step stitches the scan chains
 $(LANE_RESULTS)/3_3_place_gp.odb: $(LANE_RESULTS)/2_floorplan.odb $(STAMP_DIR)/lane_place.sum

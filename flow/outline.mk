@@ -1,11 +1,13 @@
 # Outline of both levels, in whole sites (0.054 um) and rows (0.27 um)
 
-# The lane holds its cells and macros at 56% after placement and repair. Its width is a
-# multiple of 0.432 um, as the west strip and the channels below, and its height makes
-# the die 2:1 within 0.2%.
-LANE_SITES ?= 3160
-LANE_ROWS ?= 448
-SPINE_ROWS = 112
+# The lane holds its cells and macros at about 54% after placement and repair (run R7),
+# with the core of that run kept while the lane's detailed routing is slow. Its width is
+# a multiple of 0.432 um, as the west strip and the channels below, and its height makes
+# the die 2:1 within 0.2%. The spine is 54 um high and the west strip 32.4 um wide, since
+# the top's global routing overflowed at 30.24 and 16.4 um (run R8).
+LANE_SITES ?= 3264
+LANE_ROWS ?= 434
+SPINE_ROWS = 200
 
 # Two rows of lanes, LANES / 2 columns; LANES is the top's parameter
 LANES ?= 6
@@ -16,7 +18,7 @@ COLUMNS = $(shell expr $(LANES) / 2)
 # 0.432 um, the common pitch of the
 # sites and of the M3 and M5 tracks, so that every lane in R0 has its pins on the top's
 # tracks at the same offset
-WEST_STRIP_SITES = 304
+WEST_STRIP_SITES = 600
 CHANNEL_SITES = 144
 
 microns = $(if $(1),$(shell python3 -c 'print(round($(1), 3))'))

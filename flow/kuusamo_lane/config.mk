@@ -39,6 +39,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/lane_cts.tcl
 export LANE_FLOW_SDC = $(PROJECT_DIR)/constraints/kuusamo_lane_flow.sdc
 
-# Antennas are repaired with margin in the hook after global routing
+# Global routing spares M2 and M3 for pin access. Antennas are repaired with margin in
+# the hook after global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_global_route.tcl

@@ -22,11 +22,13 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # Space the cuts of the stacks wider than pdngen's default, which breaks the deck's via
-# spacing on V6 and the GDS check on V8
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+# spacing on V6 and the GDS check on V8. The stacks from M5 to M8 take four rows of cuts,
+# not the whole 1.6 um of the M8 strap: full stacks under every M8 strap closed a third
+# of the M6 tracks over the die, where the buses run (run R8 overflowed on M6).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the lanes' M5 straps to the M8 mesh above them
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells kuusamo_lane \
   -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
