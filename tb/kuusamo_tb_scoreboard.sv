@@ -110,6 +110,14 @@ module kuusamo_tb_scoreboard #(
   longint last_read [longint];
   int     most_read_gap;
 
+  // Read spacing of each lane of a mismatched copy, by descriptor and lane. The AR path holds
+  // no backlog once arvalid has been low for two cycles in a row, and keeps none while arready
+  // does not stall, so the port then shows the cycles in which the top took each request.
+  longint lane_read_cycle [longint];
+  bit     ar_backlog;
+  int     ar_idle;
+  int     closest_lane_reads;
+
   logic last_awvalid;
   logic last_awready;
   logic last_wvalid;
@@ -138,6 +146,9 @@ module kuusamo_tb_scoreboard #(
     most_lane_flight = 0;
     order_check = 0;
     most_read_gap = 0;
+    ar_backlog = 0;
+    ar_idle = 0;
+    closest_lane_reads = 0;
   end
 
   function automatic void fail(input string message);
@@ -353,6 +364,50 @@ module kuusamo_tb_scoreboard #(
     last_read[id] = read_count;
   endfunction
 
+  // Relative lane of a payload read of a mismatched copy, the job's number modulo LANES, or -1.
+  // Metadata reads and matched copies name no lane that the interface fixes.
+  function automatic int read_lane(input descriptor_t d, input logic [39:0] address);
+    longint index;
+    longint column;
+    longint row;
+    longint first;
+    if (d.refused || d.matched || address < d.src.payload) begin
+      return -1;
+    end
+    index = longint'(address - d.src.payload) >> 12;
+    column = index % longint'(d.src.pitch);
+    row = index / longint'(d.src.pitch) - longint'(d.src_y);
+    first = longint'(d.src_x) - ((d.offset != 0) ? 1 : 0);
+    if (row < 0 || row >= d.height || column < first || column >= longint'(d.src_x) + d.width) begin
+      return -1;
+    end
+    return int'((row * (longint'(d.width) + ((d.offset != 0) ? 1 : 0)) + column - first) % LANES);
+  endfunction
+
+  // The top never raises rreq_ready for a lane in the two cycles after it took a request of that
+  // lane, so two reads of one lane are at least three cycles apart at the port while the AR path
+  // holds no backlog
+  function automatic void check_read_spacing(input descriptor_t d, input logic [39:0] address);
+    int lane = read_lane(d, address);
+    longint id;
+    longint gap;
+    if (lane < 0) begin
+      return;
+    end
+    id = key(d.seq, lane);
+    if (lane_read_cycle.exists(id) && !ar_backlog) begin
+      gap = cycle - lane_read_cycle[id];
+      if (closest_lane_reads == 0 || gap < closest_lane_reads) begin
+        closest_lane_reads = int'(gap);
+      end
+      if (gap < 3) begin
+        fail($sformatf("read %h of lane %0d (in ring order from descriptor %0d's first job) came %0d cycles after the lane's previous read, under 3",
+                       address, lane, d.seq, gap));
+      end
+    end
+    lane_read_cycle[id] = cycle;
+  endfunction
+
   function automatic int find_active(input int seq);
     foreach (active[n]) begin
       if (active[n].seq == seq) begin
@@ -449,6 +504,7 @@ module kuusamo_tb_scoreboard #(
     b_strobe.delete();
     b_lane.delete();
     lane_flight.delete();
+    lane_read_cycle.delete();
   endfunction
 
   always @(posedge clk) begin
@@ -460,7 +516,18 @@ module kuusamo_tb_scoreboard #(
     if (!rst_n) begin
       abandon();
       clear_table();
+      ar_backlog = 0;
+      ar_idle = 0;
     end else if (judge) begin
+      // A request held by arready can leave others queued behind it, until the port idles
+      if (axi_arvalid && !axi_arready) begin
+        ar_backlog = 1;
+      end
+      ar_idle = axi_arvalid ? 0 : ar_idle + 1;
+      if (ar_idle >= 2) begin
+        ar_backlog = 0;
+      end
+
       // Completions
       if (desc_done) begin
         if (active.size() == 0) begin
@@ -506,8 +573,11 @@ module kuusamo_tb_scoreboard #(
         end
         if (owner < 0) begin
           fail($sformatf("read %h lies outside the sources of the descriptors in flight", axi_araddr));
-        end else if (order_check) begin
-          check_read_order(active[owner], axi_araddr);
+        end else begin
+          check_read_spacing(active[owner], axi_araddr);
+          if (order_check) begin
+            check_read_order(active[owner], axi_araddr);
+          end
         end
         for (int n = 0; n < owner; n++) begin
           if (outstanding[active[n].seq] != 0) begin
