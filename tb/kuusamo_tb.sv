@@ -1276,6 +1276,31 @@ module kuusamo_tb;
     $display("%s: at most %0d reads of other lanes came between two reads of one lane", test_name,
              u_scoreboard.most_read_gap);
 
+    // Read table: one raw source tile of the read order copy again, once on every lane, with the
+    // data of its first read held. A lane keeps 32 reads outstanding (Kuusamo-CE lane, the read
+    // requester's table), so exactly 32 are taken before that data returns. Each copy writes
+    // what the read order copy wrote, and on its own the lane issues a read every third cycle.
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [127:0] single = descriptor_words[6];
+      single[7:0] = 8'(8'hf0 + lane);
+      single[47:32] = single[47:32] + 16'(lane % int'(descriptor_words[6][111:96]));
+      single[79:64] = single[79:64] + 16'(lane % int'(descriptor_words[6][111:96]));
+      single[111:96] = 16'd1;
+      descriptor_words[descriptor_count] = single;
+      u_memory.read_hold_cycles = 300;
+      u_memory.read_hold_count = -1;
+      u_memory.read_hold_armed = 1;
+      run_protocol_case(descriptor_count, $sformatf("read table %0d", lane), 0, 0);
+      if (u_memory.read_hold_armed || u_memory.read_hold_count != 32) begin
+        fail($sformatf("read table %0d: %0d reads taken while the first one's data was held, expected 32", lane,
+                       u_memory.read_hold_count));
+      end
+      u_memory.read_hold_armed = 0;
+    end
+    descriptor_words[descriptor_count] = '1;
+    $display("%s: reads of one lane at least %0d cycles apart while the AR port kept no backlog", test_name,
+             u_scoreboard.closest_lane_reads);
+
     expect_failed_writes();
     check_memory();
   endtask

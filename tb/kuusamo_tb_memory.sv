@@ -62,11 +62,20 @@ module kuusamo_tb_memory (
   longint      hold_taken;
   longint      hold_released;
 
+  // A held read: the data of the next read accepted returns this many cycles late, and every
+  // later read waits behind it. read_hold_count is the number of reads accepted, the held one
+  // included, when its data returns.
+  bit          read_hold_armed;
+  int          read_hold_cycles;
+  longint      read_hold_index;
+  int          read_hold_count;
+
   // Counters
   string  label;
   longint cycle;
   int     failures;
   longint reads_accepted;
+  longint reads_returned;
   longint writes_committed;
   int     read_errors_sent;
   int     write_errors_sent;
@@ -140,6 +149,10 @@ module kuusamo_tb_memory (
     hold_cycles = 0;
     hold_taken = -1;
     hold_released = -1;
+    read_hold_armed = 0;
+    read_hold_cycles = 0;
+    read_hold_index = -1;
+    read_hold_count = -1;
     if ($value$plusargs("fail_writes_from=%h", write_error_from)) begin
       $display("memory: every write from line %h on fails", write_error_from);
     end
@@ -152,6 +165,7 @@ module kuusamo_tb_memory (
     cycle = 0;
     failures = 0;
     reads_accepted = 0;
+    reads_returned = 0;
     writes_committed = 0;
     read_errors_sent = 0;
     write_errors_sent = 0;
@@ -238,6 +252,8 @@ module kuusamo_tb_memory (
     b_resp.delete();
     b_held.delete();
     bursting = 0;
+    reads_returned = reads_accepted;
+    read_hold_index = -1;
   endfunction
 
   // Count beats whose latency has passed
@@ -331,7 +347,13 @@ module kuusamo_tb_memory (
       // Take requests. A response is driven one cycle before it is due, so its handshake
       // comes exactly LATENCY edges after the request's.
       if (axi_arvalid && axi_arready) begin
-        read_due.push_back(cycle + LATENCY - 1);
+        if (read_hold_armed) begin
+          read_due.push_back(cycle + LATENCY - 1 + longint'(read_hold_cycles));
+          read_hold_armed = 0;
+          read_hold_index = reads_accepted;
+        end else begin
+          read_due.push_back(cycle + LATENCY - 1);
+        end
         read_data.push_back(lines[axi_araddr[23:6]]);
         if (reads_accepted == longint'(read_error_beat)) begin
           read_resp.push_back(SLVERR);
@@ -399,6 +421,11 @@ module kuusamo_tb_memory (
         if (read_due.size() > 0 && read_due[0] <= cycle && (!burst_mode || bursting) && (burst_mode || !stall(r_left, r_gap, r_length))) begin
           automatic logic [1:0] response = read_resp.pop_front();
           void'(read_due.pop_front());
+          if (reads_returned == read_hold_index) begin
+            read_hold_count = int'(reads_accepted - read_hold_index);
+            read_hold_index = -1;
+          end
+          reads_returned++;
           axi_rvalid <= 1;
           axi_rdata <= read_data.pop_front();
           axi_rresp <= response;
