@@ -453,6 +453,27 @@ module kuusamo_tb;
     return 1;
   endfunction
 
+  // Set bits 39:24 of every base to the run's pattern. The memory decodes address bits 23:6
+  // alone, so the case's contents stay where they are, while the scoreboard checks every
+  // address in full and so sees a lost high bit in an address counter. Half the runs take the
+  // complement, so that every high bit is seen both ways.
+  function automatic logic [15:0] base_high();
+    case (test_name)
+      "basic", "matched_edges", "stress", "engine_reset", "table_reset", "workload": return 16'ha53c;
+      default: return 16'h5ac3;
+    endcase
+  endfunction
+
+  function automatic void raise_bases();
+    logic [15:0] high = base_high();
+    for (int entry = 0; entry < 8; entry++) begin
+      surface_words[5 * entry] = {high[7:0], surface_words[5 * entry][23:0]};
+      surface_words[5 * entry + 1] = {24'd0, high[15:8]};
+      surface_words[5 * entry + 2] = {high[7:0], surface_words[5 * entry + 2][23:0]};
+      surface_words[5 * entry + 3] = {24'd0, high[15:8]};
+    end
+  endfunction
+
   task automatic load_case(input string name);
     string folder = {case_root, "/", name};
     string files [4] = '{"memory.hex", "expect.hex", "surfaces.hex", "descriptors.hex"};
@@ -470,6 +491,7 @@ module kuusamo_tb;
       surface_words[i] = '0;
     end
     $readmemh({folder, "/surfaces.hex"}, surface_words);
+    raise_bases();
     for (int i = 0; i < MAX_DESCRIPTORS; i++) begin
       descriptor_words[i] = '1;
     end
