@@ -48,17 +48,33 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | SLVT | at most 35% of cells | lane 11.67%, top 4.97% (`make check-cells`) | R7, R8 |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | tap spread 13.2 ps; taps at 385 ps and top registers up to 980 ps (open) | R8 |
 | static IR drop | 0.5% lane, 2.5% top | not run yet; the top's feed points are the bumps' M9 strap points | |
-| bench | all runs pass | 12 of 12 pass | signoff bench, b9bac11 |
+| bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 69f8f03 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
-| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | signoff mutants, a6e329e |
-| mutants, lane | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | make function, f198462 |
+| mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
+| mutants, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
 
 The mismatched goal assumes eight lanes. At six lanes the plan's own bound is
 520 / 6 = 86.7 cycles a tile, and the lane's tile time is about 600 cycles
 against the planned 520, because the recompressor holds one tile's statistics
 at a time. The requirements let this throughput scale with the lane count, so
 the goal stands open in `signoff/pending` with that reason.
+
+## Mutant survivors
+
+The survivors of the last runs at both levels change no output under any
+inputs that the interface allows, so no test can catch them. The proof in
+`signoff` gives up on them because each needs an invariant of the whole
+lane or of the read protocol.
+
+| level | survivor | why it changes no output |
+|---|---|---|
+| top | 8, `token_pop` without `enable & ~token_received` | a token reaches the head of the ring FIFO only after its tile's foreign halves (8 x o, at least 32) have left it, which they do only while the job is in its first pass with its token not yet taken, and the pass cannot end before the token is taken |
+| top | 9, `code_tile[4]` at 0 in `code_tile < staged` | each metadata line is requested once the line before it is staged, ahead of the beats of that line's tiles; read data returns in request order, and the fill runs at most three tiles ahead of the data it has, so it never reaches a tile whose line, 16 tiles on, is not staged |
+| top | 96, no reset of `block_code` | every pass that reads the codes belongs to an own job whose first cycle clears them |
+| top | 108, `g_entry[2].new_here` on every allocation | it only writes the tag and address of the top entry while that entry holds no row, and an entry's tag is written again when it takes one |
+| lane | 5, 23, 31, the ring receiver's `queue` at reset and at `start` | both set `queue_count` to 0, and the queue is read only below `queue_count` |
+| lane | 105, bit 3 of `halves_left - 1` inverted | `halves_left` is only compared with 0, and from every multiple of 16 the changed count still takes as many steps to reach it |
 
 ## Tools
 
