@@ -62,10 +62,13 @@ the goal stands open in `signoff/pending` with that reason.
 
 ## Mutant survivors
 
-The survivors of the last runs at both levels change no output under any
-inputs that the interface allows, so no test can catch them. The proof in
-`signoff` gives up on them because each needs an invariant of the whole
-lane or of the read protocol.
+The survivors of the last runs at both levels are taken as equivalent by the
+reasoning below, not by proof: the mutants check proved none of them equal.
+For top survivors 8, 9 and 96, a monitor of the invariant in a scratch copy
+of the RTL ran through all 12 bench runs without a violation, which supports
+the reasoning and proves nothing. The read-spacing check covers only the
+payload reads of mismatched copies, since the interface does not say which
+lane takes a matched run or a metadata read.
 
 | level | survivor | why it changes no output |
 |---|---|---|
