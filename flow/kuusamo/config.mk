@@ -54,6 +54,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HTREE_BALANCE_TOLERANCE = 10
 
+# Leaves of the registers that capture late input ports may be delayed by this much, in ps
+export HTREE_PORT_SKEW = 120
+
 # Repair after the tree in the hook, which reads the constraints again. ORFS unsets
 # SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -113,6 +113,20 @@ new_buffer htree_root_branch $root_x $root_y $root_net $root_branch
 set gate_branch [new_net htree_root_gates]
 new_buffer htree_root_gates $root_x $root_y $root_net $gate_branch
 
+# Give the west strip a branch of its own, at the strip's centre on the spine's middle
+# line: the port registers there would otherwise hang on the root's branch with the
+# spine's, and the tree builder's subtree would run the width of the die to reach them,
+# late and spread. Its registers and clock gates part at its end buffer.
+set strip_x [expr {$array_west / 2}]
+set west_net [new_net htree_west]
+new_buffer htree_west [expr {($root_x + $strip_x) / 2}] $root_y $root_net $west_net
+set west_end_net [new_net htree_west_end]
+new_buffer htree_west_end $strip_x $root_y $west_net $west_end_net
+set west_branch [new_net htree_west_branch]
+new_buffer htree_west_branch $strip_x $root_y $west_end_net $west_branch
+set west_gate_branch [new_net htree_west_gates]
+new_buffer htree_west_gates $strip_x $root_y $west_end_net $west_gate_branch
+
 # Build each row: a row buffer in its half of the spine, a side buffer for each column
 # halfway to the farthest column, and a column buffer at the lane's pin x, which drives
 # the tap over the lane. The middle column's side buffer stands out and its wire comes
@@ -194,7 +208,8 @@ foreach iterm $sinks {
   dict set faces [plain [$inst getName]] [lsort -unique $lanes_behind]
 }
 
-# Move each sink to its branch: the column of the one lane that it faces, else the root
+# Move each sink to its branch: the column of the one lane that it faces, else the west
+# strip's or the root's
 set west_strip [expr {$array_west - 1}]
 set counts [dict create]
 set branch_registers [dict create]
@@ -206,9 +221,12 @@ foreach iterm $sinks {
   set facing [expr {[dict exists $faces $name] ? [lsort -unique [dict get $faces $name]] : {}}]
   lassign [centre [$inst getBBox]] x y
   set lane [lindex $facing 0]
+  set gate [string match ICG* [[$inst getMaster] getName]]
   if {$x > $west_strip && [llength $facing] == 1 && [dict exists $column_branches $lane]} {
     set branch [dict get $column_branches $lane]
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+  } elseif {$x <= $west_strip} {
+    set branch [expr {$gate ? $west_gate_branch : $west_branch}]
+  } elseif {$gate} {
     set branch $gate_branch
   }
   $iterm connect $branch
@@ -237,7 +255,8 @@ dict for {branch registers} $branch_registers {
 
 # Let the tree builder work below the branches only, so that the trunk, the root, the
 # rows, the sides and the taps stay as built here. A gated net gets a tree only if listed.
-set names [list [$root_branch getName] [$gate_branch getName] hclk]
+set names [list [$root_branch getName] [$gate_branch getName] [$west_branch getName] \
+  [$west_gate_branch getName] hclk]
 foreach net [dict values $column_branches] {
   lappend names [$net getName]
 }

@@ -114,6 +114,7 @@ foreach inst [$block getInsts] {
 # that and the tree builder's copies of it. The second gives the step of a delay buffer,
 # from which two rounds make up the rest, rounded down.
 set late {}
+set targets {}
 dict for {branch registers} $branches {
   if {[regexp {^htree_lane(\d+)_spine$} $branch -> index]} {
     set target [expr {[dict get $taps "g_lane\[$index\].u_lane"] + $insertion}]
@@ -122,6 +123,7 @@ dict for {branch registers} $branches {
   }
   set mean [mean_arrival $registers]
   puts [format "Branch %s: %d registers at %.1f, lane registers at %.1f" $branch [llength $registers] $mean $target]
+  dict set targets $branch $target
   if {$target - $mean > $::env(HTREE_BALANCE_TOLERANCE)} {
     dict set late $branch $target
   }
@@ -161,6 +163,90 @@ dict for {branch target} $late {
   puts [format "Warning: branch %s left at %.1f for %.1f" $branch [mean_arrival [dict get $branches $branch]] $target]
 }
 
+# Delay the early leaves of each branch. The tree builder's leaves under one branch
+# spread by up to 150 ps, and a port register on an early leaf loses that much of its
+# input budget, which counts from the mean arrival. Each leaf buffer whose registers
+# arrive ahead of their branch's target gets one delay buffer at its input, and then as
+# many more as that one's step fits in what is left.
+proc delay_leaf {name count} {
+  set block [ord::get_db_block]
+  set leaf [$block findInst $name]
+  set input [$leaf findITerm A]
+  set net [$input getNet]
+  set index 1
+  while {[$block findInst ${name}_leaf_delay$index] ne "NULL"} {
+    incr index
+  }
+  for {set last [expr {$index + $count}]} {$index < $last} {incr index} {
+    set master [[ord::get_db] findMaster $::env(HTREE_DELAY_BUFFER)]
+    set delay [odb::dbInst_create $block $master ${name}_leaf_delay$index]
+    set delay_net [odb::dbNet_create $block ${name}_leaf_delay${index}_clock]
+    $delay_net setSigType CLOCK
+    $delay setOrient [$leaf getOrient]
+    $delay setLocation {*}[$leaf getLocation]
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    set net $delay_net
+  }
+  $input disconnect
+  $input connect $net
+}
+
+# Find each leaf buffer's registers and their mean target
+set leaves [dict create]
+dict for {branch registers} $branches {
+  foreach register $registers {
+    set net [[sta::sta_to_db_pin [sta::find_pin $register/CLK]] getNet]
+    set driver_inst NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver_inst [$iterm getInst]
+      }
+    }
+    if {$driver_inst eq "NULL"} continue
+    set driver_name [$driver_inst getName]
+    if {[string match htree_* $driver_name] || [string match ICG* [[$driver_inst getMaster] getName]]} continue
+    dict lappend leaves $driver_name [list $register [dict get $targets $branch]]
+  }
+}
+set early [dict create]
+dict for {leaf members} $leaves {
+  set names {}
+  set target 0.0
+  foreach member $members {
+    lappend names [lindex $member 0]
+    set target [expr {$target + [lindex $member 1]}]
+  }
+  set target [expr {$target / [llength $members]}]
+  set mean [mean_arrival $names]
+  if {$target - $mean > $::env(HTREE_BALANCE_TOLERANCE)} {
+    dict set early $leaf [list $names $target $mean]
+  }
+}
+
+# Add one buffer to each early leaf, then the rest by the step that it gave
+set leaf_steps {}
+dict for {leaf state} $early {
+  delay_leaf $leaf 1
+}
+estimate_parasitics -placement
+set delayed [dict size $early]
+dict for {leaf state} $early {
+  lassign $state names target before
+  set mean [mean_arrival $names]
+  set step [expr {$mean - $before}]
+  if {$step < 2.0} continue
+  lappend leaf_steps $step
+  set count [expr {int(floor(($target - $mean) / $step))}]
+  if {$count > 0} {
+    delay_leaf $leaf $count
+    incr delayed $count
+  }
+}
+estimate_parasitics -placement
+puts [format "Leaves: %d delay buffers on %d of %d leaf buffers" $delayed [dict size $early] [dict size $leaves]]
+
 # Join the tree's buffers to the supplies first, because global_connect skips every cell
 # marked below (ODB-0383 in the final report)
 global_connect
@@ -169,13 +255,13 @@ global_connect
 # to work with these marks, so they are set only now.
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^htree_(root|north|south|lane\d+_side|lane\d+_tap|.*_delay\d+)$} $name]} {
+  if {[regexp {^htree_(root|north|south|west|west_end|lane\d+_side|lane\d+_tap|.*_delay\d+)$} $name]} {
     $net setDoNotTouch 1
   }
 }
 [$block findNet clk] setDoNotTouch 1
 foreach inst [$block getInsts] {
-  if {[string match htree_* [$inst getName]]} {
+  if {[string match htree_* [$inst getName]] || [string match *_leaf_delay* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -195,6 +281,46 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the leaves of registers that miss setup from an input port, by at most
+# HTREE_PORT_SKEW. Their budget counts from the mean arrival, while their outputs go to
+# ports or nearby logic with room to spare (the AXI port registers behind the ready
+# inputs).
+if {[llength $leaf_steps] == 0} {
+  error "no delay buffer step was measured on the tree's leaves"
+}
+set step [expr {[tcl::mathop::+ {*}$leaf_steps] / [llength $leaf_steps]}]
+set most [expr {int(floor($::env(HTREE_PORT_SKEW) / $step))}]
+set port_leaves [dict create]
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 \
+  -endpoint_path_count 1 -slack_max 0] {
+  set register [regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] ""]
+  set clock_pin [sta::find_pin $register/CLK]
+  if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
+  set net [[sta::sta_to_db_pin $clock_pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set leaf [[$iterm getInst] getName]
+    if {[string match htree_* $leaf] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    set count [expr {min($most, int(ceil(-[get_property $path slack] / $step)))}]
+    if {![dict exists $port_leaves $leaf] || [dict get $port_leaves $leaf] < $count} {
+      dict set port_leaves $leaf $count
+    }
+  }
+}
+set delayed 0
+dict for {leaf count} $port_leaves {
+  delay_leaf $leaf $count
+  incr delayed $count
+}
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match *_leaf_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+puts [format "Port leaves: %d delay buffers of %.1f ps on %d leaf buffers" $delayed $step [dict size $port_leaves]]
 
 # Repair setup, then hold, and legalize. Hold repair can be left out while the lane's
 # views come from its placement: their clock insertion, up to 1.7 ns, is not the tree's.
