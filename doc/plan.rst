@@ -749,20 +749,19 @@ and the tap spread of 25 ps holds as before. The lane budgets do not change,
 and there are 29 scan ports each way.
 
 For the freeze the outline is proposed again from the placed lane of run
-R7 (runs, First pass to layout), whose cells and macros take 54.2% of the
-20,595 um2 core, 11,162 um2. At 56% that asks for a core of 19,933 um2, and
-the same arithmetic as above gives 440 rows by 3,112 sites: a lane of
-168.048 x 118.8 um with a core of 19,919 um2 (56.0%), and a die of
-536.11 x 268.11 um (1.9996). This holds the spine at 30.24 um, which run R8
-found too narrow for the buses at global routing, so the spine's height is
-settled with the top's routing before the outline is frozen.
+R9 (runs, First pass to layout), whose cells and macros take 54.2% of the
+20,606 um2 core, 11,172 um2. At 56% that asks for a core of 19,950 um2, and
+the arithmetic above, with the 54 um spine and the 32.4 um strip, gives 426
+rows by 3,216 sites: a lane of 173.664 x 115.02 um with a core of 19,928 um2
+(56.1%), and a die of 568.94 x 284.31 um (2.001). The spine and the strip
+stay open until the top routes without overflow.
 
 The bumps keep their 50 um pitch and their offsets from the die's
-lower-left corner, and every pad that fits wholly inside the smaller die is
-used: 66 VDD pads (i = 0 to 10, j = 0 to 5) and 50 VSS pads (i = 0 to 9,
-j = 0 to 4). Each pad covers two M9 straps of its net, and the drop analysis
-takes eight points on each, 2 um apart, so that VDD has 1,056 feed points and
-VSS 800. The sign-off configuration includes them from a generated file,
+lower-left corner, and every pad that fits wholly inside the die is used:
+72 VDD pads (i = 0 to 11, j = 0 to 5) and 55 VSS pads (i = 0 to 10, j = 0
+to 4). Each pad covers two M9 straps of its net, and the drop analysis takes
+eight points on each, 2 um apart, so that VDD has 1,152 feed points and VSS
+880. The sign-off configuration includes them from a generated file,
 written by ``make bumps`` from the die size.
 
 The mismatched goal does not hold at six lanes. The lane bound becomes
