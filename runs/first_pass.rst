@@ -103,3 +103,39 @@ west-edge pins are therefore the next floorplan decisions; no flow setting
 recovers this much overflow. Detailed routing of the top was not run, and
 its final database and GDS from this run hold global routes only, with the
 lane cell empty.
+
+R9: lane on the wider outline, to detailed routing
+---------------------------------------------------
+
+The checkout was laid on a new machine, so the lane was built again from
+synthesis, at commit c864598 with its global routing settings, on the outline
+of 3,264 sites by 434 rows (176.256 x 117.18 um) that the wider spine and
+west strip call for. The flow ran with ``make lane-placed``, ``make
+lane-cts-views`` and ``make lane-grt`` at 8 threads and ``make lane-route``
+at 11 threads with DETAILED_ROUTE_END_ITERATION = 6::
+
+   Placed (3_6)        setup WNS +0.1 ps at SS, hold met; 11,172 um2, 54.2%
+   Clock tree (4_cts)  corner slow: setup WNS +2.8 ps, hold WNS 19.4 ps
+                       corner fast: setup WNS 73.7 ps, hold WNS 9.8 ps
+                       11,427 registers 231.0 to 288.3 ps at SS, spread 57.3 ps
+   Global route        corner slow: setup WNS -3.9 ps, hold WNS 13.9 ps
+                       corner fast: setup WNS 75.0 ps, hold WNS 10.0 ps
+                       11,427 registers 243.2 to 313.7 ps at SS, spread 70.5 ps
+
+Global routing now keeps M2 at an adjustment of 0.45 and M3 at 0.30, and
+lets M5 go to 0.10, where run R7 had 0.25 on every layer. Its demand moved
+up the stack, with no overflow::
+
+   Layer   Resource   Demand   Usage     R7 usage
+   M2      291,891    174,780  59.88%    54%  (of a 0.25 derate)
+   M3      552,823    287,445  52.00%    51%
+   M4      464,275    264,450  56.96%    45%
+   M5      498,276     93,656  18.80%    11%
+
+Detailed routing converged where R7's had not. Its passes left 23,037,
+3,747, 2,843, 110, 2 and 0 violations, in 59 minutes at 11 threads (25.8 GB
+at the peak), and check_antennas found no net over the limit. The cap of six
+passes did not bind.
+
+The clock spread at global route, 70.5 ps, is 10 ps over the 60 ps that the
+plan leaves the lane; the lane's views carry it to the top.

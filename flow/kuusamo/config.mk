@@ -64,6 +64,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
 export TOP_FLOW_SDC := $(SDC_FILE)
 export TOP_CTS_REPAIR_HOLD ?= 1
 
+# Global routing keeps less in reserve on M6 and M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+
 # Routing. The kit has no antenna diode cell (GRT-0246), and a repair without one leaves
 # the database without its global routes (EST-0005), so antennas are only checked.
 export SKIP_ANTENNA_REPAIR = 1

@@ -1,0 +1,9 @@
+# Layer capacities of the top's global routing
+
+# The buses run east and west on M6 over the lane rows, where M6 is the only free
+# horizontal layer, and the first global routes of the top overflowed there (runs R8 and
+# R10). M6 and M7 reach no cell pin, so they keep only a small reserve.
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+  puts "Global routing adjustment of $layer: $adjustment"
+}
