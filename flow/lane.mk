@@ -46,6 +46,16 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(call orfs,kuusamo_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
+# ECO on the routed lane: repair on the extracted parasitics, route the changed nets and
+# write the final views again. The routed lane is an order-only input, because the ECO
+# rewrites it.
+$(STAMP_DIR)/lane_eco.sum: flow-force
+	$(call stamp,kuusamo_lane,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
+
+$(LANE_RESULTS)/6_eco.odb: $(LANE_RESULTS)/5_route.odb $(STAMP_DIR)/lane_eco.sum | $(LANE_RESULTS)/6_final.gds
+	$(call run_script,kuusamo_lane,lane_eco.tcl,RUN_LOG_NAME_STEM=6_eco)
+	$(call orfs,kuusamo_lane,do-6_final.sdc do-6_report do-gds)
+
 # lane_views SOURCE, SDC, FOLDER, PARASITICS: the abstract and one timing view a corner,
 # each written in a session of its own
 lane_views = $(foreach corner,slow fast typical,$(call run_script,kuusamo_lane,lane_abstract.tcl,CORNERS=$(corner) \
@@ -60,14 +70,14 @@ $(LANE_CTS_VIEWS)/kuusamo_lane.lef: $(LANE_RESULTS)/4_cts.odb
 
 # Views from the routed lane and its extracted parasitics
 LANE_FINAL_VIEWS ?= $(BUILD_DIR)/final_views
-$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_final.gds
+$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_eco.odb
 	$(call lane_views,6_final.odb,6_final.sdc,$(LANE_ABSTRACT),$(LANE_RESULTS)/6_final.spef)
 	mkdir -p $(LANE_FINAL_VIEWS)
 	cp $(addprefix $(LANE_ABSTRACT)/kuusamo_lane,.lef _slow.lib _fast.lib _typical.lib) $(LANE_FINAL_VIEWS)/
 	touch $(BUILD_DIR)/FINAL_VIEWS_READY
 
 .PHONY: lane-synth lane-floorplan lane-place lane-placed lane-cts lane-cts-views lane-grt \
-	lane-route lane-final lane-abstract lane-report
+	lane-route lane-final lane-eco lane-abstract lane-report
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_3_place_gp.odb
@@ -77,6 +87,7 @@ lane-cts-views: $(LANE_CTS_VIEWS)/kuusamo_lane.lef
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
 lane-final: $(LANE_RESULTS)/6_final.gds
+lane-eco: $(LANE_RESULTS)/6_eco.odb
 lane-abstract: $(LANE_ABSTRACT)/kuusamo_lane.lef
 
 lane-report: lane-placed

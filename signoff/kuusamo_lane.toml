@@ -20,6 +20,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset bypass or test multiplexer, so test_mode is a port of the scan interface that the lane does not read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
