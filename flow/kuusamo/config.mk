@@ -64,8 +64,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
 export TOP_FLOW_SDC := $(SDC_FILE)
 export TOP_CTS_REPAIR_HOLD ?= 1
 
-# Global routing keeps less in reserve on M6 and M7
+# Global routing keeps less in reserve on M6 and M7. Until the spine routes without
+# overflow, it stops after ten rounds of rip-up and keeps what overflows, so that the
+# first pass reaches detailed routing and sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Routing. The kit has no antenna diode cell (GRT-0246), and a repair without one leaves
 # the database without its global routes (EST-0005), so antennas are only checked.
