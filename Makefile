@@ -34,8 +34,8 @@ bench:
 	$(SIGNOFF) run signoff/kuusamo.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_kuusamo
 
 # Constraints and taps of both levels before routing: the lane as CI placed it, the top
-# as synthesized
-early: ci-place top-synth
+# as synthesized against the lane's view from that placement
+early: ci-place top-synth-early
 	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early_kuusamo_lane
 	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/early_kuusamo
 

@@ -54,6 +54,17 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(call orfs,kuusamo,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
+# The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
+# view from its first global placement stands in for the routed lane's
+LANE_EARLY_VIEWS ?= $(BUILD_DIR)/early_views
+$(LANE_EARLY_VIEWS)/kuusamo_lane_slow.lib: $(LANE_RESULTS)/3_3_place_gp.odb
+	$(call run_script,kuusamo_lane,lane_abstract.tcl,CORNERS=slow ABSTRACT_ODB=3_3_place_gp.odb \
+	  ABSTRACT_SDC=2_floorplan.sdc ABSTRACT_DIR=$(LANE_EARLY_VIEWS) RUN_LOG_NAME_STEM=abstract_early)
+
+.PHONY: top-synth-early
+top-synth-early: $(LANE_EARLY_VIEWS)/kuusamo_lane_slow.lib $(STAMP_DIR)/top_synth.sum
+	$(call orfs,kuusamo,do-yosys-canonicalize do-yosys LANE_ABSTRACT_DIR=$(LANE_EARLY_VIEWS))
+
 .PHONY: top-synth top-floorplan top-placed top-cts top-route top-final top-report
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
