@@ -139,3 +139,47 @@ passes did not bind.
 
 The clock spread at global route, 70.5 ps, is 10 ps over the 60 ps that the
 plan leaves the lane; the lane's views carry it to the top.
+
+R10: top on the wider outline, clock tree and global route
+----------------------------------------------------------
+
+The top was synthesized again and placed on the new die (576.72 x 288.63
+um, a 54 um spine and a 32.4 um west strip) with the views of run R9's lane
+after its tree, at 4 threads. Placement repair ended at +0.3 ps of setup
+and +0.05 ps of hold at SS, and the top's own cells take 6,950 um2 of the
+spine and the strip.
+
+The H-tree now gives the west strip a branch of its own, and the repair
+after the tree delays early leaves. A first tree with only the west branch
+(from commit c864598) left the AXI port registers 110 ps ahead of the mean
+arrival, from which their input budgets count::
+
+   axi_wready -> u_write_bus.axi_wdata[35]/D      -83.6 ps (SS)
+   capture clock 569 ps, input delay counted from 689 ps
+
+Delaying every leaf that arrives ahead of its branch's target took that to
+-69.4 ps on ``u_write_bus.port_address[14]``, and letting the leaves of
+registers that miss setup from a port go up to 120 ps late met setup. The
+tree that the global route below starts from (commit d92ff85)::
+
+   taps 412.8 to 419.7 ps at SS (spread 7.0 ps), 241.0 to 246.0 ps at FF
+   10,783 registers of both clocks 109.9 to 809.9 ps at SS, mean 698.3 ps
+   Leaves: 243 delay buffers on 241 of 596 leaf buffers
+   Port leaves: 252 delay buffers of 21.1 ps on 52 leaf buffers
+   repair_timing -setup: final WNS +0.101 ps
+   repair_timing -hold: final WNS -57.598 ps, TNS -6,770.9 ps (RSZ-0064)
+
+The skewed port leaves cost hold on the scan inputs that reach them from
+unskewed neighbours, such as ``u_reset.g_lane_leaf[0].leaf_n`` into
+``u_write_bus.port_address[24]/SI``, which repair could not mend. The taps
+meet the 25 ps spread, but they arrive near 415 ps against the 200 ps that
+the plan gives the top's tree, and the registers' clocks spread over about
+700 ps, well beyond the 100 ps of skew.
+
+Global routing with the M6 and M7 adjustments at 0.25, as in run R8, still
+overflowed after ten rounds of rip-up, by 2,318 in the congestion report's
+regions, all of it horizontal, and nearly all at x = 50 to 150 um and y = 90
+to 180 um, which is the spine at lane column 0 and the rows beside it, where
+the read-return bus turns back from the mid-spine register to lanes 0 and 5
+and the write stage of column 0 merges its two lanes. At thirty rounds each
+round took over four minutes, and that run was stopped at the eighteenth.

@@ -85,7 +85,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which
 judges every level; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator 5,
 Icarus Verilog, Python 3.11 with pytest, `rumur` for `make model`, and
-`xvfb-run` (Debian `xvfb`) for `make lane-picture`.
+`xvfb-run` (Debian `xvfb`) for `make lane-picture` and `make routed-pictures`.
 
 ## Use
 
@@ -106,12 +106,13 @@ Other targets:
 | `make model` | model-checks the ring link and the dependency tracker (outside CI) |
 | `make bench` | the bench at both levels through `signoff` |
 | `make lane-placed`, `make lane-report`, `make lane-check` | the lane through placement and timing repair, its timing report and its floorplan and scan checks |
-| `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-abstract` | the lane's clock tree, routing, GDS, and its abstract and timing views for the top |
+| `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-eco`, `make lane-abstract` | the lane's clock tree, routing and GDS, the repair of the routed lane on its extracted parasitics, and its abstract and timing views for the top |
 | `make top-placed`, `make top-cts`, `make top-route`, `make top-final` | the top through placement with the lane's abstract, its H-tree, routing and GDS |
 | `make signoff` | every level from RTL to GDS, `signoff run` at each level, then `make own-checks` |
 | `make own-checks` | the project's own checks: scan shift, four-state reset, flat timing, H-tree tap spread, SLVT share, hold buffers, ring hops and read latency; `make own-checks-demo-fail` shows each failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in build/handoff |
 | `make bumps` | writes the top's bump feed points for the drop analysis from the die size |
+| `make routed-pictures` | draws the routed lane and top for this README (needs `xvfb-run`) |
 
 `build/` is where every run writes; make it a link to a folder under
 /var/cache. Each flow stage runs again when the content of its inputs changes.
