@@ -183,3 +183,16 @@ to 180 um, which is the spine at lane column 0 and the rows beside it, where
 the read-return bus turns back from the mid-spine register to lanes 0 and 5
 and the write stage of column 0 merges its two lanes. At thirty rounds each
 round took over four minutes, and that run was stopped at the eighteenth.
+
+With M6 and M7 at an adjustment of 0.10 (commit 43872e7) and ten rounds,
+global routing of the same tree ended with 2,581 of overflow, against
+410,852 in run R8::
+
+   Layer   Resource     Demand    Usage    Overflow
+   M2      1,112,938    573,005   51.49%     514
+   M3      1,465,118    491,320   33.53%       2
+   M4      1,117,686    581,293   52.01%   1,093
+   M5      1,077,048    226,428   21.02%      15
+   M6      2,145,630    575,858   26.84%     953
+   M7      4,032,723    113,169    2.81%       4
+   Total   10,951,143  2,561,073  23.39%   2,581
