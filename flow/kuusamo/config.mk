@@ -70,6 +70,10 @@ export TOP_CTS_REPAIR_HOLD ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
+# No repair at global route while it overflows: each incremental route after a repair
+# took longer than the first route (run R10)
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Routing. The kit has no antenna diode cell (GRT-0246), and a repair without one leaves
 # the database without its global routes (EST-0005), so antennas are only checked.
 export SKIP_ANTENNA_REPAIR = 1
