@@ -7,3 +7,15 @@ foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
   puts "Global routing adjustment of $layer: $adjustment"
 }
+
+# Keep the overflow in the flow's incremental routes too, which would otherwise stop the
+# first pass with GRT-0116 while the spine overflows
+if {[info commands global_route_stock] eq ""} {
+  rename global_route global_route_stock
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    global_route_stock {*}$args
+  }
+}
