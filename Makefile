@@ -76,7 +76,7 @@ lane-picture: $(LANE_RESULTS)/3_6_place_repair_timing.odb
 
 # Pictures of the routed levels for the README
 .PHONY: routed-pictures
-routed-pictures: $(LANE_RESULTS)/6_eco.odb
+routed-pictures: $(LANE_RESULTS)/6_final.gds
 	PICTURE_ODB=$(LANE_RESULTS)/6_final.odb PICTURE_PNG=doc/images/lane_routed.png PICTURE_ROUTED=1 \
 	  xvfb-run -a openroad -no_splash -exit flow/scripts/layout_picture.tcl
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=doc/images/top_routed.png PICTURE_ROUTED=1 \

@@ -48,7 +48,8 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 
 # ECO on the routed lane: repair on the extracted parasitics, route the changed nets and
 # write the final views again. The routed lane is an order-only input, because the ECO
-# rewrites it.
+# rewrites it. The stage is not yet part of the chain to the views: its detailed
+# routing has not converged (run R9).
 $(STAMP_DIR)/lane_eco.sum: flow-force
 	$(call stamp,kuusamo_lane,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
 
@@ -70,7 +71,7 @@ $(LANE_CTS_VIEWS)/kuusamo_lane.lef: $(LANE_RESULTS)/4_cts.odb
 
 # Views from the routed lane and its extracted parasitics
 LANE_FINAL_VIEWS ?= $(BUILD_DIR)/final_views
-$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_eco.odb
+$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_final.gds
 	$(call lane_views,6_final.odb,6_final.sdc,$(LANE_ABSTRACT),$(LANE_RESULTS)/6_final.spef)
 	mkdir -p $(LANE_FINAL_VIEWS)
 	cp $(addprefix $(LANE_ABSTRACT)/kuusamo_lane,.lef _slow.lib _fast.lib _typical.lib) $(LANE_FINAL_VIEWS)/

@@ -196,3 +196,30 @@ global routing of the same tree ended with 2,581 of overflow, against
    M6      2,145,630    575,858   26.84%     953
    M7      4,032,723    113,169    2.81%       4
    Total   10,951,143  2,561,073  23.39%   2,581
+
+Sign-off of the routed lane (``signoff run signoff/kuusamo_lane.toml`` on
+this layout) passed every check but these::
+
+   slack       setup/func/SS -78.2 ps, head_entry[8] to the tile buffer's wd_in[86];
+               74 of 23,241 endpoints miss, by 2.617 ns in all; hold +4.0 ps at FF
+   electrical  slew/func/SS: 146 pins over 0.32 ns, worst 0.396 ns
+   ir          VDD 0.638% and VSS 0.551% against 0.5%, at the SRAM clock
+               buffers by the lane's far edge
+   structure   test_mode, an unread input (listed under [[allow]] since)
+   record      no row in runs/signoff.csv yet
+
+The setup misses are the tile buffer's write data behind its hold buffers,
+whose routed wires to the SRAM pins are longer than placement estimated.
+An ECO stage on the routed lane (flow/scripts/lane_eco.tcl, ``make
+lane-eco``) repairs on the extracted parasitics, legalizes only new and
+resized cells and routes their nets again. Two tries did not finish:
+
+   nets of the 198 changed cells (421)   -78.2 -> -13.6 ps before routing;
+                                         detailed routing 3,204, 500, then
+                                         DRT-1231 on an untouched flop's D pin
+   also nets of cells within 0.3 um      16,610 violations after the first
+   (4,167)                               pass, stopped for time
+
+The lane's views and GDS for the top are therefore those of the routed lane
+without the ECO, and the stage stays out of the chain to the views until
+its routing converges.

@@ -57,9 +57,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route again every signal net on a changed cell
-set nets {}
+# Route again every signal net on a changed cell and on the cells within 0.3 um of one.
+# The detailed router stops with DRT-1231 on a pin that a new neighbour left without
+# an access point, if that pin's net keeps its old wires.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round(0.3 * $dbu)}]
+set bin [expr {10 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+set touched {}
 foreach inst [lsort -unique $changed] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach other [dict get $bins $x,$y] {
+        if {[[$other getMaster] isBlock] || [[$other getMaster] getType] eq "BLOCK"} continue
+        set near [$other getBBox]
+        if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
+          lappend touched $other
+        }
+      }
+    }
+  }
+}
+set nets {}
+foreach inst [lsort -unique $touched] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -74,7 +108,7 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength $nets] nets to route again"
+puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength $nets] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
