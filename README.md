@@ -10,22 +10,22 @@ arbiters, and `LANES` copies of a hardened lane, `kuusamo_lane`, each with
 two 256x128 tile-buffer SRAMs and one 256x32 metadata SRAM. Trial synthesis
 set `LANES` to 6.
 
-![The lane after placement and timing repair](doc/images/lane_placed.png)
+![The routed lane](doc/images/lane_routed.png)
 
-The lane after placement and timing repair (run R3, commit 5887b86), 170.64 x
-120.96 um with its spine edge at the bottom: the two tile-buffer SRAMs stand
-at the west and east sides and the metadata SRAM beside the west one. The
-picture is drawn by `make lane-picture`.
+The routed lane of run R9 (commit c864598), 176.256 x 117.18 um with its
+spine edge at the bottom: the two tile-buffer SRAMs stand at the west and
+east sides and the metadata SRAM beside the west one, under the M5 straps
+and wires. `make routed-pictures` draws it; `make lane-picture` draws the
+placed lane.
 
-**Status: not signed off.** Both levels are at full size, pass the bench
-and meet setup at SS after placement: the lane by +27.7 ps (run R3) and, with
-its scan chains and clock tree, +0.3 ps (R7), and the top by +1.2 ps with
-the lane's views after its tree (R6). The lane is routed globally with no
-overflow and its detailed routing is the open step. The top has its
-scripted H-tree, but after the tree it misses setup by 352 ps and hold by
-299 ps, and its global routing overflows by 410,852 on the spine's
-horizontal layers (R8). `signoff/pending` lists every check that has not
-passed yet, with its figure or reason.
+**Status: not signed off.** Both levels are at full size and pass the bench.
+The lane is routed with no violation from the router and passes sign-off but
+for setup (-78.2 ps at SS on the tile buffer's write data), slew on 146 pins
+and static drop (0.64% against 0.5%) (R9). The top, on a die widened to
+576.72 x 288.63 um for its buses, has its H-tree and meets setup after it,
+misses hold by 57.6 ps on scan inputs, and its global routing leaves 2,581
+of overflow at the spine beside lane column 0 (R10). `signoff/pending` lists
+every check that has not passed yet, with its figure or reason.
 
 ## Targets and measured results
 
@@ -33,23 +33,24 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup WNS +0.3 ps after the clock tree, +1.9 ps at global route (placement parasitics, then global-route parasitics); hold +21.2 ps SS, +9.7 ps FF | R7 |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup WNS +1.2 ps after placement; -352.3 ps after the clock tree (open) | R6, R8 |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS -78.2 ps at SS (open), hold +4.0 ps at FF; +2.8 ps after the clock tree | R9 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup WNS +0.3 ps after placement, +0.1 ps after the tree; hold -57.6 ps after the tree (open) | R10 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
-| lane utilization | 56% | 54.2% after placement and repair | R7 |
+| lane utilization | 56% | 54.2% after placement and repair, 57% at global route | R9 |
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed globally on M2 to M5 | R7 |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5; top routed globally on M2 to M7 | R9, R10 |
 | read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on R8's top and R7's lane | R7, R8 |
 | ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the same data | R7, R8 |
-| hold buffers | under 10% of cell area | lane 3.86% at global route, top 7.95% after its tree (`make check-cells`) | R7, R8 |
-| SLVT | at most 35% of cells | lane 11.67%, top 4.97% (`make check-cells`) | R7, R8 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | tap spread 13.2 ps; taps at 385 ps and top registers up to 980 ps (open) | R8 |
-| static IR drop | 0.5% lane, 2.5% top | not run yet; the top's feed points are the bumps' M9 strap points | |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops) on the routed netlist (`make check-scan-shift`); top not yet run on a final netlist | R9 |
+| hold buffers | under 10% of cell area | lane 3.31% routed (`make check-cells`); top not yet measured on a final layout | R9 |
+| SLVT | at most 35% of cells | lane 11.80% routed (`make check-cells`); top not yet measured on a final layout | R9 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 7.0 ps at SS after the tree; taps at about 415 ps and the top's registers from 110 to 810 ps (open) | R10 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.638% VDD, 0.551% VSS (open); top not run yet, its feed points are the bumps' M9 strap points | R9 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
-| four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 69f8f03 |
+| four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
 | mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
 | mutants, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
