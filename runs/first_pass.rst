@@ -197,16 +197,19 @@ global routing of the same tree ended with 2,581 of overflow, against
    M7      4,032,723    113,169    2.81%       4
    Total   10,951,143  2,561,073  23.39%   2,581
 
-Sign-off of the routed lane (``signoff run signoff/kuusamo_lane.toml`` on
-this layout) passed every check but these::
+Sign-off of the routed lane (``signoff run signoff/kuusamo_lane.toml
+--record`` on this layout, at commit c292082) ended in SIGNOFF OPEN: 24
+checks passed, antenna had nothing to judge (the kit has no antenna rules),
+and these stayed open::
 
    slack       setup/func/SS -78.2 ps, head_entry[8] to the tile buffer's wd_in[86];
                74 of 23,241 endpoints miss, by 2.617 ns in all; hold +4.0 ps at FF
    electrical  slew/func/SS: 146 pins over 0.32 ns, worst 0.396 ns
    ir          VDD 0.638% and VSS 0.551% against 0.5%, at the SRAM clock
                buffers by the lane's far edge
-   structure   test_mode, an unread input (listed under [[allow]] since)
-   record      no row in runs/signoff.csv yet
+
+An earlier run, before the [[allow]] entry for the lane's unread
+``test_mode`` input, also failed structure on it.
 
 The setup misses are the tile buffer's write data behind its hold buffers,
 whose routed wires to the SRAM pins are longer than placement estimated.
