@@ -226,3 +226,11 @@ resized cells and routes their nets again. Two tries did not finish:
 The lane's views and GDS for the top are therefore those of the routed lane
 without the ECO, and the stage stays out of the chain to the views until
 its routing converges.
+
+Detailed routing of the top (commit 22721ad's settings, with
+DETAILED_ROUTE_END_ITERATION = 1 for the first pass, at 8 threads) ran its
+first two passes in 45 minutes, at 14.2 GB, and left 18,428 violations
+(56,469 after the first pass). Global routing now leaves the overflow in
+place (``-allow_congestion``, also in the flow's incremental routes) and
+runs no repair, so these figures are a dirty first layout, not a closure
+attempt.
