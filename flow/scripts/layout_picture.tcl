@@ -10,6 +10,9 @@ gui::set_display_controls {Layers/*} visible $routed
 gui::set_display_controls {Instances/Physical/*} visible false
 gui::set_display_controls {Misc/Instances/Names} visible false
 gui::set_display_controls {Heat Maps/*} visible false
+gui::set_display_controls {Layers/M8} visible false
+gui::set_display_controls {Layers/M9} visible false
+gui::set_display_controls {Layers/V8} visible false
 save_image -width 700 $::env(PICTURE_PNG)
 " false
 exit

@@ -18,13 +18,22 @@ east sides and the metadata SRAM beside the west one, under the M5 straps
 and wires. `make routed-pictures` draws it; `make lane-picture` draws the
 placed lane.
 
+![The top after its first detailed routing](doc/images/top_routed.png)
+
+The top of run R10 after its first detailed routing, 576.72 x 288.63 um,
+with the M8 and M9 supply mesh hidden: the buses on M6 along the spine, the
+wires on M7 over lane column 0 where the spine overflows, and the west strip
+at the left.
+
 **Status: not signed off.** Both levels are at full size and pass the bench.
 The lane is routed with no violation from the router and passes sign-off but
 for setup (-78.2 ps at SS on the tile buffer's write data), slew on 146 pins
 and static drop (0.64% against 0.5%) (R9). The top, on a die widened to
 576.72 x 288.63 um for its buses, has its H-tree and meets setup after it,
 misses hold by 57.6 ps on scan inputs, and its global routing leaves 2,581
-of overflow at the spine beside lane column 0 (R10). `signoff/pending` lists
+of overflow at the spine beside lane column 0 (R10). Its first detailed
+routing, capped at two passes, left 18,428 violations, and its GDS holds the
+routed lanes. `signoff/pending` lists
 every check that has not passed yet, with its figure or reason.
 
 ## Targets and measured results
