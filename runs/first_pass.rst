@@ -234,3 +234,41 @@ first two passes in 45 minutes, at 14.2 GB, and left 18,428 violations
 place (``-allow_congestion``, also in the flow's incremental routes) and
 runs no repair, so these figures are a dirty first layout, not a closure
 attempt.
+
+A first sign-off of the routed top (``signoff run signoff/kuusamo.toml
+--only`` every check but bench, mutants, gatesim and drc, at commit
+c292082's configuration with the crossing entries) passed lock, size,
+structure, crossings, placement, macros, grid, antenna (nothing to judge),
+power, corners, parasitics, sdc, constrained, exceptions, equiv, rtl and
+coverage, and left these open::
+
+   routing     3,181 shorts and about 18,000 rule violations of the first
+               detailed routing
+   lvs         918 shorts in the GDS
+   ir          VDD 21.6% at place20041 (93.5, 171.45), VSS 3.2% at lane 3
+   slack       setup -353.1 ps at SS, u_read_return.rret_data[297] to
+               g_lane[3].u_lane/rret_data[297], 2,852 endpoints;
+               hold -220.6 ps at FF, east_beat[490] to g_slot[2].stored[490]
+   clocks      port skew 175 ps against 44 ps; clock slew 176 ps at TT
+   electrical  1,135 pins over the slew limit at SS, worst 0.847 ns
+   levels      the lane's sign-off is open
+
+The VDD drop and the shorts to the lanes' obstruction share one cause: the
+spine's top row of cells has its VDD rail at y = 171.45, on the north lanes'
+lower edge, so the rail meets the lane's obstruction and loses its vias.
+The spine's rows should end one row short of the north lanes. The VSS drop
+at lane 3 follows the stacks of four rows of cuts from the lanes' M5 straps
+to the mesh, which the top's M6 routing asked for. A whole run with
+``--record`` was started on the same layout.
+
+The project's own checks on the final layouts of R9 and R10::
+
+   read_latency     PASS 4 cycles to the farthest tile buffer (limit 5)
+   ring_hops        PASS 0 of 786 hop bits with logic
+   slvt_share       PASS lane 11.80%, top 5.95% (limit 35%)
+   hold_buffers     lane PASS 3.31%, top FAIL 10.55% (limit under 10%)
+   tap_spread       FAIL 49.5 ps at SS, 42.4 ps at FF (limit 25 ps)
+   flat_timing      FAIL at SS func: boundary setup -415.3 ps, hold -243.5 ps,
+                    insertion 973.6 ps, skew 432.0 ps
+   scan_shift       lane PASS 4 of 4 chains; top still simulating
+   four_state_reset PASS 0 of 12 lane and 0 of 9 top control outputs unknown
