@@ -20,6 +20,10 @@ R6    top, 6 lanes     b9bac11  placement      +1.2      0.0       met        no
 R7    lane, 6-lane     27dce12  global route   +1.9      0.0       +21.2      0          (b)      54.2  \-            first_pass.rst
       outline
 R8    top, 6 lanes     456963d  global route   -352.3    -31991    -299.3     410,852    not run  \-    \-            first_pass.rst
+R9    lane, wider      c864598  routed, GDS    -78.2     -2617     +4.0 (FF)  0          0 (c)    54.2  11,172        first_pass.rst
+      outline
+R10   top, 54 um       22721ad  routed, GDS    -353.1    -276800   -220.6     2,581      18,428   \-    \-            first_pass.rst
+      spine                     (2 passes)                                               (d)
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 R5 left the scan and table paths out of its figure (top_placement.rst).
@@ -32,3 +36,12 @@ pass; first_pass.rst follows the run.
 (a) The first full lane RTL, taken between commits e17b443 and ad1900c
 while the lane was still being finished; the same logic as ad1900c but for
 the datapath's clock gating.
+
+(c) The router's count after its last pass; R9's slack and hold are from
+sign-off on the extracted layout, where R7's are at global route.
+
+(d) The top's slack and hold are from sign-off of its first routed layout,
+with no repair after global routing, and hold is at FF. Its global routing
+kept its overflow on purpose, and its detailed routing stopped after two
+passes.
+

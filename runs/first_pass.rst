@@ -215,7 +215,7 @@ The setup misses are the tile buffer's write data behind its hold buffers,
 whose routed wires to the SRAM pins are longer than placement estimated.
 An ECO stage on the routed lane (flow/scripts/lane_eco.tcl, ``make
 lane-eco``) repairs on the extracted parasitics, legalizes only new and
-resized cells and routes their nets again. Two tries did not finish:
+resized cells and routes their nets again. Two tries did not finish::
 
    nets of the 198 changed cells (421)   -78.2 -> -13.6 ps before routing;
                                          detailed routing 3,204, 500, then
