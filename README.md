@@ -33,7 +33,8 @@ and static drop (0.64% against 0.5%) (R9). The top, on a die widened to
 misses hold by 57.6 ps on scan inputs, and its global routing leaves 2,581
 of overflow at the spine beside lane column 0 (R10). Its first detailed
 routing, capped at two passes, left 18,428 violations, and its GDS holds the
-routed lanes. `signoff/pending` lists
+routed lanes. Sign-off of that layout leaves routing, lvs, drc, ir, slack,
+clocks, electrical and levels open and passes the rest (runs/first_pass.rst). `signoff/pending` lists
 every check that has not passed yet, with its figure or reason.
 
 ## Targets and measured results
@@ -43,7 +44,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS -78.2 ps at SS (open), hold +4.0 ps at FF; +2.8 ps after the clock tree | R9 |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup WNS +0.3 ps after placement, +0.1 ps after the tree; hold -57.6 ps after the tree (open) | R10 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup +0.3 ps after placement and +0.1 ps after the tree; routed with no repair: setup -353.1 ps at SS, hold -220.6 ps at FF (open) | R10 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
 | lane utilization | 56% | 54.2% after placement and repair, 57% at global route | R9 |
@@ -51,13 +52,13 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5; top routed globally on M2 to M7 | R9, R10 |
-| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on R8's top and R7's lane | R7, R8 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the same data | R7, R8 |
+| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R9, R10 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R9, R10 |
 | scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops) on the routed netlist (`make check-scan-shift`); top not yet run on a final netlist | R9 |
-| hold buffers | under 10% of cell area | lane 3.31% routed (`make check-cells`); top not yet measured on a final layout | R9 |
-| SLVT | at most 35% of cells | lane 11.80% routed (`make check-cells`); top not yet measured on a final layout | R9 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 7.0 ps at SS after the tree; taps at about 415 ps and the top's registers from 110 to 810 ps (open) | R10 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.638% VDD, 0.551% VSS (open); top not run yet, its feed points are the bumps' M9 strap points | R9 |
+| hold buffers | under 10% of cell area | lane 3.31%, top 10.55% (open) on the routed layouts (`make check-cells`) | R9, R10 |
+| SLVT | at most 35% of cells | lane 11.80%, top 5.95% on the routed layouts (`make check-cells`) | R9, R10 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 7.0 ps after the tree and 49.5 ps routed; flat at SS, insertion 973.6 ps and skew 432.0 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R10 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.638% VDD, 0.551% VSS; top 21.6% VDD at one spine row, 3.2% VSS, fed at the bumps' M9 strap points (open) | R9, R10 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
