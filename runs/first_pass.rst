@@ -145,7 +145,9 @@ R10: top on the wider outline, clock tree and global route
 
 The top was synthesized again and placed on the new die (576.72 x 288.63
 um, a 54 um spine and a 32.4 um west strip) with the views of run R9's lane
-after its tree, at 4 threads. Placement repair ended at +0.3 ps of setup
+after its tree, at 4 threads, by the ORFS steps of flow/top.mk run by hand
+so that the top could start before the lane was routed; ``make top-final``
+takes the routed lane's views instead, and its final stage here did too. Placement repair ended at +0.3 ps of setup
 and +0.05 ps of hold at SS, and the top's own cells take 6,950 um2 of the
 spine and the strip.
 
