@@ -272,5 +272,5 @@ The project's own checks on the final layouts of R9 and R10::
    tap_spread       FAIL 49.5 ps at SS, 42.4 ps at FF (limit 25 ps)
    flat_timing      FAIL at SS func: boundary setup -415.3 ps, hold -243.5 ps,
                     insertion 973.6 ps, skew 432.0 ps
-   scan_shift       lane PASS 4 of 4 chains; top still simulating
+   scan_shift       PASS lane 4 of 4 chains, top 29 of 29 chains (79,322 flops)
    four_state_reset PASS 0 of 12 lane and 0 of 9 top control outputs unknown

@@ -54,7 +54,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5; top routed globally on M2 to M7 | R9, R10 |
 | read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R9, R10 |
 | ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R9, R10 |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops) on the routed netlist (`make check-scan-shift`); top not yet run on a final netlist | R9 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R9, R10 |
 | hold buffers | under 10% of cell area | lane 3.31%, top 10.55% (open) on the routed layouts (`make check-cells`) | R9, R10 |
 | SLVT | at most 35% of cells | lane 11.80%, top 5.95% on the routed layouts (`make check-cells`) | R9, R10 |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 7.0 ps after the tree and 49.5 ps routed; flat at SS, insertion 973.6 ps and skew 432.0 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R10 |
