@@ -260,8 +260,12 @@ spine's top row of cells has its VDD rail at y = 171.45, on the north lanes'
 lower edge, so the rail meets the lane's obstruction and loses its vias.
 The spine's rows should end one row short of the north lanes. The VSS drop
 at lane 3 follows the stacks of four rows of cuts from the lanes' M5 straps
-to the mesh, which the top's M6 routing asked for. A whole run with
-``--record`` was started on the same layout.
+to the mesh, which the top's M6 routing asked for. The whole run with
+``--record`` on the same layout (at commit ca2738f's configuration, 90
+minutes at 6 jobs, most of it drc) ended in SIGNOFF OPEN: 20 checks passed,
+bench, mutants, gatesim, rtl, design and macros among them, and routing, ir,
+drc (21 of 24 rule items fail), lvs, slack, clocks, electrical, levels and
+the mismatched goal stayed open, each under its row in signoff/pending.
 
 The project's own checks on the final layouts of R9 and R10::
 
