@@ -19,7 +19,7 @@ $(STAMP_DIR)/lane_place.sum: flow-force
 	$(call stamp,kuusamo_lane,SCAN_CHAINS,$(FLOW_DIR)/scripts/scan_stitch.tcl)
 
 $(STAMP_DIR)/lane_cts.sum: flow-force
-	$(call stamp,kuusamo_lane,CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,lane_cts_prepare.tcl lane_cts.tcl lane_clock_report.tcl))
+	$(call stamp,kuusamo_lane,CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,lane_cts_prepare.tcl lane_cts.tcl lane_clock_report.tcl))
 
 $(STAMP_DIR)/lane_route.sum: flow-force
 	$(call stamp,kuusamo_lane,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER,$(addprefix $(FLOW_DIR)/scripts/,lane_pre_global_route.tcl lane_global_route.tcl lane_clock_report.tcl))

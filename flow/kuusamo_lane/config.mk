@@ -31,6 +31,14 @@ export MAX_ROUTING_LAYER = M5
 export SCAN_CHAINS = clk 0 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Repair with margins for what routing adds. The routed wires of high-fanout nets in the
+# packer and the tile buffer were longer than placement's estimates: 146 pins over the
+# slew limit and a setup miss of 78 ps at the SRAMs' write data (run R9). The flow's
+# constraints also cap the fanout.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+
 # Clock tree from the centre pin, with timing repair in the hook once the tree is built.
 # The SRAMs leave the tree builder and join the register tree afterwards.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL

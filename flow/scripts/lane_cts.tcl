@@ -5,6 +5,35 @@ set block [ord::get_db_block]
 # Hang each SRAM on the register tree through a leaf buffer of its own, beside its
 # clock pin and driven like the nearest register leaf. The search runs from the old
 # net through buffers and inverters only, so gated branches stay out.
+# The centres of the pairs of VDD and VSS straps on M5
+proc strap_centres {net} {
+  set centres {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  lsort -integer -unique $centres
+}
+set strap_pairs {}
+set ground_straps [strap_centres [$block findNet VSS]]
+foreach power [strap_centres [$block findNet VDD]] {
+  set nearest ""
+  foreach ground $ground_straps {
+    if {$nearest eq "" || abs($ground - $power) < abs($nearest - $power)} {
+      set nearest $ground
+    }
+  }
+  if {$nearest ne "" && abs($nearest - $power) < [$block getDbUnitsPerMicron]} {
+    lappend strap_pairs [expr {($power + $nearest) / 2}]
+  }
+}
+if {[llength $strap_pairs] == 0} {
+  error "Clock tree: no pairs of M5 supply straps found"
+}
+
 set index 0
 foreach entry $::lane_sram_clocks {
   lassign $entry name root_name
@@ -59,13 +88,27 @@ foreach entry $::lane_sram_clocks {
     }
   }
   $pin connect $output_net
+
+  # Centre the buffer on the nearest pair of M5 straps at least 1 um out from the macro,
+  # whose vias then feed its rails directly: beside the macro's edge, mid-way between
+  # pairs, the SRAM clock buffers drew their current along 2.7 um of the 18 nm rails and
+  # gave the lane's worst static drop (run R9)
   set macro_box [$macro getBBox]
-  if {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMax] + [$block getDbUnitsPerMicron]}]
-  } else {
-    set x [expr {[$macro_box xMin] - [$block getDbUnitsPerMicron] - [$master getWidth]}]
+  set half [expr {[$master getWidth] / 2}]
+  set clearance [$block getDbUnitsPerMicron]
+  set east [expr {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x}]
+  set x ""
+  foreach pair $strap_pairs {
+    if {$east && $pair - $half >= [$macro_box xMax] + $clearance} {
+      if {$x eq "" || $pair < $x} { set x $pair }
+    } elseif {!$east && $pair + $half <= [$macro_box xMin] - $clearance} {
+      if {$x eq "" || $pair > $x} { set x $pair }
+    }
   }
-  $buffer setLocation $x $pin_y
+  if {$x eq ""} {
+    error "Clock tree: no M5 strap pair beside $name for its clock buffer"
+  }
+  $buffer setLocation [expr {$x - $half}] $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "Clock tree: %s on %s from %s, whose leaf buffer %s stood %.1f um away" $name \
     [$buffer getName] [$parent getName] [$best getName] \
