@@ -37,10 +37,13 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 
 # Supply rails on M1 and M2 and straps on M5 at both levels. The lane's straps are its
-# supply pins.
+# supply pins. The straps are 0.216 um wide, the next width of M5's table after 0.12:
+# the top's drop at the lanes fell from 22.4 to 14.7 mV with M5's resistance halved,
+# against 20.1 with M8 and M9's and 20.6 with the stacks' cuts' (run R10's static drop,
+# each layer's resistance changed alone)
 export STRAP_PITCH = 5.4
 export STRAP_OFFSET = 2.7
-export STRAP_WIDTH = 0.12
+export STRAP_WIDTH = 0.216
 
 # Routing from M2, clocks from M4
 export MIN_ROUTING_LAYER = M2
