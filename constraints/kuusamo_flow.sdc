@@ -13,3 +13,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # the crossing bound, as a maximum delay, would take precedence over a multicycle path
 # and hold the copy on hclk to one clk period. Hold stays on the edge of the launch.
 set_max_delay -ignore_clock_latency -from $test_controls [expr {11 * $crossing}]
+
+# Cap the fanout for the flow's repair, which then splits wide selects into trees
+set_max_fanout 24 [current_design]

@@ -36,6 +36,16 @@ export MAX_ROUTING_LAYER = M7
 # top's cells fill only a 30 um spine and a 16 um strip, where inflated cells do not fit
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The common placement density of 0.62 stays: spread at 0.30, the top's cells still left
+# 2,538 of overflow at global route (R10: 2,581), all of it horizontal in the spine's west
+# third, where the write bus meets the AXI ports, and setup after the tree fell from
+# +0.1 to -119 ps (trials before run R12)
+
+# Repair with margins for what routing adds, and the flow's constraints cap the fanout:
+# 1,135 pins missed the slew limit on the routed top (run R10)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Placement: the top's own chains, four on clk from scan port 24 and one on hclk from
 # port 28, stitched by location after the first global placement
 export SCAN_CHAINS = clk 24 4 hclk 28 1
@@ -52,10 +62,15 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 # Branches wait for the lanes' registers in steps of this buffer, to within the tolerance
 # in ps
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+
+# Longest unbuffered run of the H-tree's branch to the west strip, in um
+export HTREE_WEST_STEP = 40
 export HTREE_BALANCE_TOLERANCE = 10
 
-# Leaves of the registers that capture late input ports may be delayed by this much, in ps
-export HTREE_PORT_SKEW = 120
+# Leaves of the registers that capture late input ports may be delayed by this much, in
+# ps. The registers on port paths stay within 5% of the period (44 ps) of the mean
+# arrival, which 120 ps broke by 175 ps (run R10).
+export HTREE_PORT_SKEW = 25
 
 # Repair after the tree in the hook, which reads the constraints again. ORFS unsets
 # SDC_FILE by then.

@@ -117,11 +117,22 @@ new_buffer htree_root_gates $root_x $root_y $root_net $gate_branch
 # line: the port registers there would otherwise hang on the root's branch with the
 # spine's, and the tree builder's subtree would run the width of the die to reach them,
 # late and spread. Its registers and clock gates part at its end buffer.
+# The run from the root to the strip, about 290 um, is repeated every HTREE_WEST_STEP um
+# at most. With one buffer half way its wire took 128 of 150 ps at FF, so the strip's
+# registers came 84 ps after the cell-heavy root branch there while 45 ps ahead at SS,
+# and hold repair at FF cost the AXI inputs 130 ps of setup at SS (trial of run R12).
 set strip_x [expr {$array_west / 2}]
-set west_net [new_net htree_west]
-new_buffer htree_west [expr {($root_x + $strip_x) / 2}] $root_y $root_net $west_net
-set west_end_net [new_net htree_west_end]
-new_buffer htree_west_end $strip_x $root_y $west_net $west_end_net
+set dbu_step [expr {$::env(HTREE_WEST_STEP) * $dbu}]
+set hops [expr {max(2, int(ceil(($root_x - $strip_x) / double($dbu_step))))}]
+set previous $root_net
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set name [expr {$hop == 1 ? "htree_west" : ($hop == $hops ? "htree_west_end" : "htree_west_$hop")}]
+  set net [new_net $name]
+  new_buffer $name [expr {round($root_x - ($root_x - $strip_x) * $hop / double($hops))}] $root_y $previous $net
+  set previous $net
+}
+set west_end_net $previous
+puts "H-tree: $hops buffers from the root to the west strip"
 set west_branch [new_net htree_west_branch]
 new_buffer htree_west_branch $strip_x $root_y $west_end_net $west_branch
 set west_gate_branch [new_net htree_west_gates]
@@ -132,6 +143,7 @@ new_buffer htree_west_gates $strip_x $root_y $west_end_net $west_gate_branch
 # the tap over the lane. The middle column's side buffer stands out and its wire comes
 # back, so that every branch has the same length of wire.
 set column_branches {}
+set lane_spans {}
 foreach {row side sign} {north 1 1 south -1 -1} {
   set row_y [expr {$root_y + $side * $quarter}]
   set row_net [new_net htree_${row}]
@@ -154,6 +166,8 @@ foreach {row side sign} {north 1 1 south -1 -1} {
     new_buffer htree_lane${index}_spine $pin_x [expr {$row_y - $side * 2 * [$buffer_master getHeight]}] \
       $tap_net $branch_net
     dict set column_branches [plain [$inst getName]] $branch_net
+    set lane_box [$inst getBBox]
+    dict set lane_spans [plain [$inst getName]] [list [$lane_box xMin] [$lane_box xMax]]
   }
 }
 
@@ -191,6 +205,23 @@ foreach lane $lanes {
   }
 }
 
+# Registers on port paths stay off the lanes' columns, since their budgets count from the
+# mean arrival: a scan retiming register that faced one lane took 346 ps of hold from its
+# input port on the column's late leaf (trial of run R11). The scan enable and test mode
+# reach every flop, and are constants in the modes that time the ports.
+set port_registers [dict create]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+puts "H-tree: [dict size $port_registers] registers on port paths"
+
 # Give each clock gate the lanes of the registers behind it
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -199,7 +230,9 @@ foreach iterm $sinks {
   set lanes_behind {}
   foreach load [$gated getITerms] {
     set register [plain [[$load getInst] getName]]
-    if {[dict exists $faces $register]} {
+    if {[dict exists $port_registers $register]} {
+      lappend lanes_behind port
+    } elseif {[dict exists $faces $register]} {
       lappend lanes_behind {*}[dict get $faces $register]
     } else {
       lappend lanes_behind none
@@ -222,7 +255,15 @@ foreach iterm $sinks {
   lassign [centre [$inst getBBox]] x y
   set lane [lindex $facing 0]
   set gate [string match ICG* [[$inst getMaster] getName]]
-  if {$x > $west_strip && [llength $facing] == 1 && [dict exists $column_branches $lane]} {
+  # A register that faces one lane takes that lane's column only if it stands within
+  # the lane's width, and is not on a port path
+  set beside 0
+  if {[dict exists $lane_spans $lane]} {
+    lassign [dict get $lane_spans $lane] span_west span_east
+    set beside [expr {$x >= $span_west && $x <= $span_east}]
+  }
+  if {$x > $west_strip && [llength $facing] == 1 && [dict exists $column_branches $lane] && $beside \
+      && ![dict exists $port_registers $name]} {
     set branch [dict get $column_branches $lane]
   } elseif {$x <= $west_strip} {
     set branch [expr {$gate ? $west_gate_branch : $west_branch}]

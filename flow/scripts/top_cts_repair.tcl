@@ -61,6 +61,9 @@ proc mean_arrival {names} {
 # Put one delay buffer ahead of a branch buffer and of the copies of it that the tree
 # builder made when it split the branch's sinks. The buffer stands at the driver, since
 # the tree builder moves the copies towards their sinks, far from the branch buffer.
+# The first, as strong as the branch buffer, stays next to the branch and drives the
+# wires to the copies; later, weaker ones go ahead of it. Placed the other way round, a
+# BUFx4 drove the gates' branch, 65 fF, and took 195 ps at the fast corner (run R10).
 proc delay_branch {branch_name} {
   set block [ord::get_db_block]
   set branch [$block findInst $branch_name]
@@ -68,14 +71,18 @@ proc delay_branch {branch_name} {
   while {[$block findInst ${branch_name}_delay$index] ne "NULL"} {
     incr index
   }
-  set net [[$branch findITerm A] getNet]
+  set first [$block findInst ${branch_name}_delay1]
+  set head [expr {$index <= 2 ? $first : [$block findInst ${branch_name}_delay[expr {$index - 1}]]}]
+  set net [[expr {$index == 1 ? $branch : $head}] findITerm A]
+  set net [$net getNet]
   set inputs {}
   set driver $branch
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     if {[$iterm getIoType] eq "OUTPUT"} {
       set driver [$iterm getInst]
-    } elseif {$name eq $branch_name || [string match clone_*_$branch_name $name]} {
+    } elseif {$index > 1 ? $name eq [$head getName] : \
+        ($name eq $branch_name || [string match clone_*_$branch_name $name])} {
       lappend inputs $iterm
     }
   }
@@ -255,7 +262,7 @@ global_connect
 # to work with these marks, so they are set only now.
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^htree_(root|north|south|west|west_end|lane\d+_side|lane\d+_tap|.*_delay\d+)$} $name]} {
+  if {[regexp {^htree_(root|north|south|west|west_end|west_\d+|lane\d+_side|lane\d+_tap|.*_delay\d+)$} $name]} {
     $net setDoNotTouch 1
   }
 }

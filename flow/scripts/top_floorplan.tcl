@@ -47,13 +47,18 @@ for {set column 0} {$column < $columns} {incr column} {
 
 # Keep the top's cells in the spine and the west strip. Rows in the lane bands end at the
 # first lane, so that no tap or other cell stands in a channel, and blockages mark the
-# channels. The rows below the south lanes go.
+# channels. The rows below the south lanes go. The spine's first and last rows end there
+# too: their outer rails would lie on the lanes' edges, where the lanes' obstructions cut
+# them, and the cells of the spine's top row lost their VDD rail (21.6% of static drop
+# and shorts in run R10).
 set south_bottom [expr {round($south_row * $dbu)}]
 set south_top [expr {round(($south_row + $lane_height) * $dbu)}]
 set north_bottom [expr {round($north_row * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set band [expr {[$box yMax] <= $south_top ? $count - 1 : ([$box yMin] >= $north_bottom ? 0 : "")}]
+  set band [expr {[$box yMax] <= $south_top + $row_height ? $count - 1 : \
+    ([$box yMin] >= $north_bottom - $row_height ? 0 : "")}]
   if {[$box yMax] <= $south_bottom} {
     odb::dbRow_destroy $row
   } elseif {$band ne ""} {
