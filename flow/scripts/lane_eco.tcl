@@ -26,13 +26,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair slew, setup and hold, with the fill taken out. The slew margin covers the
-# routed wires, which the placement's repair saw only as estimates.
+# Repair setup, and hold only where it misses, with the fill taken out. The routed lane
+# of run R11 met slew and missed setup on one SRAM write-data pin by 9.5 ps, so the
+# ECO stays small: slew repair runs without margins, and hold repair without its margin,
+# which would otherwise touch every path within 10 ps of its bound.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -verbose
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing -hold -hold_margin 0 -verbose
 
 # Legalize only the new and resized cells
 set changed {}
@@ -57,60 +59,111 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route again every signal net on a changed cell and on the cells within 0.3 um of one.
-# The detailed router stops with DRT-1231 on a pin that a new neighbour left without
-# an access point, if that pin's net keeps its old wires.
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round(0.3 * $dbu)}]
-set bin [expr {10 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      dict lappend bins $x,$y $inst
+# With nothing changed, nothing is routed again
+if {[llength $changed] == 0} {
+  puts "ECO: no cell changed, nothing to route again"
+} else {
+  # Route again the signal nets of the changed cells and of the cells within 0.3 um of
+  # one. The detailed router stops with DRT-1231 on a pin that a new neighbour left
+  # without an access point, if that pin's net keeps its old wires (run R9's first try,
+  # which took only the changed cells' nets). Run R9's second try took the neighbours too,
+  # but its repair had changed 198 cells, and its 4,167 nets did not converge; the
+  # repair here changes only what misses. Should the router still stop on a pin, that
+  # pin's net loses its wires too and the router runs again, up to ECO_ROUTE_TRIES times.
+  # The router's error carries only its number; the pin stands in the log
+  proc eco_unreachable_pin {} {
+    set path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    after 2000
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set found ""
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set found $pin
+    }
+    return $found
+  }
+  proc eco_unroute {nets} {
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-}
-set touched {}
-foreach inst [lsort -unique $changed] {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $bins $x,$y]} continue
-      foreach other [dict get $bins $x,$y] {
-        if {[[$other getMaster] isBlock] || [[$other getMaster] getType] eq "BLOCK"} continue
-        set near [$other getBBox]
-        if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
-          lappend touched $other
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.3 * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  set touched {}
+  foreach inst [lsort -unique $changed] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} continue
+        foreach other [dict get $bins $x,$y] {
+          if {[[$other getMaster] isBlock] || [[$other getMaster] getType] eq "BLOCK"} continue
+          set near [$other getBBox]
+          if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
+            lappend touched $other
+          }
         }
       }
     }
   }
-}
-set nets {}
-foreach inst [lsort -unique $touched] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend nets $net
+  set nets {}
+  foreach inst [lsort -unique $touched] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+      }
     }
   }
-}
-set nets [lsort -unique $nets]
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set nets [lsort -unique $nets]
+  eco_unroute $nets
+  puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength $nets] nets to route again"
+  global_route -end_incremental
+  set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 5}]
+  for {set try 1} {1} {incr try} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    set pin_name [expr {[string match *DRT-1231* $message] ? [eco_unreachable_pin] : ""}]
+    if {$try >= $tries || $pin_name eq ""} {
+      error "ECO: detailed routing failed on try $try: $message"
+    }
+    set iterm NULL
+    set slash [string last / $pin_name]
+    foreach inst_name [list [string range $pin_name 0 [expr {$slash - 1}]] \
+        [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]] {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        break
+      }
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net found on $pin_name after DRT-1231"
+    }
+    puts "ECO: try $try stopped on $pin_name without an access point; its net [[$iterm getNet] getName] loses its wires"
+    global_route -start_incremental
+    eco_unroute [list [$iterm getNet]]
+    global_route -end_incremental
   }
 }
-puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength $nets] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
