@@ -24,6 +24,10 @@ R9    lane, wider      c864598  routed, GDS    -78.2     -2617     +4.0 (FF)  0 
       outline
 R10   top, 54 um       22721ad  routed, GDS    -353.1    -276800   -220.6     2,581      18,428   \-    \-            first_pass.rst
       spine                     (2 passes)                                               (d)
+R11   lane, fanout     71200ea  routed, GDS    -9.5      -9.5      +5.1 (FF)  0          0 (c)    55.0  11,237        second_pass.rst
+      cap, margins
+R12   top, whole       47dfab6  routed, GDS    -60.1     \-        +7.6       3,776      6,154    \-    \-            second_pass.rst
+      rails, new tree           (6 passes)                                               (e)
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 R5 left the scan and table paths out of its figure (top_placement.rst).
@@ -39,6 +43,11 @@ the datapath's clock gating.
 
 (c) The router's count after its last pass; R9's slack and hold are from
 sign-off on the extracted layout, where R7's are at global route.
+
+(e) R12's slack and hold are after its tree, on placement parasitics; its
+global routing kept its overflow and ran no repair, and its detailed
+routing stopped after six passes. R11's slack and hold are on the routed
+lane's extracted parasitics.
 
 (d) The top's slack and hold are from sign-off of its first routed layout,
 with no repair after global routing, and hold is at FF. Its global routing

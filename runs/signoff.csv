@@ -16,15 +16,15 @@ kuusamo,timed_endpoints,54388
 kuusamo,wire_length_um,1.46767e+06
 kuusamo_lane,bench_matched_bytes_per_cycle,62.66
 kuusamo_lane,bench_mismatched_cycles_per_tile,100.33
-kuusamo_lane,cell_area_um2,8583.83
+kuusamo_lane,cell_area_um2,8708.94
 kuusamo_lane,core_area_um2,20606.1
 kuusamo_lane,die_area_um2,20653.7
 kuusamo_lane,excepted_endpoints,0
 kuusamo_lane,exceptions,4
-kuusamo_lane,hold_slack_ns,0.004036
+kuusamo_lane,hold_slack_ns,0.006094
 kuusamo_lane,period_ns,0.88889
-kuusamo_lane,power_mw,33.0475
-kuusamo_lane,setup_slack_ns,-0.078184
+kuusamo_lane,power_mw,33.1094
+kuusamo_lane,setup_slack_ns,-0.009521
 kuusamo_lane,synth_cells,49497
 kuusamo_lane,timed_endpoints,48058
-kuusamo_lane,wire_length_um,477445
+kuusamo_lane,wire_length_um,488374

@@ -12,30 +12,28 @@ set `LANES` to 6.
 
 ![The routed lane](doc/images/lane_routed.png)
 
-The routed lane of run R9 (commit c864598), 176.256 x 117.18 um with its
-spine edge at the bottom: the two tile-buffer SRAMs stand at the west and
-east sides and the metadata SRAM beside the west one, under the M5 straps
-and wires. `make routed-pictures` draws it; `make lane-picture` draws the
-placed lane.
+The routed lane of run R11 (commits e9defab and 71200ea), 176.256 x 117.18
+um with its spine edge at the bottom: the two tile-buffer SRAMs stand at the
+west and east sides and the metadata SRAM beside the west one, under the M5
+straps and wires. `make routed-pictures` draws it; `make lane-picture` draws
+the placed lane.
 
-![The top after its first detailed routing](doc/images/top_routed.png)
+![The top after its second detailed routing](doc/images/top_routed.png)
 
-The top of run R10 after its first detailed routing, 576.72 x 288.63 um,
-with the M8 and M9 supply mesh hidden: the buses on M6 along the spine, the
-wires on M7 over lane column 0 where the spine overflows, and the west strip
-at the left.
+The top of run R12 (commit 47dfab6) after six passes of detailed routing,
+576.72 x 288.63 um, with the M8 and M9 supply mesh hidden: the buses on M6
+along the spine, the wires on M7 over lane column 0 where the spine
+overflows, and the west strip at the left.
 
 **Status: not signed off.** Both levels are at full size and pass the bench.
-The lane is routed with no violation from the router and passes sign-off but
-for setup (-78.2 ps at SS on the tile buffer's write data), slew on 146 pins
-and static drop (0.64% against 0.5%) (R9). The top, on a die widened to
-576.72 x 288.63 um for its buses, has its H-tree and meets setup after it,
-misses hold by 57.6 ps on scan inputs, and its global routing leaves 2,581
-of overflow at the spine beside lane column 0 (R10). Its first detailed
-routing, capped at two passes, left 18,428 violations, and its GDS holds the
-routed lanes. Sign-off of that layout leaves routing, lvs, drc, ir, slack,
-clocks, electrical and levels open and passes the rest (runs/first_pass.rst). `signoff/pending` lists
-every check that has not passed yet, with its figure or reason.
+The lane routes with no violation and passes sign-off but for setup on one
+endpoint, -9.5 ps at SS on a tile-buffer SRAM's write data (R11); its drop
+is 0.22% and 0.27% against 0.5%. The top (R12) has its H-tree with the
+west branch repeated, misses setup by 60.1 ps after the tree, and its global
+routing leaves 3,776 of overflow in the spine beside lane column 0; six
+passes of detailed routing left 6,154 violations, 5,525 of them there. The
+records are runs/first_pass.rst and runs/second_pass.rst. `signoff/pending`
+lists every check that has not passed yet, with its figure or reason.
 
 ## Targets and measured results
 
@@ -43,22 +41,22 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS -78.2 ps at SS (open), hold +4.0 ps at FF; +2.8 ps after the clock tree | R9 |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | setup +0.3 ps after placement and +0.1 ps after the tree; routed with no repair: setup -353.1 ps at SS, hold -220.6 ps at FF (open) | R10 |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS -9.5 ps at SS on 1 of 23,241 endpoints (open), hold +6.1 ps; +15.2 ps after the clock tree and +20.6 ps at global route | R11 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | +0.7 ps after placement, -60.1 ps after the tree; routed with no repair: setup -432.4 ps at SS, hold -160.9 ps at FF (open) | R12 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
-| lane utilization | 56% | 54.2% after placement and repair, 57% at global route | R9 |
+| lane utilization | 56% | 55.0% after placement and repair, 58% routed | R11 |
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5; top routed globally on M2 to M7 | R9, R10 |
-| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R9, R10 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R9, R10 |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R9, R10 |
-| hold buffers | under 10% of cell area | lane 3.31%, top 10.55% (open) on the routed layouts (`make check-cells`) | R9, R10 |
-| SLVT | at most 35% of cells | lane 11.80%, top 5.95% on the routed layouts (`make check-cells`) | R9, R10 |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 with no violation; top routed on M2 to M7, 6,154 violations left (open) | R11, R12 |
+| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R11, R12 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R11, R12 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R11, R12 |
+| hold buffers | under 10% of cell area | lane 3.67%, top 6.70% on the routed layouts (`make check-cells`) | R11, R12 |
+| SLVT | at most 35% of cells | lane 11.40%, top 6.63% on the routed layouts (`make check-cells`) | R11, R12 |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 7.0 ps after the tree and 49.5 ps routed; flat at SS, insertion 973.6 ps and skew 432.0 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R10 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.638% VDD, 0.551% VSS; top 21.6% VDD at one spine row, 3.2% VSS, fed at the bumps' M9 strap points (open) | R9, R10 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS; top 0.95% VDD, 1.32% VSS, fed at the bumps' M9 strap points | R11, R12 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
