@@ -180,3 +180,33 @@ mid-spine register drives rret_data to six lanes across the congested
 spine, and no repair ran after global routing. The hold misses at SS are
 lane outputs into the write bus's slots, whose clocks come through the
 gates' branch and the slots' clock gates in the spine's hot spot.
+
+The recorded sign-off of R11's lane (``signoff run
+signoff/kuusamo_lane.toml --record``, 40 minutes at 3 jobs, at commit
+f6b3637's configuration) ended in SIGNOFF OPEN: 26 checks passed, drc, lvs,
+ir, clocks, electrical, bench, mutants and gatesim among them, and only
+slack stayed open, on its one endpoint. The ECO's second routing try was
+killed by the kernel for memory (21.8 GB) while that run, the top's and the
+own checks shared the machine, so the lane's views and GDS are those of the
+routed lane without the ECO.
+
+The project's own checks on the final layouts of R11 and R12
+(``make own-checks``)::
+
+   read_latency     PASS 4 cycles to the farthest tile buffer (limit 5)
+   ring_hops        PASS 0 of 786 hop bits with logic
+   slvt_share       PASS lane 11.40%, top 6.63% (limit 35%)
+   hold_buffers     PASS lane 3.67%, top 6.70% (limit under 10%; R10 10.55%)
+   tap_spread       FAIL 96.9 ps at SS, 82.9 ps at FF (limit 25 ps; 6.3 ps
+                    after the tree)
+   flat_timing      FAIL at SS func: boundary setup -479.4 ps, hold -158.6 ps,
+                    insertion 935.8 ps, skew 373.9 ps; at FF func: setup
+                    -147.0 ps, hold -160.9 ps
+   scan_shift       PASS lane 4 of 4 chains, top 29 of 29 chains (79,322 flops)
+   four_state_reset PASS 0 of 12 lane and 0 of 9 top control outputs unknown
+
+The taps spread by 97 ps where the tree builder's estimate had 6.3: the
+H-tree's nets are routed with the others, through the spine's congestion,
+and are not held to M6 and M7 as the plan asks. That, and a spine that
+routes without overflow, come before any further repair of the top's
+timing.

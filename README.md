@@ -55,7 +55,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R11, R12 |
 | hold buffers | under 10% of cell area | lane 3.67%, top 6.70% on the routed layouts (`make check-cells`) | R11, R12 |
 | SLVT | at most 35% of cells | lane 11.40%, top 6.63% on the routed layouts (`make check-cells`) | R11, R12 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 7.0 ps after the tree and 49.5 ps routed; flat at SS, insertion 973.6 ps and skew 432.0 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R10 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 6.3 ps after the tree and 96.9 ps routed; flat at SS, insertion 935.8 ps and skew 373.9 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R12 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS; top 0.95% VDD, 1.32% VSS, fed at the bumps' M9 strap points | R11, R12 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
