@@ -8,8 +8,7 @@ slew. This pass takes the causes found there into the flow, at both levels.
 R11: lane with a fanout cap, repair margins and wider straps
 ------------------------------------------------------------
 
-Changes against run R9, at commits e9defab and the straps' width in
-flow/common.mk:
+Changes against run R9, at commits e9defab and 71200ea:
 
 - The flow's constraints cap the fanout at 24, and repair keeps margins of
   20% on slew and capacitance and 20 ps on setup. R9's 146 slew misses and
