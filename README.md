@@ -125,6 +125,10 @@ Other targets:
 
 `build/` is where every run writes; make it a link to a folder under
 /var/cache. Each flow stage runs again when the content of its inputs changes.
+`make signoff` has not yet been run whole from a clean checkout: the lane of
+run R11 was built by its make targets, and the top of run R12 by the same
+ORFS steps as flow/top.mk, run by hand so that it could start on the lane's
+views from its tree (runs/second_pass.rst).
 
 ## Contents
 
