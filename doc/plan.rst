@@ -408,9 +408,14 @@ Power grid and IR drop
 ----------------------
 
 The lane has M1 and M2 rails (0.018 um, every 0.54 um for each net) and M5
-straps (0.12 um, each net every 5.4 um), which are its supply pins. The
+straps (0.216 um, each net every 5.4 um), which are its supply pins. The
 fakeram power pins are M4 strips across each macro (110 a net on the
-256x128), which the M5 straps cross.
+256x128), which the M5 straps cross. The straps were 0.12 um until run R11:
+the top's drop analysis counts the lanes' strap pins as wires, and on run
+R10's routed top halving M5's resistance alone cut the worst drop at the
+lanes from 22.4 to 14.7 mV. With 0.216 um straps the routed lane dropped
+0.22% (VDD) and 0.27% (VSS) and the routed top 0.95% and 1.32% (runs R11
+and R12).
 
 The top has an M8 and M9 mesh over the whole die. The straps are 1.6 um wide
 and each net has one every 10 um on both layers, M8 horizontal and M9
