@@ -31,8 +31,11 @@ endpoint, -9.5 ps at SS on a tile-buffer SRAM's write data (R11); its drop
 is 0.22% and 0.27% against 0.5%. The top (R12) has its H-tree with the
 west branch repeated, misses setup by 60.1 ps after the tree, and its global
 routing leaves 3,776 of overflow in the spine beside lane column 0; six
-passes of detailed routing left 6,154 violations, 5,525 of them there. The
-records are runs/first_pass.rst and runs/second_pass.rst. `signoff/pending`
+passes of detailed routing left 6,154 violations, 5,525 of them there. A
+sign-off of that layout without drc and the function checks passes the drop
+(0.95% and 1.32% against 2.5%) and twelve other checks, and leaves routing,
+lvs, slack, clocks, electrical and levels open. The records are
+runs/first_pass.rst and runs/second_pass.rst. `signoff/pending`
 lists every check that has not passed yet, with its figure or reason.
 
 ## Targets and measured results
