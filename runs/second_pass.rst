@@ -156,11 +156,13 @@ power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions and levels, at commit 47dfab6's configuration, 15
 minutes at 4 jobs; drc, the bench, mutants, gatesim, equiv and rtl were left
 out for time) passed size, placement, structure, grid, crossings, macros,
-parasitics, corners, power, ir, sdc, constrained and exceptions, and left
-these open::
+parasitics, corners, power, sdc, constrained and exceptions, and left these
+open or failed::
 
-   ir          passes: VDD 0.95%, VSS 1.32% against 2.5% at the bumps'
-               M9 strap points (R10: 21.6% and 3.2%); its pending row went
+   ir          VDD 0.95%, VSS 1.32% against 2.5% at the bumps' M9 strap
+               points (R10: 21.6% and 3.2%); the check reported FAIL only
+               on its pending row, under which nothing failed, and the row
+               went
    routing     the router's violations above
    lvs         372 shorts in the GDS (R10: 918)
    slack       setup -432.4 ps at SS, rret_data[310] to lane 3, 2,574
