@@ -717,15 +717,16 @@ item                               arithmetic                           value
 ================================== ==================================== ============
 lane core                          the core of run R3, whose cells      20,640 um2
                                    and macros took 54.3% of it
-spine                              200 rows                             54.0 um
-west strip                         600 sites                            32.4 um
-lane height h                      32.4 + 3w + 2 x 7.776 =              117.18 um
-                                   2(2h + 54.0 + 0.27), w x h = 20,640  (434 rows)
-lane width w                       as above, a multiple of 0.432 um     176.256 um
-                                                                        (3,264 sites)
-die                                32.4 + 3 x 176.256 + 2 x 7.776       576.72 x
-                                   by 2 x 117.18 + 54.0 + 0.27          288.63 um
-ratio                              576.72 / 288.63                      1.998
+lane height h                      the lane of run R3, 2:1 with the     117.18 um
+                                   54 um spine and 32.4 um strip        (434 rows)
+lane width w                       w x h = 20,640, a multiple of        176.256 um
+                                   0.432 um                             (3,264 sites)
+spine                              296 rows                             79.92 um
+west strip s                       s + 3w + 2 x 7.776 =                 84.672 um
+                                   2(2h + 79.92 + 0.27)                 (1,568 sites)
+die                                84.672 + 3 x 176.256 + 2 x 7.776     628.99 x
+                                   by 2 x 117.18 + 79.92 + 0.27         314.55 um
+ratio                              628.99 / 314.55                      1.9997
 ================================== ==================================== ============
 
 The first six-lane outline kept the spine at 30.24 um and the west strip at
@@ -741,6 +742,19 @@ And the supply stacks from the M5 straps to the M8 mesh took the whole
 tracks over the die; they now take four rows of cuts, about 0.3 um. The die
 grows by 12%, to 166,460 um2.
 
+That outline still overflowed in global routing (run R12), by 3,776, all
+of it horizontal in the spine beside lane column 0, where 2,697 nets cross
+the spine against about 2,500 horizontal tracks on M2, M4 and M6. There the
+column's write stage merges its north and south lanes, whose write pins lie
+at opposite ends of the column because the south lane is turned, while the
+write bus from the columns to the east and the read return pass through on
+their way to and from the west edge. The spine therefore grows to 79.92 um,
+which gives it about 48% more horizontal tracks, and the lanes keep their
+size, so the west strip widens to 84.672 um to keep the die 2:1. The strip
+then holds the skid FIFO and the port registers with room to spare, where
+the spine's west end was filled to 63%. The die grows by 19%, to 197,850
+um2.
+
 At 117.18 um the lane is still tall enough for the 256x128 macros to stand
 upright at its west and east sides, with a band of about 33 um between
 their lower ends and the spine edge.
@@ -753,13 +767,13 @@ middle branch is padded with wire and buffer delay to match the other two,
 and the tap spread of 25 ps holds as before. The lane budgets do not change,
 and there are 29 scan ports each way.
 
-For the freeze the outline is proposed again from the placed lane of run
-R9 (runs, First pass to layout), whose cells and macros take 54.2% of the
-20,606 um2 core, 11,172 um2. At 56% that asks for a core of 19,950 um2, and
-the arithmetic above, with the 54 um spine and the 32.4 um strip, gives 426
-rows by 3,216 sites: a lane of 173.664 x 115.02 um with a core of 19,928 um2
-(56.1%), and a die of 568.94 x 284.31 um (2.001). The spine and the strip
-stay open until the top routes without overflow.
+For the freeze the outline is proposed from the placed lane of run R11
+(runs, Second pass), whose cells and macros take 54.5% of the 20,606 um2
+core, 11,237 um2. At 56% that asks for a core of 20,067 um2, and the
+arithmetic above, with the 79.92 um spine, gives 430 rows by 3,208 sites: a
+lane of 173.232 x 116.1 um with a core of 20,066 um2 (56.0%), a west strip
+of 89.424 um and a die of 624.67 x 312.39 um (1.9997). The spine height
+stands until the top routes without overflow on it.
 
 The bumps keep their 50 um pitch and their offsets from the die's
 lower-left corner, and every pad that fits wholly inside the die is used:

@@ -8,6 +8,11 @@ foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10} {
   puts "Global routing adjustment of $layer: $adjustment"
 }
 
+# Keep the H-tree and the tree builder's upper levels on M6 and M7, where the spine's
+# cells do not reach. Routed with the signal nets, the lane taps spread by 97 ps
+# against an estimate of 6 ps (run R12). Leaf nets keep the signal layers.
+set_routing_layers -clock M6-M7
+
 # Keep the overflow in the flow's incremental routes too, which would otherwise stop the
 # first pass with GRT-0116 while the spine overflows
 if {[info commands global_route_stock] eq ""} {
