@@ -63,8 +63,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 # in ps
 export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 
-# Longest unbuffered run of the H-tree's branch to the west strip, in um
-export HTREE_WEST_STEP = 40
+# Longest unbuffered run of the H-tree's branch to the west strip, in um. At 40 um the
+# eight repeaters of the 314 um run took 265 ps at SS, and the strip's gated registers
+# came 75 ps after the root's at global route, which no delay buffer can make up
+# (run R13). On M6 an 80 um run adds about 7 ps to its repeater.
+export HTREE_WEST_STEP = 80
 export HTREE_BALANCE_TOLERANCE = 10
 
 # Leaves of the registers that capture late input ports may be delayed by this much, in
@@ -85,9 +88,15 @@ export TOP_CTS_REPAIR_HOLD ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
-# No repair at global route while it overflows: each incremental route after a repair
-# took longer than the first route (run R10)
-export SKIP_INCREMENTAL_REPAIR = 1
+# Route the critical nets on the layers of least resistance. The job bus and the read
+# return cross up to 450 um of spine in one cycle, and on M2 to M4 they took 630 ps of
+# repeaters and wire to lane 3 at SS (run R13).
+export ENABLE_RESISTANCE_AWARE = 1
+
+# Repair at global route. Runs R10 to R12 skipped it, because each incremental route
+# after a repair took longer than the first while the spine overflowed, and routed setup
+# then fell from -60 ps after the tree to -432 ps (run R12).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Routing. The kit has no antenna diode cell (GRT-0246), and a repair without one leaves
 # the database without its global routes (EST-0005), so antennas are only checked.

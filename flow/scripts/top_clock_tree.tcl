@@ -2,6 +2,14 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Estimate the top's clock wires on M6, where global routing holds every clock net but
+# the leaves. On the common M5 estimate the tree builder and the balance below saw the
+# lane taps 100 ps and the root's registers 56 ps later than global routing did, while
+# the west strip's gated registers, under more buffers, moved less: the branches parted
+# by 80 ps (run R13).
+set_wire_rc -clock -layer M6
+
 set buffer_master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
 if {$buffer_master eq "NULL"} {
   error "no master $::env(HTREE_BUFFER) for the H-tree"
