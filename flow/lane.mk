@@ -43,18 +43,28 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(STAMP_DIR)/lane_route.s
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(call orfs,kuusamo_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Keep the routed lane as the ECO's starting point, since the ECO rewrites the final files
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(call orfs,kuusamo_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	for suffix in odb sdc spef; do cp $(LANE_RESULTS)/6_final.$$suffix $(LANE_RESULTS)/6_routed.$$suffix; done
 
 # ECO on the routed lane: repair on the extracted parasitics, route the changed nets and
 # write the final views again. The routed lane is an order-only input, because the ECO
-# rewrites it. The stage is not yet part of the chain to the views: its detailed
-# routing has not converged (run R9).
+# rewrites it. Each try is a session of its own, and a try that stops on a pin without
+# an access point leaves that pin for the next. The stage is not yet part of the chain
+# to the views: its detailed routing has not converged (runs R9 and R11).
 $(STAMP_DIR)/lane_eco.sum: flow-force
 	$(call stamp,kuusamo_lane,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
 
+ECO_ROUTE_TRIES ?= 4
 $(LANE_RESULTS)/6_eco.odb: $(LANE_RESULTS)/5_route.odb $(STAMP_DIR)/lane_eco.sum | $(LANE_RESULTS)/6_final.gds
-	$(call run_script,kuusamo_lane,lane_eco.tcl,RUN_LOG_NAME_STEM=6_eco)
+	rm -f $(LANE_RESULTS)/6_eco_stopped_pins.txt
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  echo "ECO try $$try"; \
+	  $(call run_script,kuusamo_lane,lane_eco.tcl,RUN_LOG_NAME_STEM=6_eco_$$try) && break; \
+	  stopped=$$(cat $(LANE_RESULTS)/6_eco_stopped_pins.txt 2>/dev/null | wc -l); \
+	  test $$try -lt $(ECO_ROUTE_TRIES) -a $$stopped -ge $$try || exit 1; \
+	done
 	$(call orfs,kuusamo_lane,do-6_final.sdc do-6_report do-gds)
 
 # lane_views SOURCE, SDC, FOLDER, PARASITICS: the abstract and one timing view a corner,

@@ -1,13 +1,13 @@
 # Lane ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_routed.odb 6_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Time both corners on the extracted parasitics
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_routed.spef
 }
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -68,29 +68,7 @@ if {[llength $changed] == 0} {
   # without an access point, if that pin's net keeps its old wires (run R9's first try,
   # which took only the changed cells' nets). Run R9's second try took the neighbours too,
   # but its repair had changed 198 cells, and its 4,167 nets did not converge; the
-  # repair here changes only what misses. Should the router still stop on a pin, that
-  # pin's net loses its wires too and the router runs again, up to ECO_ROUTE_TRIES times.
-  # The router's error carries only its number; the pin stands in the log
-  proc eco_unreachable_pin {} {
-    set path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-    after 2000
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set found ""
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set found $pin
-    }
-    return $found
-  }
-  proc eco_unroute {nets} {
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
+  # repair here changes only what misses.
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round(0.3 * $dbu)}]
   set bin [expr {10 * $dbu}]
@@ -132,36 +110,58 @@ if {[llength $changed] == 0} {
       }
     }
   }
-  set nets [lsort -unique $nets]
-  eco_unroute $nets
-  puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength $nets] nets to route again"
-  global_route -end_incremental
-  set tries [expr {[info exists ::env(ECO_ROUTE_TRIES)] ? $::env(ECO_ROUTE_TRIES) : 5}]
-  for {set try 1} {1} {incr try} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
-      break
-    }
-    set pin_name [expr {[string match *DRT-1231* $message] ? [eco_unreachable_pin] : ""}]
-    if {$try >= $tries || $pin_name eq ""} {
-      error "ECO: detailed routing failed on try $try: $message"
-    }
-    set iterm NULL
+
+  # Take the nets of the pins where an earlier try stopped too. A retry inside the same
+  # session, after DRT-1231, routed far more than the ECO's nets and ran out of memory
+  # (run R11), so each retry is a new session from the routed database.
+  set stopped_file [file join $::env(RESULTS_DIR) 6_eco_stopped_pins.txt]
+  set stopped {}
+  if {[file exists $stopped_file]} {
+    set file [open $stopped_file]
+    set stopped [split [string trim [read $file]] "\n"]
+    close $file
+  }
+  foreach pin_name $stopped {
     set slash [string last / $pin_name]
-    foreach inst_name [list [string range $pin_name 0 [expr {$slash - 1}]] \
-        [string map {\\ ""} [string range $pin_name 0 [expr {$slash - 1}]]]] {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        break
-      }
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO: no net found on $pin_name after DRT-1231"
+      error "ECO: no net found on $pin_name, where an earlier try stopped"
     }
-    puts "ECO: try $try stopped on $pin_name without an access point; its net [[$iterm getNet] getName] loses its wires"
-    global_route -start_incremental
-    eco_unroute [list [$iterm getNet]]
-    global_route -end_incremental
+    lappend nets [$iterm getNet]
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength $stopped] pins of earlier tries, [llength $nets] nets to route again"
+  global_route -end_incremental
+
+  # Note the pin where the router stops without an access point, for the next try. The
+  # router's error carries only its number, and the pin stands in the log.
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+    after 2000
+    set file [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]]
+    set text [read $file]
+    close $file
+    set found ""
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set found $pin
+    }
+    if {$found ne "" && $found ni $stopped} {
+      set file [open $stopped_file a]
+      puts $file $found
+      close $file
+      puts "ECO: routing stopped on $found without an access point; the next try takes its net"
+    }
+    error "ECO: detailed routing failed: $message"
   }
 }
 filler_placement $::env(FILL_CELLS)
