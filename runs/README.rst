@@ -24,7 +24,7 @@ R9    lane, wider      c864598  routed, GDS    -78.2     -2617     +4.0 (FF)  0 
       outline
 R10   top, 54 um       22721ad  routed, GDS    -353.1    -276800   -220.6     2,581      18,428   \-    \-            first_pass.rst
       spine                     (2 passes)                                               (d)
-R11   lane, fanout     71200ea  routed, GDS    -9.5      -9.5      +5.1 (FF)  0          0 (c)    55.0  11,237        second_pass.rst
+R11   lane, fanout     71200ea  routed, GDS    -9.5      -9.5      +5.1 (FF)  0          0 (c)    54.5  11,237        second_pass.rst
       cap, margins
 R12   top, whole       47dfab6  routed, GDS    -60.1     \-        +7.6       3,776      6,154    \-    \-            second_pass.rst
       rails, new tree           (6 passes)                                               (e)

@@ -48,7 +48,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | +0.7 ps after placement, -60.1 ps after the tree; routed with no repair: setup -432.4 ps at SS, hold -160.9 ps at FF (open) | R12 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
-| lane utilization | 56% | 55.0% after placement and repair, 58% routed | R11 |
+| lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) | R11 |
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
