@@ -48,11 +48,11 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 	$(call orfs,kuusamo_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	for suffix in odb sdc spef; do cp $(LANE_RESULTS)/6_final.$$suffix $(LANE_RESULTS)/6_routed.$$suffix; done
 
-# ECO on the routed lane: repair on the extracted parasitics, route the changed nets and
-# write the final views again. The routed lane is an order-only input, because the ECO
-# rewrites it. Each try is a session of its own, and a try that stops on a pin without
-# an access point leaves that pin for the next. The stage is not yet part of the chain
-# to the views: its detailed routing has not converged (runs R9 and R11).
+# ECO on the routed lane: threshold swaps on the extracted parasitics, or else repair and
+# routing of the changed nets, and the final layout again. The routed lane is an
+# order-only input, because the ECO rewrites it, and the views come after it. Each
+# routing try is a session of its own, and a try that stops on a pin without an access
+# point leaves that pin for the next.
 $(STAMP_DIR)/lane_eco.sum: flow-force
 	$(call stamp,kuusamo_lane,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
 
@@ -81,7 +81,7 @@ $(LANE_CTS_VIEWS)/kuusamo_lane.lef: $(LANE_RESULTS)/4_cts.odb
 
 # Views from the routed lane and its extracted parasitics
 LANE_FINAL_VIEWS ?= $(BUILD_DIR)/final_views
-$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_final.gds
+$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_eco.odb
 	$(call lane_views,6_final.odb,6_final.sdc,$(LANE_ABSTRACT),$(LANE_RESULTS)/6_final.spef)
 	mkdir -p $(LANE_FINAL_VIEWS)
 	cp $(addprefix $(LANE_ABSTRACT)/kuusamo_lane,.lef _slow.lib _fast.lib _typical.lib) $(LANE_FINAL_VIEWS)/
@@ -97,7 +97,7 @@ lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-cts-views: $(LANE_CTS_VIEWS)/kuusamo_lane.lef
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
-lane-final: $(LANE_RESULTS)/6_final.gds
+lane-final: $(LANE_RESULTS)/6_eco.odb
 lane-eco: $(LANE_RESULTS)/6_eco.odb
 lane-abstract: $(LANE_ABSTRACT)/kuusamo_lane.lef
 

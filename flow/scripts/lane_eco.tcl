@@ -20,6 +20,74 @@ proc report_corners {stage} {
 }
 report_corners before
 
+# Worst slack over both corners
+proc worst {kind} {
+  set slacks {}
+  foreach corner {slow fast} {
+    lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+
+# The pins' shapes of a master, by name
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  list [$master getWidth] [$master getHeight] [lsort -stride 2 $shapes]
+}
+
+# Swap the slowest cell of the worst setup path to its SLVT twin, one cell at a time,
+# until setup is met. A twin with the same outline and pins leaves every wire in place,
+# so the routed lane needs no routing again. Run R11 missed on one endpoint by 9.5 ps,
+# and every earlier ECO that moved cells stopped in detailed routing.
+set swaps 0
+for {set round 0} {$round < 50 && [worst max] < 0} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set choice ""
+  set choice_delay -1
+  set previous 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set delay [expr {$arrival - $previous}]
+    set previous $arrival
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_cells -quiet -of_objects $pin]
+    if {[llength $inst] != 1 || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [get_property $inst ref_name] -> base]} continue
+    set db_inst [$block findInst [get_full_name $inst]]
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$db_inst eq "NULL" || $twin eq "NULL" || [pin_shapes [$db_inst getMaster]] ne [pin_shapes $twin]} continue
+    if {$delay > $choice_delay} {
+      set choice $inst
+      set choice_twin [$twin getName]
+      set choice_delay $delay
+    }
+  }
+  if {$choice eq ""} break
+  puts "ECO: [get_full_name $choice] from [get_property $choice ref_name] to $choice_twin"
+  replace_cell $choice [lindex [get_lib_cells */$choice_twin] 0]
+  incr swaps
+}
+puts [format "ECO: %d cells swapped to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" $swaps [worst max] [worst min]]
+
+# With both met, the routing stands and the database is written as it is
+if {[worst max] >= 0 && [worst min] >= 0} {
+  global_connect
+  report_corners after
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  write_db $::env(RESULTS_DIR)/6_eco.odb
+  exit
+}
+
 # Note each cell's master and place, to find what the repair changes
 set before [dict create]
 foreach inst [$block getInsts] {
