@@ -23,8 +23,8 @@ kuusamo_lane,excepted_endpoints,0
 kuusamo_lane,exceptions,4
 kuusamo_lane,hold_slack_ns,0.006094
 kuusamo_lane,period_ns,0.88889
-kuusamo_lane,power_mw,33.1094
-kuusamo_lane,setup_slack_ns,-0.009521
+kuusamo_lane,power_mw,33.1096
+kuusamo_lane,setup_slack_ns,0.010526
 kuusamo_lane,synth_cells,49497
 kuusamo_lane,timed_endpoints,48058
 kuusamo_lane,wire_length_um,488374
