@@ -28,6 +28,12 @@ R11   lane, fanout     71200ea  routed, GDS    -9.5      -9.5      +5.1 (FF)  0 
       cap, margins
 R12   top, whole       47dfab6  routed, GDS    -60.1     \-        +7.6       3,776      6,154    \-    \-            second_pass.rst
       rails, new tree           (6 passes)                                               (e)
+R13   top, 79.92 um    d077b7b  global route   -62.8     -29973    met        0          171      \-    \-            third_pass.rst
+      spine                     (17 passes)                                              (f)
+R14   top, west        ea63e18  routed, GDS    -57.3     -12880    -9.6 (FF)  0          0        \-    \-            third_pass.rst
+      branch balanced                                                                    (g)
+R11E  lane ECO, one    d2f56be  routed, GDS    +10.5     0.0       +6.1 (FF)  0          0        57.9  11,939        third_pass.rst
+      SLVT swap                                                                          (g)
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 R5 left the scan and table paths out of its figure (top_placement.rst).
@@ -54,3 +60,10 @@ with no repair after global routing, and hold is at FF. Its global routing
 kept its overflow on purpose, and its detailed routing stopped after two
 passes.
 
+(f) R13's slack and hold are at global route after repair; its detailed
+routing was stopped after 17 passes, with 171 violations left, to route
+R14.
+
+(g) R14's and the lane ECO's slack and hold are from sign-off on the
+extracted layouts; R14's TNS is sign-off's sum over 685 endpoints. The ECO's
+utilization and area are of the routed lane, fill excluded.

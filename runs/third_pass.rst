@@ -114,3 +114,82 @@ the lane, and no wire changed::
 The views were written again from the new final layout, one corner a
 session (slow: setup +10.5 ps, hold +30.0 ps; fast: setup +85.7 ps, hold
 +5.1 ps; typical: setup +64.5 ps, hold +14.9 ps).
+
+The lane's recorded sign-off (``signoff run signoff/kuusamo_lane.toml
+--record``, 47 minutes at 3 jobs, at commit e8ea216's configuration) ended
+in **SIGNOFF PASS**: 27 checks passed, none open. Setup is +10.5 ps at SS
+(u_unpack.second to the tile buffer's wd_in[110]) and hold +6.1 ps at FF;
+drc, lvs, ir, clocks, electrical, bench, mutants and gatesim all pass. An
+earlier run of the same layout had failed only on slack's pending row,
+under which nothing failed any more, and the row went.
+
+R14 routed
+----------
+
+Detailed routing converged with no cap: 29,292, 6,973, 6,499, 537, 95, 33,
+33 and 0 violations in 8 passes, 44 minutes at 8 threads (13.0 GB at the
+peak), against R12's 6,154 left after six capped passes. ORFS's final
+report gives setup WNS -50.4 ps and TNS -7.2 ns at SS on the extracted
+layout, against -11.3 ps at global route.
+
+A sign-off of the routed top without drc and the function checks
+(``signoff run --only``, 19 minutes at 4 jobs) passed routing, lvs, clocks,
+ir, grid, placement, macros, power, parasitics, corners, crossings, sdc,
+constrained and exceptions, and left these open::
+
+   slack       setup -57.3 ps at SS, axi_wready to the write bus's W
+               register, 685 of 26,470 endpoints (R12: -432.4 ps on
+               2,574); hold -9.6 ps at FF in both modes, column 0's east
+               beat into a write bus slot, 31 endpoints (R12: -160.9 ps)
+   electrical  33 pins over the slew limit at SS, worst 0.546 ns (R12:
+               852, worst 0.765 ns); no capacitance miss
+   clocks      passes: port skew 34.8 ps at SS against 44.4 (R12: 120.4),
+               clock slew 59.2 ps at TT against 60 (R12: 105.5 ps)
+   ir          passes: VDD 0.93%, VSS 1.04% against 2.5%
+   lvs         passes (R12: 372 shorts)
+
+The worst setup path counts its input budget from the mean clock arrival
+(653 ps late at SS), and its W register's clock arrives at 593 ps with the
+early derate; the path itself is 350 ps of SLVT logic and one hold buffer,
+since axi_wready enables all 685 bits of the W register and its skid
+FIFO's read. A threshold swap has nothing left to swap there; the fix is
+the RTL's, a W register with one spare entry behind it, as the AR register
+has, so that axi_wready loads only the port.
+
+The project's own checks on the final layouts of the ECO'd R11 lane and
+R14 (``make own-checks``)::
+
+   read_latency     PASS 4 cycles to the farthest tile buffer (limit 5)
+   ring_hops        PASS 0 of 786 hop bits with logic
+   slvt_share       PASS lane 11.40%, top 6.89% (limit 35%)
+   hold_buffers     PASS lane 3.67%, top 6.84% (limit under 10%)
+   tap_spread       FAIL 37.0 ps at SS, 30.2 ps at FF (limit 25 ps; R12
+                    96.9 and 82.9 ps)
+   flat_timing      FAIL at SS func: setup -134.2 ps, hold -25.6 ps
+                    (boundary +17.6 ps), insertion 738.6 ps, skew 213.4 ps;
+                    at FF func: hold -21.0 ps, insertion 444.8 ps, skew
+                    120.5 ps (R12: setup -479.4 ps, hold -158.6 ps,
+                    insertion 935.8 ps, skew 373.9 ps)
+   scan_shift       PASS lane 4 of 4 chains, top 29 of 29 chains (79,322 flops)
+   four_state_reset PASS 0 of 12 lane and 0 of 9 top control outputs unknown
+
+The taps spread by 37 ps once routed, where global routing's estimate had
+5 ps: the south lanes 4 and 5 come 22 to 37 ps after the north ones, so
+the two row branches are no longer matched once extracted. The flat
+insertion of 739 ps is the H-tree's 290 to 360 ps and the lane's own tree
+on top; the plan's 595 ps is not met by this tree.
+
+The top's recorded sign-off (``signoff run signoff/kuusamo.toml --record``,
+96 minutes at 4 jobs, at commit 03d52e8's configuration) ended in SIGNOFF
+OPEN: 25 checks passed, levels among them now that the lane passes, and
+four stayed open::
+
+   slack       setup -57.3 ps at SS, hold -9.6 ps at FF, as above
+   electrical  33 pins over the slew limit at SS, as above
+   drc         M4.W.3: 1,944 markers, M4 width an even multiple of its
+               minimum (first at 458.69, 5.71); WELL.S.2: 70, at x = 84.64,
+               where the west strip's rows end at the lanes' edge; M4.S.2:
+               10 (at 114.70, 292.81). The other rule items pass.
+   goals       mismatched throughput, 100.33 cycles a tile at six lanes
+
+The drc markers were not traced to their shapes in this pass.

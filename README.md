@@ -13,30 +13,31 @@ set `LANES` to 6.
 ![The routed lane](doc/images/lane_routed.png)
 
 The routed lane of run R11 (commits e9defab and 71200ea), 176.256 x 117.18
-um with its spine edge at the bottom: the two tile-buffer SRAMs stand at the
-west and east sides and the metadata SRAM beside the west one, under the M5
-straps and wires. `make routed-pictures` draws it; `make lane-picture` draws
-the placed lane.
+um with its spine edge at the bottom (its ECO, commit d2f56be, changed one
+cell's threshold voltage and nothing drawn here):
+the two tile-buffer SRAMs stand at the west and east sides and the metadata
+SRAM beside the west one, under the M5 straps and wires. `make
+routed-pictures` draws it; `make lane-picture` draws the placed lane.
 
-![The top after its second detailed routing](doc/images/top_routed.png)
+![The routed top](doc/images/top_routed.png)
 
-The top of run R12 (commit 47dfab6) after six passes of detailed routing,
-576.72 x 288.63 um, with the M8 and M9 supply mesh hidden: the buses on M6
-along the spine, the wires on M7 over lane column 0 where the spine
-overflows, and the west strip at the left.
+The routed top of run R14 (commit ea63e18), 628.99 x 314.55 um, with the
+M8 and M9 supply mesh hidden: the buses on M6 along the 79.92 um spine, the
+six lanes above and below it, and the 84.672 um west strip at the left.
 
-**Status: not signed off.** Both levels are at full size and pass the bench.
-The lane routes with no violation and passes sign-off but for setup on one
-endpoint, -9.5 ps at SS on a tile-buffer SRAM's write data (R11); its drop
-is 0.22% and 0.27% against 0.5%. The top (R12) has its H-tree with the
-west branch repeated, misses setup by 60.1 ps after the tree, and its global
-routing leaves 3,776 of overflow in the spine beside lane column 0; six
-passes of detailed routing left 6,154 violations, 5,525 of them there. A
-sign-off of that layout without drc and the function checks passes the drop
-(0.95% and 1.32% against 2.5%) and twelve other checks, and leaves routing,
-lvs, slack, clocks, electrical and levels open. The records are
-runs/first_pass.rst and runs/second_pass.rst. `signoff/pending`
-lists every check that has not passed yet, with its figure or reason.
+**Status: the lane is signed off; the top is not.** Both levels are at full
+size and pass the bench. The lane (R11 with its ECO) passes its
+recorded sign-off, SIGNOFF PASS with 27 checks: setup +10.5 ps at SS, hold
++6.1 ps at FF, drop 0.22% and 0.27% against 0.5%. The top (R14) routes
+with no violation on a 79.92 um spine, and its recorded sign-off ended
+SIGNOFF OPEN with 25 checks passed (routing, lvs, clocks, ir, levels,
+bench, mutants and gatesim among them) and four open: setup -57.3 ps at SS
+on the AXI write-ready path and hold -9.6 ps at FF on 31 write-bus
+endpoints, 33 slew misses, three drc rules (M4.W.3, WELL.S.2, M4.S.2), and
+the mismatched throughput goal. The records are runs/first_pass.rst,
+runs/second_pass.rst and runs/third_pass.rst.
+`signoff/pending` lists every check that has not passed yet, with its
+figure or reason.
 
 ## Targets and measured results
 
@@ -44,22 +45,22 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS -9.5 ps at SS on 1 of 23,241 endpoints (open), hold +6.1 ps; +15.2 ps after the clock tree and +20.6 ps at global route | R11 |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | +0.7 ps after placement, -60.1 ps after the tree; routed with no repair: setup -432.4 ps at SS, hold -160.9 ps at FF (open) | R12 |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps; sign-off passes | R11 and its ECO |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | -0.5 ps after placement, -80.4 ps after the tree, -11.3 ps at global route; routed: setup -57.3 ps at SS, hold -9.6 ps at FF (open) | R14 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
 | lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) | R11 |
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 with no violation; top routed on M2 to M7, 6,154 violations left (open) | R11, R12 |
-| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R11, R12 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R11, R12 |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R11, R12 |
-| hold buffers | under 10% of cell area | lane 3.67%, top 6.70% on the routed layouts (`make check-cells`) | R11, R12 |
-| SLVT | at most 35% of cells | lane 11.40%, top 6.63% on the routed layouts (`make check-cells`) | R11, R12 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 6.3 ps after the tree and 96.9 ps routed; flat at SS, insertion 935.8 ps and skew 373.9 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R12 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS; top 0.95% VDD, 1.32% VSS, fed at the bumps' M9 strap points | R11, R12 |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R14 |
+| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R11, R14 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R11, R14 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R11, R14 |
+| hold buffers | under 10% of cell area | lane 3.67%, top 6.84% on the routed layouts (`make check-cells`) | R11, R14 |
+| SLVT | at most 35% of cells | lane 11.40%, top 6.89% on the routed layouts (`make check-cells`) | R11, R14 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 5.2 ps at global route and 37.0 ps routed (R12: 96.9 ps); flat at SS, insertion 738.6 ps and skew 213.4 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R14 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS; top 0.93% VDD, 1.04% VSS, fed at the bumps' M9 strap points | R11, R14 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
@@ -129,9 +130,9 @@ Other targets:
 `build/` is where every run writes; make it a link to a folder under
 /var/cache. Each flow stage runs again when the content of its inputs changes.
 `make signoff` has not yet been run whole from a clean checkout: the lane of
-run R11 was built by its make targets, and the top of run R12 by the same
-ORFS steps as flow/top.mk, run by hand so that it could start on the lane's
-views from its tree (runs/second_pass.rst).
+run R11 was built by its make targets and its ECO by the same steps as
+`make lane-eco`, and the top of run R14 by the same ORFS steps as
+flow/top.mk, run by hand in build folders of their own (runs/third_pass.rst).
 
 ## Contents
 
