@@ -772,8 +772,9 @@ For the freeze the outline is proposed from the placed lane of run R11
 core, 11,237 um2. At 56% that asks for a core of 20,067 um2, and the
 arithmetic above, with the 79.92 um spine, gives 430 rows by 3,208 sites: a
 lane of 173.232 x 116.1 um with a core of 20,066 um2 (56.0%), a west strip
-of 89.424 um and a die of 624.67 x 312.39 um (1.9997). The spine height
-stands until the top routes without overflow on it.
+of 89.424 um and a die of 624.67 x 312.39 um (1.9997). On the 79.92 um
+spine the top routed with no overflow and no routing violation (runs R13
+and R14).
 
 The bumps keep their 50 um pitch and their offsets from the die's
 lower-left corner, and every pad that fits wholly inside the die is used:
