@@ -773,8 +773,8 @@ core, 11,237 um2. At 56% that asks for a core of 20,067 um2, and the
 arithmetic above, with the 79.92 um spine, gives 430 rows by 3,208 sites: a
 lane of 173.232 x 116.1 um with a core of 20,066 um2 (56.0%), a west strip
 of 89.424 um and a die of 624.67 x 312.39 um (1.9997). On the 79.92 um
-spine the top routed with no overflow and no routing violation (runs R13
-and R14).
+spine global routing left no overflow (runs R13 and R14), and run R14's
+detailed routing ended with no violation.
 
 The bumps keep their 50 um pitch and their offsets from the die's
 lower-left corner, and every pad that fits wholly inside the die is used:
