@@ -192,4 +192,9 @@ four stayed open::
                10 (at 114.70, 292.81). The other rule items pass.
    goals       mismatched throughput, 100.33 cycles a tile at six lanes
 
-The drc markers were not traced to their shapes in this pass.
+The drc markers were not traced to their shapes in this pass. Counted by
+window, every M4.W.3 and M4.S.2 marker lies inside a lane's outline, in both
+rows and all three columns, where the top has no M4 of its own, and the
+WELL.S.2 markers lie in the south end of the west strip, at the lanes'
+west edge. The lane's own drc, which passed, ran on 44 of its 216 windows
+and found no M4.W.3 marker there.
