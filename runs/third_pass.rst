@@ -197,4 +197,8 @@ window, every M4.W.3 and M4.S.2 marker lies inside a lane's outline, in both
 rows and all three columns, where the top has no M4 of its own, and the
 WELL.S.2 markers lie in the south end of the west strip, at the lanes'
 west edge. The lane's own drc, which passed, ran on 44 of its 216 windows
-and found no M4.W.3 marker there.
+and found no M4.W.3 marker there, and a second draw of 44 windows
+(``signoff run signoff/kuusamo_lane.toml --only drc --seed 2``, 4 minutes
+at 8 jobs) passed with none either. The markers therefore come with the
+top's assembly of the lane rather than from the lane's sampled layout, as
+far as two draws can show.
