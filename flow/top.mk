@@ -41,7 +41,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(STAMP_DIR
 	$(call orfs,kuusamo,do-4_1_cts do-4_cts)
 
 $(STAMP_DIR)/top_route.sum: flow-force
-	$(call stamp,kuusamo,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE,$(FLOW_DIR)/scripts/top_pre_global_route.tcl)
+	$(call stamp,kuusamo,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE HOLD_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,top_pre_global_route.tcl top_post_global_route.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMP_DIR)/top_route.sum
 	$(call orfs,kuusamo,do-5_1_grt)

@@ -46,6 +46,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Hold margin of the top's repairs. Hold at the fast corner fell by 13 ps from global
+# route to the routed top, on the write bus's slots behind their gates (run R14).
+export HOLD_SLACK_MARGIN = 20
+
 # Placement: the top's own chains, four on clk from scan port 24 and one on hclk from
 # port 28, stitched by location after the first global placement
 export SCAN_CHAINS = clk 24 4 hclk 28 1
@@ -86,6 +90,7 @@ export TOP_CTS_REPAIR_HOLD ?= 1
 # overflow, it stops after ten rounds of rip-up and keeps what overflows, so that the
 # first pass reaches detailed routing and sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Route the critical nets on the layers of least resistance. The job bus and the read

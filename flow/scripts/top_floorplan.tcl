@@ -65,6 +65,13 @@ foreach row [$block getRows] {
     set site [$row getSite]
     set lane_west [[[dict get $lanes $band] getBBox] xMin]
     set sites [expr {($lane_west - [$box xMin]) / [$site getWidth]}]
+    # A row that stops short of the lane's edge leaves a gap between its wells and
+    # the lane's, which must be a site at least: the south lanes lie 18 nm off the
+    # site grid, and rows that ended 36 nm before them broke the well spacing
+    # (WELL.S.2, 70 markers on run R14)
+    if {[$box xMin] + $sites * [$site getWidth] < $lane_west} {
+      incr sites -1
+    }
     set name [$row getName]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
