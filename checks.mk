@@ -33,17 +33,18 @@ TAP_SPREAD_LIMIT ?= 25
 .PHONY: own-checks own-checks-demo-fail check-four-state check-four-state-demo-fail \
 	check-cells check-cells-demo-fail check-ring-hops check-ring-hops-demo-fail \
 	check-read-latency check-read-latency-demo-fail check-scan-shift check-scan-shift-demo-fail \
-	check-flat-timing check-flat-timing-demo-fail check-tap-spread check-tap-spread-demo-fail
+	check-flat-timing check-flat-timing-demo-fail check-tap-spread check-tap-spread-demo-fail \
+	check-nested-markers check-nested-markers-demo-fail
 
 # all_passed NAMES: fail unless every named log ends in PASS
 all_passed = for name in $(1); do tail -n 1 $(CHECK_DIR)/$$name.log 2>/dev/null | grep -q '^PASS' || exit 1; done
 
 # Run every check, and fail at the end if any failed
 OWN_CHECKS = check-four-state check-cells check-ring-hops check-read-latency check-scan-shift \
-	check-flat-timing check-tap-spread
+	check-flat-timing check-tap-spread check-nested-markers
 OWN_LOGS = four_state_reset_kuusamo_lane four_state_reset_kuusamo slvt_share_kuusamo_lane \
 	slvt_share_kuusamo hold_buffers_kuusamo_lane hold_buffers_kuusamo ring_hops read_latency \
-	scan_shift_kuusamo_lane scan_shift_kuusamo flat_timing tap_spread
+	scan_shift_kuusamo_lane scan_shift_kuusamo flat_timing tap_spread nested_markers
 
 own-checks:
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS)
@@ -55,7 +56,7 @@ own-checks:
 
 own-checks-demo-fail: check-four-state-demo-fail check-cells-demo-fail check-ring-hops-demo-fail \
 	check-read-latency-demo-fail check-scan-shift-demo-fail check-flat-timing-demo-fail \
-	check-tap-spread-demo-fail
+	check-tap-spread-demo-fail check-nested-markers-demo-fail
 
 # Four-state reset, from the RTL of each level
 FOUR_STATE = $(CHECK_ENV) $(PROJECT_DIR)/scripts/four_state_reset.sh
@@ -202,3 +203,31 @@ check-tap-spread-demo-fail:
 	  --netlist $(TOP_FINAL_V) --out $(CHECK_DEMO)/top_clock_delay_tap.v
 	$(EXPECT_FAIL) $(CHECK_DEMO)/tap_spread.log 'VIOLATION tap spread' \
 	  $(call tap_spread,$(CHECK_DEMO)/tap_spread.log,SS,$(LANE_SLOW_LIB),$(CHECK_DEMO)/top_clock_delay_tap.v)
+
+# The top's drc markers on the SRAMs inside the lanes, from both levels' sign-off runs.
+# The top's drc counts them, since the SRAM cells in the lane's GDS are empty; the lane's
+# drc takes the SRAMs as their LEF pins and counts none inside their outlines.
+TOP_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/kuusamo
+LANE_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/kuusamo_lane
+SRAM_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram7_256x32.lef)
+
+# nested_markers LOG, REPORT, MARKERS
+nested_markers = $(RUN_CHECK) $(1) 600 $(CHECK_PYTHON) $(PROJECT_DIR)/scripts/nested_markers.py \
+	--report $(2) --markers $(3) --top-def $(TOP_SIGNOFF_DIR)/layout/final.def \
+	--block-def $(LANE_SIGNOFF_DIR)/layout/final.def --block kuusamo_lane \
+	--block-lef $(CHECK_LANE_DIR)/kuusamo_lane.lef $(addprefix --macro-lef ,$(SRAM_LEFS))
+
+check-nested-markers:
+	$(call nested_markers,$(CHECK_DIR)/nested_markers.log,$(TOP_SIGNOFF_DIR)/report.json,$(TOP_SIGNOFF_DIR)/drc/violations.txt)
+
+# One M4.W.3 marker in the spine, away from every lane
+check-nested-markers-demo-fail:
+	mkdir -p $(CHECK_DEMO)
+	$(CHECK_PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  items = r["checks"]["drc"]["items"]; \
+	  items += [] if any(i["name"] == "rule/M4.W.3" for i in items) else [{"name": "rule/M4.W.3", "status": "fail"}]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(TOP_SIGNOFF_DIR)/report.json $(CHECK_DEMO)/nested_report.json
+	{ cat $(TOP_SIGNOFF_DIR)/drc/violations.txt; echo "M4.W.3 300.000 157.000 300.000 157.096"; } \
+	  > $(CHECK_DEMO)/nested_violations.txt
+	$(EXPECT_FAIL) $(CHECK_DEMO)/nested_markers.log 'VIOLATION M4.W.3 at \(300.000, 157.000\)' \
+	  $(call nested_markers,$(CHECK_DEMO)/nested_markers.log,$(CHECK_DEMO)/nested_report.json,$(CHECK_DEMO)/nested_violations.txt)
