@@ -46,10 +46,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Hold margin of the top's repairs. Hold at the fast corner fell by 13 ps from global
-# route to the routed top, on the write bus's slots behind their gates (run R14).
-export HOLD_SLACK_MARGIN = 20
-
 # Placement: the top's own chains, four on clk from scan port 24 and one on hclk from
 # port 28, stitched by location after the first global placement
 export SCAN_CHAINS = clk 24 4 hclk 28 1
