@@ -9,21 +9,39 @@ LANE_DESIGN ?= $(PROJECT_DIR)/designs/kuusamo_lane.json
 TOP_DESIGN ?= $(PROJECT_DIR)/design.json
 LANE_ABSTRACT = $(call results,kuusamo_lane)
 
-# Pin every tool to 4 threads. The platform overwrites DONT_USE_CELLS and MAKE_TRACKS,
+# Pin every tool to 4 threads at the lane and 8 at the top, whose detailed routing took
+# 44 minutes at 8 (run R14). The platform overwrites DONT_USE_CELLS and MAKE_TRACKS,
 # so they are given on the command line: DFFHQx4 has no scan twin, and the own tracks
 # suit lanes placed in R0 and R180.
 FLOW_THREADS = 4
+TOP_THREADS = 8
+threads = $(if $(filter kuusamo,$(1)),$(TOP_THREADS),$(FLOW_THREADS))
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # orfs LEVEL, TARGETS: run ORFS steps of a level from the project root, without its date checks
-orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) --no-print-directory \
+orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(call threads,$(1)) $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
-	WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(call threads,$(1)) DONT_USE_CELLS='$(DONT_USE)' \
 	MAKE_TRACKS=$(FLOW_DIR)/scripts/tracks.tcl \
 	LANE_DESIGN=$(LANE_DESIGN) TOP_DESIGN=$(TOP_DESIGN) LANE_ABSTRACT_DIR=$(LANE_ABSTRACT) $(2)
 
 # run_script LEVEL, SCRIPT, SETTINGS: an own script with the settings of a level
 run_script = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) $(3))
+
+# routed_eco LEVEL, RESULTS: the ECO on a routed level, then its final files again. Each
+# routing try is a session of its own, and a try that stops on a pin without an access
+# point leaves that pin for the next.
+ECO_ROUTE_TRIES ?= 4
+define routed_eco
+	rm -f $(2)/6_eco_stopped_pins.txt
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  echo "ECO try $$try"; \
+	  $(call run_script,$(1),lane_eco.tcl,RUN_LOG_NAME_STEM=6_eco_$$try) && break; \
+	  stopped=$$(cat $(2)/6_eco_stopped_pins.txt 2>/dev/null | wc -l); \
+	  test $$try -lt $(ECO_ROUTE_TRIES) -a $$stopped -ge $$try || exit 1; \
+	done
+	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds)
+endef
 
 results = $(BUILD_DIR)/orfs/results/asap7/$(1)/base
 design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

@@ -56,16 +56,8 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/5_route.odb
 $(STAMP_DIR)/lane_eco.sum: flow-force
 	$(call stamp,kuusamo_lane,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
 
-ECO_ROUTE_TRIES ?= 4
 $(LANE_RESULTS)/6_eco.odb: $(LANE_RESULTS)/5_route.odb $(STAMP_DIR)/lane_eco.sum | $(LANE_RESULTS)/6_final.gds
-	rm -f $(LANE_RESULTS)/6_eco_stopped_pins.txt
-	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  echo "ECO try $$try"; \
-	  $(call run_script,kuusamo_lane,lane_eco.tcl,RUN_LOG_NAME_STEM=6_eco_$$try) && break; \
-	  stopped=$$(cat $(LANE_RESULTS)/6_eco_stopped_pins.txt 2>/dev/null | wc -l); \
-	  test $$try -lt $(ECO_ROUTE_TRIES) -a $$stopped -ge $$try || exit 1; \
-	done
-	$(call orfs,kuusamo_lane,do-6_final.sdc do-6_report do-gds)
+	$(call routed_eco,kuusamo_lane,$(LANE_RESULTS))
 
 # lane_views SOURCE, SDC, FOLDER, PARASITICS: the abstract and one timing view a corner,
 # each written in a session of its own

@@ -50,9 +50,20 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call orfs,kuusamo,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The GDS merges the lane's own, which ORFS reads from the lane's folder. It is no
-# prerequisite here, so that make never builds the lane for the top.
+# prerequisite here, so that make never builds the lane for the top. The routed top is
+# kept as the ECO's starting point, since the ECO rewrites the final files.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(call orfs,kuusamo,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_RESULTS)/6_routed.$$suffix; done
+
+# ECO on the routed top by the lane's ECO script, which reads only the level's own
+# results: threshold swaps on the extracted parasitics, or else repair of slew, setup
+# and hold and routing of the changed nets, and the final layout again
+$(STAMP_DIR)/top_eco.sum: flow-force
+	$(call stamp,kuusamo,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
+
+$(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum | $(TOP_RESULTS)/6_final.gds
+	$(call routed_eco,kuusamo,$(TOP_RESULTS))
 
 # The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
 # view from its first global placement stands in for the routed lane's
@@ -65,13 +76,14 @@ $(LANE_EARLY_VIEWS)/kuusamo_lane_slow.lib: $(LANE_RESULTS)/3_3_place_gp.odb
 top-synth-early: $(LANE_EARLY_VIEWS)/kuusamo_lane_slow.lib $(STAMP_DIR)/top_synth.sum
 	$(call orfs,kuusamo,do-yosys-canonicalize do-yosys LANE_ABSTRACT_DIR=$(LANE_EARLY_VIEWS))
 
-.PHONY: top-synth top-floorplan top-placed top-cts top-route top-final top-report
+.PHONY: top-synth top-floorplan top-placed top-cts top-route top-final top-eco top-report
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-placed: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_eco.odb
+top-eco: $(TOP_RESULTS)/6_eco.odb
 
 top-report: top-placed
 	$(call run_script,kuusamo,report_placed.tcl,REPORT_ODB=3_6_place_repair_timing.odb \

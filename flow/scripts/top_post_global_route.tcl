@@ -5,7 +5,10 @@
 # and 33 on the routed top (run R14). Hold repair had stopped short of its margin on the
 # write bus's port register, whose inputs also carried the late wready (run R14).
 # Repair slew and capacitance again, and hold after it, on the global routes' parasitics,
-# and route what moved.
+# and route what moved. Hold repair there took setup from -5.1 to -17.7 ps, with 14
+# buffers on the read return's edge registers, whose AXI inputs are late for setup and
+# early for hold (trial of run R15 on the lane's views after its tree): setup is
+# repaired once more last.
 proc top_route_changes {} {
   global_route -start_incremental
   detailed_placement
@@ -32,3 +35,6 @@ top_report_repair "after design repair"
 repair_timing_helper -hold
 top_route_changes
 top_report_repair "after hold repair"
+repair_timing_helper -setup
+top_route_changes
+top_report_repair "after setup repair"
