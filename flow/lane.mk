@@ -40,6 +40,10 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_6_place_repair_timing.odb $(STAMP_D
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(STAMP_DIR)/lane_route.sum
 	$(call orfs,kuusamo_lane,do-5_1_grt)
 
+# Detailed routing at 12 threads, and only there: at 4 its first pass took 69
+# minutes, and its second had done 30% after 27 (R16, the rebuild of the lane). The router
+# result may depend on its thread count, which is therefore pinned.
+$(LANE_RESULTS)/5_route.odb: private FLOW_THREADS = 12
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 	$(call orfs,kuusamo_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
