@@ -34,7 +34,22 @@ R14   top, west        ea63e18  routed, GDS    -57.3     -12880    -9.6 (FF)  0 
       branch balanced                                                                    (g)
 R11E  lane ECO, one    d2f56be  routed, GDS    +10.5     0.0       +6.1 (FF)  0          0        57.9  11,939        third_pass.rst
       SLVT swap                                                                          (g)
+R15   top, lane's      aaf7af2  stopped in     -17.7     \-        +6.9       0          309      \-    \-            fourth_pass.rst
+      views after its           routing                                                  (h)
+      tree                      (12 passes)
+R16   lane, rebuilt    aaf7af2, routed, GDS,   +10.5     0.0       +5.1 (FF)  0          0        57.9  11,939        fourth_pass.rst
+      from a clean     0e7109f  ECO                                                      (i)
+      checkout
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(h) R15's slack and hold are at global route after the repair hook, on
+the lane's views after its tree; its detailed routing was stopped after
+12 passes with 309 violations at the west edge, beside the AXI pins.
+
+(i) R16's slack and hold are from its ECO's report on the extracted
+layout, where R11E's are sign-off's (+6.1 ps of hold there, +5.1 in the
+same ECO report); its other figures equal R11E's, and its router's passes
+left R11's counts.
 
 R5 left the scan and table paths out of its figure (top_placement.rst).
 R7's clock tree and R8's figures are after the tree; R8's slack is with

@@ -35,9 +35,23 @@ bench, mutants and gatesim among them) and four open: setup -57.3 ps at SS
 on the AXI write-ready path and hold -9.6 ps at FF on 31 write-bus
 endpoints, 33 slew misses, three drc rules (M4.W.3, WELL.S.2, M4.S.2), and
 the mismatched throughput goal. The records are runs/first_pass.rst,
-runs/second_pass.rst and runs/third_pass.rst.
+runs/second_pass.rst, runs/third_pass.rst and runs/fourth_pass.rst.
+
+The fourth pass began on a new machine with an empty build folder, and no
+routed top has been built since R14. `make lane-abstract` rebuilt the
+lane from the committed files (R16), and its router's passes left the same
+violation counts as R11's. Two trials of the top on the lane's views after
+its tree (R15, R17) show the W port stage's effect and a new limit: hold
+repair puts thousands of buffers ahead of the AXI and descriptor input
+pins, and R15's detailed routing stalled at 309 violations beside them at
+the west edge (runs/fourth_pass.rst).
 `signoff/pending` lists every check that has not passed yet, with its
-figure or reason.
+figure or reason. Two of the drc rows are the tool's: every M4.W.3 and
+M4.S.2 marker of R14 lies inside an SRAM nested in a lane, whose cell the
+top's drc reads from the lane's GDS as empty, while the lane's own drc takes
+the SRAMs as black boxes. `make check-nested-markers` stands in for those
+two rules: it fails on any marker of a failed rule outside an SRAM's
+outline.
 
 ## Targets and measured results
 
@@ -120,7 +134,7 @@ Other targets:
 | `make bench` | the bench at both levels through `signoff` |
 | `make lane-placed`, `make lane-report`, `make lane-check` | the lane through placement and timing repair, its timing report and its floorplan and scan checks |
 | `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-eco`, `make lane-abstract` | the lane's clock tree, routing and GDS, the repair of the routed lane on its extracted parasitics, and its abstract and timing views for the top |
-| `make top-placed`, `make top-cts`, `make top-route`, `make top-final` | the top through placement with the lane's abstract, its H-tree, routing and GDS |
+| `make top-placed`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | the top through placement with the lane's abstract, its H-tree, routing and GDS, and the repair of the routed top on its extracted parasitics by the lane's ECO script (`top-final` includes it) |
 | `make signoff` | every level from RTL to GDS, `signoff run` at each level, then `make own-checks` |
 | `make own-checks` | the project's own checks: scan shift, four-state reset, flat timing, H-tree tap spread, SLVT share, hold buffers, ring hops and read latency; `make own-checks-demo-fail` shows each failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in build/handoff |
@@ -129,10 +143,12 @@ Other targets:
 
 `build/` is where every run writes; make it a link to a folder under
 /var/cache. Each flow stage runs again when the content of its inputs changes.
-`make signoff` has not yet been run whole from a clean checkout: the lane of
-run R11 was built by its make targets and its ECO by the same steps as
-`make lane-eco`, and the top of run R14 by the same ORFS steps as
-flow/top.mk, run by hand in build folders of their own (runs/third_pass.rst).
+The lane's stages run at 4 threads, its detailed routing at 12, and the
+top's stages at 8, each pinned in flow/flow.mk and flow/lane.mk.
+`make signoff` has not yet been run whole from a clean checkout: the lane
+was rebuilt from one by `make lane-abstract` (R16, runs/fourth_pass.rst),
+and the top of run R14 was built by the same ORFS steps as flow/top.mk, run
+by hand in build folders of their own (runs/third_pass.rst).
 
 ## Contents
 
