@@ -24,7 +24,7 @@ TOP_SCAN_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.txt
 # Limits
 SLVT_LIMIT ?= 35
 HOLD_LIMIT ?= 10
-HOLD_PATTERN ?= ^(hold|input_delay)[0-9]+$$
+HOLD_PATTERN ?= ^hold[0-9]+$$
 READ_CYCLES ?= 5
 INSERTION_LIMIT ?= 595
 SKEW_LIMIT ?= 100

@@ -28,7 +28,7 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(STA
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
 
 TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_WEST_STEP HTREE_BALANCE_TOLERANCE HTREE_PORT_SKEW CTS_BUF_LIST \
-	SKIP_CTS_REPAIR_TIMING TOP_CTS_REPAIR_HOLD TOP_INPUT_DELAY_CELL HOLD_SLACK_MARGIN
+	SKIP_CTS_REPAIR_TIMING TOP_CTS_REPAIR_HOLD HOLD_SLACK_MARGIN
 
 $(STAMP_DIR)/top_cts.sum: flow-force
 	$(call stamp,kuusamo,$(TOP_CTS_SETTINGS),$(addprefix $(FLOW_DIR)/scripts/,top_clock_tree.tcl top_cts_repair.tcl))

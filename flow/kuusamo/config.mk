@@ -82,9 +82,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
 export TOP_FLOW_SDC := $(SDC_FILE)
 export TOP_CTS_REPAIR_HOLD ?= 1
 
-# One delay cell on each data input that misses hold, ahead of the hold repair
-export TOP_INPUT_DELAY_CELL = HB4xp67_ASAP7_75t_R
-
 # Global routing keeps less in reserve on M6 and M7. Until the spine routes without
 # overflow, it stops after ten rounds of rip-up and keeps what overflows, so that the
 # first pass reaches detailed routing and sign-off.

@@ -329,51 +329,9 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts [format "Port leaves: %d delay buffers of %.1f ps on %d leaf buffers" $delayed $step [dict size $port_leaves]]
 
-# Give each data input that misses hold after the setup repair one delay cell between
-# its pin and its input buffer. Hold repair alone put 2,589 BUFx2 in series there, and 4,465 of its 7,312
-# buffers stood within 20 um of the west edge, where detailed routing stalled at 309
-# violations around the AXI read-data pins (trial of run R15). The input budgets' minimum
-# is 0 from the mean arrival, and the registers behind these pins come 13 to 38 ps after
-# the mean at the fast corner.
-proc delay_inputs {master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "no master $master_name for the inputs' delay cells"
-  }
-  set count 0
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    if {$name in {scan_en test_mode}} continue
-    set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
-    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= 0} continue
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} continue
-    set load [lindex $loads 0]
-    incr count
-    set cell [odb::dbInst_create $block $master input_delay$count]
-    set cell_net [odb::dbNet_create $block input_delay${count}_net]
-    $cell setOrient [[$load getInst] getOrient]
-    $cell setLocation {*}[[$load getInst] getLocation]
-    $cell setPlacementStatus PLACED
-    $load disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $cell_net
-    $load connect $cell_net
-  }
-  global_connect
-  estimate_parasitics -placement
-  puts "Inputs: $count delay cells $master_name ahead of the input buffers"
-}
-
 # Repair setup, then hold, and legalize. Hold repair can be left out while the lane's
 # views come from its placement: their clock insertion, up to 1.7 ns, is not the tree's.
 repair_timing_helper -setup
-if {[info exists ::env(TOP_INPUT_DELAY_CELL)] && $::env(TOP_INPUT_DELAY_CELL) ne ""} {
-  delay_inputs $::env(TOP_INPUT_DELAY_CELL)
-}
 if {$::env(TOP_CTS_REPAIR_HOLD)} {
   repair_timing_helper -hold
 } else {
