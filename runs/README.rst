@@ -40,11 +40,15 @@ R15   top, lane's      aaf7af2  stopped in     -17.7     \-        +6.9       0 
 R16   lane, rebuilt    aaf7af2, routed, GDS,   +10.5     0.0       +5.1 (FF)  0          0        57.9  11,939        fourth_pass.rst
       from a clean     0e7109f  ECO                                                      (i)
       checkout
+R17   top, a delay     c9c9320  global route   +0.1      \-        -8.3       432        not run  \-    \-            fourth_pass.rst
+      cell on each                                                                       (h)
+      input
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
-(h) R15's slack and hold are at global route after the repair hook, on
-the lane's views after its tree; its detailed routing was stopped after
-12 passes with 309 violations at the west edge, beside the AXI pins.
+(h) R15's and R17's slack and hold are at global route after the repair
+hook, on the lane's views after its tree; R15's detailed routing was
+stopped after 12 passes with 309 violations at the west edge, beside the
+AXI pins, and R17's was not started.
 
 (i) R16's slack and hold are from its ECO's report on the extracted
 layout, where R11E's are sign-off's (+6.1 ps of hold there, +5.1 in the

@@ -116,8 +116,18 @@ delay cell covers about half of what each of those bits needs. Global
 routing took 432 s and the pin access 668 s. Before the flow's repair,
 setup was -199.0 ps on 518 endpoints (axi_rdata into the edge registers);
 its repair reached +0.14 ps, removing 363 buffers, and added 226 hold
-buffers. The hook then began at 58 slew misses, setup -11.3 ps and hold
--20.5 ps.
+buffers. Global routing left 432 overflow (M4 195, M6 205, M2 29), where
+R15's left none. The hook, now ending with a setup repair (commit
+df74043)::
+
+   before: 58 slew and 0 capacitance misses, setup WNS -11.3 ps, hold WNS -20.5 ps
+   after design repair: 0 slew misses, setup WNS -11.3 ps, hold WNS -20.5 ps
+   after hold repair (142 buffers): setup WNS -22.5 ps, hold WNS -3.6 ps
+   after setup repair: setup WNS +0.1 ps, hold WNS -8.3 ps
+
+At global route 2,968 of its 5,697 hold cells stood within 20 um of the west
+edge. Its detailed routing was not started, and commit 9e8fa45 takes the
+delay cells out again.
 
 The delay cells halve the buffers at the west edge but cost the same input
 paths their setup, since those paths need their delay at FF and pay about
