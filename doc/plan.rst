@@ -774,7 +774,9 @@ arithmetic above, with the 79.92 um spine, gives 430 rows by 3,208 sites: a
 lane of 173.232 x 116.1 um with a core of 20,066 um2 (56.0%), a west strip
 of 89.424 um and a die of 624.67 x 312.39 um (1.9997). On the 79.92 um
 spine global routing left no overflow (runs R13 and R14), and run R14's
-detailed routing ended with no violation.
+detailed routing ended with no violation. Run R16, the lane rebuilt from a
+clean checkout (runs, Fourth pass), placed the same lane: its router's
+passes, wire length and ECO equal R11's.
 
 The bumps keep their 50 um pitch and their offsets from the die's
 lower-left corner, and every pad that fits wholly inside the die is used:

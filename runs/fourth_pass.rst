@@ -1,7 +1,7 @@
 Fourth pass: a new machine, the W port stage and the top's input hold
 =====================================================================
 
-The third pass (third_pass.rst) left the top open on setup at the AXI
+The Third pass left the top open on setup at the AXI
 write-ready path (R14, -57.3 ps), 33 slew misses and three drc rules. Commit
 fdae465 gave the write bus a W port stage of two entries, so that wready
 steers three flops; commit 60e742e ended the west strip's rows a site short

@@ -34,8 +34,8 @@ SIGNOFF OPEN with 25 checks passed (routing, lvs, clocks, ir, levels,
 bench, mutants and gatesim among them) and four open: setup -57.3 ps at SS
 on the AXI write-ready path and hold -9.6 ps at FF on 31 write-bus
 endpoints, 33 slew misses, three drc rules (M4.W.3, WELL.S.2, M4.S.2), and
-the mismatched throughput goal. The records are runs/first_pass.rst,
-runs/second_pass.rst, runs/third_pass.rst and runs/fourth_pass.rst.
+the mismatched throughput goal. The records are the runs' First pass,
+Second pass, Third pass and Fourth pass, in runs/.
 
 The fourth pass began on a new machine with an empty build folder, and no
 routed top has been built since R14. `make lane-abstract` rebuilt the
@@ -44,7 +44,7 @@ violation counts as R11's. Two trials of the top on the lane's views after
 its tree (R15, R17) show the W port stage's effect and a new limit: hold
 repair puts thousands of buffers ahead of the AXI and descriptor input
 pins, and R15's detailed routing stalled at 309 violations beside them at
-the west edge (runs/fourth_pass.rst).
+the west edge (runs, Fourth pass).
 `signoff/pending` lists every check that has not passed yet, with its
 figure or reason. Two of the drc rows are the tool's: every M4.W.3 and
 M4.S.2 marker of R14 lies inside an SRAM nested in a lane, whose cell the
@@ -146,9 +146,9 @@ Other targets:
 The lane's stages run at 4 threads, its detailed routing at 12, and the
 top's stages at 8, each pinned in flow/flow.mk and flow/lane.mk.
 `make signoff` has not yet been run whole from a clean checkout: the lane
-was rebuilt from one by `make lane-abstract` (R16, runs/fourth_pass.rst),
+was rebuilt from one by `make lane-abstract` (R16, runs, Fourth pass),
 and the top of run R14 was built by the same ORFS steps as flow/top.mk, run
-by hand in build folders of their own (runs/third_pass.rst).
+by hand in build folders of their own (runs, Third pass).
 
 ## Contents
 
