@@ -39,8 +39,9 @@ Second pass, Third pass and Fourth pass, in runs/.
 
 The fourth pass began on a new machine with an empty build folder, and no
 routed top has been built since R14. `make lane-abstract` rebuilt the
-lane from the committed files (R16), and its router's passes left the same
-violation counts as R11's. Two trials of the top on the lane's views after
+lane from the committed files (R16): its router's passes, wire length, ECO
+and views equal R11's, and its recorded sign-off passed again, SIGNOFF
+PASS with 27 checks. Two trials of the top on the lane's views after
 its tree (R15, R17) show the W port stage's effect and a new limit: hold
 repair puts thousands of buffers ahead of the AXI and descriptor input
 pins, and R15's detailed routing stalled at 309 violations beside them at
