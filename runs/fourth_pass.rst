@@ -40,12 +40,12 @@ ps, hold +30.0 ps; fast: setup +85.7 ps, hold +5.1 ps; typical: setup
 +64.5 ps, hold +14.9 ps), and the abstract equals the one written from
 R16's tree, so the tops R15 and R17 stand on the same LEF.
 
-The lane's recorded sign-off on R16 (``signoff run
-signoff/kuusamo_lane.toml --record``, 30 minutes at 10 jobs, started at commit
-c9c9320, whose lane files are 0e7109f's) ended in **SIGNOFF PASS**: 27 checks passed, none open, with setup
-+10.5 ps at SS and hold +6.1 ps at FF; its 14 figures in runs/signoff.csv
-equal R11E's to the last digit. Its drc ran on 44 of the lane's 216
-windows, as sign-off draws them.
+The lane's recorded sign-off on R16 (``signoff run signoff/kuusamo_lane.toml
+--record``, 30 minutes at 10 jobs, started at commit c9c9320, whose lane
+files are 0e7109f's) ended in **SIGNOFF PASS**: 27 checks passed, none open,
+with setup +10.5 ps at SS and hold +6.1 ps at FF; its 14 figures in
+runs/signoff.csv equal R11E's to the last digit. Its drc ran on 44 of the
+lane's 216 windows, as sign-off draws them.
 
 R15: the top on the lane's views after its tree
 -----------------------------------------------
