@@ -46,8 +46,20 @@ $(STAMP_DIR)/top_route.sum: flow-force
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMP_DIR)/top_route.sum
 	$(call orfs,kuusamo,do-5_1_grt)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call orfs,kuusamo,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# Detailed routing stops after its pass number TOP_ROUTE_PASSES (counted from 0) and keeps what still violates, so
+# that the pass reaches the GDS and sign-off with its misses listed: R15's router left
+# 309 violations after its tenth pass and 309 after its eleventh, by the AXI pins, after
+# 2 h at 8 threads. It alone runs at 14 threads, on an otherwise idle machine.
+TOP_ROUTE_PASSES = 10
+$(STAMP_DIR)/top_detail_route.sum: flow-force
+	@mkdir -p $(STAMP_DIR)
+	@echo "DETAILED_ROUTE_END_ITERATION = $(TOP_ROUTE_PASSES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of top_detail_route changed"; fi
+
+$(TOP_RESULTS)/5_route.odb: private TOP_THREADS = 14
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMP_DIR)/top_detail_route.sum
+	$(call orfs,kuusamo,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES))
 
 # The GDS merges the lane's own, which ORFS reads from the lane's folder. It is no
 # prerequisite here, so that make never builds the lane for the top. The routed top is
