@@ -43,12 +43,20 @@ R16   lane, rebuilt    aaf7af2, routed, GDS,   +10.5     0.0       +5.1 (FF)  0 
 R17   top, a delay     c9c9320  global route   +0.1      \-        -8.3       432        not run  \-    \-            fourth_pass.rst
       cell on each                                                                       (h)
       input
+R18   top, routed      02dea2c, routed, GDS    -79.5     \-        -15.4 (FF) 0          568      \-    \-            fifth_pass.rst
+      lane's views,    (j)      (11 passes,                                              (j)
+      routing capped            capped)
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 (h) R15's and R17's slack and hold are at global route after the repair
 hook, on the lane's views after its tree; R15's detailed routing was
 stopped after 12 passes with 309 violations at the west edge, beside the
 AXI pins, and R17's was not started.
+
+(j) R18's slack and hold are from a sign-off run without drc and lvs
+on the final files, before any ECO; its DRC column is the router's count
+after its last pass. Its commit is 02dea2c with the routing cap of the
+next commit in flow/top.mk.
 
 (i) R16's slack and hold are from its ECO's report on the extracted
 layout, where R11E's are sign-off's (+6.1 ps of hold there, +5.1 in the
