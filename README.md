@@ -46,6 +46,13 @@ its tree (R15, R17) show the W port stage's effect and a new limit: hold
 repair puts thousands of buffers ahead of the AXI and descriptor input
 pins, and R15's detailed routing stalled at 309 violations beside them at
 the west edge (runs, Fourth pass).
+
+The fifth pass routed the top again (R18, runs, Fifth pass), on the routed
+lane's views, with detailed routing capped after its pass 10: it reached
+the GDS with 568 router violations left by the AXI pins. A sign-off run
+without drc and lvs (no sign-off, not recorded) read setup -79.5 ps at SS
+on the read return into lane 3, hold -15.4 ps at FF and 4 slew misses;
+its ECO stage was not run. R14 stays the last recorded sign-off of the top.
 `signoff/pending` lists every check that has not passed yet, with its
 figure or reason. Two of the drc rows are the tool's: every M4.W.3 and
 M4.S.2 marker of R14 lies inside an SRAM nested in a lane, whose cell the
