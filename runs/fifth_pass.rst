@@ -78,3 +78,11 @@ inputs ahead of the mean, so that those inputs need fewer buffers. An
 analysis script for the input hold before repair stopped twice in the
 timer (an assertion in OpenSTA, then a crash) on a database of this
 configuration without hold repair, and gave no figures.
+
+Later results of the same two runs: the first ended SIGNOFF FAIL (22
+passed; failed routing, 4 of 32 items, the router's violations at x 3 to
+8 um, y 196 to 203 um by the AXI pins; failed clocks, port_skew at SS, TT
+and FF: u_desc_queue entries 78.7 ps after the mean at SS against 44.4 ps,
+256 of 2,082 port registers over; open slack, electrical and goals). The
+second's lvs found 68 shorts among axi_rdata nets at the same place; its
+drc had not ended when this was written.
