@@ -39,9 +39,15 @@ early: ci-place top-synth-early
 	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early_kuusamo_lane
 	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/early_kuusamo
 
-# Every level from RTL to GDS, then sign-off at each level and the own checks. A level
-# that fails does not stop the others, so that one run lists every miss.
-signoff: lane-final lane-abstract top-final
+# Every level from RTL to GDS, then sign-off at each level and the own checks. The top
+# is built to its detailed routing on the lane's views after its tree while the lane
+# routes, in a make process of its own, and takes the routed lane's views and GDS from
+# its final files on. A level that fails in sign-off does not stop the others, so that
+# one run lists every miss.
+signoff:
+	$(MAKE) lane-cts-views
+	$(MAKE) lane-abstract & lane=$$!; $(MAKE) top-route; top=$$?; wait $$lane && test $$top -eq 0
+	$(MAKE) top-final
 	status=0; \
 	$(SIGNOFF) run signoff/kuusamo_lane.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/kuusamo.toml -j $(JOBS) || status=1; \

@@ -50,11 +50,13 @@ design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 # hashes of the files, and replace the stamp only when that text changes. A stage then
 # runs again when the content of its inputs changes, not their dates, which are new in
 # every checkout.
+# The text goes to a file of the shell's own, since two make processes may stamp at once
+# (make signoff builds the lane and the top side by side).
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@{ $(call orfs,$(1),$(addprefix print-,$(2))) && cd $(PROJECT_DIR) && sha256sum $(sort $(3)); } \
-	  | sed 's|$(BUILD_DIR)/||g; s|$(PROJECT_DIR)/||g' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.$$$$; { $(call orfs,$(1),$(addprefix print-,$(2))) && cd $(PROJECT_DIR) && sha256sum $(sort $(3)); } \
+	  | sed 's|$(BUILD_DIR)/||g; s|$(PROJECT_DIR)/||g' > $$new || exit 1; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 SYNTH_SETTINGS = VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_ARGS ADDER_MAP_FILE \

@@ -2,6 +2,15 @@
 
 TOP_RESULTS = $(call results,kuusamo)
 
+# The top is synthesized, placed, clocked and routed on the lane's views after its tree,
+# so that it is built while the lane routes: the routed lane's views and those after its
+# tree gave the lane 263.6 and 264.2 ps of clock insertion at SS, and the same abstract
+# (run R18). The GDS, the ECO and sign-off take the routed lane's views and layout.
+TOP_LANE_VIEWS = $(LANE_CTS_VIEWS)
+$(addprefix $(STAMP_DIR)/,top_synth.sum top_layout.sum) \
+$(addprefix $(TOP_RESULTS)/,1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_6_place_repair_timing.odb 4_cts.odb \
+  5_1_grt.odb 5_route.odb): private LANE_ABSTRACT = $(TOP_LANE_VIEWS)
+
 $(STAMP_DIR)/top_synth.sum: flow-force
 	$(call stamp,kuusamo,$(SYNTH_SETTINGS),$(call design_sources,$(TOP_DESIGN)))
 
@@ -9,10 +18,10 @@ $(STAMP_DIR)/top_layout.sum: flow-force
 	$(call stamp,kuusamo,$(LAYOUT_SETTINGS),$(call layout_sources,kuusamo,top_floorplan.tcl top_pdn.tcl))
 
 # The lane is a black box to synthesis, and the database takes the lane's abstract
-$(TOP_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/top_synth.sum | $(LANE_ABSTRACT)/kuusamo_lane.lef
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/top_synth.sum | $(TOP_LANE_VIEWS)/kuusamo_lane.lef
 	$(call orfs,kuusamo,do-yosys-canonicalize do-yosys)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(LANE_ABSTRACT)/kuusamo_lane.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_LANE_VIEWS)/kuusamo_lane.lef
 	$(call orfs,kuusamo,do-1_synth)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMP_DIR)/top_layout.sum
@@ -27,7 +36,13 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(STA
 	$(call orfs,kuusamo,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing)
 
-TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_WEST_STEP HTREE_BALANCE_TOLERANCE HTREE_PORT_SKEW CTS_BUF_LIST \
+# Leaves of the registers that capture data inputs are balanced this many ps at SS ahead
+# of their branch, within the 44.4 ps by which port registers may stand off the mean
+# (top_cts_repair.tcl). It is given here rather than in the level's settings, which the
+# floorplan's stamp counts.
+export HTREE_INPUT_LEAD = 20
+
+TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_WEST_STEP HTREE_BALANCE_TOLERANCE HTREE_PORT_SKEW HTREE_INPUT_LEAD CTS_BUF_LIST \
 	SKIP_CTS_REPAIR_TIMING TOP_CTS_REPAIR_HOLD HOLD_SLACK_MARGIN
 
 $(STAMP_DIR)/top_cts.sum: flow-force
@@ -62,7 +77,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMP_DIR)/top_detail_r
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_PASSES))
 
 # The GDS merges the lane's own, which ORFS reads from the lane's folder. It is no
-# prerequisite here, so that make never builds the lane for the top. The routed top is
+# prerequisite here, so that make never builds the lane for the top: make signoff routes
+# the lane first. The routed top is
 # kept as the ECO's starting point, since the ECO rewrites the final files.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	$(call orfs,kuusamo,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

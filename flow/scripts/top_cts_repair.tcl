@@ -200,6 +200,30 @@ proc delay_leaf {name count} {
   $input connect $net
 }
 
+# Registers that capture a data input and drive no output are balanced HTREE_INPUT_LEAD
+# ps ahead of their branch's target. The input budgets' minimum is 0 from the mean
+# arrival, and those registers came 13 to 38 ps after the mean at FF, so that every input
+# bit took tens of picoseconds of hold buffers at the west edge, 4,465 of 7,312 in all
+# (run R15). The scan enable and test mode reach every flop and are left out.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+set output_registers [dict create]
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells] {
+  dict set output_registers [get_full_name $cell] 1
+}
+set capture_registers [dict create]
+foreach cell [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] {
+  set name [get_full_name $cell]
+  if {![dict exists $output_registers $name]} {
+    dict set capture_registers $name 1
+  }
+}
+puts [format "Input capture registers: %d, led by %.1f ps" [dict size $capture_registers] $::env(HTREE_INPUT_LEAD)]
+
 # Find each leaf buffer's registers and their mean target
 set leaves [dict create]
 dict for {branch registers} $branches {
@@ -214,7 +238,11 @@ dict for {branch registers} $branches {
     if {$driver_inst eq "NULL"} continue
     set driver_name [$driver_inst getName]
     if {[string match htree_* $driver_name] || [string match ICG* [[$driver_inst getMaster] getName]]} continue
-    dict lappend leaves $driver_name [list $register [dict get $targets $branch]]
+    set target [dict get $targets $branch]
+    if {[dict exists $capture_registers $register]} {
+      set target [expr {$target - $::env(HTREE_INPUT_LEAD)}]
+    }
+    dict lappend leaves $driver_name [list $register $target]
   }
 }
 set early [dict create]

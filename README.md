@@ -143,7 +143,7 @@ Other targets:
 | `make lane-placed`, `make lane-report`, `make lane-check` | the lane through placement and timing repair, its timing report and its floorplan and scan checks |
 | `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-eco`, `make lane-abstract` | the lane's clock tree, routing and GDS, the repair of the routed lane on its extracted parasitics, and its abstract and timing views for the top |
 | `make top-placed`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | the top through placement with the lane's abstract, its H-tree, routing and GDS, and the repair of the routed top on its extracted parasitics by the lane's ECO script (`top-final` includes it) |
-| `make signoff` | every level from RTL to GDS, `signoff run` at each level, then `make own-checks` |
+| `make signoff` | every level from RTL to GDS, `signoff run` at each level, then `make own-checks`; the top is built to its detailed routing on the lane's views after its tree while the lane routes, in a second make process, and takes the routed lane's views from its GDS on |
 | `make own-checks` | the project's own checks: scan shift, four-state reset, flat timing, H-tree tap spread, SLVT share, hold buffers, ring hops and read latency; `make own-checks-demo-fail` shows each failing on a bad input |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for chip integration in build/handoff |
 | `make bumps` | writes the top's bump feed points for the drop analysis from the die size |
@@ -152,7 +152,8 @@ Other targets:
 `build/` is where every run writes; make it a link to a folder under
 /var/cache. Each flow stage runs again when the content of its inputs changes.
 The lane's stages run at 4 threads, its detailed routing at 12, and the
-top's stages at 8, each pinned in flow/flow.mk and flow/lane.mk.
+top's stages at 8, its detailed routing at 14, each pinned in flow/flow.mk,
+flow/lane.mk and flow/top.mk.
 `make signoff` has not yet been run whole from a clean checkout: the lane
 was rebuilt from one by `make lane-abstract` (R16, runs, Fourth pass),
 and the top of run R14 was built by the same ORFS steps as flow/top.mk, run
