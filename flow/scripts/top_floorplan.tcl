@@ -110,14 +110,16 @@ foreach patterns $groups {
 }
 set order [lreverse $order]
 
-# Widen the span around the spine centre until the pins take at most 90% of the
-# places on every other track of M4 and M6
+# Widen the span around the spine centre until the pins take at most 45% of the
+# places on every other track of M4 and M6. At 90%, over 90 um, the AXI read pins stood
+# 16 to the micrometre with three to six hold buffers each, and detailed routing left
+# every one of its 570 violations in 8 x 10 um beside them (run R20).
 set centre [expr {$north_row - $::env(SPINE_HEIGHT) / 2}]
 for {set span 10} {$span < $die_height} {incr span 2} {
   set low [expr {$centre - $span / 2.0}]
   set high [expr {$centre + $span / 2.0}]
   set slots [concat [track_slots M4 $low $high 2 {}] [track_slots M6 $low $high 2 {}]]
-  if {[llength $slots] * 0.9 >= [llength $order]} break
+  if {[llength $slots] * 0.45 >= [llength $order]} break
 }
 puts "West edge: [llength $order] pins over $span um around y = $centre"
 place_edge_pins $order $slots 0 1
