@@ -338,9 +338,13 @@ west edge in all           1,486
 
 The west edge is vertical, so its pins are on the horizontal layers M4
 (pitch 0.048 um) and M6 (0.064 um). With a pin on every other track the edge
-takes 10.4 pins a micrometre on M4 and 7.8 on M6. The 1,486 pins stand over
-90 um centred on the spine (y = 79.47 to 169.47), whose 1,640 places they
-fill to 91%.
+takes 10.4 pins a micrometre on M4 and 7.8 on M6. The pins take at most 45%
+of those places: the 1,470 pins of the built top stand over 180 um centred
+on the spine (y = 67.41 to 247.41), beside the lane rows as well as the
+spine. Until run R20 they filled 90% of the places over 90 um, and each
+AXI read pin there, 16 to the micrometre, took three to six hold buffers;
+detailed routing then left every one of its violations in 8 x 10 um beside
+those pins.
 
 Spine routing
 ~~~~~~~~~~~~~

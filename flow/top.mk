@@ -91,7 +91,7 @@ $(STAMP_DIR)/top_eco.sum: flow-force
 	$(call stamp,kuusamo,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
 
 $(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum | $(TOP_RESULTS)/6_final.gds
-	$(call routed_eco,kuusamo,$(TOP_RESULTS))
+	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ROUTE_PASSES))
 
 # The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
 # view from its first global placement stands in for the routed lane's

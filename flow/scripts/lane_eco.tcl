@@ -214,7 +214,13 @@ if {[llength $changed] == 0} {
 
   # Note the pin where the router stops without an access point, for the next try. The
   # router's error carries only its number, and the pin stands in the log.
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+  # A level whose router kept violations caps the ECO's passes as it capped its own: the
+  # top's ECO took a minute a pass beside the AXI pins and would have run all 64 (run R20).
+  set passes {}
+  if {[info exists ::env(ECO_ROUTE_PASSES)] && $::env(ECO_ROUTE_PASSES) ne ""} {
+    set passes [list -droute_end_iter $::env(ECO_ROUTE_PASSES)]
+  }
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$passes} message]} {
     after 2000
     set file [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]]
     set text [read $file]
