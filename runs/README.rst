@@ -46,7 +46,23 @@ R17   top, a delay     c9c9320  global route   +0.1      \-        -8.3       43
 R18   top, routed      02dea2c, routed, GDS    -79.5     \-        -15.4 (FF) 0          568      \-    \-            fifth_pass.rst
       lane's views,    (j)      (11 passes,                                              (j)
       routing capped            capped)
+R19   lane, rebuilt    5b8b5eb  routed, GDS,   +10.5     0.0       +5.1 (FF)  0          0        57.9  11,939        sixth_pass.rst
+      on a new                  ECO                                                      (k)
+      machine
+R20   top, beside the  5b8b5eb  routed, GDS    -96.1     -4370     -22.7 (FF) 0          570      \-    \-            sixth_pass.rst
+      lane, lead on             (11 passes,                                              (k)
+      input leaves              capped)
+R21   top, west pins   92ff803, routed, GDS,   -112.0    -7500     -18.8 (FF) 0          0        \-    \-            sixth_pass.rst
+      over 180 um      9455fe8  ECO                                                      (k)
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(k) R19's figures are its ECO's report, equal to R16's. R20's slack, TNS
+and hold are its ECO's report on the extracted layout before any repair,
+since its ECO was stopped; its DRC column is the router's count after its
+last pass. R21's slack, TNS (sign-off's sum over 292 endpoints, as it
+rounds it) and hold are from its sign-off on the routed layout before its
+ECO, whose router left no violation; after the ECO, whose rerouting left 7,
+the flow's report read setup -75.9 ps and hold -5.2 ps.
 
 (h) R15's and R17's slack and hold are at global route after the repair
 hook, on the lane's views after its tree; R15's detailed routing was

@@ -21,45 +21,36 @@ routed-pictures` draws it; `make lane-picture` draws the placed lane.
 
 ![The routed top](doc/images/top_routed.png)
 
-The routed top of run R14 (commit ea63e18), 628.99 x 314.55 um, with the
-M8 and M9 supply mesh hidden: the buses on M6 along the 79.92 um spine, the
-six lanes above and below it, and the 84.672 um west strip at the left.
+The routed top of run R21 (commits 92ff803 and 9455fe8) before its ECO,
+628.99 x 314.55 um, with the M8 and M9 supply mesh hidden: the buses on M6
+along the 79.92 um spine, the six lanes above and below it, and the
+84.672 um west strip at the left, whose 1,470 pins stand over 180 um of
+the west edge.
 
 **Status: the lane is signed off; the top is not.** Both levels are at full
-size and pass the bench. The lane (R11 with its ECO) passes its
-recorded sign-off, SIGNOFF PASS with 27 checks: setup +10.5 ps at SS, hold
-+6.1 ps at FF, drop 0.22% and 0.27% against 0.5%. The top (R14) routes
-with no violation on a 79.92 um spine, and its recorded sign-off ended
-SIGNOFF OPEN with 25 checks passed (routing, lvs, clocks, ir, levels,
-bench, mutants and gatesim among them) and four open: setup -57.3 ps at SS
-on the AXI write-ready path and hold -9.6 ps at FF on 31 write-bus
-endpoints, 33 slew misses, three drc rules (M4.W.3, WELL.S.2, M4.S.2), and
-the mismatched throughput goal. The records are the runs' First pass,
-Second pass, Third pass and Fourth pass, in runs/.
+size and pass the bench. The lane passes its sign-off, SIGNOFF PASS: R11
+with its ECO was recorded (27 checks), and its rebuilds from clean
+checkouts on new machines (R16, and R19 with 28 checks) gave the same
+figures: setup +10.5 ps at SS, hold +6.1 ps at FF, drop 0.22% and 0.27%
+against 0.5%.
 
-The fourth pass began on a new machine with an empty build folder, and no
-routed top has been built since R14. `make lane-abstract` rebuilt the
-lane from the committed files (R16): its router's passes, wire length, ECO
-and views equal R11's, and its recorded sign-off passed again, SIGNOFF
-PASS with 27 checks. Two trials of the top on the lane's views after
-its tree (R15, R17) show the W port stage's effect and a new limit: hold
-repair puts thousands of buffers ahead of the AXI and descriptor input
-pins, and R15's detailed routing stalled at 309 violations beside them at
-the west edge (runs, Fourth pass).
-
-The fifth pass routed the top again (R18, runs, Fifth pass), on the routed
-lane's views, with detailed routing capped after its pass 10: it reached
-the GDS with 568 router violations left by the AXI pins. A sign-off run
-without drc and lvs (no sign-off, not recorded) read setup -79.5 ps at SS
-on the read return into lane 3, hold -15.4 ps at FF and 4 slew misses;
-its ECO stage was not run. R14 stays the last recorded sign-off of the top.
-`signoff/pending` lists every check that has not passed yet, with its
-figure or reason. Two of the drc rows are the tool's: every M4.W.3 and
-M4.S.2 marker of R14 lies inside an SRAM nested in a lane, whose cell the
-top's drc reads from the lane's GDS as empty, while the lane's own drc takes
-the SRAMs as black boxes. `make check-nested-markers` stands in for those
-two rules: it fails on any marker of a failed rule outside an SRAM's
-outline.
+The top of run R21 routes with no violation, and its sign-off (not
+recorded; runs, Sixth pass) passes routing, lvs, clocks, ir, gatesim and
+the other checks read below, and stays open on slack and slew: setup
+-112.0 ps at SS on the read return into lane 3, hold -18.8 ps at FF, and
+15 slew misses at SS. R21 spreads the west-edge pins over 180 um instead of
+90 (commit 92ff803): on 90 um the AXI read pins and their hold buffers left
+every router violation of R18 and R20 (568 and 570) in 8 x 10 um beside
+them, and lvs found 72 shorts there. The ECO of R21 brought the flow's own
+report to setup -75.9 ps and hold -5.2 ps, but its rerouting left 7
+violations at one spot of the spine, and that layout was not signed off.
+R14 stays the last recorded sign-off of the top. `signoff/pending` lists
+every check that has not passed yet, with its figure or reason. Two of the
+drc rows are the tool's: every M4.W.3 and M4.S.2 marker of R14 lies inside
+an SRAM nested in a lane, whose cell the top's drc reads from the lane's
+GDS as empty, while the lane's own drc takes the SRAMs as black boxes.
+`make check-nested-markers` stands in for those two rules: it fails on any
+marker of a failed rule outside an SRAM's outline.
 
 ## Targets and measured results
 
@@ -68,7 +59,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps; sign-off passes | R11 and its ECO |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | -0.5 ps after placement, -80.4 ps after the tree, -11.3 ps at global route; routed: setup -57.3 ps at SS, hold -9.6 ps at FF (open) | R14 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, sign-off before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (open); after the ECO, the flow's report: -75.9 ps and -5.2 ps | R21 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
 | lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) | R11 |
@@ -154,10 +145,13 @@ Other targets:
 The lane's stages run at 4 threads, its detailed routing at 12, and the
 top's stages at 8, its detailed routing at 14, each pinned in flow/flow.mk,
 flow/lane.mk and flow/top.mk.
-`make signoff` has not yet been run whole from a clean checkout: the lane
-was rebuilt from one by `make lane-abstract` (R16, runs, Fourth pass),
-and the top of run R14 was built by the same ORFS steps as flow/top.mk, run
-by hand in build folders of their own (runs, Third pass).
+`make signoff` has not yet been run whole from a clean checkout. On a new
+machine with an empty build folder, the steps of its recipe were run as
+separate make commands (runs, Sixth pass): `make lane-cts-views` and `make
+lane-abstract` (R19), `make top-route` beside the lane's routing and `make
+top-final` (R20), and the sign-off runs; R21 repeated the top's targets in a
+build folder of its own. Neither `make own-checks` nor the whole recipe ran
+there.
 
 ## Contents
 
