@@ -66,14 +66,14 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R14 |
-| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R11, R14 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R11, R14 |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R14, R21 before its ECO |
+| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R19, R21 before its ECO |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R19, R21 before its ECO |
 | scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R11, R14 |
-| hold buffers | under 10% of cell area | lane 3.67%, top 6.84% on the routed layouts (`make check-cells`) | R11, R14 |
-| SLVT | at most 35% of cells | lane 11.40%, top 6.89% on the routed layouts (`make check-cells`) | R11, R14 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 5.2 ps at global route and 37.0 ps routed (R12: 96.9 ps); flat at SS, insertion 738.6 ps and skew 213.4 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R14 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS; top 0.93% VDD, 1.04% VSS, fed at the bumps' M9 strap points | R11, R14 |
+| hold buffers | under 10% of cell area | lane 3.67%, top 5.60% (6,465 buffers) on the routed layouts (`make check-cells`) | R19, R21 before its ECO |
+| SLVT | at most 35% of cells | lane 11.40%, top 4.76% on the routed layouts (`make check-cells`) | R19, R21 before its ECO |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 41.1 ps at SS and 33.8 ps at FF routed (R14: 37.0 ps at SS); flat at SS, insertion 679.9 ps and skew 157.2 ps, at FF 420.9 ps and 99.8 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R21 before its ECO |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS; top 0.67% VDD, 0.98% VSS, fed at the bumps' M9 strap points (R14: 0.93% and 1.04%) | R11, R21 before its ECO |
 | bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
