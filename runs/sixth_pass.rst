@@ -188,7 +188,9 @@ R21's sign-off
 The ECO rewrites the final files, so R21's final files before the ECO were
 copied to a folder of their own, and ``signoff run signoff/kuusamo.toml -j
 10 --out build/signoff/r21`` ran on them, with ``build`` pointing there,
-while the ECO ran. Not recorded. Results::
+while the ECO ran (44 minutes). Not recorded. It ended **SIGNOFF FAIL**:
+24 passed; failed drc, levels and record; open slack, electrical and
+goals. Results::
 
    PASS  lock, size, placement, structure, crossings, equiv, design, grid,
          bench, coverage, macros, parasitics, corners, rtl, power, gatesim,
@@ -199,5 +201,49 @@ while the ECO ran. Not recorded. Results::
                       hold/func/FF: -0.018766 ns, u_read_return.edge_data[15] to u_read_return.rret_data[15]; 378 endpoints miss
                       hold/func/TT: -0.015673 ns (17 endpoints); hold/func/SS: -0.015403 ns (3); shift alike
 
+   FAIL  drc          M4.W.3 1,744 markers, M4.S.2 10 (the pending 'tool:' rows), and the
+                      pending row of WELL.S.2 matched nothing: no WELL.S.2 marker is left
+   FAIL  levels       kuusamo_lane: no run of its own has judged this GDS
+   FAIL  record       cell area, synthesized cells, timed endpoints, wire, setup and power
+                      differ from runs/signoff.csv (R14's)
+   OPEN  goals        mismatched throughput, as before
+
 Routing and lvs, which failed on R18 and R20 beside the AXI pins, pass:
-spreading the pins removed the hotspot.
+spreading the pins removed the hotspot. The drc ran on 404 of the die's
+2,016 windows, as sign-off draws them.
+
+What followed, in the same folder:
+
+- The WELL.S.2 row is gone from signoff/pending: the rows' new end (commit
+  60e742e) left no marker in the windows drawn.
+- levels looked for the lane's sign-off under the folder that ``build``
+  pointed at, while it lay in the lane's build folder. With a link to it
+  there, ``--only levels`` passed (1 of 1).
+- ``make check-nested-markers`` on this run's drc found all 1,754 markers
+  of M4.W.3 and M4.S.2 inside the lanes' SRAMs (PASS): the 'tool:' rows,
+  tried again with signoff 1.6d, stand.
+- record: cell area 8,443.5 um2 against 8,020.4, synthesized cells 36,651
+  against 32,858, timed endpoints 56,704 against 54,388, wire 1.5688e6 um
+  against 1.5323e6 and setup -112.0 ps against -57.3 ps follow the RTL and
+  layout changes since R14. Power, 41.3 mW against 237.6 mW (R14) and 239.4
+  mW (R18's first part), does not: no change of the design explains a fall
+  of that size, and its cause was not found. The figures were not recorded,
+  and signoff/pending lists the record check with that reason.
+- ``make own-checks``' top scan shift passed too: 29 of 29 chains, 79,901
+  flops.
+
+Own checks on R19's lane and R21's top before its ECO, with ``build``
+pointing at R21's copied final files (``make -j 4 -k`` of every own check
+but the nested markers, run once the sign-off's drc had ended)::
+
+   four_state_reset     lane 0 of 12, top 0 of 9 control outputs unknown   PASS
+   slvt_share           lane 11.40%, top 4.76% (2,553 of 53,636 cells)      PASS
+   hold_buffers         lane 3.67%, top 5.60% (6,465 buffers)                PASS
+   ring_hops            0 of 786 hop bits with logic                         PASS
+   read_latency         4 cycles                                             PASS
+   scan_shift           lane 4 of 4 chains, top 29 of 29 (79,901 flops)      PASS
+   nested_markers       1,754 markers, all inside the lanes' SRAMs           PASS
+   flat_timing          SS func: setup -173.0 ps, hold -22.2 ps, insertion 679.9 ps, skew 157.2 ps
+                        FF func: setup +103.7 ps, hold -18.8 ps, insertion 420.9 ps, skew 99.8 ps
+                        shift: hold -15.4 ps at SS, -18.8 ps at FF                FAIL
+   tap_spread           41.1 ps at SS, 33.8 ps at FF (limit 25)              FAIL

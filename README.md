@@ -34,11 +34,15 @@ checkouts on new machines (R16, and R19 with 28 checks) gave the same
 figures: setup +10.5 ps at SS, hold +6.1 ps at FF, drop 0.22% and 0.27%
 against 0.5%.
 
-The top of run R21 routes with no violation, and its sign-off (not
-recorded; runs, Sixth pass) passes routing, lvs, clocks, ir, gatesim and
-the other checks read below, and stays open on slack and slew: setup
+The top of run R21 routes with no violation. Its sign-off (not recorded;
+runs, Sixth pass) ended SIGNOFF FAIL with 24 checks passed, routing, lvs,
+clocks, ir and gatesim among them, and open on slack and slew: setup
 -112.0 ps at SS on the read return into lane 3, hold -18.8 ps at FF, and
-15 slew misses at SS. R21 spreads the west-edge pins over 180 um instead of
+15 slew misses at SS. Its drc failed on the two 'tool:' rules below and on
+a pending row that no longer matched (WELL.S.2, now removed), levels on
+the lane's sign-off lying in another build folder (it passed once linked),
+and record on figures that moved since R14, power among them, whose fall
+from 237.6 to 41.3 mW is not explained and is listed as open. R21 spreads the west-edge pins over 180 um instead of
 90 (commit 92ff803): on 90 um the AXI read pins and their hold buffers left
 every router violation of R18 and R20 (568 and 570) in 8 x 10 um beside
 them, and lvs found 72 shorts there. The ECO of R21 brought the flow's own
@@ -69,7 +73,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R14, R21 before its ECO |
 | read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R19, R21 before its ECO |
 | ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R19, R21 before its ECO |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,322 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R11, R14 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,901 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R19, R21 before its ECO |
 | hold buffers | under 10% of cell area | lane 3.67%, top 5.60% (6,465 buffers) on the routed layouts (`make check-cells`) | R19, R21 before its ECO |
 | SLVT | at most 35% of cells | lane 11.40%, top 4.76% on the routed layouts (`make check-cells`) | R19, R21 before its ECO |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 41.1 ps at SS and 33.8 ps at FF routed (R14: 37.0 ps at SS); flat at SS, insertion 679.9 ps and skew 157.2 ps, at FF 420.9 ps and 99.8 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R21 before its ECO |
