@@ -62,7 +62,7 @@ since its ECO was stopped; its DRC column is the router's count after its
 last pass. R21's slack, TNS (sign-off's sum over 292 endpoints, as it
 rounds it) and hold are from its sign-off on the routed layout before its
 ECO, whose router left no violation; after the ECO, whose rerouting left 7,
-the flow's report read setup -75.9 ps and hold -5.2 ps.
+sign-off read setup -75.9 ps and hold -2.5 ps (runs, Sixth pass).
 
 (h) R15's and R17's slack and hold are at global route after the repair
 hook, on the lane's views after its tree; R15's detailed routing was

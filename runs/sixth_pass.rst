@@ -247,3 +247,27 @@ but the nested markers, run once the sign-off's drc had ended)::
                         FF func: setup +103.7 ps, hold -18.8 ps, insertion 420.9 ps, skew 99.8 ps
                         shift: hold -15.4 ps at SS, -18.8 ps at FF                FAIL
    tap_spread           41.1 ps at SS, 33.8 ps at FF (limit 25)              FAIL
+
+R21's sign-off after its ECO
+----------------------------
+
+``signoff run signoff/kuusamo.toml -j 10 --out build/signoff/r21eco`` on
+R21's final files after its ECO (``build`` pointing at R21's own build
+folder, with the lane's sign-off linked in), 45 minutes, not recorded. It
+ended **SIGNOFF FAIL**: 23 passed (levels among them); failed routing, drc
+and lvs; open slack, electrical, goals and record::
+
+   FAIL  routing      7 violations, all at x 348.2 to 348.7 um, y 120.7 to 123.0 um (M2 to M4)
+   FAIL  lvs          2 shorts there: VDD to net24633, _17686_ to u_write_bus.wreq_addr[48]
+   FAIL  drc          M4.AUX.3: 2 markers there; M4.W.3 1,744 and M4.S.2 10 (the 'tool:' rows)
+   OPEN  slack        setup/func/SS: -0.075883 ns, g_lane[3].u_lane/scan_out[1] to scan_retime_out[13]; 65 endpoints miss
+                      hold/func/FF: -0.002475 ns, u_read_return.edge_data[502] to u_read_return.rret_data[502]; 3 endpoints
+   OPEN  electrical   slew at SS: 14 pins over, worst _33523_/A2 0.494 ns; at TT and FF place25817/A 0.3247 and 0.3219 ns
+   OPEN  record       cell area 8,488.8 um2, synthesized cells, timed endpoints, wire and setup moved since R14;
+                      power 240.18 mW, within its bound
+
+The ECO took setup from -112.0 to -75.9 ps and hold from -18.8 to -2.5 ps,
+and its rerouting left the one spot that fails routing, lvs and drc. Its
+power, 240.18 mW, agrees with R14's 237.6 and R18's 239.4; the 41.3 mW of
+the run before the ECO came from a folder that held copies of the final
+files only, and its cause was not found.

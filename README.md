@@ -34,23 +34,24 @@ checkouts on new machines (R16, and R19 with 28 checks) gave the same
 figures: setup +10.5 ps at SS, hold +6.1 ps at FF, drop 0.22% and 0.27%
 against 0.5%.
 
-The top of run R21 routes with no violation. Its sign-off (not recorded;
-runs, Sixth pass) ended SIGNOFF FAIL with 24 checks passed, routing, lvs,
+The top of run R21 routes with no violation. Its sign-off before the ECO
+(not recorded; runs, Sixth pass) ended SIGNOFF FAIL with 24 checks passed, routing, lvs,
 clocks, ir and gatesim among them, and open on slack and slew: setup
 -112.0 ps at SS on the read return into lane 3, hold -18.8 ps at FF, and
 15 slew misses at SS. Its drc failed on the two 'tool:' rules below and on
 a pending row that no longer matched (WELL.S.2, now removed), levels on
 the lane's sign-off lying in another build folder (it passed once linked),
-and record on figures that moved since R14, power among them, whose fall
-from 237.6 to 41.3 mW is not explained and is listed as open. R21 spreads the west-edge pins over 180 um instead of
+and record on figures that moved since R14, among them a power of 41.3 mW
+whose cause was not found. The sign-off of R21 after its ECO (the layout
+that `make top-final` leaves) read setup -75.9 ps and hold -2.5 ps, power
+240.18 mW, but failed routing, lvs and drc on the ECO's 7 router
+violations at one spot of the spine. R21 spreads the west-edge pins over 180 um instead of
 90 (commit 92ff803): on 90 um the AXI read pins and their hold buffers left
 every router violation of R18 and R20 (568 and 570) in 8 x 10 um beside
-them, and lvs found 72 shorts there. The ECO of R21 brought the flow's own
-report to setup -75.9 ps and hold -5.2 ps, but its rerouting left 7
-violations at one spot of the spine, and that layout was not signed off.
+them, and lvs found 72 shorts there.
 R14 stays the last recorded sign-off of the top. `signoff/pending` lists
 every check that has not passed yet, with its figure or reason. Two of the
-drc rows are the tool's: every M4.W.3 and M4.S.2 marker of R14 lies inside
+drc rows are the tool's: every M4.W.3 and M4.S.2 marker of R14 and R21 lies inside
 an SRAM nested in a lane, whose cell the top's drc reads from the lane's
 GDS as empty, while the lane's own drc takes the SRAMs as black boxes.
 `make check-nested-markers` stands in for those two rules: it fails on any
@@ -63,7 +64,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps; sign-off passes | R11 and its ECO |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, sign-off before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (open); after the ECO, the flow's report: -75.9 ps and -5.2 ps | R21 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, sign-off before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF; after the ECO: setup -75.9 ps, hold -2.5 ps (open) | R21 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
 | lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) | R11 |
