@@ -90,8 +90,18 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 $(STAMP_DIR)/top_eco.sum: flow-force
 	$(call stamp,kuusamo,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
 
-$(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum | $(TOP_RESULTS)/6_final.gds
-	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ROUTE_PASSES))
+# The ECO's detailed routing stops after its pass number TOP_ECO_ROUTE_PASSES. R20's ECO
+# took a minute a pass beside the AXI pins and would have run all 64 of the router's
+# default; R21's, capped at 10, left 14,315, ..., 13, 12, 12 and 7 violations in its
+# last passes, at one spot of the spine, still falling.
+TOP_ECO_ROUTE_PASSES = 20
+$(STAMP_DIR)/top_eco_route.sum: flow-force
+	@mkdir -p $(STAMP_DIR)
+	@echo "ECO_ROUTE_PASSES = $(TOP_ECO_ROUTE_PASSES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of top_eco_route changed"; fi
+
+$(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum $(STAMP_DIR)/top_eco_route.sum | $(TOP_RESULTS)/6_final.gds
+	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES))
 
 # The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
 # view from its first global placement stands in for the routed lane's

@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
 set_propagated_clock [all_clocks]
+
+# The database does not keep the cells that the flow bars, so the repair below would take
+# them: R21's ECO at the top put 4 HB1xp67 delay cells on long wires as repeaters, one of
+# them 245 ps with a 0.47 ns slew on lane 3's scan_out[1], and 385 HB4xp67 in hold repair
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Time both corners on the extracted parasitics
