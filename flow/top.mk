@@ -95,16 +95,13 @@ $(STAMP_DIR)/top_eco.sum: flow-force
 # default; R21's, capped at 10, left 14,315, ..., 13, 12, 12 and 7 violations in its
 # last passes, at one spot of the spine, still falling.
 TOP_ECO_ROUTE_PASSES = 20
-# The swaps to SLVT twins need no routing. R21's routed top, sorted by slack, still
-# missed setup by 53.9 ps after the lane's 50, with SLVT at 4.76% of the cells.
-TOP_ECO_SWAP_ROUNDS = 250
 $(STAMP_DIR)/top_eco_route.sum: flow-force
 	@mkdir -p $(STAMP_DIR)
-	@echo "ECO_ROUTE_PASSES = $(TOP_ECO_ROUTE_PASSES) ECO_SWAP_ROUNDS = $(TOP_ECO_SWAP_ROUNDS)" > $@.new
+	@echo "ECO_ROUTE_PASSES = $(TOP_ECO_ROUTE_PASSES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of top_eco_route changed"; fi
 
 $(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum $(STAMP_DIR)/top_eco_route.sum | $(TOP_RESULTS)/6_final.gds
-	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) ECO_SWAP_ROUNDS=$(TOP_ECO_SWAP_ROUNDS))
+	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES))
 
 # The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
 # view from its first global placement stands in for the routed lane's

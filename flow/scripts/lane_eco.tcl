@@ -53,16 +53,9 @@ proc pin_shapes {master} {
 # until setup is met. A twin with the same outline and pins leaves every wire in place,
 # so the routed lane needs no routing again. Run R11 missed on one endpoint by 9.5 ps,
 # and every earlier ECO that moved cells stopped in detailed routing.
-# A level may allow more swaps than the 50 that served the lane (ECO_SWAP_ROUNDS).
-set swap_rounds 50
-if {[info exists ::env(ECO_SWAP_ROUNDS)] && $::env(ECO_SWAP_ROUNDS) ne ""} {
-  set swap_rounds $::env(ECO_SWAP_ROUNDS)
-}
 set swaps 0
-for {set round 0} {$round < $swap_rounds && [worst max] < 0} {incr round} {
-  # One path a group, the worst first: unsorted, the first path was that of the asynchronous
-  # group, which R21's ECO at the top took while it met timing, and swapped 7 cells on it
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+for {set round 0} {$round < 50 && [worst max] < 0} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
   set choice ""
   set choice_delay -1
   set previous 0
