@@ -781,8 +781,9 @@ spine global routing left no overflow (runs R13 and R14), and run R14's
 detailed routing ended with no violation. Run R16, the lane rebuilt from a
 clean checkout (runs, Fourth pass), placed the same lane: its router's
 passes, wire length and ECO equal R11's, and so did run R19 on a third
-machine (runs, Sixth pass). The west edge of that die, 312.39 um, holds
-the 180 um that the top's pins take since run R21.
+machine (runs, Sixth pass) and run R22, built by ``make signoff`` from a
+clean checkout (runs, Seventh pass). The west edge of that die, 312.39 um,
+holds the 180 um that the top's pins take since run R21.
 
 The bumps keep their 50 um pitch and their offsets from the die's
 lower-left corner, and every pad that fits wholly inside the die is used:

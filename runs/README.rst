@@ -54,7 +54,18 @@ R20   top, beside the  5b8b5eb  routed, GDS    -96.1     -4370     -22.7 (FF) 0 
       input leaves              capped)
 R21   top, west pins   92ff803, routed, GDS,   -112.0    -7500     -18.8 (FF) 0          0        \-    \-            sixth_pass.rst
       over 180 um      9455fe8  ECO                                                      (k)
+R22   both, make       7c54452  routed, GDS,   -80.5     -2197     -4.1 (FF)  0          0        \-    \-            seventh_pass.rst
+      signoff from a            ECO, sign-off                                            (l)
+      clean checkout
+R22E  top, ECO with    7aa0de5  routed, GDS,   -85.3     -2281     -9.5 (FF)  0          0        \-    \-            seventh_pass.rst
+      sorted swaps              ECO                                                      (l)
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(l) R22's figures are the top's sign-off after its ECO (TNS is sign-off's
+sum over 92 endpoints, as it rounds it); its lane equals R19. R22E is the
+ECO of commit 7aa0de5 on a copy of R21's routed top, which equals R22's;
+its figures are from a sign-off stopped in drc. Commit ffa7c54 took the
+flow back to R22's ECO.
 
 (k) R19's figures are its ECO's report, equal to R16's. R20's slack, TNS
 and hold are its ECO's report on the extracted layout before any repair,

@@ -1,19 +1,19 @@
 name,figure,value
 kuusamo,bench_matched_bytes_per_cycle,62.66
 kuusamo,bench_mismatched_cycles_per_tile,100.33
-kuusamo,cell_area_um2,8020.44
+kuusamo,cell_area_um2,8482.76
 kuusamo,core_area_um2,197849
 kuusamo,die_area_um2,197849
 kuusamo,excepted_endpoints,3088
 kuusamo,exceptions,8
-kuusamo,hold_slack_ns,-0.009564
+kuusamo,hold_slack_ns,-0.004083
 kuusamo,max_delays_ns,10.8889
 kuusamo,period_ns,0.88889
 kuusamo,power_mw,237.628
-kuusamo,setup_slack_ns,-0.057344
-kuusamo,synth_cells,32858
-kuusamo,timed_endpoints,54388
-kuusamo,wire_length_um,1.53233e+06
+kuusamo,setup_slack_ns,-0.08052
+kuusamo,synth_cells,36651
+kuusamo,timed_endpoints,56704
+kuusamo,wire_length_um,1.57019e+06
 kuusamo_lane,bench_matched_bytes_per_cycle,62.66
 kuusamo_lane,bench_mismatched_cycles_per_tile,100.33
 kuusamo_lane,cell_area_um2,8708.94

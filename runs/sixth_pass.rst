@@ -270,4 +270,6 @@ The ECO took setup from -112.0 to -75.9 ps and hold from -18.8 to -2.5 ps,
 and its rerouting left the one spot that fails routing, lvs and drc. Its
 power, 240.18 mW, agrees with R14's 237.6 and R18's 239.4; the 41.3 mW of
 the run before the ECO came from a folder that held copies of the final
-files only, and its cause was not found.
+files only, and its cause was not found then. (runs, Seventh pass: that
+folder held no sign-off of the lane, so the power check counted each lane
+at 0 mW.)

@@ -21,7 +21,7 @@ routed-pictures` draws it; `make lane-picture` draws the placed lane.
 
 ![The routed top](doc/images/top_routed.png)
 
-The routed top of run R21 (commits 92ff803 and 9455fe8) before its ECO,
+The routed top of run R22 (`make signoff` at commit 7c54452) after its ECO,
 628.99 x 314.55 um, with the M8 and M9 supply mesh hidden: the buses on M6
 along the 79.92 um spine, the six lanes above and below it, and the
 84.672 um west strip at the left, whose 1,470 pins stand over 180 um of
@@ -34,24 +34,28 @@ checkouts on new machines (R16, and R19 with 28 checks) gave the same
 figures: setup +10.5 ps at SS, hold +6.1 ps at FF, drop 0.22% and 0.27%
 against 0.5%.
 
-The top of run R21 routes with no violation. Its sign-off before the ECO
-(not recorded; runs, Sixth pass) ended SIGNOFF FAIL with 24 checks passed, routing, lvs,
-clocks, ir and gatesim among them, and open on slack and slew: setup
--112.0 ps at SS on the read return into lane 3, hold -18.8 ps at FF, and
-15 slew misses at SS. Its drc failed on the two 'tool:' rules below and on
-a pending row that no longer matched (WELL.S.2, now removed), levels on
-the lane's sign-off lying in another build folder (it passed once linked),
-and record on figures that moved since R14, among them a power of 41.3 mW
-whose cause was not found. The sign-off of R21 after its ECO (the layout
-that `make top-final` leaves) read setup -75.9 ps and hold -2.5 ps, power
-240.18 mW, but failed routing, lvs and drc on the ECO's 7 router
-violations at one spot of the spine. R21 spreads the west-edge pins over 180 um instead of
-90 (commit 92ff803): on 90 um the AXI read pins and their hold buffers left
-every router violation of R18 and R20 (568 and 570) in 8 x 10 um beside
-them, and lvs found 72 shorts there.
-R14 stays the last recorded sign-off of the top. `signoff/pending` lists
+`make signoff` ran whole from a clean checkout as run R22 (commit 7c54452,
+runs, Seventh pass): both levels from RTL to GDS in 2 h 56 min, their
+sign-off runs and `make own-checks`. The lane came out as R19 and ended
+SIGNOFF PASS, 28 checks. The top routes with no violation after its ECO and
+passes routing, lvs, clocks, ir, power and gatesim; its sign-off ended
+SIGNOFF FAIL with 23 checks passed, and open on slack and slew: setup
+-80.5 ps at SS (92 endpoints: axi_arready into the read arbiter's port
+registers, the write bus's slot gates enabled from lane 5, the read return
+into the lanes), hold -4.1 ps at FF (12 endpoints) and 8 pins at SS over
+the slew limit, worst 0.3468 ns. Its routing, lvs and drc failed only on
+three pending rows of R21's ECO that no longer matched, now removed; drc
+is otherwise open only on the two 'tool:' rules below. Its moved figures
+were then recorded in runs/signoff.csv. The remaining setup misses are a
+late input (axi_arready) and lane outputs that steer many registers or
+clock gates in the same cycle, and one register of the read return that
+drives every lane; their fix is in the RTL. Earlier ECOs took barred delay cells as repeaters
+(commit 7c54452 bars them), and the read of 41.3 mW of R21's sign-off
+before its ECO counted the lanes at 0 mW, since that folder held no
+sign-off of the lane.
+R22 is the last recorded sign-off of the top. `signoff/pending` lists
 every check that has not passed yet, with its figure or reason. Two of the
-drc rows are the tool's: every M4.W.3 and M4.S.2 marker of R14 and R21 lies inside
+drc rows are the tool's: every M4.W.3 and M4.S.2 marker of R14, R21 and R22 lies inside
 an SRAM nested in a lane, whose cell the top's drc reads from the lane's
 GDS as empty, while the lane's own drc takes the SRAMs as black boxes.
 `make check-nested-markers` stands in for those two rules: it fails on any
@@ -64,21 +68,21 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps; sign-off passes | R11 and its ECO |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, sign-off before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF; after the ECO: setup -75.9 ps, hold -2.5 ps (open) | R21 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
 | mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
 | lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) | R11 |
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R14, R21 before its ECO |
-| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R19, R21 before its ECO |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R19, R21 before its ECO |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,901 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R19, R21 before its ECO |
-| hold buffers | under 10% of cell area | lane 3.67%, top 5.60% (6,465 buffers) on the routed layouts (`make check-cells`) | R19, R21 before its ECO |
-| SLVT | at most 35% of cells | lane 11.40%, top 4.76% on the routed layouts (`make check-cells`) | R19, R21 before its ECO |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 41.1 ps at SS and 33.8 ps at FF routed (R14: 37.0 ps at SS); flat at SS, insertion 679.9 ps and skew 157.2 ps, at FF 420.9 ps and 99.8 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R21 before its ECO |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS; top 0.67% VDD, 0.98% VSS, fed at the bumps' M9 strap points (R14: 0.93% and 1.04%) | R11, R21 before its ECO |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
+| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R22 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R22 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,901 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R22 |
+| hold buffers | under 10% of cell area | lane 3.67%, top 5.95% (6,909 buffers) on the routed layouts (`make check-cells`) | R22 |
+| SLVT | at most 35% of cells | lane 11.40%, top 5.41% on the routed layouts (`make check-cells`) | R22 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 34.8 ps at SS and 28.5 ps at FF routed; flat at SS, insertion 679.2 ps and skew 156.4 ps, at FF 415.9 ps and 94.6 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R22 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (R11, and R22 alike); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off (the 0.67% and 0.98% of R21 before its ECO counted the lanes at 0 mW) | R11, R22 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
@@ -150,13 +154,12 @@ Other targets:
 The lane's stages run at 4 threads, its detailed routing at 12, and the
 top's stages at 8, its detailed routing at 14, each pinned in flow/flow.mk,
 flow/lane.mk and flow/top.mk.
-`make signoff` has not yet been run whole from a clean checkout. On a new
-machine with an empty build folder, the steps of its recipe were run as
-separate make commands (runs, Sixth pass): `make lane-cts-views` and `make
-lane-abstract` (R19), `make top-route` beside the lane's routing and `make
-top-final` (R20), and the sign-off runs; R21 repeated the top's targets in a
-build folder of its own. Neither `make own-checks` nor the whole recipe ran
-there.
+`make signoff` ran whole from a clean checkout as run R22, with `build` a
+link to an empty folder and `JOBS=10` (runs, Seventh pass): 2 h 56 min to
+both GDS, 4 h 10 min to the end of the sign-off runs, then the own checks
+(35 minutes), of which flat timing and tap spread fail as listed in
+`signoff/pending`. It exits 2, since the top's sign-off and those two checks
+fail.
 
 ## Contents
 
