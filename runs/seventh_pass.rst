@@ -103,7 +103,7 @@ timing table::
 
    axi_arready into the read arbiter's port registers   37 endpoints, worst -80.5 ps
    lane 5's wreq_valid into the write bus's slot gates   7, -60.6 ps
-   the read return's R register into the lanes           44, -37.0 ps
+   the read return's R register into lane 3              44, -37.0 ps
    the job bus into the lanes                             3, -15.0 ps
    lane 4's wreq_valid into the write bus's column        1, -1.1 ps
 

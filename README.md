@@ -42,7 +42,7 @@ passes routing, lvs, clocks, ir, power and gatesim; its sign-off ended
 SIGNOFF FAIL with 23 checks passed, and open on slack and slew: setup
 -80.5 ps at SS (92 endpoints: axi_arready into the read arbiter's port
 registers, the write bus's slot gates enabled from lane 5, the read return
-into the lanes), hold -4.1 ps at FF (12 endpoints) and 8 pins at SS over
+into lane 3, the farthest), hold -4.1 ps at FF (12 endpoints) and 8 pins at SS over
 the slew limit, worst 0.3468 ns. Its routing, lvs and drc failed only on
 three pending rows of R21's ECO that no longer matched, now removed; drc
 is otherwise open only on the two 'tool:' rules below. Its moved figures
