@@ -139,9 +139,12 @@ Own checks and the record
    tap_spread           34.8 ps at SS, 28.5 ps at FF (limit 25)              FAIL
 
 ``make signoff`` then exited 2, as its recipe does when a level or an own
-check fails. Flat timing reads setup at the lane boundary 37 ps worse than
-sign-off does on the lane's views (-117.6 against -80.5 ps); that gap was
-not traced in this pass.
+check fails. Flat timing reads setup from the top into lane 3 at -117.6
+ps (679 endpoints) and into lane 2 at -104.2 ps, where sign-off on the
+lane's views reads -37.0 ps into lane 3 and nothing into lane 2; the flat
+run also counted 4,631 drivers without parasitics among its 7 problems.
+That gap was not traced in this pass, and until it is, the lane's views
+may be optimistic for setup at the boundary.
 
 The top's figures that had moved since R14 were then recorded from R22's
 build folder: ``signoff run signoff/kuusamo.toml --only
