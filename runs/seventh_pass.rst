@@ -141,7 +141,8 @@ Own checks and the record
 ``make signoff`` then exited 2, as its recipe does when a level or an own
 check fails. Flat timing reads setup from the top into lane 3 at -117.6
 ps (679 endpoints) and into lane 2 at -104.2 ps, where sign-off on the
-lane's views reads -37.0 ps into lane 3 and nothing into lane 2; the flat
+lane's views reads -37.0 ps into lane 3 and misses into lane 2 only on two
+bits of the job bus (-15.0 ps at worst over the job bus); the flat
 run also counted 4,631 drivers without parasitics among its 7 problems.
 That gap was not traced in this pass, and until it is, the lane's views
 may be optimistic for setup at the boundary.
