@@ -42,18 +42,19 @@ passes routing, lvs, clocks, ir, power and gatesim; its sign-off ended
 SIGNOFF FAIL with 23 checks passed, and open on slack and slew: setup
 -80.5 ps at SS (92 endpoints: axi_arready into the read arbiter's port
 registers, the write bus's slot gates enabled from lane 5, the read return
-into lane 3, the farthest), hold -4.1 ps at FF (12 endpoints) and 8 pins at SS over
-the slew limit, worst 0.3468 ns. Its routing, lvs and drc failed only on
+into lane 3, the farthest), hold -4.1 ps at FF (12 endpoints) and 8
+pins at SS over the slew limit, worst 0.3468 ns. Its routing, lvs and drc failed only on
 three pending rows of R21's ECO that no longer matched, now removed; drc
 is otherwise open only on the two 'tool:' rules below. Its moved figures
 were then recorded in runs/signoff.csv. The remaining setup misses are a
-late input (axi_arready) and lane outputs that steer many registers or
-clock gates in the same cycle, and one register of the read return that
-drives every lane; their fix is in the RTL. Earlier ECOs took barred delay cells as repeaters
+late input (axi_arready) that steers 37 registers, a lane output that
+enables the write bus's clock gates, and the read return's registers, each
+driving its bit to every lane, all in one cycle; they call for RTL changes
+(runs, Seventh pass). Earlier ECOs took barred delay cells as repeaters
 (commit 7c54452 bars them), and the read of 41.3 mW of R21's sign-off
 before its ECO counted the lanes at 0 mW, since that folder held no
 sign-off of the lane.
-R22 is the last recorded sign-off of the top. `signoff/pending` lists
+R22's figures are the last recorded for the top. `signoff/pending` lists
 every check that has not passed yet, with its figure or reason. Two of the
 drc rows are the tool's: every M4.W.3 and M4.S.2 marker of R14, R21 and R22 lies inside
 an SRAM nested in a lane, whose cell the top's drc reads from the lane's
