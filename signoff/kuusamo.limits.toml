@@ -81,7 +81,12 @@ ir_drop_pct = 2.5
 figure = "bench_matched_bytes_per_cycle"
 min = 60.0
 
-# eight lanes, each turning a mismatched tile around in about 520 cycles
+# six lanes, each turning a mismatched tile around in about 520 cycles (576 at most)
 [[goal]]
 figure = "bench_mismatched_cycles_per_tile"
-max = 72.0
+max = 96.0
+
+# outline fixed at RTL freeze: 624.672 x 312.39 um, from the lane at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 195142.0

@@ -32,3 +32,8 @@ macro_mw.fakeram7_256x32 = 2.0
 # the lane's share of the 3% static drop
 [limits]
 ir_drop_pct = 0.5
+
+# outline fixed at RTL freeze: 173.232 x 116.1 um, cells and macros at 56% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 20113.0
