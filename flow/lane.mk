@@ -16,7 +16,7 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(STAMP_DIR)/lane_l
 	$(call orfs,kuusamo_lane,do-floorplan)
 
 $(STAMP_DIR)/lane_place.sum: flow-force
-	$(call stamp,kuusamo_lane,SCAN_CHAINS,$(FLOW_DIR)/scripts/scan_stitch.tcl)
+	$(call stamp,kuusamo_lane,SCAN_CHAINS,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl place_repair_dont_use.tcl))
 
 $(STAMP_DIR)/lane_cts.sum: flow-force
 	$(call stamp,kuusamo_lane,CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,lane_cts_prepare.tcl lane_cts.tcl lane_clock_report.tcl))
@@ -63,6 +63,9 @@ $(STAMP_DIR)/lane_eco.sum: flow-force
 $(LANE_RESULTS)/6_eco.odb: $(LANE_RESULTS)/5_route.odb $(STAMP_DIR)/lane_eco.sum | $(LANE_RESULTS)/6_final.gds
 	$(call routed_eco,kuusamo_lane,$(LANE_RESULTS))
 
+$(STAMP_DIR)/lane_views.sum: flow-force
+	$(call stamp,kuusamo_lane,LANE_INPUT_SLEW,$(addprefix $(FLOW_DIR)/scripts/,lane_abstract.tcl lane_clock_report.tcl))
+
 # lane_views SOURCE, SDC, FOLDER, PARASITICS: the abstract and one timing view a corner,
 # each written in a session of its own
 lane_views = $(foreach corner,slow fast typical,$(call run_script,kuusamo_lane,lane_abstract.tcl,CORNERS=$(corner) \
@@ -71,13 +74,13 @@ lane_views = $(foreach corner,slow fast typical,$(call run_script,kuusamo_lane,l
 
 # Views with the tree's insertion, for the top to start from before the lane is routed
 LANE_CTS_VIEWS ?= $(BUILD_DIR)/cts_views
-$(LANE_CTS_VIEWS)/kuusamo_lane.lef: $(LANE_RESULTS)/4_cts.odb
+$(LANE_CTS_VIEWS)/kuusamo_lane.lef: $(LANE_RESULTS)/4_cts.odb $(STAMP_DIR)/lane_views.sum
 	$(call lane_views,4_cts.odb,4_cts.sdc,$(LANE_CTS_VIEWS),)
 	touch $(BUILD_DIR)/CTS_VIEWS_READY
 
 # Views from the routed lane and its extracted parasitics
 LANE_FINAL_VIEWS ?= $(BUILD_DIR)/final_views
-$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_eco.odb
+$(LANE_ABSTRACT)/kuusamo_lane.lef: $(LANE_RESULTS)/6_eco.odb $(STAMP_DIR)/lane_views.sum
 	$(call lane_views,6_final.odb,6_final.sdc,$(LANE_ABSTRACT),$(LANE_RESULTS)/6_final.spef)
 	mkdir -p $(LANE_FINAL_VIEWS)
 	cp $(addprefix $(LANE_ABSTRACT)/kuusamo_lane,.lef _slow.lib _fast.lib _typical.lib) $(LANE_FINAL_VIEWS)/

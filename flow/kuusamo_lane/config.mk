@@ -52,3 +52,7 @@ export LANE_FLOW_SDC = $(PROJECT_DIR)/constraints/kuusamo_lane_flow.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_global_route.tcl
+
+# Views for the top. The top must drive every lane input but the ring's with an edge of at
+# most this many ps at SS, and the slow and typical views are timed at that edge.
+export LANE_INPUT_SLEW = 80

@@ -15,8 +15,23 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Report the corner before the views hide its paths
+# Time the inputs that the top drives at the slew that the top must meet there, in the
+# slow and typical views, and with ideal edges in the fast one, where a slow edge would
+# hide hold. Without a driving cell every arc had ideal edges: R22's top gave lane 3's
+# rret_data[70] an 813 ps edge, and flat timing read -117.6 ps where the view read -16.1.
+# The ring's inputs take the neighbour's own output, with no cell of the top's between.
 set corner $::env(CORNERS)
+set budget_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match ring_* [get_full_name $port]]} {
+    lappend budget_inputs $port
+  }
+}
+if {$corner ne "fast"} {
+  set_input_transition $::env(LANE_INPUT_SLEW) $budget_inputs
+}
+
+# Report the corner before the views hide its paths
 set scene [sta::find_scene $corner]
 puts [format "Lane views: %s from %s, corner %s, setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps" \
   [file tail $::env(ABSTRACT_DIR)] $::env(ABSTRACT_ODB) $corner \
@@ -31,8 +46,35 @@ report_checks -path_delay min -digits 1
 # Write the timing view of the one corner loaded, and the abstract with it
 set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name kuusamo_lane_$corner -cell_name kuusamo_lane \
-  $::env(ABSTRACT_DIR)/kuusamo_lane_$corner.lib
+set view $::env(ABSTRACT_DIR)/kuusamo_lane_$corner.lib
+write_timing_model -library_name kuusamo_lane_$corner -cell_name kuusamo_lane $view
+
+# Give those inputs the slew as their limit, so that the top's repair and sign-off hold it
+set names {}
+foreach port $budget_inputs {
+  dict set names [get_full_name $port] 1
+}
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set out {}
+set limited 0
+set pin ""
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $names $pin]} {
+    lappend out "${indent}max_transition : $::env(LANE_INPUT_SLEW);"
+    incr limited
+  }
+}
+if {$limited != [dict size $names]} {
+  error "Lane views: $limited of [dict size $names] inputs given a slew limit in $view"
+}
+set file [open $view w]
+puts -nonewline $file [join $out "\n"]
+close $file
+puts "Lane views: $limited inputs limited to $::env(LANE_INPUT_SLEW) ps in $view"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/kuusamo_lane.lef
 }

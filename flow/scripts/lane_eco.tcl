@@ -55,7 +55,9 @@ proc pin_shapes {master} {
 # and every earlier ECO that moved cells stopped in detailed routing.
 set swaps 0
 for {set round 0} {$round < 50 && [worst max] < 0} {incr round} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  # One path a group, the worst first: in group order the first was the reset's recovery
+  # path, which met timing, and R22's ECO at the top swapped only on it
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
   set choice ""
   set choice_delay -1
   set previous 0
