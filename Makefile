@@ -54,26 +54,59 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Views for chip integration: layout, abstract, timing, netlist, parasitics, constraints
-HANDOFF_DIR = build/handoff
-handoff: lane-final lane-abstract top-final
-	mkdir -p $(HANDOFF_DIR)
-	cp $(LANE_RESULTS)/kuusamo_lane.lef $(LANE_RESULTS)/kuusamo_lane_slow.lib $(LANE_RESULTS)/kuusamo_lane_fast.lib \
-	  $(LANE_RESULTS)/kuusamo_lane_typical.lib $(HANDOFF_DIR)/
-	for file in 6_final.gds 6_final.v 6_final.spef; do \
-	  cp $(LANE_RESULTS)/$$file $(HANDOFF_DIR)/kuusamo_lane_$$file && \
-	  cp $(TOP_RESULTS)/$$file $(HANDOFF_DIR)/kuusamo_$$file || exit 1; \
-	done
-	cp constraints/kuusamo.sdc constraints/kuusamo_func.sdc constraints/kuusamo_shift.sdc \
-	  constraints/kuusamo_lane.sdc constraints/kuusamo_lane_func.sdc constraints/kuusamo_lane_shift.sdc \
-	  $(HANDOFF_DIR)/
-
 clean:
 	rm -rf build/*
 
 include flow/outline.mk
 include flow/flow.mk
 include checks.mk
+
+# Views for chip integration: GDS, abstracts, the lane's timing views, netlists, sign-off's
+# parasitics at each corner and the constraints of each mode, with their manifest
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+RUN ?=
+TOP_ABSTRACT = $(TOP_RESULTS)/kuusamo.lef
+CORNER_NAMES = SS TT FF
+
+.PHONY: handoff handoff-files top-abstract
+handoff: lane-abstract top-final top-abstract $(SIGNOFF_DIR)/kuusamo/report.json
+	$(MAKE) --no-print-directory handoff-files
+
+top-abstract: $(TOP_ABSTRACT)
+
+$(TOP_ABSTRACT): $(TOP_RESULTS)/6_eco.odb
+	ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$@ \
+	  openroad -no_splash -exit -threads 1 $(PROJECT_DIR)/scripts/top_abstract.tcl
+
+# The hand-off takes the parasitics of sign-off's run, so a level is signed off again
+# when its final layout is newer than its report. A level that fails sign-off is still
+# handed off, and the manifest carries its verdict.
+$(SIGNOFF_DIR)/kuusamo_lane/report.json: $(LANE_RESULTS)/6_eco.odb
+	-$(SIGNOFF) run signoff/kuusamo_lane.toml -j $(JOBS)
+
+$(SIGNOFF_DIR)/kuusamo/report.json: $(TOP_RESULTS)/6_eco.odb $(SIGNOFF_DIR)/kuusamo_lane/report.json
+	-$(SIGNOFF) run signoff/kuusamo.toml -j $(JOBS)
+
+# handoff_level LEVEL, RESULTS: the views of a level that both levels have
+handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).v=$(2)/6_final.v \
+	$(foreach corner,$(CORNER_NAMES),$(1)/$(1)_$(corner).spef=$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef)
+
+HANDOFF_VIEWS = $(call handoff_level,kuusamo_lane,$(LANE_RESULTS)) $(call handoff_level,kuusamo,$(TOP_RESULTS)) \
+	kuusamo_lane/kuusamo_lane.lef=$(LANE_RESULTS)/kuusamo_lane.lef kuusamo/kuusamo.lef=$(TOP_ABSTRACT) \
+	$(foreach corner,slow typical fast,kuusamo_lane/kuusamo_lane_$(corner).lib=$(LANE_RESULTS)/kuusamo_lane_$(corner).lib) \
+	$(foreach file,$(addsuffix .sdc,kuusamo kuusamo_func kuusamo_shift kuusamo_lane kuusamo_lane_func kuusamo_lane_shift), \
+	  constraints/$(file)=$(PROJECT_DIR)/constraints/$(file))
+
+# Copy the views and write the manifest, from the files as they stand. Sign-off's
+# parasitics name the nets of its own export of the final database, so the netlist
+# handed off must equal that export.
+handoff-files:
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --build $(BUILD_DIR) --run '$(RUN)' \
+	  $(addprefix --view ,$(HANDOFF_VIEWS)) \
+	  $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_DIR)/$(level)) \
+	  --same $(LANE_RESULTS)/6_final.v=$(SIGNOFF_DIR)/kuusamo_lane/layout/final.v \
+	  --same $(TOP_RESULTS)/6_final.v=$(SIGNOFF_DIR)/kuusamo/layout/final.v
 
 # Picture of the placed lane for the README, drawn under a virtual display
 lane-picture: $(LANE_RESULTS)/3_6_place_repair_timing.odb
