@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. The record named in the last
 column gives the tool's own lines, the cause and what followed. Slack is at
 the SS corner with parasitics estimated from placement, unless the record
-says otherwise. Areas are standard cells and macros.
+says otherwise. Areas are standard cells and macros. The state of both
+levels after the last run is in Status.
 
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 run   level            commit   stage reached  WNS (ps)  TNS (ps)  hold (ps)  overflow   DRC      util  area (um2)    record
