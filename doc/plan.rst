@@ -3,22 +3,23 @@ Kuusamo-CE plan
 
 Kuusamo-CE copies compressed surfaces between memory layouts for the GPU's
 copy processors. It is built in ASAP7 as one top level, ``kuusamo``, that
-holds eight copies of one hardened lane, ``kuusamo_lane``. The engine clock
-``clk`` runs at 1.125 GHz (888.89 ps) and the AHB-Lite fabric clock ``hclk``
-at 500 MHz, asynchronous to it. The lane count is the parameter ``LANES`` of
+holds ``LANES`` copies of one hardened lane, ``kuusamo_lane``. The engine
+clock ``clk`` runs at 1.125 GHz (888.89 ps) and the AHB-Lite fabric clock
+``hclk`` at 500 MHz, asynchronous to it. ``LANES`` is a parameter of
 ``kuusamo``, 8 as planned. Trial synthesis set it to 6, because the lane
 came out at about twice its estimated size and six lanes bring the placed
-total nearest the planned 206,000 cells. The sections below derive the plan
-at eight lanes and the estimated cell area, and the section Six lanes gives
-the outline that the trial netlist sets.
+total nearest the planned 206,000 cells. The sections before Six lanes derive
+the plan at eight lanes and the estimated cell area. The section Six lanes
+derives the outline that the trial netlist sets, and holds the clock and
+drop budgets against what run R22 measured on the built design.
 
 Everything seen at the ports and registers, with exact bit positions, is in
 Kuusamo-CE interface. The lane's internal design is in Kuusamo-CE lane, and
 the model-checked protocols are in Kuusamo-CE protocol models.
 
-No layout or timing run has produced a figure in this document yet. Every
-number below is planned or derived, and those that rest on the SRAMs'
-abstract views or typical-only timing are marked as estimates.
+Up to the section Six lanes every number is planned or derived, except
+where a run is named, and those that rest on the SRAMs' abstract views or
+typical-only timing are marked as estimates.
 
 Block format and operations
 ---------------------------
@@ -319,8 +320,11 @@ where the ring arrives.
 Top pins
 ~~~~~~~~
 
-``clk`` is an M7 pin at the middle of the north edge (x = 248.96). Every
-other top pin is on the west edge, centred on the spine.
+``clk`` is an M7 pin at the middle of the north edge (x = 248.96 at eight
+lanes, and 314.512 on the six-lane die of run R22). Every other top pin is
+on the west edge, centred on the spine. At six lanes the scan ports are
+``scan_in[28:0]`` and ``scan_out[28:0]``, 60 pins, and the west edge holds
+1,470 (run R22).
 
 ========================== ======= =======================================================
 interface                  pins    ports
@@ -768,34 +772,131 @@ and the hops 2 to 3 and 5 to 0 cross the spine. The root stands above the
 middle column, and each row branch of the H-tree splits three ways, to the
 two outer lane buffers and to the middle lane's buffer beside the root. The
 middle branch is padded with wire and buffer delay to match the other two,
-and the tap spread of 25 ps holds as before. The lane budgets do not change,
-and there are 29 scan ports each way.
+so that the tap spread of 25 ps can hold as before. The lane budgets do not
+change, and there are 29 scan ports each way.
+
+On the 79.92 um spine global routing left no overflow (runs R13 and R14),
+and run R14's detailed routing ended with no violation. Run R16, the lane
+rebuilt from a clean checkout (runs, Fourth pass), placed the same lane as
+R11: its router's passes, wire length and ECO equal R11's, and so did run
+R19 on a third machine (runs, Sixth pass) and run R22, built by ``make
+signoff`` from a clean checkout (runs, Seventh pass).
+
+Freeze outline
+~~~~~~~~~~~~~~
 
 For the freeze the outline is proposed from the placed lane of run R11
 (runs, Second pass), whose cells and macros take 54.5% of the 20,606 um2
 core, 11,237 um2. At 56% that asks for a core of 20,067 um2, and the
 arithmetic above, with the 79.92 um spine, gives 430 rows by 3,208 sites: a
 lane of 173.232 x 116.1 um with a core of 20,066 um2 (56.0%), a west strip
-of 89.424 um and a die of 624.67 x 312.39 um (1.9997). On the 79.92 um
-spine global routing left no overflow (runs R13 and R14), and run R14's
-detailed routing ended with no violation. Run R16, the lane rebuilt from a
-clean checkout (runs, Fourth pass), placed the same lane: its router's
-passes, wire length and ECO equal R11's, and so did run R19 on a third
-machine (runs, Sixth pass) and run R22, built by ``make signoff`` from a
-clean checkout (runs, Seventh pass). The west edge of that die, 312.39 um,
-holds the 180 um that the top's pins take since run R21.
+of 89.424 um and a die of 624.672 x 312.39 um (1.9997). The west edge of
+that die, 312.39 um, holds the 180 um that the top's pins take since run
+R21.
+
+The specification's limits hold that outline since commit 4fd917d, as
+die-area goals of 20,113 um2 for the lane and 195,142 um2 for the top. The
+flow has not taken it: flow/outline.mk still sets 3,264 sites by 434 rows
+and a strip of 1,568 sites, so R22 built a lane of 20,653.7 um2 and a die
+of 197,849 um2 (628.992 x 314.55 um), 2.7% and 1.4% over the goals.
+
+Bumps
+~~~~~
 
 The bumps keep their 50 um pitch and their offsets from the die's
-lower-left corner, and every pad that fits wholly inside the die is used:
-72 VDD pads (i = 0 to 11, j = 0 to 5) and 55 VSS pads (i = 0 to 10, j = 0
-to 4). Each pad covers two M9 straps of its net, and the drop analysis takes
-eight points on each, 2 um apart, so that VDD has 1,152 feed points and VSS
-880. The sign-off configuration includes them from a generated file,
-written by ``make bumps`` from the die size.
+lower-left corner, and every pad that fits wholly inside the die is used.
+On the 628.992 x 314.55 um die that is 78 VDD pads (i = 0 to 12, j = 0 to 5)
+and 72 VSS pads (i = 0 to 11, j = 0 to 5), and the freeze die of 624.672 x
+312.39 um takes the same. Each pad covers two M9 straps of its net, and the
+drop analysis takes eight points on each, 2 um apart, so that VDD has 1,248
+feed points and VSS 1,152, as R22's sign-off used them. The sign-off
+configuration includes them from a generated file, written by ``make
+bumps`` from the die size.
 
-The mismatched goal does not hold at six lanes. The lane bound becomes
-520 / 6 = 86.7 cycles a tile, above the goal of 72, and the requirements
-let this throughput scale with the lane count.
+Lane pins at six lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 176.256 um spine edge of the lane has 4,896 M3 tracks and 3,672 M5
+tracks. With a pin on every third track that is 2,856 places, of which the
+1,599 pins take 56%, and with a pin on every other track 4,284 places, 37%.
+
+Clock at six lanes
+~~~~~~~~~~~~~~~~~~
+
+The clock pin stands at the middle of the north edge, x = 314.496 um (R22
+put it on the M7 track at 314.512 um), and the root above the middle column, at the centre of the lane array, x =
+(84.672 + 628.992) / 2 = 356.832 um. The west strip moves the array 42.3 um
+east of the die's centre line, so the trunk runs 157 um south from the pin
+and then 42.3 um east. R22 placed the root at (356.823, 157.41) um.
+
+=============================================== ============ ==================================
+clock budget (SS)                               plan (ps)    R22 (ps)
+=============================================== ============ ==================================
+tap arrival spread                              25           34.8 (28.5 at FF)
+H-tree insertion, pin to tap                    200          286.8 to 358.5
+lane insertion, tap to register                 300          248.7, mean of the lane alone
+total insertion                                 595 at most  679.2 (415.9 at FF)
+skew over all registers, flat                   100          156.4 (94.6 at FF)
+=============================================== ============ ==================================
+
+The R22 figures are from the own checks tap_spread and flat_timing and from
+the lane's sign-off. The H-tree takes up to 158.5 ps more than planned and the
+lane about 51 ps less, which leaves the total 84 ps over its 595 ps at SS.
+The latest registers are the top's own (597.8 to 679.2 ps, against 522.9
+to 642.6 ps in the lanes), and the spread at the taps exceeds the 25 ps that
+the lane port budgets' 40 ps offset assumes.
+
+Power and drop at six lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R22's sign-off measured the power on the workload run at TT, with each lane
+at the power of its own run.
+
+==================== =================== =================== ==================
+item                 plan, eight lanes   R22, six lanes      R22 density
+==================== =================== =================== ==================
+lane                 24 mW               33.11 mW            1.60 W/mm2 on
+                                                             20,653.7 um2
+top's own logic      24 mW               41.56 mW
+die                  216 mW              240.21 mW           1.21 W/mm2 on
+                                                             197,849 um2
+one bump a net       4.35 mW, 6.2 mA     3.04 mW, 4.3 mA     50 x 50 um2 at
+                                                             1.21 W/mm2, 0.7 V
+==================== =================== =================== ==================
+
+The static drop limit of 3% stays shared as 0.5% in the lane and 2.5% in the
+top, 3.5 mV and 17.5 mV at 0.7 V.
+
+=============== =============== ================ ================ ================
+level           limit           VDD (R22)        VSS (R22)        left
+=============== =============== ================ ================ ================
+lane            0.5%, 3.5 mV    0.22%, 1.54 mV   0.27%, 1.88 mV   0.23%
+top             2.5%, 17.5 mV   1.60%, 11.2 mV   2.25%, 15.7 mV   0.25%
+both            3%              1.82%            2.52%            0.48%
+=============== =============== ================ ================ ================
+
+The top's drop is above the plan's estimate of about 1.4% with the pad's
+strap points, although the die's density came out lower than planned. Its
+worst points lie over lanes 1 (VDD) and 3 (VSS), whose density is 1.60
+W/mm2.
+
+Hold buffers at six lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R22's lane holds 4,315 hold buffers, 320.02 um2 or 3.67% of its 8,708.94
+um2 of cells, close to the 4,383 buffers and 319.5 um2 estimated above,
+while its cell area came out 2.3 times the planned 3,840 um2. The top holds
+6,909, 504.83 um2 or 5.95% of its 8,482.10 um2 (the own check hold_buffers).
+
+Mismatched throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+The mismatched goal of 72 cycles a tile does not hold at six lanes, where
+the lane bound becomes 520 / 6 = 86.7 cycles a tile, and the requirements
+let this throughput scale with the lane count. The specification's limit is
+96 cycles a tile at six lanes since commit 4fd917d, 576 cycles a tile for
+each lane at most. R22's workload run measured 100.33, as the lane takes
+about 600 cycles a tile.
 
 Sign-off names
 --------------
@@ -821,7 +922,7 @@ check                   what it holds
 flat_timing             both levels' final netlists and parasitics, flat, at SS and FF in
                         both modes: setup and hold on every lane boundary path and ring hop,
                         total insertion within 595 ps, skew within 100 ps
-tap_spread              arrival spread at the eight lane clock pins within 25 ps, SS and FF
+tap_spread              arrival spread at every lane clock pin within 25 ps, SS and FF
 hold_buffers            hold buffer area under 10% of the cell area at each level
 slvt_share              SLVT cells at most 35% at each level
 scan_shift              a shift simulation through every chain, with each chain's length and
