@@ -82,19 +82,13 @@ set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 puts "constraints read [clock format [clock seconds] -format %T]"
 
-# Check the annotation, which a wrong -path leaves empty
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "annotation report unparsed"
-}
-# Allow a few drivers without wires, such as ties. A lane copy that the SPEF
-# misses leaves tens of thousands.
+# Check the annotation, which a wrong -path leaves empty: every driver with a load has
+# its wires
+source [file join [file dirname [info script]] annotation.tcl]
 set failures 0
-if {$unannotated > 100} {
-  puts "VIOLATION $unannotated drivers without parasitics"
+set unannotated [check_annotation]
+if {$unannotated > 0} {
+  puts "VIOLATION $unannotated drivers with loads but without parasitics"
   incr failures
 }
 
@@ -110,6 +104,31 @@ proc owner {pin} {
 set setup_worst [worst_slack -max]
 set hold_worst [worst_slack -min]
 puts [format "whole design: worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
+
+# Place every missed endpoint: inside a lane, across a lane's boundary, or in the top
+foreach side {max min} {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set misses [dict create]
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    set group "[owner [[[$end path] start_path] pin]] -> [owner [$end pin]]"
+    set slack [expr {[$end slack] * 1e12}]
+    if {![dict exists $misses $group]} {
+      dict set misses $group [list $slack 0 [get_full_name [$end pin]]]
+    }
+    lassign [dict get $misses $group] worst count pin
+    if {$slack < $worst} {
+      set worst $slack
+      set pin [get_full_name [$end pin]]
+    }
+    dict set misses $group [list $worst [incr count] $pin]
+  }
+  dict for {group value} $misses {
+    lassign $value worst count pin
+    puts [format "VIOLATION %-5s %-16s %6d endpoints missed, worst %8.1f ps at %s" $check $group $count $worst $pin]
+    incr failures
+  }
+}
 
 # Every path through a lane's pins, worst path to each endpoint, by start and end owner
 set worst_of {}

@@ -42,13 +42,8 @@ link_design kuusamo
 read_spef $::env(TAP_TOP_SPEF)
 
 # Check the annotation of the clock nets
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "annotation report unparsed"
-}
+source [file join [file dirname [info script]] annotation.tcl]
+set unannotated [check_annotation]
 
 cd $::env(PROJECT_DIR)
 set ::clock_tree_built 1
@@ -79,9 +74,8 @@ set spread [expr {max($spread_late, $spread_early)}]
 puts [format "spread late %.1f ps, early %.1f ps, over %d taps" $spread_late $spread_early [llength $lanes]]
 
 set failures 0
-# Allow a few drivers without wires, such as ties
-if {$unannotated > 100} {
-  puts "VIOLATION $unannotated drivers without parasitics"
+if {$unannotated > 0} {
+  puts "VIOLATION $unannotated drivers with loads but without parasitics"
   incr failures
 }
 if {$spread > $::env(TAP_SPREAD_LIMIT)} {
