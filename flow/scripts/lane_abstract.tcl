@@ -63,6 +63,10 @@ set pin ""
 foreach line $lines {
   lappend out $line
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {[regexp {^\s*(bus|pg_pin|cell)\(} $line]} {
+    set pin ""
+    continue
+  }
   if {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $names $pin]} {
     lappend out "${indent}max_transition : $::env(LANE_INPUT_SLEW);"
     incr limited
