@@ -34,17 +34,18 @@ TAP_SPREAD_LIMIT ?= 25
 	check-cells check-cells-demo-fail check-ring-hops check-ring-hops-demo-fail \
 	check-read-latency check-read-latency-demo-fail check-scan-shift check-scan-shift-demo-fail \
 	check-flat-timing check-flat-timing-demo-fail check-tap-spread check-tap-spread-demo-fail \
-	check-nested-markers check-nested-markers-demo-fail
+	check-nested-markers check-nested-markers-demo-fail check-floorplan check-floorplan-level check-floorplan-demo-fail
 
 # all_passed NAMES: fail unless every named log ends in PASS
 all_passed = for name in $(1); do tail -n 1 $(CHECK_DIR)/$$name.log 2>/dev/null | grep -q '^PASS' || exit 1; done
 
 # Run every check, and fail at the end if any failed
 OWN_CHECKS = check-four-state check-cells check-ring-hops check-read-latency check-scan-shift \
-	check-flat-timing check-tap-spread check-nested-markers
+	check-flat-timing check-tap-spread check-nested-markers check-floorplan
 OWN_LOGS = four_state_reset_kuusamo_lane four_state_reset_kuusamo slvt_share_kuusamo_lane \
 	slvt_share_kuusamo hold_buffers_kuusamo_lane hold_buffers_kuusamo ring_hops read_latency \
-	scan_shift_kuusamo_lane scan_shift_kuusamo flat_timing tap_spread nested_markers
+	scan_shift_kuusamo_lane scan_shift_kuusamo flat_timing tap_spread nested_markers \
+	floorplan_lane_placed floorplan_lane_routed floorplan_top_routed
 
 own-checks:
 	-$(MAKE) --no-print-directory -k $(OWN_CHECKS)
@@ -56,7 +57,7 @@ own-checks:
 
 own-checks-demo-fail: check-four-state-demo-fail check-cells-demo-fail check-ring-hops-demo-fail \
 	check-read-latency-demo-fail check-scan-shift-demo-fail check-flat-timing-demo-fail \
-	check-tap-spread-demo-fail check-nested-markers-demo-fail
+	check-tap-spread-demo-fail check-nested-markers-demo-fail check-floorplan-demo-fail
 
 # Four-state reset, from the RTL of each level
 FOUR_STATE = $(CHECK_ENV) $(PROJECT_DIR)/scripts/four_state_reset.sh
@@ -231,3 +232,22 @@ check-nested-markers-demo-fail:
 	  > $(CHECK_DEMO)/nested_violations.txt
 	$(EXPECT_FAIL) $(CHECK_DEMO)/nested_markers.log 'VIOLATION M4.W.3 at \(300.000, 157.000\)' \
 	  $(call nested_markers,$(CHECK_DEMO)/nested_markers.log,$(CHECK_DEMO)/nested_report.json,$(CHECK_DEMO)/nested_violations.txt)
+
+# Utilization, channels, pins, layers and chains of the placed and the routed lane and of
+# the routed top, by the floorplan check that CI runs after placement
+floorplan = $(RUN_CHECK) $(CHECK_DIR)/floorplan_$(1).log 600 $(MAKE) --no-print-directory \
+	check-floorplan-level CHECK_LEVEL=$(2) CHECK_LEVEL_ODB=$(3) CHECK_LEVEL_CHAINS=$(4)
+
+check-floorplan:
+	-$(call floorplan,lane_placed,kuusamo_lane,3_6_place_repair_timing.odb,$(LANE_CHAINS))
+	-$(call floorplan,lane_routed,kuusamo_lane,6_final.odb,$(LANE_CHAINS))
+	-$(call floorplan,top_routed,kuusamo,6_final.odb,$(TOP_CHAINS))
+
+check-floorplan-level:
+	$(call check_level,$(CHECK_LEVEL),$(CHECK_LEVEL_ODB),$(CHECK_LEVEL_CHAINS))
+
+# The placed lane held to five chains, one more than it has
+check-floorplan-demo-fail:
+	mkdir -p $(CHECK_DEMO)
+	$(EXPECT_FAIL) $(CHECK_DIR)/floorplan_demo.log 'RESULT FAIL floorplan kuusamo_lane' \
+	  $(call floorplan,demo,kuusamo_lane,3_6_place_repair_timing.odb,5)

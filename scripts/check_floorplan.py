@@ -18,6 +18,7 @@ RATIO_TOLERANCE = 0.005
 NON_SCAN_ALLOWED = {"kuusamo": 2, "kuusamo_lane": 0}
 
 results = []
+summary = ""
 
 
 def check(name, passed, detail=""):
@@ -128,6 +129,8 @@ def check_lane(block):
         elif master.getType() not in ("CORE_SPACER",) and not master.getName().startswith("FILLER"):
             cells += area
     utilization = 100 * (cells + macro_area) / core_area
+    global summary
+    summary = f", utilization {utilization:.1f}%"
     check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
           f"{utilization:.1f}% of {core_area:.0f} um2, target {UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
 
@@ -281,6 +284,9 @@ def main():
     check_scan(block, level)
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed", flush=True)
+    verdict = "FAIL" if failed else "PASS"
+    print(f"RESULT {verdict} floorplan {level} {setting('CHECK_ODB')}: {len(results) - failed} passed, "
+          f"{failed} failed{summary}", flush=True)
     sys.exit(1 if failed else 0)
 
 
