@@ -111,6 +111,10 @@ repair_design -verbose
 repair_timing_helper -setup
 repair_timing -hold -hold_margin 0 -verbose
 
+# Repair slew once more, since the timing repairs drive new loads: R22's ECO found 13 slew
+# misses before them, mended them, and sign-off then read 8 on the repairs' repeaters
+repair_design -verbose
+
 # Legalize only the new and resized cells
 set changed {}
 foreach inst [$block getInsts] {

@@ -146,36 +146,58 @@ new_buffer htree_west_branch $strip_x $root_y $west_end_net $west_branch
 set west_gate_branch [new_net htree_west_gates]
 new_buffer htree_west_gates $strip_x $root_y $west_end_net $west_gate_branch
 
-# Build each row: a row buffer in its half of the spine, a side buffer for each column
-# halfway to the farthest column, and a column buffer at the lane's pin x, which drives
-# the tap over the lane. The middle column's side buffer stands out and its wire comes
-# back, so that every branch has the same length of wire.
+# Build each lane's branch: a row buffer beside the root in its half of the spine, a side
+# buffer halfway to the farthest column, and a column buffer at the lane's pin x, which
+# drives the tap over the lane. The middle column's side buffer stands out and its wire
+# comes back, so that every branch has the same length of wire. Each lane has its row
+# buffer of its own, and the branches that share a half of a row run on tracks apart.
+# With one row buffer for three lanes, the lane alone in its half came 11 ps early at SS,
+# and the middle lanes, whose wire ran back beside the row's, 15 and 24 ps late (run R22).
+set apart [expr {8 * [$buffer_master getHeight]}]
 set column_branches {}
 set lane_spans {}
-foreach {row side sign} {north 1 1 south -1 -1} {
+set lane_rows {}
+set lane_columns {}
+foreach {row side} {north 1 south -1} {
   set row_y [expr {$root_y + $side * $quarter}]
-  set row_net [new_net htree_${row}]
-  new_buffer htree_${row} $root_x $row_y $root_net $row_net
   foreach lane $lanes {
     lassign $lane inst pin pin_x pin_y
     if {($pin_y > $root_y) != ($side > 0)} continue
     set offset [expr {$pin_x - $root_x}]
-    set direction [expr {abs($offset) * 2 < [$buffer_master getWidth] ? $sign : ($offset > 0 ? 1 : -1)}]
+    set middle [expr {abs($offset) * 2 < [$buffer_master getWidth]}]
+
+    # The middle column turns east in the north row and west in the south row, beside the
+    # outer column on that side
+    set direction [expr {$middle ? $side : ($offset > 0 ? 1 : -1)}]
+    if {$middle} {
+      set out_y [expr {$row_y - $side * $apart}]
+      set column_y [expr {$row_y - 2 * $side * $apart}]
+    } else {
+      set out_y [expr {$direction == $side ? $row_y + $side * $apart : $row_y}]
+      set column_y $out_y
+    }
     set side_x [expr {round($root_x + $direction * $reach / 2.0)}]
     regexp {\[(\d+)} [$inst getName] -> index
+    set row_net [new_net htree_lane${index}_row]
     set side_net [new_net htree_lane${index}_side]
     set tap_net [new_net htree_lane${index}_tap]
-    new_buffer htree_lane${index}_side $side_x $row_y $row_net $side_net
-    new_buffer htree_lane${index}_column $pin_x $row_y $side_net $tap_net
+    new_buffer htree_lane${index}_row $root_x $out_y $root_net $row_net
+    new_buffer htree_lane${index}_side $side_x $out_y $row_net $side_net
+    new_buffer htree_lane${index}_column $pin_x $column_y $side_net $tap_net
     $pin connect $tap_net
 
-    # Branch off the tap for the spine registers that face this lane
+    # Branch off the side net, beside the column buffer, for the spine registers that face
+    # this lane, so that every tap net drives the lane's pin alone. Hung on the taps, the
+    # branches of the middle column loaded them with 90 um of wire to their delay buffers
+    # (run R22).
     set branch_net [new_net htree_lane${index}_spine]
-    new_buffer htree_lane${index}_spine $pin_x [expr {$row_y - $side * 2 * [$buffer_master getHeight]}] \
-      $tap_net $branch_net
+    new_buffer htree_lane${index}_spine $pin_x [expr {$column_y - $side * 2 * [$buffer_master getHeight]}] \
+      $side_net $branch_net
     dict set column_branches [plain [$inst getName]] $branch_net
     set lane_box [$inst getBBox]
     dict set lane_spans [plain [$inst getName]] [list [$lane_box xMin] [$lane_box xMax]]
+    dict set lane_rows [plain [$inst getName]] [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]
+    dict set lane_columns [plain [$inst getName]] $pin_x
   }
 }
 
@@ -262,6 +284,18 @@ foreach iterm $sinks {
   set facing [expr {[dict exists $faces $name] ? [lsort -unique [dict get $faces $name]] : {}}]
   lassign [centre [$inst getBBox]] x y
   set lane [lindex $facing 0]
+
+  # A register that faces both lanes of one column, as the read return's column stages do,
+  # takes the branch of the nearer of the two
+  set column_x {}
+  foreach facing_lane $facing {
+    lappend column_x [expr {[dict exists $lane_columns $facing_lane] ? [dict get $lane_columns $facing_lane] : "none"}]
+  }
+  if {[llength $facing] == 2 && [lindex $column_x 0] ne "none" && [lindex $column_x 0] == [lindex $column_x 1]} {
+    set lane [lindex $facing [expr {abs($y - [dict get $lane_rows [lindex $facing 0]]) \
+      <= abs($y - [dict get $lane_rows [lindex $facing 1]]) ? 0 : 1}]]
+    set facing [list $lane]
+  }
   set gate [string match ICG* [[$inst getMaster] getName]]
   # A register that faces one lane takes that lane's column only if it stands within
   # the lane's width, and is not on a port path
@@ -295,6 +329,16 @@ foreach iterm $sinks {
 }
 dict for {net count} $counts {
   puts "H-tree branch $net: $count sinks"
+}
+
+# Take out the branches of lanes that no spine register faces, which would drive nothing
+dict for {lane net} $column_branches {
+  if {[dict exists $counts [$net getName]]} continue
+  set name [$net getName]
+  odb::dbInst_destroy [$block findInst $name]
+  odb::dbNet_destroy $net
+  dict unset column_branches $lane
+  puts "H-tree branch $name: no sinks, taken out"
 }
 
 # Keep each branch's registers on its buffer, where the repair after the tree finds them

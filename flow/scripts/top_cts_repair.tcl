@@ -290,7 +290,7 @@ global_connect
 # to work with these marks, so they are set only now.
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^htree_(root|north|south|west|west_end|west_\d+|lane\d+_side|lane\d+_tap|.*_delay\d+)$} $name]} {
+  if {[regexp {^htree_(root|west|west_end|west_\d+|lane\d+_row|lane\d+_side|lane\d+_tap|.*_delay\d+)$} $name]} {
     $net setDoNotTouch 1
   }
 }

@@ -38,3 +38,17 @@ top_report_repair "after hold repair"
 repair_timing_helper -setup
 top_route_changes
 top_report_repair "after setup repair"
+
+# Report the lane taps' arrivals on the global routes, late at SS and early at FF, to judge
+# the H-tree's balance before detailed routing
+foreach property {arrival_max_rise arrival_min_rise} {
+  set taps {}
+  foreach pin [get_pins g_lane*/clk] {
+    set arrival [get_property $pin $property]
+    lappend taps $arrival
+    puts [format "Tap %s %s: %.1f ps" [get_full_name $pin] $property $arrival]
+  }
+  puts [format "Taps %s at global route: %.1f to %.1f ps, spread %.1f ps" $property \
+    [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] \
+    [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
+}
