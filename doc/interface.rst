@@ -178,9 +178,22 @@ are 40 bits and 64-byte aligned. Signals that are left out take the
 protocol's defaults (``AxLEN`` 0, ``AxSIZE`` 6, ``AxBURST`` INCR, ``AxID``
 0). The engine never drops ``axi_arvalid``, ``axi_awvalid`` or
 ``axi_wvalid`` before the handshake, and tracks the AW and W handshakes
-apart, so either may complete first. Read data returns in request order,
-since there is one ID. ``axi_bready`` is high except during an engine
-reset and for a few cycles after it, and ``axi_rready`` is low then too,
+apart, so either may complete first.
+
+The AR, AW and W ports are each driven from a two-entry port stage in
+registers. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are the full
+flag of the entry at the stage's output pointer, and the address, data and
+strobes are that entry's contents, so every AXI output comes from a
+register through one two-way multiplexer at most. A handshake moves the
+output pointer, and a transfer can follow it in the next cycle, so each
+port can carry one transfer a cycle. ``axi_arready``, ``axi_awready`` and
+``axi_wready`` reach only a few registers of their stages and never the
+entries, and every other AXI input reaches only registers at the west
+edge, through two gates at most.
+
+Read data returns in request order, since there is one ID. ``axi_bready``
+is high except during an engine reset and for a few cycles after it, and
+``axi_rready`` is low then too,
 because no port accepts a transfer while the logic behind it is in reset.
 Both are high from the cycle in which ``desc_ready`` first rises. ``axi_rready`` is low
 only in a cycle after the lane that owns the next beat took a beat, because
@@ -285,8 +298,8 @@ port                        dir   function
 ``rreq_ready``              in    the top takes the request
 ``rreq_addr[33:0]``         out   address bits 39:6
 ``rret_valid``              in    read data for this lane, at most every other cycle
-``rret_data[511:0]``        in    read data, shared by all lanes
-``rret_error``              in    response was not OKAY
+``rret_data[511:0]``        in    read data, shared by the two lanes of a column
+``rret_error``              in    response was not OKAY, shared like ``rret_data``
 ``wreq_request_meta``       out   one-cycle pulse: one more metadata beat is ready
 ``wreq_request_data``       out   one-cycle pulse: one more payload beat is ready
 ``wreq_grant``              in    one-cycle pulse: send one beat two cycles later
@@ -355,6 +368,25 @@ Because every lane input is registered, ``job_ready`` and ``rreq_valid``
 reach the top a cycle late. The top therefore never offers one lane jobs in
 two consecutive cycles, and never raises ``rreq_ready`` for a lane in the two
 cycles after it took a request from that lane.
+
+Lane ``c`` and lane ``LANES - 1 - c`` form column ``c``, one north and one
+south of the spine. The top drives ``job_data`` of both lanes of a column
+from one job register of that column, and ``job_valid`` of each from a
+register of the column. A job is taken in a cycle in which ``job_valid``
+and ``job_ready`` are both high. ``job_valid`` stays high, with
+``job_data`` unchanged, up to and including that cycle, and is low in the
+next. While ``job_valid`` is low, ``job_data`` may change with a job for the
+other lane of the column.
+
+Read return
+~~~~~~~~~~~
+
+A beat taken on the AXI R port in cycle ``r`` is on the ``rret_*`` pins of
+its lane in cycle ``r + 2``, with ``rret_valid`` high for that lane alone.
+The top drives ``rret_data`` and ``rret_error`` of both lanes of a column
+from one register of that column, which loads only for a beat of one of the
+two lanes and holds its value otherwise. A lane therefore reads them only
+while its own ``rret_valid`` is high.
 
 Write beats and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,18 +54,21 @@ unit                        pipeline
 =========================== ==================================================================
 descriptor queue            two entries behind ``desc_valid`` and ``desc_ready``, completion
                             with the tag on ``desc_done_tag``
-tile-job splitter           one job a cycle onto a job bus along the spine, taken by the
-                            per-lane job register of the addressed lane
-read arbiter                per-lane request registers, round robin, the AR register in the
-                            west strip with one spare entry behind it, so that ``axi_arready``
-                            loads only the port, and a FIFO of 128 lane numbers that steers
-                            each beat from registered R handshakes
-read return                 R register in the west strip, one mid-spine return register, then
-                            every lane's ``rret_*`` pins
+tile-job splitter           one job at a time into its job register, copied in the next cycle
+                            into the job register of the addressed lane's column, which holds
+                            ``job_valid`` until the lane takes the job
+read arbiter                per-lane request registers, round robin, a queue of four requests,
+                            a two-entry AR port stage in the west strip whose full flags and
+                            output pointer alone take ``axi_arready``, and a FIFO of 128 lane
+                            numbers that steers each beat from registered R handshakes
+read return                 R register in the west strip, then one return register a column
+                            behind its own clock gate, driving the ``rret_*`` pins of the
+                            column's two lanes
 write arbiter               per-lane counters of requested beats, metadata first, round robin,
                             3 - c extra registers on the grant to column c
-write bus                   one registered stage per column, merging its north and south lane,
-                            the stages chained west to a skid FIFO and the AW and W registers
+write bus                   one registered stage per column, column 0 included, merging its
+                            north and south lane, the stages chained west to a skid FIFO and
+                            two-entry AW and W port stages
 write responses             B register, FIFO of lane numbers in grant order, per-lane
                             ``wrsp_*`` registers
 AHB-Lite registers          ``hclk`` registers, four-phase handshake to the surface table in
@@ -75,16 +78,60 @@ reset and scan              ``rst_n`` synchronizer, a tree of reset registers (r
                             registers for the lane scan chains
 =========================== ==================================================================
 
-Read data passes the R register, the mid-spine register and the lane's input
-register, and is written into the tile buffer as two rows in the next two
-cycles. It reaches the tile buffer of the farthest lane 5 cycles after the
-west edge.
+Column c holds north lane c and south lane LANES - 1 - c, so that both face
+the spine at the same place along it. Every spine register of the read
+return, the job path and the write bus serves one column.
 
-Every beat on the write bus reaches the port a fixed number of cycles after
-its grant, because the grant to column c waits 3 - c extra cycles and the
-beat then passes c + 1 stages. Beats never meet in one stage or overtake one
-another, so the B responses can return to the lanes in grant order. The skid
-FIFO holds every beat that can be in flight after a grant.
+Read data passes the R register, the return register of its lane's column
+and the lane's input register, and is written into the tile buffer as two
+rows in the next two cycles. A beat taken on the port in cycle r is in the
+R register in r + 1, in its column's register in r + 2 and in the lane's
+input register in r + 3. Its low row is written at the end of r + 3 and its
+high row at the end of r + 4, on the fifth edge after the port, which is the
+specification's limit of 5 cycles. Both rows pass the same three registers,
+so the read return has no mid-spine register: a register stage more on the
+data would write the high row on the sixth edge.
+``make check-read-latency`` counts, on every ``axi_rdata`` bit of the
+routed netlists, the register stages and the write edge of the first row,
+which is 4 cycles for this structure as for run R22's. The high row's extra
+cycle comes from the lane's row sequence and is not in that count.
+
+Each column's return register loads only for a beat of one of its two
+lanes. Its clock gate takes its enable from the beat's lane select, which
+the read arbiter registers in the cycle of the R handshake, so the enable
+comes from a register. An R beat may follow its AR in the very next cycle,
+before the arbiter's FIFO of lane numbers holds its lane, and the select
+then takes the lane from the register that holds the AR handshake.
+
+A job goes from the splitter's job register to its column's job register in
+the next cycle. The column register holds ``job_valid`` of the addressed lane
+until the lane takes the job, and the splitter keeps its own copy of the
+offers in flight, so that it starts the next job from local registers. The
+handshake at the lane's pins is that of Kuusamo-CE interface, section Jobs.
+
+Every beat on the write bus reaches the skid FIFO a fixed number of cycles
+after its grant, because the grant to column c waits 3 - c extra cycles
+(LANES/2 - 1 - c in general) and the beat then passes c + 1 stages, column
+0's included. Beats never meet in one stage or overtake one another, so the
+B responses can return to the lanes in grant order. Because column 0 has a
+registered stage like the others, the clock gates of the FIFO's slots take
+their enable from registers alone.
+
+The write arbiter reserves a slot in the cycle in which it decides a grant,
+and frees it when the beat leaves the FIFO for the AW or W port stage, so no
+beat can overflow the FIFO, however long it is in flight. The depth sets the
+rate instead. The grant register loads in the cycle after the decision, the
+beat is in its slot LANES/2 + 3 cycles after that (two of them in the lane),
+it can leave the slot in that cycle, and the arbiter sees the slot free in
+the next. One grant a cycle therefore needs LANES/2 + 5 slots, 8 at six
+lanes and 9 at eight.
+
+The AR, AW and W ports each have a two-entry port stage. The queue or the
+FIFO writes the entry at the stage's input pointer whenever that entry is
+empty, which registers alone decide, and the port shows the entry at its
+output pointer. A ready input moves only the output pointer and the full
+flags, and the handshake register behind them, never the entries, so the
+late ``axi_arready``, ``axi_awready`` and ``axi_wready`` reach a few flops.
 
 Lane
 ----
@@ -385,9 +432,11 @@ lane's tap-to-register insertion. A path across the lane boundary then
 shares the tree down to that buffer. These column registers and the lane's
 spine-facing registers are balanced to within 10 ps at FF. Three kinds of
 spine register face more than one lane and cannot match every lane's clock:
-the mid-spine return register (all lanes), the write stages (a north and a
-south lane) and the grant registers, which may be shared by a column. Their
-pins are budgeted for clocks that part at the root, like the ring. The west
+the column return and job registers and the write stages, each facing a
+north and a south lane, and the grant registers, which may be shared by a
+column. A column's return and job registers take their clock from one of
+its two lanes' branches, and their pins toward the other lane are budgeted
+for clocks that part at the root, like the ring. The west
 strip's registers take their clock from the root, balanced to the lanes.
 
 =============================================== ==========
@@ -521,8 +570,11 @@ AXI ports                      490 ps outside, 398.89 ps inside, to or from a we
 descriptor                     355 ps outside, 533.89 ps inside
 AHB-Lite and ``hresetn``       900 ps outside of the 2 ns fabric period, 1,100 ps inside
 read data                      5 cycles from the west edge to the farthest tile buffer
-west strip to mid-spine        one cycle over about 250 um, repeated on M4 and M6
-mid-spine to lane pins         one cycle over at most 230 um, within the read-return budget
+west strip to column register  one cycle over at most about 470 um (the east column at six
+                               lanes), repeated on M4 and M6
+column register to lane pins   inside the column, within the read-return and column-input
+                               budgets
+job register to its column     one cycle along the spine
 write stage to write stage     one cycle over 122.48 um
 ring hop                       one cycle, flop to flop, no logic, hold delay in the receiver
 crossings                      set_max_delay -ignore_clock_latency of 888.89 ps with
@@ -554,8 +606,9 @@ mean arrival by an offset:
   from it only below the column buffer, where the tap segment (about 20 ps)
   adds 5% a side, 1 ps each. Its offset is 10 + 1 + 1 = 12 ps.
 * A register whose clock parts from the lane's at the root (the ring hops
-  3 to 4 and 7 to 0, the mid-spine return register, the write stages, the
-  grant registers and the scan retiming registers) can differ by the tap
+  3 to 4 and 7 to 0, the column return and job registers toward one of
+  their two lanes, the write stages, the grant registers and the scan
+  retiming registers) can differ by the tap
   spread of 25 ps plus 5% of about 150 ps of H-tree on each side. Its offset
   is 25 + 7.5 + 7.5 = 40 ps.
 
@@ -585,7 +638,7 @@ group          dir     offset  top max top min and notes                        
 ============== ======= ======= ======= ====================================================== ======= =======
 column in      in      12      198     0                                                      300     15
 column out     out     12      313     0, the arbiters may have logic after the pin           350     -22
-read return    in      40      270     50, a shared hold delay ahead of the broadcast         400     37
+read return    in      40      270     50, a hold delay behind each column return register    400     37
 grant          in      40      170     0                                                      300     -13
 write beat     out     40      235     10, the column stage's merge gate                      300     -40
 ring in        in      40      28      0, the sender's pin time (211.9 ps) replaces the 90    280     -13
@@ -601,6 +654,13 @@ The two ring groups meet in one hop. A sender keeps 888.89 - 27 - 650 =
 min of 0 asks the sender only for its clock-to-output (about 28 ps at FF with
 its own derate and uncertainty), which is what the receiver's input min
 assumes.
+
+The job inputs are in the column-in group, whose offset of 12 ps holds for
+the lane whose branch clocks the column's job register. Toward the other
+lane of the column the offset is 40 ps, and the group's 300 and 15 ps then
+hold with a top max of at most 300 - 40 - 90 = 170 ps and a top min of at
+least 15 - 27 + 40 = 28 ps. That is a path inside the column with about two
+hold buffers on each of that lane's 154 job pins.
 
 The lane keeps the rest of the period. For inputs that is 888.89 - 27 - max
 from the pin to the register (561.9 ps for the column inputs, 461.9 ps for
@@ -666,14 +726,17 @@ to it. The write beats are the largest item, because their column stage
 cannot take both lanes' clocks. The SRAM figure is the upper bound from the
 50 ps that fakeram inputs need, and is an estimate.
 
-In the top the read-return delay ahead of the broadcast takes about four
-buffers on each of 514 bits (150 um2), and the write-bus hops between
-stages, whose clocks part at a half-row or subtree buffer, about one on each
-of 611 bits at three hops (134 um2). Those 284 um2 fit the top's 10% only if
-its cell area reaches 2,840 um2. If it does not, the mid-spine return
-register is clocked 40 ps after the lanes' mean instead, which moves its
-margin onto the path from the west strip, whose 250 um of wire already holds
-it. The lane budget stays as it is.
+In the top the read-return delay behind each column return register takes
+about four buffers on each of its 514 bits (150 um2), and the job inputs of
+the column's lane whose clock parts at the root about two on each of 154
+(22 um2), 172 um2 a column. The write-bus hops between stages, whose clocks
+part at a half-row or subtree buffer, take about one on each of 611 bits a
+hop (45 um2). At eight lanes that comes to 4 x 172 + 3 x 45 = 823 um2,
+which fits the top's 10% if its cell area reaches 8,230 um2, and at six
+lanes to 3 x 172 + 2 x 45 = 606 um2, for 6,060 um2. If the top's share runs
+short, the column return registers are clocked 40 ps after the lanes' mean
+instead, which moves their margin onto the path from the west strip. The
+lane budget stays as it is.
 
 Test and reset
 --------------
