@@ -26,6 +26,7 @@
     "rtl/kuusamo_desc_queue.sv",
     "rtl/kuusamo_event_sync.sv",
     "rtl/kuusamo_pipelined_adder.sv",
+    "rtl/kuusamo_port_stage.sv",
     "rtl/kuusamo_read_arbiter.sv",
     "rtl/kuusamo_read_return.sv",
     "rtl/kuusamo_reset.sv",

@@ -45,12 +45,7 @@ module kuusamo_read_arbiter #(
   logic                   outstanding_open;
   logic                   queue_filled;
   logic                   queue_pop;
-  logic                   spare_valid;
-  logic [LANE_BITS-1:0]   spare_lane;
-  logic [33:0]            spare_address;
-  logic                   spare_clk;
-  logic                   port_free;
-  logic                   port_load;
+  logic                   port_space;
   logic [LANE_BITS-1:0]   port_lane;
   logic [33:0]            port_address;
 
@@ -112,15 +107,15 @@ module kuusamo_read_arbiter #(
     end
   end
 
-  // Queue ahead of the port stage. It hands an entry on whenever the spare
-  // is empty, so it never waits on the port.
+  // Queue ahead of the port stage. It hands an entry on whenever the
+  // stage's next entry is empty, so it never waits on the port.
   always_ff @(posedge clk) begin
     if (queue_open) begin
       queue[queue_write] <= {ready_index, taken_address};
     end
   end
 
-  assign queue_pop = queue_filled && !spare_valid;
+  assign queue_pop = queue_filled && port_space;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,50 +171,19 @@ module kuusamo_read_arbiter #(
     .below      (outstanding_open)
   );
 
-  // Port stage at the west edge: the AR register and one spare entry, so
-  // that the late arready steers only these registers
-  assign port_free = !axi_arvalid || axi_arready;
-  assign port_load = port_free && (spare_valid || queue_pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      axi_arvalid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      if (port_free) begin
-        axi_arvalid <= spare_valid || queue_pop;
-      end
-      if (spare_valid) begin
-        spare_valid <= !port_free;
-      end else begin
-        spare_valid <= queue_pop && !port_free;
-      end
-    end
-  end
-
-  kuusamo_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (queue_pop || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
+  // AR port stage
+  kuusamo_port_stage #(
+    .WIDTH (LANE_BITS + 34)
+  ) u_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (queue_pop),
+    .push_data (queue[queue_read]),
+    .space     (port_space),
+    .valid     (axi_arvalid),
+    .data      ({port_lane, port_address}),
+    .ready     (axi_arready)
   );
-
-  always_ff @(posedge spare_clk) begin
-    {spare_lane, spare_address} <= queue[queue_read];
-  end
-
-  // Load the port register through an enable, not a clock gate. A gate
-  // enabled by the late arready would be clocked ahead of the registers
-  // behind it, by the insertion of its own subtree.
-  always_ff @(posedge clk) begin
-    if (port_load || !rst_n) begin
-      if (spare_valid) begin
-        {port_lane, port_address} <= {spare_lane, spare_address};
-      end else begin
-        {port_lane, port_address} <= queue[queue_read];
-      end
-    end
-  end
 
   assign axi_araddr = {port_address, 6'd0};
   assign address_done = axi_arvalid && axi_arready;

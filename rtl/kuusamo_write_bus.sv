@@ -44,13 +44,9 @@ module kuusamo_write_bus #(
   logic [575:0]                    data_head;
   logic                            address_filled;
   logic                            data_filled;
-  logic                            address_free;
+  logic                            address_space;
+  logic                            data_space;
   logic [33:0]                     port_address;
-  logic [1:0]                      port_full;
-  logic                            port_in;
-  logic                            port_out;
-  logic [1:0][575:0]               port_beat;
-  logic                            data_taken;
 
   // Columns from west to east. Column c holds north lane c and south lane
   // LANES-1-c, and its grant passes COLUMNS-1-c extra registers so that
@@ -160,11 +156,10 @@ module kuusamo_write_bus #(
     end
   end
 
-  // AW and W leave the FIFO apart. A beat leaves for the W port stage
-  // whenever the stage's next entry is empty, which registers alone decide.
-  assign address_free = !axi_awvalid || axi_awready;
-  assign address_pop = address_free && address_filled;
-  assign data_pop = data_filled && !port_full[port_in];
+  // AW and W leave the FIFO apart. Each leaves for its port stage whenever
+  // the stage's next entry is empty, which registers alone decide.
+  assign address_pop = address_filled && address_space;
+  assign data_pop = data_filled && data_space;
 
   kuusamo_step_counter #(
     .WIDTH (SKID_BITS),
@@ -197,7 +192,6 @@ module kuusamo_write_bus #(
       write_select <= SKID_DEPTH'(1);
       address_select <= SKID_DEPTH'(1);
       data_select <= SKID_DEPTH'(1);
-      axi_awvalid <= 1'b0;
     end else begin
       if (stage_valid[0]) begin
         write_select <= {write_select[SKID_DEPTH-2:0], write_select[SKID_DEPTH-1]};
@@ -208,58 +202,36 @@ module kuusamo_write_bus #(
       if (data_pop) begin
         data_select <= {data_select[SKID_DEPTH-2:0], data_select[SKID_DEPTH-1]};
       end
-      if (address_free) begin
-        axi_awvalid <= address_filled;
-      end
     end
   end
 
-  // AW port register, loaded through an enable. A gate enabled by the late
-  // awready would be clocked ahead of the registers behind it, by the
-  // insertion of its own subtree.
-  always_ff @(posedge clk) begin
-    if (address_pop || !rst_n) begin
-      port_address <= address_head;
-    end
-  end
-
-  // W port stage: two entries, filled in turn from the FIFO and put on the
-  // port in turn. A single W register loaded on the late wready took that
-  // input to all 576 of its bits, and missed setup at the slow corner. Here
-  // wready steers only the entries' full flags and the output pointer.
-  assign axi_wvalid = port_full[port_out];
-  assign {axi_wstrb, axi_wdata} = port_beat[port_out];
-  assign data_taken = axi_wvalid && axi_wready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_full <= '0;
-      port_in <= 1'b0;
-      port_out <= 1'b0;
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        port_full[e] <= (data_pop && port_in == 1'(e))
-                     || (port_full[e] && !(data_taken && port_out == 1'(e)));
-      end
-      if (data_pop) begin
-        port_in <= !port_in;
-      end
-      if (data_taken) begin
-        port_out <= !port_out;
-      end
-    end
-  end
-
-  // The entries load through enables, as the AW register does, so that
-  // both stay on the root's branch with the port's other registers
-  for (genvar e = 0; e < 2; e++) begin : g_port
-    always_ff @(posedge clk) begin
-      if ((data_pop && port_in == 1'(e)) || !rst_n) begin
-        port_beat[e] <= data_head;
-      end
-    end
-  end
+  // AW and W port stages
+  kuusamo_port_stage #(
+    .WIDTH (34)
+  ) u_address_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (address_pop),
+    .push_data (address_head),
+    .space     (address_space),
+    .valid     (axi_awvalid),
+    .data      (port_address),
+    .ready     (axi_awready)
+  );
 
   assign axi_awaddr = {port_address, 6'd0};
+
+  kuusamo_port_stage #(
+    .WIDTH (576)
+  ) u_data_port (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (data_pop),
+    .push_data (data_head),
+    .space     (data_space),
+    .valid     (axi_wvalid),
+    .data      ({axi_wstrb, axi_wdata}),
+    .ready     (axi_wready)
+  );
 
 endmodule
