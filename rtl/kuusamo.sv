@@ -45,10 +45,11 @@ module kuusamo #(
   output logic [4*LANES+4:0] scan_out
 );
 
-  // Size the skid FIFO for its credit loop. A beat reaches its slot
-  // LANES/2 + 2 cycles after the grant register, two of them in the lane,
-  // and the slot counts as free two cycles after that.
-  localparam int SKID_DEPTH = LANES / 2 + 4;
+  // Size the skid FIFO for one grant a cycle. A beat reaches its slot
+  // LANES/2 + 3 cycles after the grant register, two of them in the lane,
+  // and the arbiter, which reserves the slot a cycle before the grant
+  // register, sees it free a cycle after the beat leaves.
+  localparam int SKID_DEPTH = LANES / 2 + 5;
   localparam int FINISHED_BITS = $clog2(LANES + 1);
 
   localparam int UNITS = 9;

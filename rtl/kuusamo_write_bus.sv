@@ -51,8 +51,8 @@ module kuusamo_write_bus #(
   // Columns from west to east. Column c holds north lane c and south lane
   // LANES-1-c, and its grant passes COLUMNS-1-c extra registers so that
   // every beat reaches the skid FIFO the same number of cycles after its
-  // grant. Columns 1 and up merge into spine registers. Column 0 merges
-  // straight into the skid FIFO, whose slots serve as its stage.
+  // grant. Every column merges into a spine register, column 0 too, so that
+  // the slot gates below take their enables from registers.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     localparam int NORTH = c;
     localparam int SOUTH = LANES - 1 - c;
@@ -101,28 +101,23 @@ module kuusamo_write_bus #(
                        | ({BEAT{wreq_valid[SOUTH]}} & south_beat)
                        | ({BEAT{east_valid}} & east_beat);
 
-    if (c == 0) begin : g_west_end
-      assign stage_valid[c] = merged_valid;
-      assign stage_beat[c] = merged_beat;
-    end else begin : g_stage
-      logic            held_valid;
-      logic [BEAT-1:0] held_beat;
+    logic            held_valid;
+    logic [BEAT-1:0] held_beat;
 
-      always_ff @(posedge clk) begin
-        held_beat <= merged_beat;
-      end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          held_valid <= 1'b0;
-        end else begin
-          held_valid <= merged_valid;
-        end
-      end
-
-      assign stage_valid[c] = held_valid;
-      assign stage_beat[c] = held_beat;
+    always_ff @(posedge clk) begin
+      held_beat <= merged_beat;
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= merged_valid;
+      end
+    end
+
+    assign stage_valid[c] = held_valid;
+    assign stage_beat[c] = held_beat;
   end
 
   // Skid FIFO, each slot behind its own gate
