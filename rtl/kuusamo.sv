@@ -92,10 +92,9 @@ module kuusamo #(
   // Read and write paths
   logic [LANES-1:0] rreq_ready;
   logic [LANES-1:0] beat_lane;
-  logic             beat_valid;
   logic [LANES-1:0] rret_valid;
-  logic [511:0]     rret_data;
-  logic             rret_error;
+  logic [LANES-1:0][511:0] rret_data;
+  logic [LANES-1:0] rret_error;
   logic [LANES-1:0] grant;
   logic             grant_meta;
   logic [LANES-1:0] wreq_grant;
@@ -263,8 +262,7 @@ module kuusamo #(
     .axi_arready (axi_arready),
     .axi_rvalid  (axi_rvalid),
     .axi_rready  (axi_rready),
-    .beat_lane   (beat_lane),
-    .beat_valid  (beat_valid)
+    .beat_lane   (beat_lane)
   );
 
   kuusamo_read_return #(
@@ -276,7 +274,6 @@ module kuusamo #(
     .axi_rdata  (axi_rdata),
     .axi_rresp  (axi_rresp),
     .beat_lane  (beat_lane),
-    .beat_valid (beat_valid),
     .rret_valid (rret_valid),
     .rret_data  (rret_data),
     .rret_error (rret_error)
@@ -342,8 +339,8 @@ module kuusamo #(
       .rreq_ready        (rreq_ready[i]),
       .rreq_addr         (rreq_addr[i]),
       .rret_valid        (rret_valid[i]),
-      .rret_data         (rret_data),
-      .rret_error        (rret_error),
+      .rret_data         (rret_data[i]),
+      .rret_error        (rret_error[i]),
       .wreq_request_meta (wreq_request_meta[i]),
       .wreq_request_data (wreq_request_data[i]),
       .wreq_grant        (wreq_grant[i]),

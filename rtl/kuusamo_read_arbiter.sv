@@ -14,8 +14,7 @@ module kuusamo_read_arbiter #(
   input  logic                   axi_arready,
   input  logic                   axi_rvalid,
   output logic                   axi_rready,
-  output logic [LANES-1:0]       beat_lane,
-  output logic                   beat_valid
+  output logic [LANES-1:0]       beat_lane
 );
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -59,7 +58,9 @@ module kuusamo_read_arbiter #(
   logic [LANE_BITS-1:0]   third;
   logic                   several;
   logic                   plenty;
+  logic                   filled;
   logic                   same_lane_next;
+  logic [LANE_BITS-1:0]   taken_lane;
 
   // Skip a lane for two cycles after its request was taken, because its
   // registered ready input leaves rreq_valid stale for one cycle
@@ -221,17 +222,32 @@ module kuusamo_read_arbiter #(
     .third     (third),
     .several   (several),
     .plenty    (plenty),
+    .filled    (filled),
     .space     ()
   );
 
-  // The FIFO pops a beat one cycle late, so its head is still the lane of
-  // the held beat while one is held
+  // Select the lane of a beat in the cycle of its handshake, so that the
+  // read return's column gates take their enables from registers. The FIFO
+  // pops a beat one cycle late, so while one is held the next is second. A
+  // beat may follow its AR in the next cycle, before the FIFO holds its lane.
   always_comb begin
-    beat_lane = '0;
-    beat_lane[head] = beat_held;
+    if (beat_held) begin
+      taken_lane = second;
+    end else if (filled) begin
+      taken_lane = head;
+    end else begin
+      taken_lane = done_lane;
+    end
   end
 
-  assign beat_valid = beat_held;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_lane <= '0;
+    end else begin
+      beat_lane <= '0;
+      beat_lane[taken_lane] <= beat_taken;
+    end
+  end
 
   // Hold rready low for one cycle when the next beat goes to the lane that
   // takes this one. A read not yet in the FIFO counts as the same lane,

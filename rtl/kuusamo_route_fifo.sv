@@ -14,6 +14,7 @@ module kuusamo_route_fifo #(
   output logic [WIDTH-1:0] third,
   output logic             several,
   output logic             plenty,
+  output logic             filled,
   output logic             space
 );
 
@@ -81,6 +82,7 @@ module kuusamo_route_fifo #(
   assign third = slots_double ? held_lane : (consumed ? slot[3] : slot[2]);
   assign several = !slots_empty && (!slots_single || pushed);
   assign plenty = !slots_empty && !slots_single && (!slots_double || pushed);
+  assign filled = !slots_empty || pushed;
 
   // Room for one more push than the one that may be arriving
   always_comb begin

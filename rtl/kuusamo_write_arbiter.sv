@@ -162,6 +162,7 @@ module kuusamo_write_arbiter #(
     .third     (),
     .several   (),
     .plenty    (),
+    .filled    (),
     .space     (response_open)
   );
 
