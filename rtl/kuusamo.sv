@@ -68,7 +68,7 @@ module kuusamo #(
   logic [2:0]   destination_index;
   logic [79:0]  source_surface;
   logic [79:0]  destination_surface;
-  logic [152:0] job_data;
+  logic [LANES-1:0][152:0] job_data;
   logic [LANES-1:0] job_valid;
   logic [FINISHED_BITS-1:0] jobs_finished;
   logic         refused_event;
@@ -334,7 +334,7 @@ module kuusamo #(
       .rst_n             (lane_rst_n[i]),
       .job_valid         (job_valid[i]),
       .job_ready         (job_ready[i]),
-      .job_data          (job_data),
+      .job_data          (job_data[i]),
       .rreq_valid        (rreq_valid[i]),
       .rreq_ready        (rreq_ready[i]),
       .rreq_addr         (rreq_addr[i]),

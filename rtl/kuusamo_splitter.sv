@@ -15,7 +15,7 @@ module kuusamo_splitter #(
   input  logic [79:0]                    source_surface,
   input  logic [79:0]                    destination_surface,
   output logic [LANES-1:0]               job_valid,
-  output logic [152:0]                   job_data,
+  output logic [LANES-1:0][152:0]        job_data,
   input  logic [LANES-1:0]               job_ready,
   input  logic [$clog2(LANES+1)-1:0]     jobs_finished,
   output logic                           desc_done,
@@ -24,6 +24,7 @@ module kuusamo_splitter #(
 );
 
   localparam int LANE_BITS = $clog2(LANES);
+  localparam int COLUMNS = LANES / 2;
   localparam int OUTSTANDING_BITS = 8;
   localparam int MAX_RUN = 256;
   localparam int SETTLE_CYCLES = 4;
@@ -114,6 +115,9 @@ module kuusamo_splitter #(
   logic [15:0] rows_left;
   logic        job_clk;
   logic        job_load;
+  logic [152:0] issued_job;
+  logic [LANES-1:0] job_offer;
+  logic [LANES-1:0] job_open;
   logic [LANE_BITS-1:0] lane_next;
   logic [OUTSTANDING_BITS-1:0] outstanding;
   logic        pause_sync;
@@ -313,7 +317,7 @@ module kuusamo_splitter #(
   assign run_trial = run_found | (8'd128 >> step_count[2:0]);
 
   // Sequence the descriptor
-  assign job_load = (state == ISSUE) && (job_valid == '0);
+  assign job_load = (state == ISSUE) && (job_open == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,7 +378,7 @@ module kuusamo_splitter #(
           end
         end
         DRAIN: begin
-          if ((outstanding == '0) && (job_valid == '0)) begin
+          if ((outstanding == '0) && (job_open == '0)) begin
             state <= FINISH;
           end
         end
@@ -490,7 +494,7 @@ module kuusamo_splitter #(
     end
   end
 
-  // Job register, shared by all lanes
+  // Job register, copied into the column registers below
   kuusamo_clock_gate u_job_gate (
     .clk         (clk),
     .enable      (job_load || !rst_n),
@@ -499,37 +503,77 @@ module kuusamo_splitter #(
   );
 
   always_ff @(posedge job_clk) begin
-    job_data[0] <= matched;
-    job_data[1] <= source_compressed;
-    job_data[2] <= source_quad;
-    job_data[3] <= destination_compressed;
-    job_data[4] <= destination_quad;
-    job_data[7:5] <= offset;
-    job_data[8] <= lead && !first_job;
-    job_data[9] <= lead && !last_job;
-    job_data[10] <= !(lead && first_job);
-    job_data[11] <= source_zero;
-    job_data[20:12] <= count;
-    job_data[48:21] <= sum_source_tile;
-    job_data[76:49] <= sum_destination_tile;
-    job_data[114:77] <= sum_source_entry;
-    job_data[152:115] <= sum_destination_entry;
+    issued_job[0] <= matched;
+    issued_job[1] <= source_compressed;
+    issued_job[2] <= source_quad;
+    issued_job[3] <= destination_compressed;
+    issued_job[4] <= destination_quad;
+    issued_job[7:5] <= offset;
+    issued_job[8] <= lead && !first_job;
+    issued_job[9] <= lead && !last_job;
+    issued_job[10] <= !(lead && first_job);
+    issued_job[11] <= source_zero;
+    issued_job[20:12] <= count;
+    issued_job[48:21] <= sum_source_tile;
+    issued_job[76:49] <= sum_destination_tile;
+    issued_job[114:77] <= sum_source_entry;
+    issued_job[152:115] <= sum_destination_entry;
   end
 
-  // Offer the job to the next lane in ring order
+  // Offer the job to the next lane in ring order. The offer reaches the
+  // lane's column register a cycle later, and a local copy of the offers in
+  // flight decides the next job, so that the job gate's enable comes from
+  // registers here and not from the columns along the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      job_valid <= '0;
+      job_offer <= '0;
+      job_open <= '0;
       lane_next <= '0;
       outstanding <= '0;
     end else begin
-      job_valid <= job_valid & ~job_ready;
+      job_offer <= '0;
+      job_open <= job_open & ~(job_valid & job_ready);
       if (job_load) begin
-        job_valid <= LANES'(1) << lane_next;
+        job_offer <= LANES'(1) << lane_next;
+        job_open <= LANES'(1) << lane_next;
         lane_next <= (lane_next == LANE_BITS'(LANES - 1)) ? '0 : lane_next + 1'b1;
       end
       outstanding <= outstanding + OUTSTANDING_BITS'(job_load) - OUTSTANDING_BITS'(jobs_finished);
     end
+  end
+
+  // One job register a column. Column c holds north lane c and south lane
+  // LANES-1-c, and each lane's valid stays high until the lane takes the job.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    localparam int NORTH = c;
+    localparam int SOUTH = LANES - 1 - c;
+
+    logic         column_clk;
+    logic [152:0] column_job;
+
+    kuusamo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (job_offer[NORTH] || job_offer[SOUTH] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      column_job <= issued_job;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        job_valid[NORTH] <= 1'b0;
+        job_valid[SOUTH] <= 1'b0;
+      end else begin
+        job_valid[NORTH] <= job_offer[NORTH] || (job_valid[NORTH] && !job_ready[NORTH]);
+        job_valid[SOUTH] <= job_offer[SOUTH] || (job_valid[SOUTH] && !job_ready[SOUTH]);
+      end
+    end
+
+    assign job_data[NORTH] = column_job;
+    assign job_data[SOUTH] = column_job;
   end
 
   // Complete the descriptor
