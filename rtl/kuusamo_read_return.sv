@@ -34,8 +34,8 @@ module kuusamo_read_return #(
     localparam int SOUTH = LANES - 1 - c;
 
     logic         column_clk;
-    logic [511:0] column_data;
-    logic         column_error;
+    logic [511:0] column_data_n;
+    logic         column_error_n;
     logic [1:0]   column_valid;
 
     kuusamo_clock_gate u_gate (
@@ -45,9 +45,12 @@ module kuusamo_read_return #(
       .gated_clk   (column_clk)
     );
 
+    // Store the beat inverted. The kit's flops have an inverted output
+    // alone, so the inversions then cancel and no inverter stands on the
+    // edge register's outputs or between this register and the lane pins.
     always_ff @(posedge column_clk) begin
-      column_data <= edge_data;
-      column_error <= edge_error;
+      column_data_n <= ~edge_data;
+      column_error_n <= ~edge_error;
     end
 
     always_ff @(posedge clk) begin
@@ -60,10 +63,10 @@ module kuusamo_read_return #(
 
     assign rret_valid[NORTH] = column_valid[0];
     assign rret_valid[SOUTH] = column_valid[1];
-    assign rret_data[NORTH] = column_data;
-    assign rret_data[SOUTH] = column_data;
-    assign rret_error[NORTH] = column_error;
-    assign rret_error[SOUTH] = column_error;
+    assign rret_data[NORTH] = ~column_data_n;
+    assign rret_data[SOUTH] = ~column_data_n;
+    assign rret_error[NORTH] = ~column_error_n;
+    assign rret_error[SOUTH] = ~column_error_n;
   end
 
 endmodule

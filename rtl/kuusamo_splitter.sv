@@ -549,7 +549,8 @@ module kuusamo_splitter #(
     localparam int SOUTH = LANES - 1 - c;
 
     logic         column_clk;
-    logic [152:0] column_job;
+    logic [152:0] column_job_n;
+    logic [1:0]   column_valid;
 
     kuusamo_clock_gate u_gate (
       .clk         (clk),
@@ -558,22 +559,25 @@ module kuusamo_splitter #(
       .gated_clk   (column_clk)
     );
 
+    // Store the job inverted, as the read return does its beats, so that no
+    // inverter stands on either side of the register
     always_ff @(posedge column_clk) begin
-      column_job <= issued_job;
+      column_job_n <= ~issued_job;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        job_valid[NORTH] <= 1'b0;
-        job_valid[SOUTH] <= 1'b0;
+        column_valid <= '0;
       end else begin
-        job_valid[NORTH] <= job_offer[NORTH] || (job_valid[NORTH] && !job_ready[NORTH]);
-        job_valid[SOUTH] <= job_offer[SOUTH] || (job_valid[SOUTH] && !job_ready[SOUTH]);
+        column_valid[0] <= job_offer[NORTH] || (column_valid[0] && !job_ready[NORTH]);
+        column_valid[1] <= job_offer[SOUTH] || (column_valid[1] && !job_ready[SOUTH]);
       end
     end
 
-    assign job_data[NORTH] = column_job;
-    assign job_data[SOUTH] = column_job;
+    assign job_valid[NORTH] = column_valid[0];
+    assign job_valid[SOUTH] = column_valid[1];
+    assign job_data[NORTH] = ~column_job_n;
+    assign job_data[SOUTH] = ~column_job_n;
   end
 
   // Complete the descriptor
