@@ -4,7 +4,9 @@ Kuusamo-CE design review
 Before design work the plan was reviewed by reviewers who had no part in it,
 working from the requirements and the plan alone. They worked concrete cases
 through it and reported each fault with its failing case. A second review of
-the changed specification found five more (rows 19 to 23). Every finding
+the changed specification found five more (rows 19 to 23), and a third, of
+the port stages and column registers that answer run R22's setup misses,
+seven more (rows 24 to 30). Every finding
 stands below with its fix and the bench run or check that covers it. Section
 references are to Kuusamo-CE interface and Kuusamo-CE plan.
 
@@ -192,3 +194,70 @@ references are to Kuusamo-CE interface and Kuusamo-CE plan.
      - ``rret_*`` and the write-beat pins are budgeted for clocks that part
        at the root, like the ring (plan, Lane port budgets).
      - flat_timing at FF
+   * - 24
+     - With AW running ahead of W, the skid FIFO could count a slot free once
+       its address had left, and a later beat would overwrite the data still
+       waiting for ``axi_wready``.
+     - serious
+     - The FIFO has an address and a data read pointer, the arbiter a
+       reservation count for each part, and a grant waits until both counts
+       are below the depth (plan, Top level).
+     - stress, whose AW and W stalls are drawn apart
+   * - 25
+     - A gated ``rret_valid`` would stay high until the column's next beat,
+       so a lane took one beat again for many cycles, and it would be unknown
+       after reset.
+     - minor
+     - Each lane's ``rret_valid`` is an ungated flop with a reset in its
+       column, loaded in every cycle from the registered lane select. Only
+       ``rret_data`` and ``rret_error`` are behind the gate.
+     - basic, four_state_reset
+   * - 26
+     - For an R beat in the cycle after its AR, which takes its lane from the
+       AR handshake register, the lane later pushed into the FIFO could stay
+       at its head and steer every later beat to the wrong lane.
+     - minor
+     - Every AR's lane is pushed from the handshake register, and the beat
+       pops it in the next cycle like any other, so the two cancel. An
+       entry pushed in cycle t can be the head in t + 1 (plan, Top level).
+     - none yet: the testbench's memory answers every read 100 cycles after
+       its request
+   * - 27
+     - Up to seven taken requests stand between ``rreq_ready`` and the FIFO
+       of 128 lane numbers, so 135 reads could be outstanding.
+     - minor
+     - Reads are counted from the decision to take them to the R handshake,
+       and none is taken while 128 are counted. The interface states the
+       bound of 128 reads and 128 writes outstanding.
+     - stress; its runs keep at most 100 reads in flight, so the bound is
+       not reached
+   * - 28
+     - ``job_ready`` of the lane whose clock parts from the column job
+       register's at the root had no budget, and could miss hold at FF by up
+       to 28 ps. "Column register" named both these shared registers and a
+       lane's own spine registers.
+     - minor
+     - Its top max is 285 ps and its top min 28 ps (plan, Lane port budgets),
+       and a lane's own spine registers are named as registers on its column
+       buffer.
+     - flat_timing at FF
+   * - 29
+     - The hold-buffer estimate left out the hop from column 0's new write
+       stage into the skid FIFO and column 0's short legs from the R register
+       and the job register, and it was compared with a condition, not with a
+       measured cell area.
+     - minor
+     - Counted: 703 um2 at six lanes. Against run R22's cells that comes to
+       9.8% of the limit's 10%, so the return registers of columns 1 and up
+       are clocked 40 ps after the lanes' mean arrival (plan, Hold buffers).
+     - hold_buffers, flat_timing at FF
+   * - 30
+     - Clocking the column return registers 40 ps late was not worked through
+       for the new structure: the leg to the lane pins loses 40 ps of its
+       budget, and column 0's leg from the R register is too short to take
+       40 ps more hold.
+     - minor
+     - The leg to the pins keeps a top max of 230 ps, and the late clock is
+       taken only for columns 1 and up, whose legs from the R register run
+       180 um and more.
+     - flat_timing at SS and FF

@@ -191,13 +191,15 @@ port can carry one transfer a cycle. ``axi_arready``, ``axi_awready`` and
 entries, and every other AXI input reaches only registers at the west
 edge, through two gates at most.
 
-Read data returns in request order, since there is one ID. ``axi_bready``
-is high except during an engine reset and for a few cycles after it, and
-``axi_rready`` is low then too,
-because no port accepts a transfer while the logic behind it is in reset.
-Both are high from the cycle in which ``desc_ready`` first rises. ``axi_rready`` is low
-only in a cycle after the lane that owns the next beat took a beat, because
-a lane can take a beat every other cycle.
+The engine keeps at most 128 reads outstanding (AR handshake done, R beat
+not yet taken) and at most 128 writes (AW or W handshake done, B response
+not yet taken). Read data returns in request order, since there is one ID.
+``axi_bready`` is high except during an engine reset and for a few cycles
+after it, and ``axi_rready`` is low then too, because no port accepts a
+transfer while the logic behind it is in reset. Both are high from the cycle
+in which ``desc_ready`` first rises. ``axi_rready`` is low only in a cycle
+after the lane that owns the next beat took a beat, because a lane can take
+a beat every other cycle.
 
 Registers
 ---------

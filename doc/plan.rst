@@ -59,16 +59,19 @@ tile-job splitter           one job at a time into its job register, copied in t
                             ``job_valid`` until the lane takes the job
 read arbiter                per-lane request registers, round robin, a queue of four requests,
                             a two-entry AR port stage in the west strip whose full flags and
-                            output pointer alone take ``axi_arready``, and a FIFO of 128 lane
-                            numbers that steers each beat from registered R handshakes
-read return                 R register in the west strip, then one return register a column
-                            behind its own clock gate, driving the ``rret_*`` pins of the
-                            column's two lanes
+                            output pointer alone take ``axi_arready``, at most 128 reads
+                            counted from their take, and a FIFO of 128 lane numbers that
+                            steers each beat from registered R handshakes
+read return                 R register in the west strip, then a column return register for
+                            ``rret_data`` and ``rret_error`` behind the column's own clock
+                            gate, and an ungated ``rret_valid`` flop for each of the column's
+                            two lanes
 write arbiter               per-lane counters of requested beats, metadata first, round robin,
                             3 - c extra registers on the grant to column c
 write bus                   one registered stage per column, column 0 included, merging its
-                            north and south lane, the stages chained west to a skid FIFO and
-                            two-entry AW and W port stages
+                            north and south lane, the stages chained west to a skid FIFO with
+                            an address and a data read pointer, and two-entry AW and W port
+                            stages
 write responses             B register, FIFO of lane numbers in grant order, per-lane
                             ``wrsp_*`` registers
 AHB-Lite registers          ``hclk`` registers, four-phase handshake to the surface table in
@@ -96,18 +99,36 @@ routed netlists, the register stages and the write edge of the first row,
 which is 4 cycles for this structure as for run R22's. The high row's extra
 cycle comes from the lane's row sequence and is not in that count.
 
-Each column's return register loads only for a beat of one of its two
+Each column return register loads only for a beat of one of its two
 lanes. Its clock gate takes its enable from the beat's lane select, which
 the read arbiter registers in the cycle of the R handshake, so the enable
-comes from a register. An R beat may follow its AR in the very next cycle,
-before the arbiter's FIFO of lane numbers holds its lane, and the select
-then takes the lane from the register that holds the AR handshake.
+comes from a register. The same select loads each lane's ``rret_valid``
+flop in the column, which is reset, is not gated and loads in every
+cycle, so it is high for one cycle a beat. Only ``rret_data`` and
+``rret_error`` are behind the gate.
 
-A job goes from the splitter's job register to its column's job register in
-the next cycle. The column register holds ``job_valid`` of the addressed lane
-until the lane takes the job, and the splitter keeps its own copy of the
-offers in flight, so that it starts the next job from local registers. The
-handshake at the lane's pins is that of Kuusamo-CE interface, section Jobs.
+The arbiter takes a beat's lane from its FIFO of lane numbers. The FIFO
+takes each AR's lane from the register that holds the AR handshake, and an
+entry pushed in cycle t can be the head in t + 1. While a beat is held for
+the FIFO's pop, the next beat's lane is the FIFO's second entry. An R beat
+may follow its AR in the very next cycle, when the FIFO does not hold its
+lane yet, and the select then takes the lane from the handshake register.
+The lane is still pushed from that register, and the beat pops it in the
+next cycle like any other, so the push and the pop cancel and the head
+stays right. The arbiter counts a read from the cycle in which it decides
+to take the request to the R handshake, and takes none while 128 are
+counted. The queue, the port stage and the handshake register are inside
+that count, so the FIFO never holds more than its 128 entries.
+
+A job goes from the splitter's job register to its column job register in
+the next cycle. A valid flop of the column holds ``job_valid`` of the
+addressed lane until the lane takes the job. The splitter keeps its own
+copy of the offers in flight, so that it starts the next job from local
+registers. It sets a lane's copy when it issues the job and clears it in
+the cycle after the one in which that lane's ``job_valid`` and
+``job_ready`` are both high, and it issues a job only while no copy is
+set. The handshake at the lane's pins is that of Kuusamo-CE interface,
+section Jobs.
 
 Every beat on the write bus reaches the skid FIFO a fixed number of cycles
 after its grant, because the grant to column c waits 3 - c extra cycles
@@ -117,19 +138,26 @@ B responses can return to the lanes in grant order. Because column 0 has a
 registered stage like the others, the clock gates of the FIFO's slots take
 their enable from registers alone.
 
-The write arbiter reserves a slot in the cycle in which it decides a grant,
-and frees it when the beat leaves the FIFO for the AW or W port stage, so no
-beat can overflow the FIFO, however long it is in flight. The depth sets the
+The FIFO has an address and a data read pointer, which feed the AW and the
+W port stage and follow the write pointer apart, so that either part of the
+traffic can run up to the whole depth ahead of the other. The write
+arbiter keeps a reservation count for each of the two parts. It counts a
+grant on both in the cycle in which it decides it, takes a part's count
+down when that part leaves the FIFO for its port stage, and decides a grant
+only while both counts are below the depth. A slot therefore takes a new
+beat only once both parts of its last beat have left, so no beat can
+overflow the FIFO or overwrite a part still waiting, however long it is in
+flight and however long either ready input stays low. The depth sets the
 rate instead. The grant register loads in the cycle after the decision, the
 beat is in its slot LANES/2 + 3 cycles after that (two of them in the lane),
 it can leave the slot in that cycle, and the arbiter sees the slot free in
 the next. One grant a cycle therefore needs LANES/2 + 5 slots, 8 at six
 lanes and 9 at eight.
 
-The AR, AW and W ports each have a two-entry port stage. The queue or the
-FIFO writes the entry at the stage's input pointer whenever that entry is
-empty, which registers alone decide, and the port shows the entry at its
-output pointer. A ready input moves only the output pointer and the full
+The AR, AW and W ports each have a two-entry port stage. The request queue,
+or the FIFO through the read pointer of the stage's part, writes the entry
+at the stage's input pointer whenever that entry is empty, which registers
+alone decide, and the port shows the entry at its output pointer. A ready input moves only the output pointer and the full
 flags, and the handshake register behind them, never the entries, so the
 late ``axi_arready``, ``axi_awready`` and ``axi_wready`` reach a few flops.
 
@@ -429,7 +457,7 @@ The hops 3 to 4 and 7 to 0 join registers whose clocks part at the root.
 Every spine register that faces one lane takes its clock from that lane's
 buffer (its column buffer), through a local branch whose delay matches the
 lane's tap-to-register insertion. A path across the lane boundary then
-shares the tree down to that buffer. These column registers and the lane's
+shares the tree down to that buffer. These registers and the lane's
 spine-facing registers are balanced to within 10 ps at FF. Three kinds of
 spine register face more than one lane and cannot match every lane's clock:
 the column return and job registers and the write stages, each facing a
@@ -570,8 +598,10 @@ AXI ports                      490 ps outside, 398.89 ps inside, to or from a we
 descriptor                     355 ps outside, 533.89 ps inside
 AHB-Lite and ``hresetn``       900 ps outside of the 2 ns fabric period, 1,100 ps inside
 read data                      5 cycles from the west edge to the farthest tile buffer
-west strip to column register  one cycle over at most about 470 um (the east column at six
-                               lanes), repeated on M4 and M6
+west strip to column register  one cycle over about 400 to 550 um to the east column at six
+                               lanes, by where the R register stands in the strip and the column
+                               register between its two lanes' pins (x = 466 to 610 um),
+                               repeated on M4 and M6
 column register to lane pins   inside the column, within the read-return and column-input
                                budgets
 job register to its column     one cycle along the spine
@@ -602,15 +632,16 @@ clk``).
 The clock of the register at the far end of a path differs from the lane's
 mean arrival by an offset:
 
-* A column register is balanced to the lane within 10 ps at FF, and differs
-  from it only below the column buffer, where the tap segment (about 20 ps)
-  adds 5% a side, 1 ps each. Its offset is 10 + 1 + 1 = 12 ps.
+* A register on the lane's own column buffer is balanced to the lane within
+  10 ps at FF, and differs from it only below the column buffer, where the
+  tap segment (about 20 ps) adds 5% a side, 1 ps each. Its offset is
+  10 + 1 + 1 = 12 ps.
 * A register whose clock parts from the lane's at the root (the ring hops
   3 to 4 and 7 to 0, the column return and job registers toward one of
   their two lanes, the write stages, the grant registers and the scan
-  retiming registers) can differ by the tap
-  spread of 25 ps plus 5% of about 150 ps of H-tree on each side. Its offset
-  is 25 + 7.5 + 7.5 = 40 ps.
+  retiming registers) can differ by the tap spread of 25 ps plus 5% of
+  about 150 ps of H-tree on each side. Its offset is 25 + 7.5 + 7.5 =
+  40 ps.
 
 The 300 ps inside each lane is not in these offsets. The lane's own run
 derates both its reference register and the register at the port by 5%,
@@ -656,11 +687,15 @@ its own derate and uncertainty), which is what the receiver's input min
 assumes.
 
 The job inputs are in the column-in group, whose offset of 12 ps holds for
-the lane whose branch clocks the column's job register. Toward the other
-lane of the column the offset is 40 ps, and the group's 300 and 15 ps then
-hold with a top max of at most 300 - 40 - 90 = 170 ps and a top min of at
-least 15 - 27 + 40 = 28 ps. That is a path inside the column with about two
-hold buffers on each of that lane's 154 job pins.
+the lane whose branch clocks the column job register. Toward the other lane
+of the column the offset is 40 ps, and the group's 300 and 15 ps then hold
+with a top max of at most 300 - 40 - 90 = 170 ps and a top min of at least
+15 - 27 + 40 = 28 ps. That is a path inside the column with about two hold
+buffers on each of that lane's 154 job pins. The column's valid flops also
+take ``job_ready`` of both lanes, which is in the column-out group. Toward
+the lane whose clock parts at the root, its 350 and -22 ps hold with a top
+max of at most 350 - 25 - 40 = 285 ps and a top min of at least -22 + 10 +
+40 = 28 ps, about two more buffers a column.
 
 The lane keeps the rest of the period. For inputs that is 888.89 - 27 - max
 from the pin to the register (561.9 ps for the column inputs, 461.9 ps for
@@ -727,16 +762,33 @@ cannot take both lanes' clocks. The SRAM figure is the upper bound from the
 50 ps that fakeram inputs need, and is an estimate.
 
 In the top the read-return delay behind each column return register takes
-about four buffers on each of its 514 bits (150 um2), and the job inputs of
-the column's lane whose clock parts at the root about two on each of 154
-(22 um2), 172 um2 a column. The write-bus hops between stages, whose clocks
-part at a half-row or subtree buffer, take about one on each of 611 bits a
-hop (45 um2). At eight lanes that comes to 4 x 172 + 3 x 45 = 823 um2,
-which fits the top's 10% if its cell area reaches 8,230 um2, and at six
-lanes to 3 x 172 + 2 x 45 = 606 um2, for 6,060 um2. If the top's share runs
-short, the column return registers are clocked 40 ps after the lanes' mean
-instead, which moves their margin onto the path from the west strip. The
-lane budget stays as it is.
+about four buffers on each of its 514 bits (150 um2), and the job pins and
+``job_ready`` of the column's lane whose clock parts at the root about two
+on each of 155 (23 um2), 173 um2 a column. The write bus parts at a
+half-row or subtree buffer on every hop from one stage to the next and from
+column 0's stage to the skid FIFO, which the root clocks. Each such hop
+takes about one buffer on each of 611 bits (45 um2), with four hops at
+eight lanes and three at six. Column 0's legs from the R register (515
+bits) and from the splitter's job register (155 bits) part at the root as
+well, over only about 100 to 250 um, and at one buffer a bit they add 49
+um2. At six lanes that comes to 3 x 173 + 3 x 45 + 49 = 703 um2, and to
+4 x 173 + 4 x 45 + 49 = 921 um2 at eight.
+
+Run R22's routed top had 8,482.8 um2 of cells, 5.95% of it hold buffers
+(about 505 um2), where the structure before the column registers was
+estimated at 150 + 2 x 45 = 240 um2 at six lanes. The flow's synthesis of
+the top alone at commit ec70244, with the lane as a black box of ports,
+gives 6,739 um2 of cells against 5,814 um2 before, 925 um2 more. With the
+estimate 463 um2 above the old one, the hold buffers would come to about
+968 of 9,871 um2, 9.8% against the limit of 10%. The return registers of
+columns 1 and up are therefore clocked 40 ps after the lanes' mean
+arrival. That takes their read-return delay out (300 um2 at six lanes) and
+moves their margin onto their leg from the R register, which runs at least
+180 um to column 1 and 370 um to column 2, long enough to hold 40 ps more. Their leg to the lane pins then keeps a top max of
+400 - 40 - 40 - 90 = 230 ps toward the lane whose clock parts at the root,
+for a path inside the column. Column 0's return register keeps its clock
+and its delay, because its leg from the R register is too short to hold
+40 ps more. The lane budget stays as it is.
 
 Test and reset
 --------------
