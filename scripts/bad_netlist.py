@@ -92,7 +92,7 @@ def main():
         text = add_before_end(text, [
             " wire bad_read_first;",
             " wire bad_read_second;",
-            " DFFHQNx1_ASAP7_75t_R bad_read_stage1 (.CLK(clk), .D(%s), .QN(bad_read_first));" % source,
+            " DFFHQNx1_ASAP7_75t_R bad_read_stage1 (.CLK(clk), .D(%s ), .QN(bad_read_first));" % source,
             " DFFHQNx1_ASAP7_75t_R bad_read_stage2 (.CLK(clk), .D(bad_read_first), .QN(bad_read_second));"])
         print("put two registers on rret_data bit %s into lane %d" % (source, arguments.lane))
 
