@@ -70,8 +70,8 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps; sign-off passes | R11 and its ECO |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
-| matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
-| mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
+| matched throughput | at least 60 B a cycle | 62.65 B a cycle | bench workload, ec70244 |
+| mismatched throughput | at most 72 cycles a tile | 100.52 cycles a tile at 6 lanes (open, see below) | bench workload, ec70244 |
 | lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) | R11 |
 | lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
@@ -84,10 +84,10 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | SLVT | at most 35% of cells | lane 11.40%, top 5.41% on the routed layouts (`make check-cells`) | R22 |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 34.8 ps at SS and 28.5 ps at FF routed; flat at SS, insertion 679.2 ps and skew 156.4 ps, at FF 415.9 ps and 94.6 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R22 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (R11, and R22 alike); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off (the 0.67% and 0.98% of R21 before its ECO counted the lanes at 0 mW) | R11, R22 |
-| bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
+| bench | all runs pass, under 40 s together | 12 of 12 pass in 12.6 s of simulation | signoff bench, ec70244 |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
-| mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
+| coverage | 90% of lines and branches | 99.75% lines (1,613 of 1,617), 99.71% branches (686 of 688), top at 6 lanes | signoff coverage, ec70244 |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors change no output (Mutant survivors below) | signoff mutants, ec70244 |
 | mutants, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
 
 The mismatched goal assumes eight lanes. At six lanes the plan's own bound is
@@ -100,9 +100,10 @@ the goal stands open in `signoff/pending` with that reason.
 
 The survivors of the last runs at both levels are taken as equivalent by the
 reasoning below, not by proof: the mutants check proved none of them equal.
-For top survivors 8, 9 and 96, a monitor of the invariant in a scratch copy
-of the RTL ran through all 12 bench runs without a violation, which supports
-the reasoning and proves nothing. The read-spacing check covers only the
+For top survivors 8, 9 and 96 of commit de3ff4c (8, 9 and 97 at ec70244), a
+monitor of the invariant in a scratch copy of the RTL ran through all 12
+bench runs without a violation, which supports the reasoning and proves
+nothing. The read-spacing check covers only the
 payload reads of mismatched copies, since the interface does not say which
 lane takes a matched run or a metadata read.
 
@@ -110,7 +111,8 @@ lane takes a matched run or a metadata read.
 |---|---|---|
 | top | 8, `token_pop` without `enable & ~token_received` | a token reaches the head of the ring FIFO only after its tile's foreign halves (8 x o, at least 32) have left it, which they do only while the job is in its first pass with its token not yet taken, and the pass cannot end before the token is taken |
 | top | 9, `code_tile[4]` at 0 in `code_tile < staged` | each metadata line is requested once the line before it is staged, ahead of the beats of that line's tiles; read data returns in request order, and the fill runs at most three tiles ahead of the data it has, so it never reaches a tile whose line, 16 tiles on, is not staged |
-| top | 96, no reset of `block_code` | every pass that reads the codes belongs to an own job whose first cycle clears them |
+| top | 21, the column job gate's `!rst_n` inverted | the gate then opens in every cycle outside reset, so the column job register follows the splitter's job register; that register changes only when a job is issued, which waits until every offer has been taken, so no lane takes a job from a value that the extra loads wrote |
+| top | 97, no reset of `block_code` | every pass that reads the codes belongs to an own job whose first cycle clears them |
 | top | 108, `g_entry[2].new_here` on every allocation | it only writes the tag and address of the top entry while that entry holds no row, and an entry's tag is written again when it takes one |
 | lane | 5, 23, 31, the ring receiver's `queue` at reset and at `start` | both set `queue_count` to 0, and the queue is read only below `queue_count` |
 | lane | 105, bit 3 of `halves_left - 1` inverted | `halves_left` is only compared with 0, and from every multiple of 16 the changed count still takes as many steps to reach it |
