@@ -95,9 +95,11 @@ specification's limit of 5 cycles. Both rows pass the same three registers,
 so the read return has no mid-spine register: a register stage more on the
 data would write the high row on the sixth edge.
 ``make check-read-latency`` counts, on every ``axi_rdata`` bit of the
-routed netlists, the register stages and the write edge of the first row,
-which is 4 cycles for this structure as for run R22's. The high row's extra
-cycle comes from the lane's row sequence and is not in that count.
+routed netlists, the register stages and the write edge of the first row.
+That was 4 cycles on run R22's, and its script gives 4 as well on the
+flow's synthesized netlists of both levels at commit ec70244. The high
+row's extra cycle comes from the lane's row sequence and is not in that
+count.
 
 Each column return register loads only for a beat of one of its two
 lanes. Its clock gate takes its enable from the beat's lane select, which
