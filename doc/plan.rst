@@ -159,9 +159,10 @@ lanes and 9 at eight.
 The AR, AW and W ports each have a two-entry port stage. The request queue,
 or the FIFO through the read pointer of the stage's part, writes the entry
 at the stage's input pointer whenever that entry is empty, which registers
-alone decide, and the port shows the entry at its output pointer. A ready input moves only the output pointer and the full
-flags, and the handshake register behind them, never the entries, so the
-late ``axi_arready``, ``axi_awready`` and ``axi_wready`` reach a few flops.
+alone decide, and the port shows the entry at its output pointer. A ready
+input moves only the output pointer and the full flags, and on AR the
+handshake register behind them, never the entries, so the late
+``axi_arready``, ``axi_awready`` and ``axi_wready`` reach a few flops.
 
 Lane
 ----
