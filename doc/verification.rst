@@ -9,20 +9,21 @@ model into tests/cases. The lane is tested where it stands, as every
 coverage and its mutants at each level (``make function``).
 
 =================== ================================== ======================================
-figure (R22)        ``kuusamo``                        ``kuusamo_lane``
+figure              ``kuusamo`` (commit ec70244)       ``kuusamo_lane`` (R22)
 =================== ================================== ======================================
-bench               12 of 12 runs pass, 16.2 s         12 of 12 runs pass, 10.1 s
+bench               12 of 12 runs pass, 12.6 s         12 of 12 runs pass, 10.1 s
 coverage            99.75% lines, 99.71% branches      100% lines, 100% branches
-mutants caught      28 of 30, 18 of 20 in control      27 of 30, 19 of 20 in control
+mutants caught      27 of 30, 18 of 20 in control      27 of 30, 19 of 20 in control
 =================== ================================== ======================================
 
 Mutant survivors
 ----------------
 
-The survivors at both levels, the same in R22's sign-off as at commit
-de3ff4c, are taken as equivalent by the reasoning below, not by proof: the
-mutants check proved none of them equal. For top survivors 8, 9 and 96, a
-monitor of the invariant in a scratch copy of the RTL ran through all 12
+The survivors at both levels are taken as equivalent by the reasoning
+below, not by proof: the mutants check proved none of them equal. The top's
+are those of commit ec70244 (R22's sign-off and commit de3ff4c had the same
+ones but 21, with 96 for 97), the lane's those of R22's sign-off. For top
+survivors 8, 9 and 96 of commit de3ff4c, a monitor of the invariant in a scratch copy of the RTL ran through all 12
 bench runs without a violation, which supports the reasoning and proves
 nothing. The read-spacing check covers only the payload reads of mismatched
 copies, since the interface does not say which lane takes a matched run or a
@@ -41,7 +42,12 @@ top     9, ``code_tile[4]`` at 0 in               each metadata line is requeste
                                                   returns in request order, and the fill runs at most three
                                                   tiles ahead of the data it has, so it never reaches a tile
                                                   whose line, 16 tiles on, is not staged
-top     96, no reset of ``block_code``            every pass that reads the codes belongs to an own job whose
+top     21, the column job gate's ``!rst_n``      the gate then opens in every cycle outside reset, so the
+        inverted                                  column job register follows the splitter's job register; that
+                                                  register changes only when a job is issued, which waits until
+                                                  every offer has been taken, so no lane takes a job from a
+                                                  value that the extra loads wrote
+top     97, no reset of ``block_code``            every pass that reads the codes belongs to an own job whose
                                                   first cycle clears them
 top     108, ``g_entry[2].new_here`` on every     it only writes the tag and address of the top entry while that
         allocation                                entry holds no row, and an entry's tag is written again when

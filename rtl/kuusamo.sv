@@ -45,10 +45,11 @@ module kuusamo #(
   output logic [4*LANES+4:0] scan_out
 );
 
-  // Size the skid FIFO for its credit loop. A beat reaches its slot
-  // LANES/2 + 2 cycles after the grant register, two of them in the lane,
-  // and the slot counts as free two cycles after that.
-  localparam int SKID_DEPTH = LANES / 2 + 4;
+  // Size the skid FIFO for one grant a cycle. A beat reaches its slot
+  // LANES/2 + 3 cycles after the grant register, two of them in the lane,
+  // and the arbiter, which reserves the slot a cycle before the grant
+  // register, sees it free a cycle after the beat leaves.
+  localparam int SKID_DEPTH = LANES / 2 + 5;
   localparam int FINISHED_BITS = $clog2(LANES + 1);
 
   localparam int UNITS = 9;
@@ -67,7 +68,7 @@ module kuusamo #(
   logic [2:0]   destination_index;
   logic [79:0]  source_surface;
   logic [79:0]  destination_surface;
-  logic [152:0] job_data;
+  logic [LANES-1:0][152:0] job_data;
   logic [LANES-1:0] job_valid;
   logic [FINISHED_BITS-1:0] jobs_finished;
   logic         refused_event;
@@ -91,10 +92,9 @@ module kuusamo #(
   // Read and write paths
   logic [LANES-1:0] rreq_ready;
   logic [LANES-1:0] beat_lane;
-  logic             beat_valid;
   logic [LANES-1:0] rret_valid;
-  logic [511:0]     rret_data;
-  logic             rret_error;
+  logic [LANES-1:0][511:0] rret_data;
+  logic [LANES-1:0] rret_error;
   logic [LANES-1:0] grant;
   logic             grant_meta;
   logic [LANES-1:0] wreq_grant;
@@ -262,8 +262,7 @@ module kuusamo #(
     .axi_arready (axi_arready),
     .axi_rvalid  (axi_rvalid),
     .axi_rready  (axi_rready),
-    .beat_lane   (beat_lane),
-    .beat_valid  (beat_valid)
+    .beat_lane   (beat_lane)
   );
 
   kuusamo_read_return #(
@@ -275,7 +274,6 @@ module kuusamo #(
     .axi_rdata  (axi_rdata),
     .axi_rresp  (axi_rresp),
     .beat_lane  (beat_lane),
-    .beat_valid (beat_valid),
     .rret_valid (rret_valid),
     .rret_data  (rret_data),
     .rret_error (rret_error)
@@ -336,13 +334,13 @@ module kuusamo #(
       .rst_n             (lane_rst_n[i]),
       .job_valid         (job_valid[i]),
       .job_ready         (job_ready[i]),
-      .job_data          (job_data),
+      .job_data          (job_data[i]),
       .rreq_valid        (rreq_valid[i]),
       .rreq_ready        (rreq_ready[i]),
       .rreq_addr         (rreq_addr[i]),
       .rret_valid        (rret_valid[i]),
-      .rret_data         (rret_data),
-      .rret_error        (rret_error),
+      .rret_data         (rret_data[i]),
+      .rret_error        (rret_error[i]),
       .wreq_request_meta (wreq_request_meta[i]),
       .wreq_request_data (wreq_request_data[i]),
       .wreq_grant        (wreq_grant[i]),

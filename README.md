@@ -30,8 +30,8 @@ the table of runs.
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps at FF; sign-off passes, as for R11 with its ECO, R16 and R19 | R22 |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
-| matched throughput | at least 60 B a cycle | 62.66 B a cycle (the same at a6e329e) | R22, bench workload |
-| mismatched throughput | at most 96 cycles a tile at six lanes (72 until commit 4fd917d) | 100.33 cycles a tile (open, see below; the same at a6e329e) | R22, bench workload |
+| matched throughput | at least 60 B a cycle | 62.65 B a cycle (62.66 at R22's commit) | bench workload, ec70244 |
+| mismatched throughput | at most 96 cycles a tile at six lanes (72 until commit 4fd917d) | 100.52 cycles a tile (open, see below; 100.33 at R22's commit) | bench workload, ec70244 |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 197,849 um2 (628.992 x 314.55 um) (open, no pending row yet) | R22 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,653.7 um2 (176.256 x 117.18 um) (open, no pending row yet) | R22 |
 | lane utilization | 56% | 54.5% after placement and repair (R11), 57.9% routed (cells and macros over the 20,606 um2 core) | R11, R22 |
@@ -46,10 +46,10 @@ the table of runs.
 | SLVT | at most 35% of cells | lane 11.40%, top 5.41% on the routed layouts (`make check-cells`) | R22 |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 34.8 ps at SS and 28.5 ps at FF routed; flat at SS, insertion 679.2 ps and skew 156.4 ps, at FF 415.9 ps and 94.6 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R22 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
-| bench | all runs pass, under 40 s together | 12 of 12 pass, in 16.2 s of RTL simulation at the top and 10.1 s at the lane (de3ff4c: 12 of 12 in 10.3 s) | R22 sign-off |
+| bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
-| coverage | 90% of lines and branches | top 99.75% lines, 99.71% branches; lane 100% and 100% (99.7% and 99.6% at the top with 8 lanes, before ad1900c) | R22 sign-off |
-| mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (Kuusamo-CE verification, as at de3ff4c) | R22 sign-off |
+| coverage | 90% of lines and branches | top 99.75% lines (1,613 of 1,617), 99.71% branches (686 of 688) at ec70244; lane 100% and 100% (R22) | signoff coverage |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 at ec70244; the five survivors change no output (Kuusamo-CE verification) | signoff mutants, ec70244 |
 | mutants, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors change no output (Kuusamo-CE verification, as at de3ff4c) | R22 sign-off |
 
 The mismatched goal of 72 cycles a tile assumed eight lanes. At six lanes
