@@ -42,7 +42,13 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(STA
 # floorplan's stamp counts.
 export HTREE_INPUT_LEAD = 20
 
-TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_WEST_STEP HTREE_BALANCE_TOLERANCE HTREE_PORT_SKEW HTREE_INPUT_LEAD CTS_BUF_LIST \
+# The read return's registers of columns 1 and up are clocked this many ps after their
+# branch (Kuusamo-CE plan, Hold buffers)
+export HTREE_LATE_REGISTERS = ^u_read_return\.g_column\[[1-9]\]\.
+export HTREE_LATE_BY = 40
+
+TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_WEST_STEP HTREE_BALANCE_TOLERANCE HTREE_PORT_SKEW HTREE_INPUT_LEAD \
+	HTREE_LATE_REGISTERS HTREE_LATE_BY CTS_BUF_LIST \
 	SKIP_CTS_REPAIR_TIMING TOP_CTS_REPAIR_HOLD HOLD_SLACK_MARGIN
 
 $(STAMP_DIR)/top_cts.sum: flow-force

@@ -224,8 +224,12 @@ foreach cell [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] {
 }
 puts [format "Input capture registers: %d, led by %.1f ps" [dict size $capture_registers] $::env(HTREE_INPUT_LEAD)]
 
-# Find each leaf buffer's registers and their mean target
+# Find each leaf buffer's registers and their mean target. The read return's registers of
+# columns 1 and up are clocked HTREE_LATE_BY ps after their branch, which their long legs
+# from the R register hold, so that their short legs to the lane pins take no hold
+# buffers (Kuusamo-CE plan, Hold buffers).
 set leaves [dict create]
+set late_registers 0
 dict for {branch registers} $branches {
   foreach register $registers {
     set net [[sta::sta_to_db_pin [sta::find_pin $register/CLK]] getNet]
@@ -241,6 +245,10 @@ dict for {branch registers} $branches {
     set target [dict get $targets $branch]
     if {[dict exists $capture_registers $register]} {
       set target [expr {$target - $::env(HTREE_INPUT_LEAD)}]
+    }
+    if {[regexp $::env(HTREE_LATE_REGISTERS) $register]} {
+      set target [expr {$target + $::env(HTREE_LATE_BY)}]
+      incr late_registers
     }
     dict lappend leaves $driver_name [list $register $target]
   }
@@ -280,7 +288,11 @@ dict for {leaf state} $early {
   }
 }
 estimate_parasitics -placement
-puts [format "Leaves: %d delay buffers on %d of %d leaf buffers" $delayed [dict size $early] [dict size $leaves]]
+puts [format "Leaves: %d delay buffers on %d of %d leaf buffers, %d registers clocked %.1f ps late" $delayed \
+  [dict size $early] [dict size $leaves] $late_registers $::env(HTREE_LATE_BY)]
+if {$late_registers == 0} {
+  error "no register matches HTREE_LATE_REGISTERS $::env(HTREE_LATE_REGISTERS)"
+}
 
 # Join the tree's buffers to the supplies first, because global_connect skips every cell
 # marked below (ODB-0383 in the final report)
