@@ -134,18 +134,24 @@ job overlaps the pass of the current one.
    token has been received (``ring_in``). A lead-in job ends here.
 #. The codes are read four cycles after the last statistics input. With
    destination metadata the re-tiler writes the entry, one beat with the four
-   strobes of the entry, and the pass waits for its response. An error ends
-   the job here.
+   strobes of the entry.
 #. The second pass reads slot B row by row through the recompressor, which
    forces raw blocks for a destination without metadata. The packer writes
-   each block's stored rows, ``code + 1`` beats.
+   each block's stored rows, ``code + 1`` beats. Without destination metadata
+   the pass starts once the codes are read. With it, the pass starts in the
+   cycle after the metadata beat is granted, and the packer holds the tile's
+   complete beats without offering them until the response has come. After
+   an OKAY it offers them, one a cycle and oldest first. An error drops every
+   payload beat of the tile, held or still to come, and the pass still reads
+   slot B out.
 
 A job starts, and may take ring beats, only when the previous job's second
-pass has ended, or its metadata write failed, or it had no destination tile.
-The next job's fill reads a row pair of slot A only after the first pass has
-read it, and none before the first pass has read blocks 0 to 9. Its beats
-then land while the metadata write waits for its response instead of taking
-buffer cycles from the first pass.
+pass has ended or the previous job had no destination tile. The next job's
+fill reads a row pair of slot A only after the first pass has read it, and
+none before the first pass has read blocks 0 to 9. Its beats then land while
+the metadata write waits for its response instead of taking buffer cycles
+from the first pass. The second pass reads slot B in the cycles that these
+beats leave free, until the packer's three entries are full.
 
 Ring link
 ---------
@@ -184,6 +190,14 @@ end of ``g + 1``, so ``wreq_valid`` is high in ``g + 2``. The kind of every
 granted beat is entered in a table of 64 entries, and each registered write
 response removes its head.
 
+A payload beat is offered in the cycle in which its second row is written,
+so its pulse is high in the next cycle, unless an older beat is still to be
+offered or the pass holds its beats. In cycle ``g + 1`` the entry whose beat
+goes to the output register can already take the first row of a new beat.
+An entry is then busy from its first row for three cycles and the time from
+its pulse to its grant, so three entries keep up with one row a cycle while
+every grant comes at most three cycles after its pulse.
+
 The lane offers a beat only while it has fewer than 62 beats offered and not
 answered. A job's first metadata beat waits until every payload beat offered
 before it has been granted, so the responses of two jobs never interleave.
@@ -203,9 +217,20 @@ each beat that drains, so a lane moves at most 16 bytes a cycle each way.
 A mismatched tile of ``R`` stored source rows (``R`` is at most 128) takes
 ``R`` row writes for the fill, ``R`` reads and 128 half writes per macro for
 the first pass, and 128 reads for the second pass, so ``2R + 256`` buffer
-cycles. Its pass takes the first pass, four cycles, the metadata round trip
-and the second pass, and the next tile's fill lands during the metadata round
-trip.
+cycles. Its pass takes the first pass, four cycles to read the codes, the
+metadata round trip and the rest of the second pass. The first pass keeps
+both macros busy and takes about ``R + 146`` cycles. The round trip takes
+about 114 cycles at a memory latency of 100, and the buffer cycles of the
+code read and the round trip go to the next tile's fill and to the start of
+the second pass.
+
+The lane issues at most one read every three cycles (Kuusamo-CE interface,
+Lane partition ports), so at most two rows land every three cycles, about 78
+while the codes are read and the metadata write is answered. When the next
+source has more stored rows, the rest land during the second pass and take
+one buffer cycle each. With the next source the same size, a tile therefore
+takes about ``R + 390`` cycles for ``R`` up to 78 and about ``2R + 310``
+above, about 570 for a raw source (estimates at a latency of 100).
 
 The top-level testbench's workload run gives the figures of the
 specification. The other rows were measured with a lane-level bench of two
@@ -227,10 +252,10 @@ eight lanes, ``o`` = 12, compressed, 4 rows of 19 tiles          108 cycles a ti
 eight lanes, ``o`` = 0, compressed, 4 rows of 19 tiles           86 cycles a tile
 ================================================================ ===========================
 
-A lane's own pass takes about 270 cycles for the first pass, 4 to read the
-codes, 114 for the metadata round trip and 170 for the second pass, so a
-tile takes about 560 cycles and eight lanes miss the 72-cycle goal. With
-``o`` above 0 the ring also ties the lanes together. A sender stalls once
-eight of its beats wait in the next lane, and the next lane takes them only
-when its job starts, so the first passes of all lanes run at the same time
-and their second passes then share the write port.
+With ``o`` above 0 the ring also ties the lanes together. A sender stalls
+once eight of its beats wait in the next lane, and the next lane takes them
+only when its job starts, so a first pass can last until about 150 cycles
+after the next lane's job has started. At the start of a descriptor every
+first pass waits for the token of the job before it, and that chain begins
+with the lead-in job, whose fill takes two read round trips (the line, then
+the beats).

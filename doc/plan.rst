@@ -139,16 +139,27 @@ A mismatched tile takes three passes over the tile buffer:
    writes the ones arriving from the ring into slot B (about 256 accesses a
    macro).
 #. When the token for slot B's tile has arrived and the own part is
-   complete, the codes are final and the metadata entry is written. After
-   its B response the second pass reads slot B through the packer (128
-   reads).
+   complete, the codes are final and the metadata entry is written. Once
+   its beat is granted, the second pass reads slot B through the
+   recompressor into the packer (128 reads), which offers the tile's payload
+   only after the B response is OKAY.
 
 The next tile's reads are issued during the first pass, each row pair once
 the first pass has read it, so its beats land while the metadata write waits
-for its B response. The fill and the second pass then share the buffer for
-256 cycles. A tile therefore takes 256 + 256 = 512 buffer cycles, or about
-520 with the pipeline, as long as the read and write-response latencies stay
-under about 128 cycles.
+for its B response, and the second pass fills the packer in the buffer
+cycles that they leave free. The fill and the second pass then share the
+buffer for 256 cycles. A tile therefore takes 256 + 256 = 512 buffer cycles,
+or about 520 with the pipeline, as long as the read and write-response
+latencies stay under about 128 cycles and the fill lands within the
+metadata round trip.
+
+A lane issues at most one read every three cycles (Kuusamo-CE interface,
+section Lane partition ports), so at most about 78 rows land in the round
+trip of about 118 cycles at a latency of 100. A raw source's 128 rows need
+192 cycles, and the rest take about 50 buffer cycles of the second pass, so
+a raw tile takes about 570 cycles (estimate), within the 576 that six lanes
+allow. Compressed sources of up to about 78 stored rows fit the round trip
+(Kuusamo-CE lane, section Cycle budget).
 
 Throughput
 ~~~~~~~~~~
@@ -168,8 +179,9 @@ The read port carries 64(n + 1)/n beats a destination tile for a raw source
 in rows of n tiles (72 at n = 8, 66 at n = 32), and fewer for compressed
 sources, which read only stored sizes. The mismatched figure is the slowest
 of these bounds. The goals are at least 60 bytes a cycle matched and at most
-72 cycles a tile mismatched, measured in the workload run against a memory
-that answers 100 cycles after each request.
+72 cycles a tile mismatched at eight lanes, measured in the workload run
+against a memory that answers 100 cycles after each request. At six lanes
+the mismatched goal is at most 96 cycles a tile (section Six lanes).
 
 Ring link
 ~~~~~~~~~
@@ -793,9 +805,9 @@ eight points on each, 2 um apart, so that VDD has 1,152 feed points and VSS
 880. The sign-off configuration includes them from a generated file,
 written by ``make bumps`` from the die size.
 
-The mismatched goal does not hold at six lanes. The lane bound becomes
-520 / 6 = 86.7 cycles a tile, above the goal of 72, and the requirements
-let this throughput scale with the lane count.
+The requirements let the mismatched throughput scale with the lane count.
+At six lanes the lane bound becomes 520 / 6 = 86.7 cycles a tile, and the
+goal is at most 96 cycles a tile, which allows each lane 576 cycles a tile.
 
 Sign-off names
 --------------
