@@ -78,6 +78,8 @@ module kuusamo_lane (
   logic         entry_failed;
   logic         first_pass;
   logic         second_pass;
+  logic         payload_hold;
+  logic         payload_drop;
   logic         ring_start;
   logic         ring_enable;
   logic         token_sent;
@@ -250,6 +252,9 @@ module kuusamo_lane (
     .entry_failed        (entry_failed),
     .first_pass          (first_pass),
     .second_pass         (second_pass),
+    .payload_hold        (payload_hold),
+    .payload_drop        (payload_drop),
+    .meta_granted        (meta_grant),
     .ring_start          (ring_start),
     .ring_enable         (ring_enable),
     .token_sent          (token_sent),
@@ -562,6 +567,8 @@ module kuusamo_lane (
     .count             (pass_count),
     .dst_tile          (pass_tile),
     .done              (packer_done),
+    .hold              (payload_hold),
+    .drop              (payload_drop),
     .row_valid         (row_valid),
     .row_ready         (packer_row_ready),
     .row_data          (row_data),

@@ -37,8 +37,11 @@ module kuusamo_lane_control (
   output logic         entry_start,
   input  logic         entry_done,
   input  logic         entry_failed,
+  input  logic         meta_granted,
   output logic         first_pass,
   output logic         second_pass,
+  output logic         payload_hold,
+  output logic         payload_drop,
   output logic         ring_start,
   output logic         ring_enable,
   input  logic         token_sent,
@@ -122,6 +125,7 @@ module kuusamo_lane_control (
       pass_count <= '0;
       pass_tile <= '0;
       pass_entry <= '0;
+      payload_drop <= 1'b0;
     end else begin
       if (take_fill) begin
         fill_holds_head <= 1'b1;
@@ -144,8 +148,16 @@ module kuusamo_lane_control (
         pass_entry <= head_job[152:115];
       end
 
+      // Start the second pass once the metadata beat is granted. Its payload
+      // is held until the response, and an error drops it.
       started <= head_pop | (state == SETTLE & settle == SETTLED & ~pass_dst_compressed)
-               | (state == ENTRY & entry_done & ~entry_failed);
+               | (state == ENTRY & meta_granted);
+
+      if (head_pop) begin
+        payload_drop <= 1'b0;
+      end else if (state == ENTRY & entry_done & entry_failed) begin
+        payload_drop <= 1'b1;
+      end
 
       if (started) begin
         halves <= '0;
@@ -192,9 +204,7 @@ module kuusamo_lane_control (
         end
 
         ENTRY: begin
-          if (entry_done & entry_failed) begin
-            state <= FINISH;
-          end else if (entry_done) begin
+          if (entry_done) begin
             state <= SECOND;
           end
         end
@@ -215,18 +225,19 @@ module kuusamo_lane_control (
   // Start the units in the first cycle of each pass
   assign pass_start = started & ((state == MATCHED) | (state == FIRST));
   assign reader_start = started;
-  assign packer_start = started & ((state == MATCHED) | (state == SECOND));
+  assign packer_start = started & ((state == MATCHED) | (state == ENTRY) | (state == SECOND));
   assign ring_start = started & (state == FIRST);
   assign recompress_clear = ring_start & pass_own;
   assign entry_start = (state == SETTLE) & (settle == SETTLED) & pass_dst_compressed;
   assign first_pass = state == FIRST;
-  assign second_pass = state == SECOND;
+  assign second_pass = (state == ENTRY) | (state == SECOND);
+  assign payload_hold = state == ENTRY;
   assign ring_enable = first_pass & ~started;
 
   always_comb begin
     if (state == MATCHED) begin
       reader_mode = WALK_MATCHED;
-    end else if (state == SECOND) begin
+    end else if ((state == ENTRY) | (state == SECOND)) begin
       reader_mode = WALK_DESTINATION;
     end else if (pass_zero) begin
       reader_mode = WALK_ZERO;

@@ -11,6 +11,8 @@ module kuusamo_lane_packer (
   input  logic [8:0]   count,
   input  logic [27:0]  dst_tile,
   output logic         done,
+  input  logic         hold,
+  input  logic         drop,
 
   // stored rows of filled tiles
   input  logic         row_valid,
@@ -96,15 +98,16 @@ module kuusamo_lane_packer (
   logic         job_requested;
   logic         payload_empty;
   logic         output_clock;
+  logic         offer;
 
   // Fill the tail entry with two rows, dropping the rows of a discarded tile
   assign release_tile = tile;
   assign row_ready = active & mode_matched & settled
                    & (tile_discard | (tile_released & (state[tail] == (row_index[0] ? LOW : FREE))));
-  assign stored_ready = active & ~mode_matched & (state[tail] == (stored_row[0] ? LOW : FREE));
+  assign stored_ready = active & ~mode_matched & (drop | (state[tail] == (stored_row[0] ? LOW : FREE)));
   assign row_take = row_valid & row_ready;
   assign stored_take = stored_valid & stored_ready;
-  assign keep = stored_take | (row_take & ~tile_discard);
+  assign keep = (stored_take & ~drop) | (row_take & ~tile_discard);
   assign index = mode_matched ? row_index : stored_row;
   assign odd = index[0];
   assign block = mode_matched ? row_block : stored_block;
@@ -191,6 +194,8 @@ module kuusamo_lane_packer (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[i] <= FREE;
+      end else if (drop && state[i] != SENT) begin
+        state[i] <= FREE;
       end else if (keep && tail == i[POINTER-1:0]) begin
         state[i] <= odd ? FULL : LOW;
       end else if (request_data && request_pointer == i[POINTER-1:0]) begin
@@ -206,8 +211,9 @@ module kuusamo_lane_packer (
 
   assign payload_empty = &entry_free;
 
-  // Offer each complete beat once
-  assign request_data = (state[request_pointer] == FULL) & request_allowed;
+  // Offer each complete beat once, none while the pass holds its payload or drops it
+  assign offer = request_allowed & ~hold & ~drop;
+  assign request_data = offer & (state[request_pointer] == FULL);
   assign request_meta = meta_full & ~meta_requested & request_allowed & (payload_empty | job_requested);
 
   always_ff @(posedge clk) begin
@@ -220,7 +226,10 @@ module kuusamo_lane_packer (
       wreq_request_meta <= 1'b0;
       wreq_request_data <= 1'b0;
     end else begin
-      if (keep & odd) begin
+      // Rewind the tail over the beats that a metadata error drops
+      if (drop) begin
+        tail <= request_pointer;
+      end else if (keep & odd) begin
         tail <= following(tail);
       end
       if (request_data) begin
