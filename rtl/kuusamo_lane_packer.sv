@@ -98,13 +98,20 @@ module kuusamo_lane_packer (
   logic         job_requested;
   logic         payload_empty;
   logic         output_clock;
+  logic         reuse;
+  logic         tail_open;
   logic         offer;
+  logic         offer_complete;
 
-  // Fill the tail entry with two rows, dropping the rows of a discarded tile
+  // Fill the tail entry with two rows, dropping the rows of a discarded tile.
+  // The granted head entry goes to the output register at the end of this
+  // cycle, so it can take the first row of a new beat at the same edge.
   assign release_tile = tile;
+  assign reuse = grant_valid & ~grant_meta & (head == tail) & (state[tail] == SENT);
+  assign tail_open = (state[tail] == FREE) | reuse;
   assign row_ready = active & mode_matched & settled
-                   & (tile_discard | (tile_released & (state[tail] == (row_index[0] ? LOW : FREE))));
-  assign stored_ready = active & ~mode_matched & (drop | (state[tail] == (stored_row[0] ? LOW : FREE)));
+                   & (tile_discard | (tile_released & (row_index[0] ? (state[tail] == LOW) : tail_open)));
+  assign stored_ready = active & ~mode_matched & (drop | (stored_row[0] ? (state[tail] == LOW) : tail_open));
   assign row_take = row_valid & row_ready;
   assign stored_take = stored_valid & stored_ready;
   assign keep = (stored_take & ~drop) | (row_take & ~tile_discard);
@@ -197,7 +204,7 @@ module kuusamo_lane_packer (
       end else if (drop && state[i] != SENT) begin
         state[i] <= FREE;
       end else if (keep && tail == i[POINTER-1:0]) begin
-        state[i] <= odd ? FULL : LOW;
+        state[i] <= odd ? (offer_complete ? SENT : FULL) : LOW;
       end else if (request_data && request_pointer == i[POINTER-1:0]) begin
         state[i] <= SENT;
       end else if (grant_valid && !grant_meta && head == i[POINTER-1:0]) begin
@@ -211,9 +218,11 @@ module kuusamo_lane_packer (
 
   assign payload_empty = &entry_free;
 
-  // Offer each complete beat once, none while the pass holds its payload or drops it
+  // Offer each complete beat once, the oldest first, as its second row is
+  // written, and none while the pass holds its payload or drops it
   assign offer = request_allowed & ~hold & ~drop;
-  assign request_data = offer & (state[request_pointer] == FULL);
+  assign offer_complete = offer & keep & odd & (tail == request_pointer);
+  assign request_data = (offer & (state[request_pointer] == FULL)) | offer_complete;
   assign request_meta = meta_full & ~meta_requested & request_allowed & (payload_empty | job_requested);
 
   always_ff @(posedge clk) begin
