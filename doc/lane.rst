@@ -228,20 +228,24 @@ The lane issues at most one read every three cycles (Kuusamo-CE interface,
 Lane partition ports), so at most two rows land every three cycles, about 78
 while the codes are read and the metadata write is answered. When the next
 source has more stored rows, the rest land during the second pass and take
-one buffer cycle each. With the next source the same size, a tile therefore
-takes about ``R + 390`` cycles for ``R`` up to 78 and about ``2R + 310``
-above, about 570 for a raw source (estimates at a latency of 100).
+one buffer cycle each. With destination metadata and the next source the
+same size, a tile therefore takes about ``R + 390`` cycles for ``R`` up to 78
+and about ``2R + 310`` above, about 570 for a raw source. Without destination
+metadata there is no round trip, the whole fill lands during the second pass,
+and a tile takes about ``2R + 285`` cycles (estimates at a latency of 100).
 
 The top-level testbench's workload run gives the figures of the
-specification. The other rows were measured with a lane-level bench of two
-and eight lanes, a memory that answers after 100 cycles and a write grant
-two cycles after the request. That bench is not part of the repository.
+specification, at six lanes and at commit e0ef310. The other rows were
+measured with a lane-level bench of two and eight lanes, a memory that
+answers after 100 cycles and a write grant two cycles after the request,
+before the second pass started at the metadata grant, and were not run
+again. That bench is not part of the repository.
 
 ================================================================ ===========================
 run                                                              measured
 ================================================================ ===========================
 top-level workload, matched, 256 uncompressed tiles              62.67 bytes a cycle
-top-level workload, ``o`` = 16, compressed to QUAD, 64 tiles     78.73 cycles a tile
+top-level workload, ``o`` = 4, compressed to QUAD, 64 tiles      95.08 cycles a tile
 one lane, matched, 16 uncompressed tiles                         14.6 bytes a cycle each way
 eight lanes, matched, 96 compressed tiles in runs of 12          58.9 bytes a cycle each way
 two lanes, ``o`` = 0, compressed LINEAR to QUAD, 32 tiles        533 cycles a tile and lane in
@@ -251,6 +255,13 @@ two lanes, ``o`` = 0, uncompressed to uncompressed, 24 tiles     562 cycles a ti
 eight lanes, ``o`` = 12, compressed, 4 rows of 19 tiles          108 cycles a tile
 eight lanes, ``o`` = 0, compressed, 4 rows of 19 tiles           86 cycles a tile
 ================================================================ ===========================
+
+In that workload run a steady-state tile of 96 source rows and 46
+destination beats (lane 2, its third job) took 537 cycles. The first pass
+took 255 and the codes 4. In the round trip of 114 cycles, 58 rows of the
+next fill landed and the second pass read 14 rows into the held packer. The
+rest of the second pass took 162 cycles, 40 of them waiting for grants while
+four lanes were in their second passes and shared the write port.
 
 With ``o`` above 0 the ring also ties the lanes together. A sender stalls
 once eight of its beats wait in the next lane, and the next lane takes them

@@ -157,8 +157,8 @@ A lane issues at most one read every three cycles (Kuusamo-CE interface,
 section Lane partition ports), so at most about 78 rows land in the round
 trip of about 118 cycles at a latency of 100. A raw source's 128 rows need
 192 cycles, and the rest take about 50 buffer cycles of the second pass, so
-a raw tile takes about 570 cycles (estimate), within the 576 that six lanes
-allow. Compressed sources of up to about 78 stored rows fit the round trip
+a raw tile with destination metadata takes about 570 cycles (estimate),
+within the 576 that six lanes allow. Compressed sources of up to about 78 stored rows fit the round trip
 (Kuusamo-CE lane, section Cycle budget).
 
 Throughput

@@ -70,10 +70,10 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | routed: setup WNS +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps; sign-off passes | R11 and its ECO |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
-| matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, a6e329e |
-| mismatched throughput | at most 72 cycles a tile | 100.33 cycles a tile at 6 lanes (open, see below) | bench workload, a6e329e |
+| matched throughput | at least 60 B a cycle | 62.67 B a cycle | bench workload, e0ef310 |
+| mismatched throughput | at most 96 cycles a tile at 6 lanes (72 at 8) | 95.08 cycles a tile at 6 lanes | bench workload, e0ef310 |
 | lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) | R11 |
-| lane cells | 24,000 planned, 72,000 at most | 49,500 synthesized | R1 |
+| lane cells | 24,000 planned, 72,000 at most | 48,900 synthesized, 10,060 um2 with the SRAMs (49,500 in R1) | `make lane-synth`, e0ef310 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M1 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
@@ -84,17 +84,20 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | SLVT | at most 35% of cells | lane 11.40%, top 5.41% on the routed layouts (`make check-cells`) | R22 |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | taps spread by 34.8 ps at SS and 28.5 ps at FF routed; flat at SS, insertion 679.2 ps and skew 156.4 ps, at FF 415.9 ps and 94.6 ps (open, `make check-tap-spread`, `make check-flat-timing`) | R22 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (R11, and R22 alike); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off (the 0.67% and 0.98% of R21 before its ECO counted the lanes at 0 mW) | R11, R22 |
-| bench | all runs pass, under 40 s together | 12 of 12 pass in 10.3 s of simulation | signoff bench, de3ff4c |
+| bench | all runs pass, under 40 s together | 12 of 12 pass in 11.8 s of simulation (lane's configuration), 8.9 s (top's) | signoff bench, e0ef310 |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown | `make check-four-state`, 9548cf3 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches (top, 8 lanes, before ad1900c) | |
-| mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
-| mutants, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, de3ff4c |
+| coverage | 90% of lines and branches | lane 100% lines, 100% branches; top 99.75% lines, 99.72% branches | signoff coverage, e0ef310 |
+| mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (Mutant survivors below) | signoff mutants, e0ef310 |
+| mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors change no output (Mutant survivors below) | signoff mutants, e0ef310 |
 
-The mismatched goal assumes eight lanes. At six lanes the plan's own bound is
-520 / 6 = 86.7 cycles a tile, and the lane's tile time is about 600 cycles
-against the planned 520, because the recompressor holds one tile's statistics
-at a time. The requirements let this throughput scale with the lane count, so
-the goal stands open in `signoff/pending` with that reason.
+At six lanes the mismatched goal is 96 cycles a tile, which gives each lane
+576 cycles a tile. A trace of the workload run at 4fd917d showed where a
+tile's time went beyond its buffer cycles: the buffer stood idle for most of
+the metadata round trip, because the next fill arrives one beat every three
+cycles at most, and the packer's three entries filled up in the second pass.
+The second pass now starts at the metadata grant and holds its payload until
+the OKAY, and the packer offers each beat as it completes (Kuusamo-CE lane,
+sections Mismatched tiles and Write beats and responses).
 
 ## Mutant survivors
 
@@ -112,7 +115,7 @@ lane takes a matched run or a metadata read.
 | top | 9, `code_tile[4]` at 0 in `code_tile < staged` | each metadata line is requested once the line before it is staged, ahead of the beats of that line's tiles; read data returns in request order, and the fill runs at most three tiles ahead of the data it has, so it never reaches a tile whose line, 16 tiles on, is not staged |
 | top | 96, no reset of `block_code` | every pass that reads the codes belongs to an own job whose first cycle clears them |
 | top | 108, `g_entry[2].new_here` on every allocation | it only writes the tag and address of the top entry while that entry holds no row, and an entry's tag is written again when it takes one |
-| lane | 5, 23, 31, the ring receiver's `queue` at reset and at `start` | both set `queue_count` to 0, and the queue is read only below `queue_count` |
+| lane | 5, 23, the ring receiver's `queue` at reset and at `start` | both set `queue_count` to 0, and the queue is read only below `queue_count` |
 | lane | 105, bit 3 of `halves_left - 1` inverted | `halves_left` is only compared with 0, and from every multiple of 16 the changed count still takes as many steps to reach it |
 
 ## Tools
