@@ -4,9 +4,11 @@ Kuusamo-CE design review
 Before design work the plan was reviewed by reviewers who had no part in it,
 working from the requirements and the plan alone. They worked concrete cases
 through it and reported each fault with its failing case. A second review of
-the changed specification found five more (rows 19 to 23). Every finding
-stands below with its fix and the bench run or check that covers it. Section
-references are to Kuusamo-CE interface and Kuusamo-CE plan.
+the changed specification found five more (rows 19 to 23), and a review of
+the lane's mismatched schedule, in which the second pass starts at the
+metadata grant, six more (rows 24 to 29). Every finding stands below with
+its fix and the bench run or check that covers it. Section references are to
+Kuusamo-CE interface, Kuusamo-CE plan and Kuusamo-CE lane.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +194,74 @@ references are to Kuusamo-CE interface and Kuusamo-CE plan.
      - ``rret_*`` and the write-beat pins are budgeted for clocks that part
        at the root, like the ring (plan, Lane port budgets).
      - flat_timing at FF
+   * - 24
+     - An uncompressed source into a compressed destination at six lanes.
+       The fill comes at about 0.6 rows a cycle (one read every three
+       cycles, 32 outstanding reads over a read loop of about 106 cycles),
+       so about 58 of its 128 rows land in the second pass and a tile takes
+       about 575 cycles. With the start and end of a descriptor that is
+       above 96 cycles a tile, while the plan gave about 520 and a fit within
+       576.
+     - serious
+     - The plan and the lane guide give the tile time as about R + 390 and
+       2R + 320, the goal's margin of about 515 cycles in steady state, and
+       claim the goal for the workload's copy (plan, Mismatched copies and
+       Six lanes). Reads every other cycle with about 56 outstanding would
+       bring a raw tile to about 522, but need a change at the read port,
+       which is not made.
+     - workload, mismatched_cycles_per_tile at most 96
+   * - 25
+     - A raw destination on lane 0 or 5 (column 0) at six lanes. The grant
+       comes four cycles after the pulse, each packer entry is busy for seven
+       cycles, and three entries pass six rows in seven cycles.
+     - serious
+     - None in the RTL. A fourth entry covers column 0 but adds about 550
+       flops, about 250 um2 of cells and 1.3 points of the lane's 56%. The
+       lane guide gives the grant delay of each column and the rate of
+       column 0 (lane, Write beats and responses).
+     - workload, where lanes 0 and 5 have the four-cycle grant
+   * - 26
+     - The last job of a descriptor on its lane gets an error on its
+       metadata beat. The guide did not say when such a job notes its beats,
+       nor when ``sts_job_done`` rises if the count was reached before the
+       note, so ``desc_done`` could seem never to come.
+     - serious
+     - The lane compares the answered count with the note in every cycle.
+       The guide states that the job notes its beats when it ends, after its
+       second pass, and that ``sts_job_done`` rises in the second cycle after
+       the note when the count has reached it before (lane, Write beats and
+       responses).
+     - errors, where the tile whose metadata write fails is its lane's only
+       job of the descriptor
+   * - 27
+     - With ``o`` above 0 the ring bounds the tile time as well, and the
+       cycle budget gave only the buffer bound. At ``o`` = 8 a first pass ends
+       about 190 cycles after the next lane's start, which bounds a tile at
+       about 540 cycles.
+     - minor
+     - The lane guide derives the part ``X`` of the first pass that follows
+       the sender's ninth foreign half and the bound
+       ``LANES * (X + post) / (LANES - 1)``, and the goal is claimed for the
+       workload's copy at ``o`` = 4 (lane, Cycle budget).
+     - workload
+   * - 28
+     - An engine reset in the middle of a tile's payload leaves its entry's
+       new codes over old or partly new payload, and the interface did not
+       say what the destination then holds.
+     - minor
+     - The destination tiles of the interrupted descriptor are undefined,
+       and the writes issued before the reset keep the write order
+       (interface, Resets).
+     - engine_reset, with the scoreboard's order check on every write issued
+       before the reset
+   * - 29
+     - The lane ports said that a lane pulses for every beat it holds ready,
+       while the packer now holds complete beats without a pulse, and gave
+       no rule between a tile's metadata response and its payload pulses.
+     - minor
+     - A lane pulses for each beat that it offers, and no
+       ``wreq_request_data`` of a tile with metadata comes before the fourth
+       cycle after the ``wrsp_valid`` of its metadata beat, nor after an
+       error (interface, Write beats and responses).
+     - every run, with the scoreboard's order check at the AXI port; the lane
+       pins are not checked alone

@@ -242,7 +242,10 @@ lanes through three more register stages in the top and one in the lane.
 within 8 cycles of ``rst_n`` falling, which is its shortest allowed length:
 from then on every valid output, ``desc_ready`` and ``desc_done`` are low. Writes in flight on AXI are abandoned, and the interconnect is reset
 with the engine, so no response from before the reset arrives after it. The
-descriptor queue and the surface table are cleared. The ``hclk`` registers
+payload and metadata of every destination tile of the descriptor that the
+reset interrupts are then undefined, and the writes issued before the reset
+kept the order of section Write order inside a descriptor. The descriptor
+queue and the surface table are cleared. The ``hclk`` registers
 keep their values, and ``STATUS.ENGINE_RESET`` reads 1 until the engine has
 left reset.
 
@@ -287,8 +290,8 @@ port                        dir   function
 ``rret_valid``              in    read data for this lane, at most every other cycle
 ``rret_data[511:0]``        in    read data, shared by all lanes
 ``rret_error``              in    response was not OKAY
-``wreq_request_meta``       out   one-cycle pulse: one more metadata beat is ready
-``wreq_request_data``       out   one-cycle pulse: one more payload beat is ready
+``wreq_request_meta``       out   one-cycle pulse: one more metadata beat is offered
+``wreq_request_data``       out   one-cycle pulse: one more payload beat is offered
 ``wreq_grant``              in    one-cycle pulse: send one beat two cycles later
 ``wreq_grant_meta``         in    with ``wreq_grant``: the beat is a metadata beat
 ``wreq_valid``              out   the granted beat, two cycles after the grant
@@ -360,9 +363,13 @@ Write beats and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane pulses ``wreq_request_meta`` or ``wreq_request_data`` once for every
-beat that it holds ready, and the top counts them per lane. The top grants
-metadata beats first and round robin over lanes. For each grant the lane puts
-the oldest ready beat of the granted kind on ``wreq_valid``, ``wreq_addr``,
+beat that it offers, and the top counts them per lane. A payload beat of a
+tile with metadata is offered only after the response to the beat that
+carries the tile's entry: no ``wreq_request_data`` for it is pulsed before
+the fourth cycle after that response's ``wrsp_valid``, and none when that
+response has ``wrsp_error`` high. The top grants metadata beats first and
+round robin over lanes. For each grant the lane puts the oldest offered beat
+of the granted kind on ``wreq_valid``, ``wreq_addr``,
 ``wreq_data`` and ``wreq_strobe`` in the second cycle after the grant,
 because the grant is registered at the lane's input like every other input.
 A lane keeps at most 64 beats granted and not yet answered, and stops

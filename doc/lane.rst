@@ -196,15 +196,21 @@ offered or the pass holds its beats. In cycle ``g + 1`` the entry whose beat
 goes to the output register can already take the first row of a new beat.
 An entry is then busy from its first row for three cycles and the time from
 its pulse to its grant, so three entries keep up with one row a cycle while
-every grant comes at most three cycles after its pulse.
+every grant comes at most three cycles after its pulse. At six lanes the
+earliest grant comes ``4 - c`` cycles after the pulse in column ``c`` (2 - c
+extra grant registers), so columns 1 and 2 keep up, and in column 0 (lanes 0
+and 5) the three entries pass six rows in seven cycles.
 
 The lane offers a beat only while it has fewer than 62 beats offered and not
 answered. A job's first metadata beat waits until every payload beat offered
 before it has been granted, so the responses of two jobs never interleave.
-When a job has handed over all its beats, the lane notes the number of beats
-offered up to then. ``sts_job_done`` is high in the cycle after the response
-that brings the count of answered beats to that number, so jobs finish in
-order. A lead-in job finishes once its token is sent and every earlier job has
+When a job has ended, the lane notes the number of beats offered up to then,
+complete beats not yet offered included. A job ends after its second pass, a
+lead-in job after its first, and a job whose metadata response was an error
+has offered its metadata beat alone. ``sts_job_done`` is high in the cycle
+after the response that brings the count of answered beats to that number,
+or in the second cycle after the note when the count has reached it before,
+so jobs finish in order. A lead-in job finishes once its token is sent and every earlier job has
 finished. ``sts_busy`` is high while a job is queued, filling or in a pass, or
 has responses outstanding.
 
@@ -220,17 +226,18 @@ the first pass, and 128 reads for the second pass, so ``2R + 256`` buffer
 cycles. Its pass takes the first pass, four cycles to read the codes, the
 metadata round trip and the rest of the second pass. The first pass keeps
 both macros busy and takes about ``R + 146`` cycles. The round trip takes
-about 114 cycles at a memory latency of 100, and the buffer cycles of the
-code read and the round trip go to the next tile's fill and to the start of
-the second pass.
+114 cycles at a memory latency of 100, so 118 cycles pass from the end of the
+first pass to the response, and their buffer cycles go to the next tile's
+fill and to the start of the second pass.
 
 The lane issues at most one read every three cycles (Kuusamo-CE interface,
-Lane partition ports), so at most two rows land every three cycles, about 78
-while the codes are read and the metadata write is answered. When the next
+Lane partition ports), and its table of 32 outstanding reads covers a read
+loop of about 106 cycles, so the fill comes at about 0.3 reads a cycle, 0.6
+rows, and at most about 70 rows land in those 118 cycles. When the next
 source has more stored rows, the rest land during the second pass and take
 one buffer cycle each. With destination metadata and the next source the
-same size, a tile therefore takes about ``R + 390`` cycles for ``R`` up to 78
-and about ``2R + 310`` above, about 570 for a raw source. Without destination
+same size, a tile therefore takes about ``R + 390`` cycles for ``R`` up to 70
+and about ``2R + 320`` above, about 575 for a raw source. Without destination
 metadata there is no round trip, the whole fill lands during the second pass,
 and a tile takes about ``2R + 285`` cycles (estimates at a latency of 100).
 
@@ -261,12 +268,27 @@ destination beats (lane 2, its third job) took 537 cycles. The first pass
 took 255 and the codes 4. In the round trip of 114 cycles, 58 rows of the
 next fill landed and the second pass read 14 rows into the held packer. The
 rest of the second pass took 162 cycles, 40 of them waiting for grants while
-four lanes were in their second passes and shared the write port.
+four lanes were in their second passes and shared the write port. A job took
+508 cycles on average after each lane's first, and 570 cycles a tile and lane
+in all, with the lead-in jobs and the start and end of the descriptor.
 
 With ``o`` above 0 the ring also ties the lanes together. A sender stalls
 once eight of its beats wait in the next lane, and the next lane takes them
-only when its job starts, so a first pass can last until about 150 cycles
-after the next lane's job has started. At the start of a descriptor every
-first pass waits for the token of the job before it, and that chain begins
-with the lead-in job, whose fill takes two read round trips (the line, then
-the beats).
+only when its job starts. A first pass therefore ends at least ``X`` cycles
+after the next lane's job has started, where ``X`` is the part of the pass
+after the sender's ninth foreign half. For a LINEAR source the first foreign
+halves are in block 3 for ``o`` up to 8, block 2 for 12 and 16, block 1 for 20
+and 24 and block 0 for 28. At ``o`` = 4 block 3 holds eight of them, the
+ninth is the first of block 7, and ``X`` is about 9/16 of the pass, about 140
+cycles at ``R`` = 96. At ``o`` = 8 the ninth lies in block 3 and ``X`` is
+about 190. A lane's next job starts ``post`` = 4 + 114 + ``S`` + 2 cycles
+after its first pass ends, with ``S`` the rest of its second pass, and around
+the ring of ``LANES`` lanes the tile time is at least
+``LANES * (X + post) / (LANES - 1)``. For the workload's copy (``o`` = 4,
+``S`` about 140) that is about 480 cycles, close to the buffer bound, and at
+``o`` = 8 about 540. The goal of 96 cycles a tile is claimed for the workload
+run's copy.
+
+At the start of a descriptor every first pass waits for the token of the job
+before it, and that chain begins with the lead-in job, whose fill takes two
+read round trips (the line, then the beats).

@@ -148,18 +148,18 @@ The next tile's reads are issued during the first pass, each row pair once
 the first pass has read it, so its beats land while the metadata write waits
 for its B response, and the second pass fills the packer in the buffer
 cycles that they leave free. The fill and the second pass then share the
-buffer for 256 cycles. A tile therefore takes 256 + 256 = 512 buffer cycles,
-or about 520 with the pipeline, as long as the read and write-response
-latencies stay under about 128 cycles and the fill lands within the
-metadata round trip.
+buffer for 256 cycles, so a tile takes 256 + 256 = 512 buffer cycles.
 
-A lane issues at most one read every three cycles (Kuusamo-CE interface,
-section Lane partition ports), so at most about 78 rows land in the round
-trip of about 118 cycles at a latency of 100. A raw source's 128 rows need
-192 cycles, and the rest take about 50 buffer cycles of the second pass, so
-a raw tile with destination metadata takes about 570 cycles (estimate),
-within the 576 that six lanes allow. Compressed sources of up to about 78 stored rows fit the round trip
-(Kuusamo-CE lane, section Cycle budget).
+The fill does not land within the round trip for every source. A lane issues
+at most one read every three cycles (Kuusamo-CE interface, section Lane
+partition ports), and its 32 outstanding reads cover a read loop of about
+106 cycles, so at most about 70 rows land in the 118 cycles from the end of
+the first pass to the metadata response at a latency of 100. The rows of a
+larger source land during the second pass and take a buffer cycle each. A
+tile with destination metadata therefore takes about R + 390 cycles for R
+stored source rows up to about 70, and about 2R + 320 above: about 510 for
+the workload's tiles of 96 rows and about 575 for a raw source (estimates,
+Kuusamo-CE lane, section Cycle budget).
 
 Throughput
 ~~~~~~~~~~
@@ -169,8 +169,8 @@ case                       lane bound                   port bound
 ========================== ============================ ==============================
 matched                    16 B a cycle each way        64 B a cycle each way
                            a lane                       (four busy lanes)
-mismatched, 8 lanes        520 / 8 = 65 cycles a tile   65 write beats a tile for a
-                                                        raw destination
+mismatched, 8 lanes        P / 8 for a tile time P,     65 write beats a tile for a
+                           64 to 72 cycles a tile       raw destination
 ========================== ============================ ==============================
 
 A raw destination needs 64 payload beats and one metadata beat a tile, so
@@ -806,8 +806,12 @@ eight points on each, 2 um apart, so that VDD has 1,152 feed points and VSS
 written by ``make bumps`` from the die size.
 
 The requirements let the mismatched throughput scale with the lane count.
-At six lanes the lane bound becomes 520 / 6 = 86.7 cycles a tile, and the
-goal is at most 96 cycles a tile, which allows each lane 576 cycles a tile.
+At six lanes the lane bound becomes P / 6, and the goal is at most 96 cycles
+a tile, which allows each lane 576 cycles a tile in all. The workload run's
+figure counts the lead-in jobs and the start and end of the descriptor: at
+commit e0ef310 a lane took 570 cycles a tile in all against 508 for a job in
+steady state. The goal thus leaves a tile about 515 cycles in steady state,
+which the workload's tiles meet and a raw source, at about 575, does not.
 
 Sign-off names
 --------------
