@@ -72,7 +72,7 @@ Figures come from the runs named; runs/README.rst has the table of runs.
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
 | matched throughput | at least 60 B a cycle | 62.67 B a cycle | bench workload, e0ef310 |
 | mismatched throughput | at most 96 cycles a tile at 6 lanes (72 at 8) | 95.08 cycles a tile at 6 lanes | bench workload, e0ef310 |
-| lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) (R11); 54.2% after placement and repair at e0ef310, 11,168 um2, which is 55.7% of the frozen outline's 20,066 um2 core | R11, `make lane-placed` at e0ef310 |
+| lane utilization | 56% | 54.5% after placement and repair, 57.9% routed (cells and macros over the 20,606 um2 core) (R11); 54.2% after placement and repair at e0ef310, 11,172 um2, which is 55.7% of the frozen outline's 20,066 um2 core | R11, `make lane-placed` at e0ef310 |
 | lane cells | 24,000 planned, 72,000 at most | 48,900 synthesized, 10,060 um2 with the SRAMs (49,500 in R1) | `make lane-synth`, e0ef310 |
 | top cells | 14,000 planned, 42,000 at most | 32,547 synthesized (6 lanes) | R1 |
 | channels between lanes | at most 8 um | 7.776 um by construction | R3 outline |
