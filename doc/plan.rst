@@ -218,16 +218,27 @@ A mismatched tile takes three passes over the tile buffer:
    writes the ones arriving from the ring into slot B (about 256 accesses a
    macro).
 #. When the token for slot B's tile has arrived and the own part is
-   complete, the codes are final and the metadata entry is written. After
-   its B response the second pass reads slot B through the packer (128
-   reads).
+   complete, the codes are final and the metadata entry is written. Once
+   its beat is granted, the second pass reads slot B through the
+   recompressor into the packer (128 reads), which offers the tile's payload
+   only after the B response is OKAY.
 
 The next tile's reads are issued during the first pass, each row pair once
 the first pass has read it, so its beats land while the metadata write waits
-for its B response. The fill and the second pass then share the buffer for
-256 cycles. A tile therefore takes 256 + 256 = 512 buffer cycles, or about
-520 with the pipeline, as long as the read and write-response latencies stay
-under about 128 cycles.
+for its B response, and the second pass fills the packer in the buffer
+cycles that they leave free. The fill and the second pass then share the
+buffer for 256 cycles, so a tile takes 256 + 256 = 512 buffer cycles.
+
+The fill does not land within the round trip for every source. A lane issues
+at most one read every three cycles (Kuusamo-CE interface, section Lane
+partition ports), and its 32 outstanding reads cover a read loop of about
+106 cycles, so at most about 70 rows land in the 118 cycles from the end of
+the first pass to the metadata response at a latency of 100. The rows of a
+larger source land during the second pass and take a buffer cycle each. A
+tile with destination metadata therefore takes about R + 390 cycles for R
+stored source rows up to about 70, and about 2R + 320 above: about 510 for
+the workload's tiles of 96 rows and about 575 for a raw source (estimates,
+Kuusamo-CE lane, section Cycle budget).
 
 Throughput
 ~~~~~~~~~~
@@ -237,8 +248,8 @@ case                       lane bound                   port bound
 ========================== ============================ ==============================
 matched                    16 B a cycle each way        64 B a cycle each way
                            a lane                       (four busy lanes)
-mismatched, 8 lanes        520 / 8 = 65 cycles a tile   65 write beats a tile for a
-                                                        raw destination
+mismatched, 8 lanes        P / 8 for a tile time P,     65 write beats a tile for a
+                           64 to 72 cycles a tile       raw destination
 ========================== ============================ ==============================
 
 A raw destination needs 64 payload beats and one metadata beat a tile, so
@@ -247,8 +258,9 @@ The read port carries 64(n + 1)/n beats a destination tile for a raw source
 in rows of n tiles (72 at n = 8, 66 at n = 32), and fewer for compressed
 sources, which read only stored sizes. The mismatched figure is the slowest
 of these bounds. The goals are at least 60 bytes a cycle matched and at most
-72 cycles a tile mismatched, measured in the workload run against a memory
-that answers 100 cycles after each request.
+72 cycles a tile mismatched at eight lanes, measured in the workload run
+against a memory that answers 100 cycles after each request. At six lanes
+the mismatched goal is at most 96 cycles a tile (section Six lanes).
 
 Ring link
 ~~~~~~~~~
@@ -1009,12 +1021,15 @@ while its cell area came out 2.3 times the planned 3,840 um2. The top holds
 Mismatched throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
-The mismatched goal of 72 cycles a tile does not hold at six lanes, where
-the lane bound becomes 520 / 6 = 86.7 cycles a tile, and the requirements
-let this throughput scale with the lane count. The specification's limit is
-96 cycles a tile at six lanes since commit 4fd917d, 576 cycles a tile for
-each lane at most. R22's workload run measured 100.33, as the lane takes
-about 600 cycles a tile.
+The requirements let the mismatched throughput scale with the lane count.
+At six lanes the lane bound becomes P / 6, and the goal is at most 96 cycles
+a tile, which allows each lane 576 cycles a tile in all. The workload run's
+figure counts the lead-in jobs and the start and end of the descriptor: at
+commit e0ef310 a lane took 570 cycles a tile in all against 508 for a job in
+steady state. The goal thus leaves a tile about 515 cycles in steady state,
+which the workload's tiles meet and a raw source, at about 575, does not.
+The workload run measured 95.08 cycles a tile at commit e0ef310 (100.33
+at R22's commit).
 
 Sign-off names
 --------------

@@ -30,12 +30,12 @@ the table of runs.
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps at FF; sign-off passes, as for R11 with its ECO, R16 and R19 | R22 |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
-| matched throughput | at least 60 B a cycle | 62.65 B a cycle (62.66 at R22's commit) | bench workload, ec70244 |
-| mismatched throughput | at most 96 cycles a tile at six lanes (72 until commit 4fd917d) | 100.52 cycles a tile (open, see below; 100.33 at R22's commit) | bench workload, ec70244 |
+| matched throughput | at least 60 B a cycle | 62.67 B a cycle | bench workload, e0ef310 |
+| mismatched throughput | at most 96 cycles a tile at 6 lanes (72 at 8) | 95.08 cycles a tile at 6 lanes | bench workload, e0ef310 |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 197,849 um2 (628.992 x 314.55 um) (open, no pending row yet) | R22 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,653.7 um2 (176.256 x 117.18 um) (open, no pending row yet) | R22 |
 | lane utilization | 56% | 54.5% after placement and repair (R11), 57.9% routed (cells and macros over the 20,606 um2 core) | R11, R22 |
-| lane cells | 24,000 planned, 72,000 at most | 49,497 synthesized, 45,300 without buffers and ties (R1: 49,500) | R22 |
+| lane cells | 24,000 planned, 72,000 at most | 48,900 synthesized, 10,060 um2 with the SRAMs (49,500 in R1) | `make lane-synth`, e0ef310 |
 | top cells | 14,000 planned, 42,000 at most | 36,651 synthesized, 33,944 without buffers and ties (R1: 32,547) | R22 |
 | channels between lanes | at most 8 um | 7.776 um by construction, since the R3 outline | R22 |
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
@@ -52,12 +52,14 @@ the table of runs.
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 at ec70244; the five survivors change no output (Kuusamo-CE verification) | signoff mutants, ec70244 |
 | mutants, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors change no output (Kuusamo-CE verification, as at de3ff4c) | R22 sign-off |
 
-The mismatched goal of 72 cycles a tile assumed eight lanes. At six lanes
-the plan's own bound is 520 / 6 = 86.7 cycles a tile, and the limit is 96
-since commit 4fd917d (576 cycles a tile a lane at most). The lane's tile
-time is about 600 cycles against the planned 520, because the recompressor
-holds one tile's statistics at a time, so the goal stays open in
-`signoff/pending`, whose row still gives the old limit of 72.
+At six lanes the mismatched goal is 96 cycles a tile, which gives each lane
+576 cycles a tile. A trace of the workload run at 4fd917d showed where a
+tile's time went beyond its buffer cycles: the buffer stood idle for most of
+the metadata round trip, because the next fill arrives one beat every three
+cycles at most, and the packer's three entries filled up in the second pass.
+The second pass now starts at the metadata grant and holds its payload until
+the OKAY, and the packer offers each beat as it completes (Kuusamo-CE lane,
+sections Mismatched tiles and Write beats and responses).
 
 ## What is signed off
 
