@@ -93,6 +93,7 @@ module kuusamo_tb;
   int     reset_cycles;
   int     read_errors_cleared;
   int     write_errors_cleared;
+  bit     test_controls_raised;
 
   // Case contents
   logic [511:0] expected [0:MEMORY_LINES-1];
@@ -271,6 +272,16 @@ module kuusamo_tb;
                        axi_arvalid, axi_awvalid, axi_wvalid, desc_done));
       end
     end
+  end
+
+  // Check that scan_en and test_mode stay low from reset on. The flow's constraints time both
+  // free of case analysis, which holds only while functional runs keep them low. The flag
+  // keeps a rise from before the bench's assertions are enabled.
+  always @(posedge clk) begin
+    test_controls_raised <= test_controls_raised || scan_en !== 1'b0 || test_mode !== 1'b0;
+    test_controls_low: assert (!test_controls_raised && scan_en === 1'b0 && test_mode === 1'b0)
+      else fail($sformatf("scan_en or test_mode has left 0 since reset, now scan_en %b test_mode %b",
+                          scan_en, test_mode));
   end
 
   // Judge outputs only once a reset has held for 8 cycles, and again after release
@@ -1396,6 +1407,7 @@ module kuusamo_tb;
     reset_cycles = 0;
     read_errors_cleared = 0;
     write_errors_cleared = 0;
+    test_controls_raised = 0;
     rst_n = 0;
     hresetn = 0;
     desc_valid = 0;
