@@ -24,10 +24,16 @@ cases:
 model:
 	bash model/run_models.sh
 
-# Bench, mutants and coverage at both levels
+# Bench, coverage and mutants at both levels. The top's run goes on when the lane's fails,
+# so that one run lists every miss.
+function_run = TIMEFORMAT='function $(1): %0R s'; time $(SIGNOFF) run signoff/$(1).toml \
+	--only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function_$(1)
+
 function:
-	$(SIGNOFF) run signoff/kuusamo_lane.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function_kuusamo_lane
-	$(SIGNOFF) run signoff/kuusamo.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function_kuusamo
+	status=0; \
+	$(call function_run,kuusamo_lane) || status=1; \
+	$(call function_run,kuusamo) || status=1; \
+	exit $$status
 
 bench:
 	$(SIGNOFF) run signoff/kuusamo_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_kuusamo_lane

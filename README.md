@@ -129,10 +129,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants`
-at both levels, the lane's flow through global placement with its checks of
-constraints, macros and supplies, `signoff run --early` on both levels, and
-`scripts/check_floorplan.py` on the placed lane.
+It runs the reference model's tests, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the lane's flow through
+global placement with its checks of constraints, macros and supplies, `signoff
+run --early` on both levels, and `scripts/check_floorplan.py` on the placed
+lane.
 
 Other targets:
 
