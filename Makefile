@@ -1,7 +1,6 @@
 # Kuusamo-CE build and checks
 
 SHELL := /bin/bash
-PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
@@ -13,11 +12,20 @@ LEVELS := kuusamo_lane kuusamo
 ci: test-model function ci-place early
 	$(MAKE) lane-check
 
+# Python with pytest, in a virtual environment of the build folder unless PYTHON is given
+VENV = build/venv
+PYTHON ?= $(VENV)/bin/python
+PYTHON_READY = $(if $(filter $(VENV)/bin/python,$(PYTHON)),$(VENV)/bin/pytest)
+
+$(VENV)/bin/pytest:
+	python3 -m venv $(VENV)
+	$(VENV)/bin/python -m pip install --quiet --disable-pip-version-check pytest
+
 # Reference model
-test-model:
+test-model: $(PYTHON_READY)
 	$(PYTHON) -m pytest -q model/test_model.py
 
-cases:
+cases: $(PYTHON_READY)
 	$(PYTHON) model/make_cases.py
 
 # Protocol models, outside CI
@@ -96,6 +104,6 @@ routed-pictures: $(LANE_RESULTS)/6_final.gds
 
 # Bump feed points of the top's drop analysis, from the die size
 .PHONY: bumps
-bumps:
+bumps: $(PYTHON_READY)
 	$(PYTHON) scripts/bump_sources.py --width $(TOP_WIDTH) --height $(TOP_HEIGHT) \
 	  --out signoff/kuusamo.bumps.toml
