@@ -3,14 +3,16 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 4
+EARLY_JOBS ?= $(JOBS)
 
 LEVELS := kuusamo_lane kuusamo
 
 .PHONY: ci test-model cases model function bench early signoff handoff clean lane-picture
 
-# Continuous integration
-ci: test-model function ci-place early
-	$(MAKE) lane-check
+# Continuous integration. The function checks of both levels run one after the other,
+# beside the lane's flow, so that under make -j 3 the flow and its early checks go on
+# while the mutants run.
+ci: test-model lane-check ci-place early function
 
 # Python with pytest, in a virtual environment of the build folder unless PYTHON is given
 VENV = build/venv
@@ -49,9 +51,16 @@ bench:
 
 # Constraints and taps of both levels before routing: the lane as CI placed it, the top
 # as synthesized against the lane's view from that placement
-early: ci-place top-synth-early
-	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early_kuusamo_lane
-	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/early_kuusamo
+.PHONY: early-kuusamo_lane early-kuusamo
+early: early-kuusamo_lane early-kuusamo
+
+early-kuusamo_lane: lane-place
+	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(EARLY_JOBS) \
+	  --out build/signoff/early_kuusamo_lane
+
+early-kuusamo: top-synth-early
+	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(EARLY_JOBS) \
+	  --out build/signoff/early_kuusamo
 
 # Every level from RTL to GDS, then sign-off at each level and the own checks. The top
 # is built to its detailed routing on the lane's views after its tree while the lane

@@ -18,8 +18,9 @@ TOP_THREADS = 8
 threads = $(if $(filter kuusamo,$(1)),$(TOP_THREADS),$(FLOW_THREADS))
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# orfs LEVEL, TARGETS: run ORFS steps of a level from the project root, without its date checks
-orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(call threads,$(1)) $(MAKE) --no-print-directory \
+# orfs LEVEL, TARGETS: run ORFS steps of a level from the project root, without its date checks.
+# The steps run in the order given, even under make -j, because no prerequisite orders them.
+orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(call threads,$(1)) $(MAKE) -j1 --no-print-directory \
 	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/orfs NUM_CORES=$(call threads,$(1)) DONT_USE_CELLS='$(DONT_USE)' \
 	MAKE_TRACKS=$(FLOW_DIR)/scripts/tracks.tcl \

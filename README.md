@@ -125,15 +125,16 @@ Icarus Verilog, Python 3.11 with pytest, `rumur` for `make model`, and
 
 ## Use
 
-The test command, which CI runs through `.ci/run`:
+The test command, which CI runs through `.ci/run` with `JOBS` and the flow's
+threads set from the machine's cores:
 
-    make ci
+    make -k -j 3 ci
 
 It runs the reference model's tests, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the lane's flow through
-global placement with its checks of constraints, macros and supplies, `signoff
-run --early` on both levels, and `scripts/check_floorplan.py` on the placed
-lane.
+lock,design,bench,coverage,mutants` at both levels one after the other, and
+beside them the lane's flow through global placement with its checks of
+constraints, macros and supplies, `signoff run --early` on both levels, and
+`scripts/check_floorplan.py` on the placed lane.
 
 Other targets:
 
