@@ -1,33 +1,49 @@
 # Kuusamo-CE build and checks
 
 SHELL := /bin/bash
-PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
+EARLY_JOBS ?= $(JOBS)
 
 LEVELS := kuusamo_lane kuusamo
 
 .PHONY: ci test-model cases model function bench early signoff handoff clean lane-picture
 
-# Continuous integration
-ci: test-model function ci-place early
-	$(MAKE) lane-check
+# Continuous integration. The function checks of both levels run one after the other,
+# beside the lane's flow, so that under make -j 3 the flow and its early checks go on
+# while the mutants run.
+ci: test-model lane-check ci-place early function
+
+# Python with pytest, in a virtual environment of the build folder unless PYTHON is given
+VENV = build/venv
+PYTHON ?= $(VENV)/bin/python
+PYTHON_READY = $(if $(filter $(VENV)/bin/python,$(PYTHON)),$(VENV)/bin/pytest)
+
+$(VENV)/bin/pytest:
+	python3 -m venv $(VENV)
+	$(VENV)/bin/python -m pip install --quiet --disable-pip-version-check pytest
 
 # Reference model
-test-model:
+test-model: $(PYTHON_READY)
 	$(PYTHON) -m pytest -q model/test_model.py
 
-cases:
+cases: $(PYTHON_READY)
 	$(PYTHON) model/make_cases.py
 
 # Protocol models, outside CI
 model:
 	bash model/run_models.sh
 
-# Bench, mutants and coverage at both levels
+# Bench, coverage and mutants at both levels. The top's run goes on when the lane's fails,
+# so that one run lists every miss.
+function_run = TIMEFORMAT='function $(1): %0R s'; time $(SIGNOFF) run signoff/$(1).toml \
+	--only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function_$(1)
+
 function:
-	$(SIGNOFF) run signoff/kuusamo_lane.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function_kuusamo_lane
-	$(SIGNOFF) run signoff/kuusamo.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function_kuusamo
+	status=0; \
+	$(call function_run,kuusamo_lane) || status=1; \
+	$(call function_run,kuusamo) || status=1; \
+	exit $$status
 
 bench:
 	$(SIGNOFF) run signoff/kuusamo_lane.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_kuusamo_lane
@@ -35,9 +51,16 @@ bench:
 
 # Constraints and taps of both levels before routing: the lane as CI placed it, the top
 # as synthesized against the lane's view from that placement
-early: ci-place top-synth-early
-	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early_kuusamo_lane
-	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/early_kuusamo
+.PHONY: early-kuusamo_lane early-kuusamo
+early: early-kuusamo_lane early-kuusamo
+
+early-kuusamo_lane: lane-place
+	$(SIGNOFF) run signoff/kuusamo_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(EARLY_JOBS) \
+	  --out build/signoff/early_kuusamo_lane
+
+early-kuusamo: top-synth-early
+	$(SIGNOFF) run signoff/kuusamo.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(EARLY_JOBS) \
+	  --out build/signoff/early_kuusamo
 
 # Every level from RTL to GDS, then sign-off at each level and the own checks. The top
 # is built to its detailed routing on the lane's views after its tree while the lane
@@ -123,6 +146,6 @@ routed-pictures: $(LANE_RESULTS)/6_final.gds
 
 # Bump feed points of the top's drop analysis, from the die size
 .PHONY: bumps
-bumps:
+bumps: $(PYTHON_READY)
 	$(PYTHON) scripts/bump_sources.py --width $(TOP_WIDTH) --height $(TOP_HEIGHT) \
 	  --out signoff/kuusamo.bumps.toml
