@@ -60,7 +60,17 @@ R22   both, make       7c54452  routed, GDS,   -80.5     -2197     -4.1 (FF)  0 
       clean checkout
 R22E  top, ECO with    7aa0de5  routed, GDS,   -85.3     -2281     -9.5 (FF)  0          0        \-    \-            seventh_pass.rst
       sorted swaps              ECO                                                      (l)
+R23L  lane, frozen     d74f754  routed, GDS,   +1.1      0.0       +1.1       0          0        56.0  11,236        eighth_pass.rst
+      outline                   sign-off                                                 (m)
+R23   top, frozen      02f2eb2  routed, ECO    -73.5     -417.8    -37.7 (FF) 0          9        \-    \-            eighth_pass.rst
+      outline, port                                                                      (m)
+      stages, H-tree
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(m) R23L's slack and hold are its sign-off's; its utilization and area are
+the repair after placement's. R23's figures are the routed top before its
+ECO, as the ECO read them, and its DRC column is the router's count after
+its tenth pass; the ECO's and sign-off's figures are in runs, Eighth pass.
 
 (l) R22's figures are the top's sign-off after its ECO (TNS is sign-off's
 sum over 92 endpoints, as it rounds it); its lane equals R19. R22E is the

@@ -16,9 +16,9 @@ kuusamo,timed_endpoints,56704
 kuusamo,wire_length_um,1.57019e+06
 kuusamo_lane,bench_matched_bytes_per_cycle,62.66
 kuusamo_lane,bench_mismatched_cycles_per_tile,100.33
-kuusamo_lane,cell_area_um2,8708.94
-kuusamo_lane,core_area_um2,20606.1
-kuusamo_lane,die_area_um2,20653.7
+kuusamo_lane,cell_area_um2,8631.88
+kuusamo_lane,core_area_um2,20065.5
+kuusamo_lane,die_area_um2,20112.2
 kuusamo_lane,excepted_endpoints,0
 kuusamo_lane,exceptions,4
 kuusamo_lane,hold_slack_ns,0.006094

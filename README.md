@@ -28,13 +28,13 @@ the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +10.5 ps at SS after the ECO's one SLVT swap (-9.5 ps before it), hold +6.1 ps at FF; sign-off passes, as for R11 with its ECO, R16 and R19 | R22 |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +1.1 ps at SS, hold +1.1 ps, at the frozen outline; R22: +10.5 and +6.1 ps | R23 lane sign-off |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
 | matched throughput | at least 60 B a cycle | 62.67 B a cycle | bench workload, e0ef310 |
 | mismatched throughput | at most 96 cycles a tile at 6 lanes (72 at 8) | 95.08 cycles a tile at 6 lanes | bench workload, e0ef310 |
-| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 197,849 um2 (628.992 x 314.55 um) (open, no pending row yet) | R22 |
-| lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,653.7 um2 (176.256 x 117.18 um) (open, no pending row yet) | R22 |
-| lane utilization | 56% | 54.5% after placement and repair (R11), 57.9% routed (cells and macros over the 20,606 um2 core) | R11, R22 |
+| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um built (195,141 um2), the top's sign-off of R23 not yet run; R22: 197,849 um2 | R23 |
+| lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R23 lane sign-off |
+| lane utilization | 56% | 56.0% after placement and repair (11,236 um2 over the 20,065 um2 core, R23); R22: 54.5% placed, 57.9% routed over 20,606 um2 | R23, R22 |
 | lane cells | 24,000 planned, 72,000 at most | 48,900 synthesized, 10,060 um2 with the SRAMs (49,500 in R1) | `make lane-synth`, e0ef310 |
 | top cells | 14,000 planned, 42,000 at most | 36,651 synthesized, 33,944 without buffers and ties (R1: 32,547) | R22 |
 | channels between lanes | at most 8 um | 7.776 um by construction, since the R3 outline | R22 |
