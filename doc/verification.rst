@@ -19,6 +19,14 @@ mutants caught      27 of 30, 18 of 20 in control      27 of 30, 19 of 20 in con
 Mutant survivors
 ----------------
 
+At commit 8266dd2, with the top's port stages and column registers and the lane's
+second pass at the metadata grant, the top's draw caught 26 of 30 and 18 of 20
+(survivors 8, 9, 16, 21, 97 and 108) and the lane's 28 of 30 and 19 of 20
+(survivors 5, 23 and 105). Survivor 16 is new: ``state == ENTRY`` stuck at 0 in
+the lane control's ``second_pass`` (rtl/kuusamo_lane_control.sv, line 233), drawn
+in lane 4. It has neither a test that catches it nor reasoning below yet, and
+stays open.
+
 The survivors at both levels are taken as equivalent by the reasoning
 below, not by proof: the mutants check proved none of them equal. The top's
 are those of commit ec70244 (R22's sign-off and commit de3ff4c had the same

@@ -30,8 +30,8 @@ the table of runs.
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +1.1 ps at SS, hold +1.1 ps, at the frozen outline; R22: +10.5 and +6.1 ps | R23 lane sign-off |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
-| matched throughput | at least 60 B a cycle | 62.67 B a cycle | bench workload, e0ef310 |
-| mismatched throughput | at most 96 cycles a tile at 6 lanes (72 at 8) | 95.08 cycles a tile at 6 lanes | bench workload, e0ef310 |
+| matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
+| mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, 8266dd2 |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um built (195,141 um2), the top's sign-off of R23 not yet run; R22: 197,849 um2 | R23 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R23 lane sign-off |
 | lane utilization | 56% | 56.0% after placement and repair (11,236 um2 over the 20,065 um2 core, R23); R22: 54.5% placed, 57.9% routed over 20,606 um2 | R23, R22 |
@@ -48,9 +48,9 @@ the table of runs.
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
-| coverage | 90% of lines and branches | top 99.75% lines (1,613 of 1,617), 99.71% branches (686 of 688) at ec70244; lane 100% and 100% (R22) | signoff coverage |
-| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 at ec70244; the five survivors change no output (Kuusamo-CE verification) | signoff mutants, ec70244 |
-| mutants, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; the four survivors change no output (Kuusamo-CE verification, as at de3ff4c) | R22 sign-off |
+| coverage | 90% of lines and branches | top 99.75% lines (1,620 of 1,624), 99.71% branches (692 of 694); lane 100% and 100% | signoff coverage, 8266dd2 |
+| mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; survivors 8, 9, 16, 21, 97 and 108; 16 is new and has no test or reasoning yet (open) | signoff mutants, 8266dd2 |
+| mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 5, 23 and 105 change no output (Kuusamo-CE verification) | signoff mutants, 8266dd2 |
 
 At six lanes the mismatched goal is 96 cycles a tile, which gives each lane
 576 cycles a tile. A trace of the workload run at 4fd917d showed where a
