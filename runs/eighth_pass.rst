@@ -119,7 +119,7 @@ view reads setup +1.1 ps and registers at 190.5 to 255.3 ps (spread
 pending row of its die area, which nothing failed under any more, and the
 record of its core and die area, which the outline moved. The row was
 removed and the two figures recorded (``signoff run --only placement
---record``), and the lane was signed off again.
+--record``), and the lane was signed off again: SIGNOFF PASS with 29 checks.
 
 ========================= =============== ===============
 lane, sign-off            R22             R23

@@ -28,7 +28,7 @@ the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +1.1 ps at SS, hold +1.1 ps, at the frozen outline; R22: +10.5 and +6.1 ps | R23 lane sign-off |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +1.1 ps at SS, hold +1.1 ps, at the frozen outline; sign-off passes (29 checks); R22: +10.5 and +6.1 ps | R23 lane sign-off |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, 8266dd2 |
@@ -63,8 +63,12 @@ sections Mismatched tiles and Write beats and responses).
 
 ## What is signed off
 
-The lane is signed off. R22's sign-off of the lane ended SIGNOFF PASS with
-28 checks, the same figures as R11 with its ECO, R16 and R19.
+The lane is signed off at the frozen outline. R23's sign-off of the lane
+(commit d74f754, 173.232 x 116.1 um) ended SIGNOFF PASS with 29 checks,
+after its die-area row was removed and its moved areas recorded. R22's
+lane, at the earlier outline, passed with 28. The lane's RTL at HEAD adds
+the second pass at the metadata grant (commit e0ef310), which no layout run
+has built yet.
 
 The top is not. R22's sign-off of the top ended SIGNOFF FAIL, 23 checks
 passed. It routes with no violation and passes lvs, clocks, ir, power and
