@@ -142,6 +142,11 @@ repair then added 1,791 hold buffers and routed 9,720 nets again.
 
 The read return's column registers did not reach their lanes' branches: the
 H-tree's log lists no sinks on the spine branches of lanes 1 to 4, which were
-taken out, and the registers stayed on the root's branch. Their faced lanes
-or their places did not meet the script's test, which was not traced further
-in this pass.
+taken out. Read from R23's database after the tree, the registers sit behind
+their columns' clock gates, and the placer drew them west toward the R
+register that feeds them: column 2's 516 return registers stand at x = 313
+to 430 um, under the middle column, while lanes 2 and 3 span 451 to 625 um,
+and column 1's at 231 to 404 um. The script takes a lane's branch only for a
+register (or gate) beside its lane, so they stayed on the root's gate
+branch. Holding each column's registers at their column, by a region or by
+placing them, is the fix that this points to; it was not made in this pass.
