@@ -150,3 +150,42 @@ and column 1's at 231 to 404 um. The script takes a lane's branch only for a
 register (or gate) beside its lane, so they stayed on the root's gate
 branch. Holding each column's registers at their column, by a region or by
 placing them, is the fix that this points to; it was not made in this pass.
+
+Own checks on R23's routed top before its ECO
+----------------------------------------------
+
+While the ECO ran, tap spread and flat timing ran on copies of R23's routed
+top before the ECO (its 6_final.v and extracted parasitics) and the routed
+lane, so their hold figures are those before the ECO's hold repair.
+
+=========================== ================== ==================
+figure                      R22 (after ECO)    R23 (before ECO)
+=========================== ================== ==================
+tap spread, SS              34.8 ps            24.7 ps (pass)
+tap spread, FF              28.5 ps            20.0 ps (pass)
+taps, SS                    286.8 to 358.5 ps  228.9 to 284.1 ps
+flat insertion, SS          679.2 ps           672.8 ps
+flat skew, SS               156.4 ps           215.9 ps
+lane registers, SS          522.9 to 642.6 ps  456.9 to 555.8 ps
+top registers, SS           597.8 to 679.2 ps  499.2 to 672.8 ps
+boundary setup, SS          -117.6 ps          -63.5 ps
+=========================== ================== ==================
+
+The taps now meet the 25 ps at both corners, lanes 2 and 3 (the east
+column) about 20 ps ahead of the others at SS. Every lane register arrives
+by 556 ps at SS, within the 595 ps, and the insertion and skew that fail are
+the top's own registers: the latest, ``u_write_bus.g_column[1].east_beat``,
+at 672.8 ps. The top's branches are balanced to the tap plus the lane's
+largest insertion from its slow view, and their leaves spread above that;
+balancing them to the lanes' mean arrival and bounding the leaves' spread is
+the next change. The boundary setup miss into lane 3 is at its beat gate's
+enable (-63.5 ps, two endpoints), and the top's own setup misses are the AR
+address outputs (400 endpoints, -67.7 ps at ``axi_araddr[29]``), where the
+ECO's swaps then reached 0.0 ps on sign-off's path groups.
+
+Every ring hop meets hold with margin, flat, in func: at SS the worst is hop
+3 to 4 at +152.5 ps, at FF hop 3 to 4 at +41.6 ps (0 to 1: +52.7, 1 to 2:
++75.7, 2 to 3: +66.5, 4 to 5: +56.7, 5 to 0: +72.8 ps). Before the ECO the
+flat hold misses lie at the top (the splitter's column-0 job register's scan
+input, -55.4 ps at SS) and from lanes 2 and 3 into the write bus's column 1
+stage (-46.6 ps at FF), which the ECO's hold repair then addressed.
