@@ -654,7 +654,11 @@ mean arrival by an offset:
 * A register on the lane's own column buffer is balanced to the lane within
   10 ps at FF, and differs from it only below the column buffer, where the
   tap segment (about 20 ps) adds 5% a side, 1 ps each. Its offset is
-  10 + 1 + 1 = 12 ps.
+  10 + 1 + 1 = 12 ps. Since run R23 the H-tree takes these registers' branch
+  off the side net beside the column buffer, so that each tap net drives
+  its lane's pin alone, and the two clocks part one buffer earlier: the
+  column buffer and the tap, about 50 ps at SS, add 2.5 ps a side, and the
+  offset becomes 15 ps. The lane's budgets still carry 12 ps.
 * A register whose clock parts from the lane's at the root (the ring hops
   3 to 4 and 7 to 0, the column return and job registers toward one of
   their two lanes, the write stages, the grant registers and the scan
