@@ -11,10 +11,6 @@ set_timing_derate -late -net_delay 1.05
 
 # Drive and load at the die edge
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-
-# The clock pin is driven by the chip's clock tree, whose last stage is taken as a BUFx24.
-# A BUFx2 there took 111 ps to the H-tree's root buffer at SS, against 37 ps (run R22).
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # Crossings between clk and hclk
