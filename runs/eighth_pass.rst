@@ -96,7 +96,14 @@ The top's constraints drove ``clk`` with a BUFx2, which took 111.1 ps to the
 root buffer at SS on R22 (an edge of 208 ps on the 156 um trunk). Driven by a
 BUFx24, taken as the last stage of the chip's clock tree, the root's input
 comes at 36.6 ps. Flat timing of R22 read with that driver gives an
-insertion of 588.4 ps at SS, against 679.2 ps.
+insertion of 588.4 ps at SS, against 679.2 ps. The specification gives the
+inputs a BUFx2, clock included: CI's early sign-off of the top failed its
+sdc check on the BUFx24 ("clk: driven by BUFx24_ASAP7_75t_R, and the
+specification has BUFx2_ASAP7_75t_R"), and commit 1d0ce2d put the BUFx2
+back. R23's top was built, and its own checks read, with the BUFx24, so its
+insertion figures below are about 74 ps lower than with the BUFx2, and its
+sign-off would fail that sdc item. The trunk's 111 ps stays in the H-tree's
+share of the 595 ps.
 
 Run R23
 -------
@@ -175,7 +182,9 @@ The taps now meet the 25 ps at both corners, lanes 2 and 3 (the east
 column) about 20 ps ahead of the others at SS. Every lane register arrives
 by 556 ps at SS, within the 595 ps, and the insertion and skew that fail are
 the top's own registers: the latest, ``u_write_bus.g_column[1].east_beat``,
-at 672.8 ps. The top's branches are balanced to the tap plus the lane's
+at 672.8 ps. With the specification's BUFx2 at the clock port every arrival
+would be about 74 ps later, the lanes' last at about 630 ps, so the H-tree
+itself must also give up about 40 ps. The top's branches are balanced to the tap plus the lane's
 largest insertion from its slow view, and their leaves spread above that;
 balancing them to the lanes' mean arrival and bounding the leaves' spread is
 the next change. The boundary setup miss into lane 3 is at its beat gate's

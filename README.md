@@ -44,7 +44,7 @@ the table of runs.
 | scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,901 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R22 |
 | hold buffers | under 10% of cell area | lane 3.67%, top 5.95% (6,909 buffers) on the routed layouts (`make check-cells`) | R22 |
 | SLVT | at most 35% of cells | lane 11.40%, top 5.41% on the routed layouts (`make check-cells`) | R22 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | routed top before its ECO: taps spread by 24.7 ps at SS and 20.0 ps at FF (pass); flat at SS, insertion 672.8 ps and skew 215.9 ps, set by the top's own registers (lanes by 555.8 ps) (open); R22: 34.8 ps, 679.2 ps, 156.4 ps | R23 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | routed top before its ECO: taps spread by 24.7 ps at SS and 20.0 ps at FF (pass); flat at SS, insertion 672.8 ps and skew 215.9 ps, set by the top's own registers (lanes by 555.8 ps), all read with the clock port driven by a BUFx24, about 74 ps early against the specification's BUFx2 (open); R22: 34.8 ps, 679.2 ps, 156.4 ps | R23 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
