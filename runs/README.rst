@@ -70,7 +70,8 @@ R23   top, frozen      02f2eb2  routed, ECO    -73.5     -417.8    -37.7 (FF) 0 
 (m) R23L's slack and hold are its sign-off's; its utilization and area are
 the repair after placement's. R23's figures are the routed top before its
 ECO, as the ECO read them, and its DRC column is the router's count after
-its tenth pass; the ECO's and sign-off's figures are in runs, Eighth pass.
+its tenth pass; its ECO was stopped in its incremental global route after
+81 minutes, and no sign-off of R23's top ran (runs, Eighth pass).
 
 (l) R22's figures are the top's sign-off after its ECO (TNS is sign-off's
 sum over 92 endpoints, as it rounds it); its lane equals R19. R22E is the

@@ -145,7 +145,16 @@ The top at global route read setup +0.1 ps at SS after its repair (R22:
 before, ended with 9 violations. The routed top before its ECO read setup
 -73.5 ps at SS (TNS -417.8 ps) and hold -37.7 ps at FF. The ECO's swaps, now
 on the worst path of all groups, took setup to 0.0 ps in 20 swaps; its hold
-repair then added 1,791 hold buffers and routed 9,720 nets again.
+repair then added 1,791 hold buffers (1,798 cells changed, 6,738 beside
+them, 9,720 nets to route again). Its incremental global route ran on one
+thread from 11:57 and had printed nothing more by 13:18, 81 minutes later
+(R22's whole ECO try took 29 minutes), and it was stopped as not
+converging. R23's top therefore has no final layout after an ECO and no
+sign-off; since it was built with the clock driver that the specification
+does not allow (below), it would fail sign-off's sdc item anyway. The hold
+repair's size, 1,791 buffers against R22's 385 in the routed ECO, follows
+the hold misses before it (-37.7 ps at FF), which the top's late registers
+and the lanes' early ones make.
 
 The read return's column registers did not reach their lanes' branches: the
 H-tree's log lists no sinks on the spine branches of lanes 1 to 4, which were
