@@ -29,7 +29,7 @@ the table of runs.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +1.1 ps at SS, hold +1.1 ps, at the frozen outline; sign-off passes (29 checks); R22: +10.5 and +6.1 ps | R23 lane sign-off |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | -130.4 ps after the tree, -12.8 ps at global route; routed, before the ECO: setup -112.0 ps at SS, hold -18.8 ps at FF (R21, the same layout); after the ECO: setup -80.5 ps at SS (92 endpoints), -3.4 ps at TT, hold -4.1 ps at FF (open) | R22 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | R23 (port stages, column registers, new H-tree): +0.1 ps at global route; routed, before its ECO, -73.5 ps at SS and hold -37.7 ps at FF; its ECO was stopped and no sign-off ran (open). Last sign-off, R22 after its ECO: setup -80.5 ps at SS, -3.4 ps at TT, hold -4.1 ps at FF | R23, R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, 8266dd2 |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um built (195,141 um2), the top's sign-off of R23 not yet run; R22: 197,849 um2 | R23 |
