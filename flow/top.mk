@@ -29,7 +29,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMP_DIR)/top_layo
 	$(call orfs,kuusamo,do-floorplan)
 
 $(STAMP_DIR)/top_place.sum: flow-force
-	$(call stamp,kuusamo,SCAN_CHAINS TOP_SCAN_RETIME GPL_ROUTABILITY_DRIVEN,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl top_scan.tcl place_repair_dont_use.tcl))
+	$(call stamp,kuusamo,SCAN_CHAINS TOP_SCAN_RETIME GPL_ROUTABILITY_DRIVEN TOP_COLUMN_BAND_INSET TOP_COLUMN_BAND_HEIGHT \
+	  TOP_COLUMN_BAND_OFFSET,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl top_scan.tcl top_column_place.tcl place_repair_dont_use.tcl))
 
 # The first step stitches the scan chains
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMP_DIR)/top_place.sum

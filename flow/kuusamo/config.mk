@@ -54,6 +54,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
 # The lane chains' retiming registers stay out of the top's chains
 export TOP_SCAN_RETIME = scan_retime_in* scan_retime_out*
 
+# The read return's and the job path's column stages, placed under their columns after
+# global placement (top_column_place.tcl): a band of the column's width less the inset at
+# each side, of the height given, from the offset above the spine's middle
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_column_place.tcl
+export TOP_COLUMN_BAND_INSET = 2
+export TOP_COLUMN_BAND_HEIGHT = 10
+export TOP_COLUMN_BAND_OFFSET = 2
+
 # Clock tree: the scripted H-tree to the lane taps, and the tree builder below its branches
 export HTREE_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L

@@ -157,7 +157,6 @@ set apart [expr {8 * [$buffer_master getHeight]}]
 set column_branches {}
 set lane_spans {}
 set lane_rows {}
-set lane_columns {}
 foreach {row side} {north 1 south -1} {
   set row_y [expr {$root_y + $side * $quarter}]
   foreach lane $lanes {
@@ -197,7 +196,6 @@ foreach {row side} {north 1 south -1} {
     set lane_box [$inst getBBox]
     dict set lane_spans [plain [$inst getName]] [list [$lane_box xMin] [$lane_box xMax]]
     dict set lane_rows [plain [$inst getName]] [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]
-    dict set lane_columns [plain [$inst getName]] $pin_x
   }
 }
 
@@ -268,7 +266,20 @@ foreach iterm $sinks {
       lappend lanes_behind none
     }
   }
-  dict set faces [plain [$inst getName]] [lsort -unique $lanes_behind]
+  # A register behind the gate that faces no lane leaves the gate to the lanes of the rest:
+  # one register of each column stage faces none, and it kept the stage on the root's
+  # branch (trial of run R24)
+  set lanes_only [lsearch -all -inline -not -regexp $lanes_behind {^(none|port)$}]
+  set choice [lsort -unique $lanes_behind]
+  if {[llength $lanes_only] && "port" ni $lanes_behind} {
+    set choice [lsort -unique $lanes_only]
+  }
+  dict set faces [plain [$inst getName]] $choice
+  set tally {}
+  foreach entry [lsort -unique $lanes_behind] {
+    lappend tally "$entry [llength [lsearch -all -exact $lanes_behind $entry]]"
+  }
+  puts "H-tree: gate [plain [$inst getName]] faces [join $tally {, }], takes [join $choice {, }]"
 }
 
 # Move each sink to its branch: the column of the one lane that it faces, else the west
@@ -286,12 +297,16 @@ foreach iterm $sinks {
   set lane [lindex $facing 0]
 
   # A register that faces both lanes of one column, as the read return's column stages do,
-  # takes the branch of the nearer of the two
-  set column_x {}
-  foreach facing_lane $facing {
-    lappend column_x [expr {[dict exists $lane_columns $facing_lane] ? [dict get $lane_columns $facing_lane] : "none"}]
+  # takes the branch of the nearer of the two. The lanes of a column are matched by their
+  # spans, since the north lane stands in R0 and the south one in R180 and their clock pins
+  # differ in x (lanes 2 and 3 by 0.11 um, so that no stage took a column in run R23).
+  set same_column 0
+  if {[llength $facing] == 2 && [dict exists $lane_spans [lindex $facing 0]] && [dict exists $lane_spans [lindex $facing 1]]} {
+    lassign [dict get $lane_spans [lindex $facing 0]] west_0 east_0
+    lassign [dict get $lane_spans [lindex $facing 1]] west_1 east_1
+    set same_column [expr {$west_0 < $east_1 && $west_1 < $east_0}]
   }
-  if {[llength $facing] == 2 && [lindex $column_x 0] ne "none" && [lindex $column_x 0] == [lindex $column_x 1]} {
+  if {$same_column} {
     set lane [lindex $facing [expr {abs($y - [dict get $lane_rows [lindex $facing 0]]) \
       <= abs($y - [dict get $lane_rows [lindex $facing 1]]) ? 0 : 1}]]
     set facing [list $lane]

@@ -227,9 +227,13 @@ puts [format "Input capture registers: %d, led by %.1f ps" [dict size $capture_r
 # Find each leaf buffer's registers and their mean target. The read return's registers of
 # columns 1 and up are clocked HTREE_LATE_BY ps after their branch, which their long legs
 # from the R register hold, so that their short legs to the lane pins take no hold
-# buffers (Kuusamo-CE plan, Hold buffers).
+# buffers (Kuusamo-CE plan, Hold buffers). That holds on a lane's spine branch only: on
+# a branch of the root, balanced to the lanes' registers, the delay gave no lane pin
+# anything and cost their 412 inputs from the R register up to 37.8 ps of hold at FF
+# after routing (run R23, whose column registers the placer had drawn off their columns).
 set leaves [dict create]
 set late_registers 0
+set late_matches 0
 dict for {branch registers} $branches {
   foreach register $registers {
     set net [[sta::sta_to_db_pin [sta::find_pin $register/CLK]] getNet]
@@ -247,8 +251,11 @@ dict for {branch registers} $branches {
       set target [expr {$target - $::env(HTREE_INPUT_LEAD)}]
     }
     if {[regexp $::env(HTREE_LATE_REGISTERS) $register]} {
-      set target [expr {$target + $::env(HTREE_LATE_BY)}]
-      incr late_registers
+      incr late_matches
+      if {[regexp {^htree_lane\d+_spine$} $branch]} {
+        set target [expr {$target + $::env(HTREE_LATE_BY)}]
+        incr late_registers
+      }
     }
     dict lappend leaves $driver_name [list $register $target]
   }
@@ -288,9 +295,9 @@ dict for {leaf state} $early {
   }
 }
 estimate_parasitics -placement
-puts [format "Leaves: %d delay buffers on %d of %d leaf buffers, %d registers clocked %.1f ps late" $delayed \
-  [dict size $early] [dict size $leaves] $late_registers $::env(HTREE_LATE_BY)]
-if {$late_registers == 0} {
+puts [format "Leaves: %d delay buffers on %d of %d leaf buffers, %d of %d registers of HTREE_LATE_REGISTERS on spine branches clocked %.1f ps late" $delayed \
+  [dict size $early] [dict size $leaves] $late_registers $late_matches $::env(HTREE_LATE_BY)]
+if {$late_matches == 0} {
   error "no register matches HTREE_LATE_REGISTERS $::env(HTREE_LATE_REGISTERS)"
 }
 
