@@ -1242,6 +1242,16 @@ module kuusamo_tb;
     clear_errors();
   endtask
 
+  // One tile of the read order copy, the lane's tile of that copy on its own
+  function automatic logic [127:0] single_copy(input int lane, input logic [7:0] tag);
+    logic [127:0] single = descriptor_words[6];
+    single[7:0] = tag;
+    single[47:32] = single[47:32] + 16'(lane % int'(descriptor_words[6][111:96]));
+    single[79:64] = single[79:64] + 16'(lane % int'(descriptor_words[6][111:96]));
+    single[111:96] = 16'd1;
+    return single;
+  endfunction
+
   task automatic test_protocol();
     int seq;
     int width;
@@ -1314,12 +1324,7 @@ module kuusamo_tb;
     // requester's table), so exactly 32 are taken before that data returns. Each copy writes
     // what the read order copy wrote, and on its own the lane issues a read every third cycle.
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [127:0] single = descriptor_words[6];
-      single[7:0] = 8'(8'hf0 + lane);
-      single[47:32] = single[47:32] + 16'(lane % int'(descriptor_words[6][111:96]));
-      single[79:64] = single[79:64] + 16'(lane % int'(descriptor_words[6][111:96]));
-      single[111:96] = 16'd1;
-      descriptor_words[descriptor_count] = single;
+      descriptor_words[descriptor_count] = single_copy(lane, 8'(8'hf0 + lane));
       u_memory.read_hold_cycles = 300;
       u_memory.read_hold_count = -1;
       u_memory.read_hold_armed = 1;
@@ -1333,6 +1338,34 @@ module kuusamo_tb;
     descriptor_words[descriptor_count] = '1;
     $display("%s: reads of one lane at least %0d cycles apart while the AR port kept no backlog", test_name,
              u_scoreboard.closest_lane_reads);
+
+    // Held metadata response: the same tiles once more on every lane, with the response to the
+    // metadata beat held, so that the second pass fills the packer's three entries before the
+    // OKAY. Nothing else writes and awready never stalls, so the held beats must then reach the
+    // port in consecutive cycles (Kuusamo-CE lane, Mismatched tiles).
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [127:0] single = single_copy(lane, 8'(8'he0 + lane));
+      longint id;
+      longint offered [$];
+      descriptor_words[descriptor_count] = single;
+      seq = u_scoreboard.accepted_count;
+      hold_write(entry_line(descriptor_count, 0, 0), entry_strobes(descriptor_count, 0, 0), 200);
+      run_protocol_case(descriptor_count, $sformatf("held metadata %0d", lane), 0, 0);
+      id = u_scoreboard.tile_key(single, seq, 0, 0);
+      offered = u_scoreboard.payload_offered[id];
+      if (!u_scoreboard.meta_ok.exists(id) || offered.size() < 3) begin
+        fail($sformatf("held metadata %0d: no OKAY or fewer than 3 payload beats seen for the tile", lane));
+      end else begin
+        $display("%s: held metadata %0d: payload addresses offered %0d, %0d and %0d cycles after the OKAY", test_name,
+                 lane, offered[0] - u_scoreboard.meta_ok[id], offered[1] - u_scoreboard.meta_ok[id],
+                 offered[2] - u_scoreboard.meta_ok[id]);
+        if (offered[1] != offered[0] + 1 || offered[2] != offered[1] + 1) begin
+          fail($sformatf("held metadata %0d: the three held payload beats were offered at cycles %0d, %0d and %0d, not in consecutive cycles",
+                         lane, offered[0], offered[1], offered[2]));
+        end
+      end
+    end
+    descriptor_words[descriptor_count] = '1;
 
     expect_failed_writes();
     check_memory();

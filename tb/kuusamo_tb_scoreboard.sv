@@ -83,6 +83,9 @@ module kuusamo_tb_scoreboard #(
   // Cycle in which each tile's metadata write had both address and data
   longint meta_sent [longint];
 
+  // Cycles in which each tile's first three payload addresses were first offered
+  longint payload_offered [longint][$];
+
   // Tiles and entries whose metadata write failed, and payload lines whose write failed
   longint failed_tiles [$];
   longint failed_entries [$];
@@ -594,7 +597,11 @@ module kuusamo_tb_scoreboard #(
         if (kind == NONE) begin
           fail($sformatf("write %h lies outside the destinations of the descriptors in flight", axi_awaddr));
         end else if (kind == PAYLOAD) begin
+          automatic longint id = key(active[position].seq, tile);
           check_payload_issue(position, tile, axi_awaddr);
+          if (payload_offered[id].size() < 3) begin
+            payload_offered[id].push_back(cycle);
+          end
         end else if (closed[position]) begin
           fail($sformatf("metadata write %h of descriptor %0d issued after reads of a later descriptor",
                          axi_awaddr, active[position].seq));
