@@ -49,7 +49,7 @@ the table of runs.
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
 | coverage | 90% of lines and branches | top 99.75% lines (1,620 of 1,624), 99.71% branches (692 of 694); lane 100% and 100% | signoff coverage, 8266dd2 |
-| mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; survivors 8, 9, 16, 21, 97 and 108; 16 is new and has no test or reasoning yet (open) | signoff mutants, 8266dd2 |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 8, 9, 21, 97 and 108 change no output (Kuusamo-CE verification); 16 is caught by the protocol run | signoff mutants, 03d4247 |
 | mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 5, 23 and 105 change no output (Kuusamo-CE verification) | signoff mutants, 8266dd2 |
 
 At six lanes the mismatched goal is 96 cycles a tile, which gives each lane
