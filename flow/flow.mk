@@ -29,15 +29,15 @@ orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(call threads,$(1)) $(MAKE) -j1 --n
 # run_script LEVEL, SCRIPT, SETTINGS: an own script with the settings of a level
 run_script = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) $(3))
 
-# routed_eco LEVEL, RESULTS, SETTINGS: the ECO on a routed level, then its final files
-# again. Each routing try is a session of its own, and a try that stops on a pin without
+# routed_eco LEVEL, RESULTS, SETTINGS, SCRIPT: the ECO on a routed level by SCRIPT (the
+# lane's ECO script unless given), then its final files again. Each routing try is a session of its own, and a try that stops on a pin without
 # an access point leaves that pin for the next.
 ECO_ROUTE_TRIES ?= 4
 define routed_eco
 	rm -f $(2)/6_eco_stopped_pins.txt
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  echo "ECO try $$try"; \
-	  $(call run_script,$(1),lane_eco.tcl,RUN_LOG_NAME_STEM=6_eco_$$try $(3)) && break; \
+	  $(call run_script,$(1),$(or $(4),lane_eco.tcl),RUN_LOG_NAME_STEM=6_eco_$$try $(3)) && break; \
 	  stopped=$$(cat $(2)/6_eco_stopped_pins.txt 2>/dev/null | wc -l); \
 	  test $$try -lt $(ECO_ROUTE_TRIES) -a $$stopped -ge $$try || exit 1; \
 	done

@@ -93,9 +93,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 
 # ECO on the routed top by the lane's ECO script, which reads only the level's own
 # results: threshold swaps on the extracted parasitics, or else repair of slew, setup
-# and hold and routing of the changed nets, and the final layout again
+# and hold and routing of the changed nets, and the final layout again. At the top the
+# changed nets are routed globally from scratch (top_eco.tcl).
 $(STAMP_DIR)/top_eco.sum: flow-force
-	$(call stamp,kuusamo,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(FLOW_DIR)/scripts/lane_eco.tcl)
+	$(call stamp,kuusamo,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,lane_eco.tcl top_eco.tcl \
+	  top_pre_global_route.tcl))
 
 # The ECO's detailed routing stops after its pass number TOP_ECO_ROUTE_PASSES. R20's ECO
 # took a minute a pass beside the AXI pins and would have run all 64 of the router's
@@ -108,7 +110,7 @@ $(STAMP_DIR)/top_eco_route.sum: flow-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of top_eco_route changed"; fi
 
 $(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum $(STAMP_DIR)/top_eco_route.sum | $(TOP_RESULTS)/6_final.gds
-	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES))
+	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES),top_eco.tcl)
 
 # The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
 # view from its first global placement stands in for the routed lane's
