@@ -43,10 +43,12 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(STA
 # floorplan's stamp counts.
 export HTREE_INPUT_LEAD = 20
 
-# The read return's registers of columns 1 and up are clocked this many ps after their
-# branch (Kuusamo-CE plan, Hold buffers)
+# The read return's registers of columns 1 and up can be clocked HTREE_LATE_BY ps after
+# their branch. With 40 ps on their lanes' spine branches, R24's first top at global
+# route missed setup from column 2's registers into lane 3 by 156 ps before repair and by
+# 68 ps after it, so they stay on their branch.
 export HTREE_LATE_REGISTERS = ^u_read_return\.g_column\[[1-9]\]\.
-export HTREE_LATE_BY = 40
+export HTREE_LATE_BY = 0
 
 TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_WEST_STEP HTREE_BALANCE_TOLERANCE HTREE_PORT_SKEW HTREE_INPUT_LEAD \
 	HTREE_LATE_REGISTERS HTREE_LATE_BY CTS_BUF_LIST \
