@@ -1022,6 +1022,16 @@ um2 of cells, close to the 4,383 buffers and 319.5 um2 estimated above,
 while its cell area came out 2.3 times the planned 3,840 um2. The top holds
 6,909, 504.83 um2 or 5.95% of its 8,482.10 um2 (the own check hold_buffers).
 
+The 40 ps of late clock on the return registers of columns 1 and up
+(Hold buffers, above) was dropped in run R24. With the column stages on
+their lanes' spine branches for the first time, column 2's late registers
+missed setup into lane 3, the south lane of their column, by 156 ps at
+global route before repair and by 68 ps after it: the registers stand in
+the spine's north half, nearer lane 2, and their legs to lane 3's pins are
+the longer ones. The registers are now balanced to their branch like every
+other, and the read-return delay that the 40 ps was to save is left to hold
+repair.
+
 Mismatched throughput
 ~~~~~~~~~~~~~~~~~~~~~
 
