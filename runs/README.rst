@@ -65,7 +65,16 @@ R23L  lane, frozen     d74f754  routed, GDS,   +1.1      0.0       +1.1       0 
 R23   top, frozen      02f2eb2  routed, ECO    -73.5     -417.8    -37.7 (FF) 0          9        \-    \-            eighth_pass.rst
       outline, port                                                                      (m)
       stages, H-tree
+R24L  lane,            c664d54  routed, GDS,   +5.6      0.0       +6.8 (FF)  0          0        56.0  11,175        ninth_pass.rst
+      throughput RTL            ECO, release                                             (n)
+                                sign-off
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(n) R24L is ``make lane-abstract`` from a clean clone of commit c664d54; its
+figures are ``signoff run --release`` at commit e52a892, whose lane inputs
+are the same (SIGNOFF PASS, 29 checks). Its utilization and area are the
+repair after placement's; sign-off reads 59.1% routed, cells and macros over
+the core.
 
 (m) R23L's slack and hold are its sign-off's; its utilization and area are
 the repair after placement's. R23's figures are the routed top before its

@@ -1,0 +1,128 @@
+Ninth pass: column stages on their lanes' branches, and run R24
+===============================================================
+
+This pass takes the read return's and the job path's column stages to the
+branches of their lanes, as the plan has them, and builds run R24 with the
+lane's throughput RTL and the specification's BUFx2 at the clock port. The
+causes below were read on R23's routed top before its ECO (sessions of
+OpenSTA outside the repository) and on trials of placement and clock tree in
+a scratch folder, on R23's lane views after its tree.
+
+Hold after routing in R23
+-------------------------
+
+Before its ECO, R23's routed top missed hold at FF on 793 endpoints with
+the flow's margin of 10 ps. Grouped by start and end, half of them are one
+structure:
+
+.. code-block:: text
+
+   count  worst (ps)  start -> end
+     412     -37.8    u_read_return.edge_data[*] -> u_read_return.g_column[*].column_data_n[*]/D
+     180     -34.1    g_lane[*].u_lane/wreq_data[*] -> u_write_bus.g_column[*].east_beat[*]/D
+      38     -31.1    u_splitter.u_destination_entry... -> u_splitter.issued_job[*]/D
+
+The column registers were clocked 40 ps late (``HTREE_LATE_BY``), which the
+plan gives them on their lanes' spine branches, so that their short legs to
+the lane pins take no hold buffers. In R23 they sat on a branch of the root,
+balanced to the lanes' registers, where the delay helped no lane pin and
+cost their inputs from the R register its 40 ps of hold. The flow's commit
+61f9ebf delays them only on a spine branch.
+
+Why the column stages missed their branches
+-------------------------------------------
+
+Two causes kept every column stage off its lane's branch in R23:
+
+- The placer drew the stages west toward the R register (column 2 at
+  x = 313 to 430 um, lanes 2 and 3 at 451 to 625 um), and the H-tree takes
+  a lane's branch only for a sink within the lane's width.
+- The H-tree matched the two lanes of a column by their clock pins' x. The
+  north lane stands in R0 and the south one in R180, and their pins differ
+  by 0.11 um (lanes 2 and 3), so no register or gate facing both lanes of a
+  column was ever resolved to one of them. A gate with one register behind
+  it that faced no lane (each column stage has one) also counted as facing
+  none.
+
+Exclusive placement regions for the stages made the global placer diverge
+(``GPL-0307``, with the regions' utilization read as -11.5%). The flow now
+spreads each column's 672 stage cells over a 10 um band of the spine under
+its column after global placement (``top_column_place.tcl``), matches a
+column's lanes by their spans, and lets the lanes of the other registers
+decide a gate's branch.
+
+============================== ============ ============ ============
+trial after the tree           R23          placed,      placed,
+                                            lanes not    lanes
+                                            matched      matched
+============================== ============ ============ ============
+late registers on spine        0            4            1,030
+setup at SS (ps)               -15.4        -11.5        -10.8
+hold at FF (ps)                +7.3         +7.6         +8.1
+hold buffers                   4,192        2,386        3,506
+============================== ============ ============ ============
+
+The trials read R23's lane views and the BUFx2 clock driver, and R23 read
+its own run's views with a BUFx24, so the columns compare the branches, not
+the clock port. Both trials ran with the 40 ps of late clock on the read
+return's registers of columns 1 and 2, which then took the hold buffers that
+the plan counts for the read return (about four on each of 514 bits,
+Kuusamo-CE plan, Hold buffers).
+
+The first top of R24 was built with that late clock. At global route it
+missed setup from column 2's registers into lane 3, the south lane of their
+column, by 156.4 ps before repair, and the repair stopped at -68.2 ps:
+
+.. code-block:: text
+
+   Iter | ... |    WNS   |   StTNS    |   EnTNS    | Viol | Worst
+     0* | ... | -156.359 |    -8315.8 |    -5542.3 |  185 | g_lane\[3\].u_lane/rret_data[269]
+    80* | ... |  -68.164 |    -7144.9 |    -4371.4 |  185 | g_lane\[3\].u_lane/rret_data[114]
+
+The registers stand in the spine's north half, nearer lane 2, so their legs
+to lane 3's pins are the longer ones, and 40 ps of late launch is more than
+those legs have. That top was stopped at global route, and commit 65f248b
+built it again from its clock tree with ``HTREE_LATE_BY = 0``: setup
+-18.3 ps after the tree, 3,507 hold buffers.
+
+The ECO's global route
+----------------------
+
+R23's ECO spent 81 minutes in the incremental global route of 9,720 nets
+without output, while R22's, with 385 hold buffers, took 29 minutes in all.
+On a copy of R23's routed top, the same ECO with a global route from
+scratch (the top's layer settings and ``-allow_congestion``) reached
+detailed routing 7 minutes after its repair. Detailed routing then reroutes
+the whole top: its first pass left 38,371 violations, its second 2,027. The
+first try stopped 8 minutes into its first pass on ``DRT-1231`` at
+``u_write_bus.g_column[1].east_beat[431]/SE``, and the second, which took
+that pin's net, stopped in its third pass at
+``u_splitter.source_metadata[16]/SI``. The top's ECO (``top_eco.tcl``, commit
+e52a892) therefore routes up to 5,000 changed nets in increments, as R22
+did, and more than that from scratch.
+
+Run R24, the lane
+-----------------
+
+The lane was built by ``make lane-abstract`` from a clean clone of commit
+c664d54, with the throughput RTL of commit e0ef310. It placed at 56%
+(``Design area 11175 um^2 56% utilization`` after repair), routed with no
+violation, and its ECO swapped one register to SLVT
+(``u_ring_transmit.ring_out_valid``), from -1.9 to +5.6 ps at SS. Its first
+sign-off failed only its record of the mismatched figure, still R22's
+100.33 cycles a tile. With the figure recorded (95.31, commit 4299770),
+``signoff run --release`` at commit e52a892, whose lane inputs are the same,
+ended ``SIGNOFF PASS kuusamo_lane: 29 passed``.
+
+========================= =============== ===============
+lane, sign-off            R23             R24
+========================= =============== ===============
+synthesized cells         49,497          48,897
+cell area                 8,631.9 um2     8,638.8 um2
+setup at SS               +1.1 ps         +5.6 ps
+hold at FF                +1.1 ps         +6.8 ps
+clock latency, SS         \-              237.5 ps
+clock skew                \-              60.9 ps
+power                     32.90 mW        33.06 mW
+static IR drop            \-              0.38%
+========================= =============== ===============
