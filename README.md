@@ -28,14 +28,14 @@ the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +1.1 ps at SS, hold +1.1 ps, at the frozen outline; sign-off passes (29 checks); R22: +10.5 and +6.1 ps | R23 lane sign-off |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, with the throughput RTL at the frozen outline; `signoff run --release` passes (29 checks); R23: +1.1 and +1.1 ps | R24 lane, release sign-off |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | R23 (port stages, column registers, new H-tree): +0.1 ps at global route; routed, before its ECO, -73.5 ps at SS and hold -37.7 ps at FF; its ECO was stopped and no sign-off ran (open). Last sign-off, R22 after its ECO: setup -80.5 ps at SS, -3.4 ps at TT, hold -4.1 ps at FF | R23, R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
-| mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, 8266dd2 |
+| mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, R24 lane release sign-off |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um built (195,141 um2), the top's sign-off of R23 not yet run; R22: 197,849 um2 | R23 |
-| lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R23 lane sign-off |
-| lane utilization | 56% | 56.0% after placement and repair (11,236 um2 over the 20,065 um2 core, R23); R22: 54.5% placed, 57.9% routed over 20,606 um2 | R23, R22 |
-| lane cells | 24,000 planned, 72,000 at most | 48,900 synthesized, 10,060 um2 with the SRAMs (49,500 in R1) | `make lane-synth`, e0ef310 |
+| lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R24 lane release sign-off |
+| lane utilization | 56% | 56.0% after placement and repair (11,175 um2 over the 20,065 um2 core); 59.1% routed, as sign-off reads it; R22: 54.5% placed, 57.9% routed over 20,606 um2 | R24 lane |
+| lane cells | 24,000 planned, 72,000 at most | 48,897 synthesized (49,500 in R1) | R24 lane release sign-off |
 | top cells | 14,000 planned, 42,000 at most | 36,651 synthesized, 33,944 without buffers and ties (R1: 32,547) | R22 |
 | channels between lanes | at most 8 um | 7.776 um by construction, since the R3 outline | R22 |
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
@@ -63,12 +63,10 @@ sections Mismatched tiles and Write beats and responses).
 
 ## What is signed off
 
-The lane is signed off at the frozen outline. R23's sign-off of the lane
-(commit d74f754, 173.232 x 116.1 um) ended SIGNOFF PASS with 29 checks,
-after its die-area row was removed and its moved areas recorded. R22's
-lane, at the earlier outline, passed with 28. The lane's RTL at HEAD adds
-the second pass at the metadata grant (commit e0ef310), which no layout run
-has built yet.
+The lane is signed off at the frozen outline with the throughput RTL. R24's
+lane (built from a clean clone of commit c664d54) passed `signoff run
+--release` at commit e52a892, whose lane inputs are the same: SIGNOFF PASS,
+29 checks. R23's lane, before the throughput change, passed with 29.
 
 The top is not. R22's sign-off of the top ended SIGNOFF FAIL, 23 checks
 passed. It routes with no violation and passes lvs, clocks, ir, power and
