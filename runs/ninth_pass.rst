@@ -126,3 +126,55 @@ clock skew                \-              60.9 ps
 power                     32.90 mW        33.06 mW
 static IR drop            \-              0.38%
 ========================= =============== ===============
+
+Run R24, the top
+----------------
+
+The top was built by ``make top-route`` from a clean clone of commit
+65f248b on R24's lane views after its tree, in the lane's build folder, and
+by ``make top-final`` at commit 9c24377, whose top inputs after routing
+differ only in the ECO's script (``top_eco.tcl``). Its global route took 89
+minutes with its repairs, and detailed routing 45 minutes at 14 threads to
+no violation after its tenth pass.
+
+============================ ============================= =============================
+top                          R23 (BUFx24 at the port)      R24 (BUFx2)
+============================ ============================= =============================
+setup after the tree (SS)    -15.4 ps                      -18.3 ps
+hold buffers at the tree     4,192                         3,507
+global route overflow        0                             69 (one a gcell)
+setup at global route        +0.1 ps                       0.0 ps
+hold at global route         \-                            +7.9 ps
+taps at global route, SS     247.8 to 252.4 ps (4.6)       369.0 to 397.3 ps (28.3)
+routed, setup at SS          -73.5 ps, TNS -417.8 ps       -98.8 ps, TNS -3,779.6 ps
+routed, hold at FF           -37.7 ps                      -11.6 ps
+ECO hold buffers             1,791                         113
+ECO nets to route again      9,720                         4,290
+============================ ============================= =============================
+
+The taps parted by row at global route: the north lanes 0 to 2 at 383.2 to
+397.3 ps, the south lanes 3 to 5 at 369.0 to 369.9 ps, where R23's were
+within 4.6 ps. The column stages' bands stand in the north half of the
+spine, under the north lanes' row and side wires, and the R register's
+1,536 bits now run east to them there. The stage delays of the routed tree
+were not read in this pass.
+
+The worst routed path is lane 2's ``job_ready`` into the job path's column
+2 stage (``u_splitter.g_column[2].column_valid[0]``). The lane's view gives
+456 ps from its clock pin to the output, and the path then crosses about
+200 um of the spine through three repeaters and four wire buffers, because
+the band spreads the stage's 672 cells by their order in x over the
+column's width, its control registers as well as its data bits:
+
+.. code-block:: text
+
+   381.44 ^ g_lane[2].u_lane/clk (kuusamo_lane)
+   837.38 v g_lane[2].u_lane/job_ready (kuusamo_lane)
+  1103.62 v place50912/Y (BUFx3_ASAP7_75t_SL)
+  1310.60 ^ _43504_/Y (NOR2x2_ASAP7_75t_R)
+  1517.44 ^ wire52996/Y (BUFx6f_ASAP7_75t_L)
+  1532.33 ^ u_splitter.g_column[2].column_valid[0]$_SDFF_PN0_/D
+                                 -98.76   slack (VIOLATED)
+
+The ECO's swaps took setup from -98.8 to -33.5 ps in 50 swaps, and its
+repair to -9.5 ps on the same endpoint, before its routing.
