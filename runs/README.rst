@@ -68,13 +68,18 @@ R23   top, frozen      02f2eb2  routed, ECO    -73.5     -417.8    -37.7 (FF) 0 
 R24L  lane,            c664d54  routed, GDS,   +5.6      0.0       +6.8 (FF)  0          0        56.0  11,175        ninth_pass.rst
       throughput RTL            ECO, release                                             (n)
                                 sign-off
+R24   top, column      65f248b  routed, GDS    -98.8     -3779.6   -11.6 (FF) 69         0        \-    \-            ninth_pass.rst
+      stages, BUFx2                                                                      (n)
+      clock port
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 (n) R24L is ``make lane-abstract`` from a clean clone of commit c664d54; its
 figures are ``signoff run --release`` at commit e52a892, whose lane inputs
 are the same (SIGNOFF PASS, 29 checks). Its utilization and area are the
 repair after placement's; sign-off reads 59.1% routed, cells and macros over
-the core.
+the core. R24's figures are the routed top before its ECO, from the flow's
+final report; its overflow is global routing's, one a gcell, and its DRC
+column the router's after its tenth pass.
 
 (m) R23L's slack and hold are its sign-off's; its utilization and area are
 the repair after placement's. R23's figures are the routed top before its

@@ -178,3 +178,52 @@ column's width, its control registers as well as its data bits:
 
 The ECO's swaps took setup from -98.8 to -33.5 ps in 50 swaps, and its
 repair to -9.5 ps on the same endpoint, before its routing.
+
+Own checks on R24's routed top before its ECO
+---------------------------------------------
+
+While the ECO routed, ``make own-checks`` ran on copies of R24's routed top
+before its ECO (its final netlist and parasitics from the flow's report
+step, and its routed database) with R24's routed lane, in a folder of their
+own:
+
+=========================== ================== ==================
+figure                      R23 (before ECO)   R24 (before ECO)
+=========================== ================== ==================
+tap spread, SS              24.7 ps (pass)     34.8 ps (fail)
+tap spread, FF              20.0 ps (pass)     28.3 ps (fail)
+flat insertion, SS          672.8 ps           740.3 ps
+flat skew, SS               215.9 ps           189.6 ps
+boundary setup, SS          -63.5 ps           -101.0 ps
+whole-design hold, SS       -55.4 ps           -36.9 ps
+boundary hold, FF           \-                 -3.7 ps
+whole-design hold, FF       -46.6 ps           -11.6 ps
+hold buffers, top           \-                 3.20% (4,890)
+SLVT, top                   \-                 6.13%
+=========================== ================== ==================
+
+Scan shift, four-state reset, ring hops, read latency (4 cycles), SLVT and
+hold buffers pass at both levels (lane: 3.58% hold buffers, 9.34% SLVT).
+Every ring hop meets hold flat, in func:
+
+============ ============ ============
+hop          SS (ps)      FF (ps)
+============ ============ ============
+0 to 1       +159.5       +48.2
+1 to 2       +189.0       +67.3
+2 to 3       +226.7       +94.8
+3 to 4       +182.7       +63.6
+4 to 5       +173.4       +57.3
+5 to 0       +187.6       +61.7
+============ ============ ============
+
+The flat figures carry the specification's BUFx2 at the clock port, which
+R23's read about 74 ps earlier. The insertion and skew still fail: the
+lanes' and the top's registers part by up to 189.6 ps at SS.
+
+A ``make routed-pictures`` in that folder found no stamps there and began
+to rebuild the lane into R24's shared lane folder, through its placement,
+before it was stopped after 15 minutes. It rewrote the lane's files up to
+``3_5_place_dp.odb`` from the same inputs; the lane's tree, routed layout,
+views and sign-off files, which every later step reads, are from before it.
+The README's picture was then drawn by the picture script alone.
