@@ -12,39 +12,39 @@ set `LANES` to 6.
 
 ![The routed top](doc/images/top_routed.png)
 
-The routed top of run R22 after its ECO, 628.99 x 314.55 um, with the M8 and
+The routed top of run R24 before its ECO, 624.672 x 312.39 um, with the M8 and
 M9 supply mesh hidden: the buses on M6 along the 79.92 um spine, the six
-lanes above and below it, and the 84.672 um west strip at the left, whose
-1,470 pins stand over 180 um of the west edge. `make routed-pictures` draws
+lanes above and below it, and the 89.4 um west strip at the left, whose
+pins stand on the west edge. `make routed-pictures` draws
 it.
 
 ## Targets and measured results
 
-Every figure is from run R22 unless its row names another run. R22 is
-`make signoff` from a clean checkout of commit 7c54452 (runs, Seventh pass).
-Since that commit only documents, the limits and `signoff/pending` have
-changed, so the flow and RTL at HEAD build R22 again. runs/README.rst has
-the table of runs.
+Every figure names the run that gave it. R24 is this pass's build at the
+frozen outline: its lane from a clean clone of commit c664d54, signed off
+with the release bars at commit e52a892, and its top from commit 65f248b,
+read before its ECO (runs, Ninth pass). R22 is the last `make signoff` from
+a clean checkout (commit 7c54452). runs/README.rst has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, with the throughput RTL at the frozen outline; `signoff run --release` passes (29 checks); R23: +1.1 and +1.1 ps | R24 lane, release sign-off |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | R23 (port stages, column registers, new H-tree): +0.1 ps at global route; routed, before its ECO, -73.5 ps at SS and hold -37.7 ps at FF; its ECO was stopped and no sign-off ran (open). Last sign-off, R22 after its ECO: setup -80.5 ps at SS, -3.4 ps at TT, hold -4.1 ps at FF | R23, R22 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | R24 routed, before its ECO: setup -98.8 ps at SS (lane 2's `job_ready` into the job path's column 2 stage), hold -11.6 ps at FF; its ECO's repair read -9.5 ps before routing; no sign-off of a layout after an ECO (open). R22 after its ECO: -80.5 ps, hold -4.1 ps | R24, R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, R24 lane release sign-off |
-| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um built (195,141 um2), the top's sign-off of R23 not yet run; R22: 197,849 um2 | R23 |
+| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) built; R22: 197,849 um2 | R24 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R24 lane release sign-off |
-| lane utilization | 56% | 56.0% after placement and repair (11,175 um2 over the 20,065 um2 core); 59.1% routed, as sign-off reads it; R22: 54.5% placed, 57.9% routed over 20,606 um2 | R24 lane |
+| lane utilization | 56% | 55.7% after placement and repair and 59.1% routed, cells and macros over the 20,065 um2 core (`make check-floorplan`: the routed figure misses the 56% +/- 2 that the check allows); R22: 54.5% placed, 57.9% routed | R24 lane |
 | lane cells | 24,000 planned, 72,000 at most | 48,897 synthesized (49,500 in R1) | R24 lane release sign-off |
 | top cells | 14,000 planned, 42,000 at most | 36,651 synthesized, 33,944 without buffers and ties (R1: 32,547) | R22 |
 | channels between lanes | at most 8 um | 7.776 um by construction, since the R3 outline | R22 |
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
-| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R22 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists | R22 |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,427 flops), top 29 of 29 chains (79,901 flops, through the lanes' chains and their retiming registers) on the routed netlists (`make check-scan-shift`) | R22 |
-| hold buffers | under 10% of cell area | lane 3.67%, top 5.95% (6,909 buffers) on the routed layouts (`make check-cells`) | R22 |
-| SLVT | at most 35% of cells | lane 11.40%, top 5.41% on the routed layouts (`make check-cells`) | R22 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | routed top before its ECO: taps spread by 24.7 ps at SS and 20.0 ps at FF (pass); flat at SS, insertion 672.8 ps and skew 215.9 ps, set by the top's own registers (lanes by 555.8 ps), all read with the clock port driven by a BUFx24, about 74 ps early against the specification's BUFx2 (open); R22: 34.8 ps, 679.2 ps, 156.4 ps | R23 |
+| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R24 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; every hop meets hold flat, worst +48.2 ps at FF (hop 0 to 1) | R24 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,677 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R24 |
+| hold buffers | under 10% of cell area | lane 3.58% (4,246), top 3.20% (4,890) on the routed layouts, the top's before its ECO (`make check-cells`) | R24 |
+| SLVT | at most 35% of cells | lane 9.34%, top 6.13% on the routed layouts (`make check-cells`) | R24 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | routed top before its ECO, with the specification's BUFx2 at the clock port: taps spread by 34.8 ps at SS and 28.3 ps at FF, the north lanes late; flat at SS, insertion 740.3 ps and skew 189.6 ps (all open); R23 with a BUFx24 at the port: 24.7 ps, 672.8 ps, 215.9 ps | R24 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
@@ -68,17 +68,16 @@ lane (built from a clean clone of commit c664d54) passed `signoff run
 --release` at commit e52a892, whose lane inputs are the same: SIGNOFF PASS,
 29 checks. R23's lane, before the throughput change, passed with 29.
 
-The top is not. R22's sign-off of the top ended SIGNOFF FAIL, 23 checks
-passed. It routes with no violation and passes lvs, clocks, ir, power and
-gatesim, and is open on slack (the figures above) and slew (8 pins over the
-limit at SS, worst 0.3468 ns). Its drc fails only on the two 'tool:' rows,
-whose markers `make check-nested-markers` finds inside the lanes' SRAMs.
-Of the own checks, flat timing and tap spread fail. `signoff/pending` lists
-every check that has not passed yet with its figure or reason. The die-area
-goals were added to the limits after R22 and have no row there yet. Both
-levels' die areas miss them, so against HEAD's limits the lane would not
-pass either. Sign-off was not run again at HEAD. runs, Status has the
-details.
+The top is not. R24's routed top before its ECO, the best routed layout of
+the top at the frozen outline, routes with no violation and passes, of the
+own checks, scan shift, four-state reset, ring hops, read latency, SLVT and
+hold buffers. It misses setup by 98.8 ps at SS and hold by 11.6 ps at FF
+before its ECO, its clock ports' skew (two port registers over 44.4 ps), tap
+spread (34.8 ps) and flat timing (insertion 740.3 ps, skew 189.6 ps). Its
+sign-off on that layout was still running when this was written, and no
+top layout after an ECO has been signed off. `signoff/pending` lists every
+check that has not passed with its figure or reason. runs, Ninth pass and
+runs, Status have the details.
 
 ## Tools
 
