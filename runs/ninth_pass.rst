@@ -227,3 +227,44 @@ before it was stopped after 15 minutes. It rewrote the lane's files up to
 ``3_5_place_dp.odb`` from the same inputs; the lane's tree, routed layout,
 views and sign-off files, which every later step reads, are from before it.
 The README's picture was then drawn by the picture script alone.
+
+R24's top sign-off before its ECO
+---------------------------------
+
+The ECO routed its 4,290 nets in increments. Its detailed routing had run
+two passes (21,366 violations after the first) when the kernel killed it for
+want of memory (``Out of memory: Killed process 11773 (openroad.bin)``, 18.7
+GB), with the top's sign-off and its release run beside it, each holding
+about 10 GB. It was not run again in this pass, so R24's top has no layout
+after an ECO.
+
+``signoff run`` on copies of the routed top before the ECO, in a folder of
+their own with R24's lane:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kuusamo (not signed off): 25 passed; failed: clocks, record;
+   open: drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+========================= ======================================== ===============
+item                      R24, before the ECO                      R22, after ECO
+========================= ======================================== ===============
+setup at SS               -98.8 ps (207 of 33,173 endpoints)        -80.5 ps
+output setup at SS        -20.0 ps at axi_araddr[32]                 \-
+hold at FF                -11.6 ps (107 endpoints)                  -4.1 ps
+hold at TT                -0.4 ps (1 endpoint)                      \-
+slew at SS                36 pins, worst 0.4229 ns                  8 pins
+port skew (clocks)        59.0 ps at SS against 44.4 ps              passed
+drc, M4.W.3 and M4.S.2    964 and 6 markers (tool rows)             1,744 and 10
+power                     248.51 mW                                 237.63 mW
+cell area                 11,126 um2                                8,482.8 um2
+========================= ======================================== ===============
+
+The record item fails because the recorded figures are R22's, from before
+the outline, the port stages and the column registers; they were not
+recorded again from a layout before its ECO. ``make check-nested-markers``,
+which stands in for the two drc rows, found 962 of the 964 M4.W.3 markers
+inside the lanes' SRAMs and 2 outside, in lane 0 at x = 119.0 um,
+y = 270.3 um, which were not traced. The release run of the top
+(``signoff run --release``) was started beside it and had not finished when
+this was written; with pending rows, the top cannot pass the release bars.

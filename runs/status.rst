@@ -1,10 +1,14 @@
 Status
 ======
 
-Both levels are at full size and pass the bench. The lane is signed off and
-the top is not. R22's figures are the last recorded for the top, and
-signoff/pending lists every check that has not passed yet, with its figure
-or reason.
+Both levels are at full size at the frozen outline and pass the bench. The
+lane is signed off and the top is not. Run R24 (runs, Ninth pass) is the
+latest build of both: its lane passed ``signoff run --release`` (29 checks),
+and its top routed with no violation, was read before its ECO, and its ECO
+was killed by the kernel for want of memory while two sign-off runs of the
+top ran beside it. signoff/pending lists every check that has not passed
+yet, with its figure or reason. The sections below, from R22, are kept for
+the history of the lane and of the top's sign-off.
 
 The lane
 --------

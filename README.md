@@ -69,15 +69,18 @@ lane (built from a clean clone of commit c664d54) passed `signoff run
 29 checks. R23's lane, before the throughput change, passed with 29.
 
 The top is not. R24's routed top before its ECO, the best routed layout of
-the top at the frozen outline, routes with no violation and passes, of the
-own checks, scan shift, four-state reset, ring hops, read latency, SLVT and
-hold buffers. It misses setup by 98.8 ps at SS and hold by 11.6 ps at FF
-before its ECO, its clock ports' skew (two port registers over 44.4 ps), tap
-spread (34.8 ps) and flat timing (insertion 740.3 ps, skew 189.6 ps). Its
-sign-off on that layout was still running when this was written, and no
-top layout after an ECO has been signed off. `signoff/pending` lists every
-check that has not passed with its figure or reason. runs, Ninth pass and
-runs, Status have the details.
+the top at the frozen outline, routes with no violation and ended `signoff
+run` with SIGNOFF FAIL: 25 checks passed, clocks (two port registers 59.0
+ps off the mean against 44.4 ps) and record failed, and drc (the two
+'tool:' rows), slack (setup -98.8 ps at SS, hold -11.6 ps at FF) and
+electrical (36 pins over the slew limit) are open. Of the own checks, tap
+spread, flat timing, the routed lane's utilization and the drc stand-in
+(2 markers outside the SRAMs) fail; scan shift, four-state reset, ring hops,
+read latency, SLVT and hold buffers pass. Its ECO was killed for want of
+memory, so no top layout after an ECO has been signed off, and release 1.0
+has not been cut. `signoff/pending` lists every check that has not passed
+with its figure or reason. runs, Ninth pass and runs, Status have the
+details.
 
 ## Tools
 
