@@ -64,16 +64,21 @@ early-kuusamo: top-synth-early
 
 # Every level from RTL to GDS, then sign-off at each level and the own checks. The top
 # is built to its detailed routing on the lane's views after its tree while the lane
-# routes, in a make process of its own, and takes the routed lane's views and GDS from
-# its final files on. A level that fails in sign-off does not stop the others, so that
-# one run lists every miss.
+# routes and is signed off, in a make process of its own, and takes the routed lane's
+# views and GDS from its final files on. The top's sign-off runs alone, with
+# TOP_SIGNOFF_JOBS. A level that fails in sign-off does not stop the others, so that one
+# run lists every miss; a level that fails to build stops the run.
+TOP_SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) lane-cts-views
-	$(MAKE) lane-abstract & lane=$$!; $(MAKE) top-route; top=$$?; wait $$lane && test $$top -eq 0
-	$(MAKE) top-final
 	status=0; \
-	$(SIGNOFF) run signoff/kuusamo_lane.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/kuusamo.toml -j $(JOBS) || status=1; \
+	{ $(MAKE) lane-abstract || exit 2; $(SIGNOFF) run signoff/kuusamo_lane.toml -j $(JOBS) || exit 1; } & lane=$$!; \
+	$(MAKE) top-route; top=$$?; \
+	wait $$lane; lane_status=$$?; \
+	if [ $$top -ne 0 ] || [ $$lane_status -eq 2 ]; then exit 1; fi; \
+	if [ $$lane_status -ne 0 ]; then status=1; fi; \
+	$(MAKE) top-final || exit 1; \
+	$(SIGNOFF) run signoff/kuusamo.toml -j $(TOP_SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

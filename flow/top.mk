@@ -30,7 +30,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(STAMP_DIR)/top_layo
 
 $(STAMP_DIR)/top_place.sum: flow-force
 	$(call stamp,kuusamo,SCAN_CHAINS TOP_SCAN_RETIME GPL_ROUTABILITY_DRIVEN TOP_COLUMN_BAND_INSET TOP_COLUMN_BAND_HEIGHT \
-	  TOP_COLUMN_BAND_OFFSET,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl top_scan.tcl top_column_place.tcl place_repair_dont_use.tcl))
+	  TOP_COLUMN_BAND_OFFSET,$(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl top_scan.tcl top_column_place.tcl top_lanes.tcl \
+	  place_repair_dont_use.tcl))
 
 # The first step stitches the scan chains
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMP_DIR)/top_place.sum
@@ -55,7 +56,7 @@ TOP_CTS_SETTINGS = HTREE_BUFFER HTREE_DELAY_BUFFER HTREE_WEST_STEP HTREE_BALANCE
 	SKIP_CTS_REPAIR_TIMING TOP_CTS_REPAIR_HOLD HOLD_SLACK_MARGIN
 
 $(STAMP_DIR)/top_cts.sum: flow-force
-	$(call stamp,kuusamo,$(TOP_CTS_SETTINGS),$(addprefix $(FLOW_DIR)/scripts/,top_clock_tree.tcl top_cts_repair.tcl))
+	$(call stamp,kuusamo,$(TOP_CTS_SETTINGS),$(addprefix $(FLOW_DIR)/scripts/,top_clock_tree.tcl top_lanes.tcl top_cts_repair.tcl))
 
 # The tree starts from the repaired placement. Its hook reads the committed constraints
 # again, because the stages after the floorplan read only the copy that the floorplan
@@ -65,7 +66,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(STAMP_DIR
 	$(call orfs,kuusamo,do-4_1_cts do-4_cts)
 
 $(STAMP_DIR)/top_route.sum: flow-force
-	$(call stamp,kuusamo,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE HOLD_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,top_pre_global_route.tcl top_post_global_route.tcl))
+	$(call stamp,kuusamo,SKIP_ANTENNA_REPAIR MAX_ROUTING_LAYER HTREE_TAP_TOLERANCE GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE HOLD_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,top_pre_global_route.tcl top_post_global_route.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMP_DIR)/top_route.sum
 	$(call orfs,kuusamo,do-5_1_grt)

@@ -78,8 +78,9 @@ export HTREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HTREE_WEST_STEP = 80
 export HTREE_BALANCE_TOLERANCE = 10
 
-# Leaves of the registers that capture late input ports may be delayed by this much, in
-# ps. The registers on port paths stay within 5% of the period (44 ps) of the mean
+# Leaves of the registers that capture late input ports may be delayed until their
+# latest register stands this much, in ps, after the mean arrival of the top's registers
+# at SS. The registers on port paths stay within 5% of the period (44 ps) of the mean
 # arrival, which 120 ps broke by 175 ps (run R10).
 export HTREE_PORT_SKEW = 25
 
@@ -95,6 +96,9 @@ export TOP_CTS_REPAIR_HOLD ?= 1
 # first pass reaches detailed routing and sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_global_route.tcl
+# Lane taps more than this many ps ahead of the latest at global route, at SS, get delay
+# buffers ahead of their side buffer (top_post_global_route.tcl)
+export HTREE_TAP_TOLERANCE = 6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Route the critical nets on the layers of least resistance. The job bus and the read

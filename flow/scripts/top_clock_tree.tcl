@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] top_lanes.tcl]
 
 # Estimate the top's clock wires on M6, where global routing holds every clock net but
 # the leaves. On the common M5 estimate the tree builder and the balance below saw the
@@ -203,33 +204,8 @@ foreach {row side} {north 1 south -1} {
 set faces [dict create]
 foreach lane $lanes {
   set inst [lindex $lane 0]
-  set name [$inst getName]
-  set inputs {}
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} continue
-    if {[$iterm isInputSignal]} {
-      lappend inputs $pin
-    } elseif {[$iterm isOutputSignal]} {
-      lappend outputs $pin
-    }
-  }
-  set found {}
-  if {[llength $inputs]} {
-    foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
-      lappend found [get_full_name $cell]
-    }
-  }
-  if {[llength $outputs]} {
-    foreach cell [get_fanout -from $outputs -endpoints_only -flat -only_cells] {
-      lappend found [get_full_name $cell]
-    }
-  }
-  foreach register [lsort -unique $found] {
-    dict lappend faces $register [plain $name]
+  foreach register [lane_facing_registers $inst] {
+    dict lappend faces $register [plain [$inst getName]]
   }
 }
 

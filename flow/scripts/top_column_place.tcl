@@ -13,9 +13,16 @@
 # spine's middle row, where the H-tree's trunk runs. The H-tree's row, side and column
 # buffers stand 14 um and more above and below the middle, clear of the band (R23's
 # tree). Detailed placement legalizes them there.
+#
+# A register of a stage that faces one lane alone, through logic either way (the job
+# path's and the read return's column_valid bits, whose inputs come from that lane's
+# ready output), stays where the global placer put it. Spread with the data bits by x
+# order, the job path's column 2 bit stood about 200 um from lane 2's job_ready pin and
+# missed setup by 98.8 ps at SS on the routed top (run R24).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] top_lanes.tcl]
 
 proc plain_name {name} {
   string map {\\ ""} $name
@@ -80,6 +87,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The lanes that each register faces, through logic either way, from the timing graph,
+# as the H-tree finds them
+set faces [dict create]
+dict for {index lane} $lanes {
+  foreach register [lane_facing_registers $lane] {
+    dict set faces $register $index 1
+  }
+}
+
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set column 0} {$column < $columns} {incr column} {
   if {![dict exists $members $column]} {
@@ -90,9 +106,17 @@ for {set column 0} {$column < $columns} {incr column} {
   set west [expr {max([$north xMin], [$south xMin]) + $inset}]
   set east [expr {min([$north xMax], [$south xMax]) - $inset}]
   set cells {}
+  set kept {}
   foreach inst [dict get $members $column] {
+    set name [plain_name [$inst getName]]
+    if {[dict exists $faces $name] && [dict size [dict get $faces $name]] == 1} {
+      lappend kept $name
+      continue
+    }
     lappend cells [list [lindex [$inst getLocation] 0] $inst]
   }
+  puts [format "Column stages: column %d, %d registers facing one lane left where placed: %s" \
+    $column [llength $kept] [join $kept " "]]
   set cells [lsort -integer -index 0 $cells]
   set n [llength $cells]
   set rows [llength $row_ys]

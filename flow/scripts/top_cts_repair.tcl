@@ -336,15 +336,40 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the leaves of registers that miss setup from an input port, by at most
-# HTREE_PORT_SKEW. Their budget counts from the mean arrival, while their outputs go to
-# ports or nearby logic with room to spare (the AXI port registers behind the ready
-# inputs).
+# Delay the leaves of registers that miss setup from an input port, until their latest
+# register stands HTREE_PORT_SKEW after the mean arrival of the top's registers at SS.
+# Their budget counts from the mean arrival, while their outputs go to ports or nearby
+# logic with room to spare (the AXI port registers behind the ready inputs). Counted
+# from the leaf's own arrival rather than from the mean, a leaf that the tree builder
+# had left late took the full delay on top: the read arbiter's beat_lane[5] stood 59.0
+# ps after the mean at SS on the routed top, against sign-off's 44.4 ps (run R24).
 if {[llength $leaf_steps] == 0} {
   error "no delay buffer step was measured on the tree's leaves"
 }
 set step [expr {[tcl::mathop::+ {*}$leaf_steps] / [llength $leaf_steps]}]
-set most [expr {int(floor($::env(HTREE_PORT_SKEW) / $step))}]
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e6 && $arrival < 1e6} {
+      lappend register_arrivals $arrival
+    }
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+proc leaf_latest {leaf} {
+  set latest -1e9
+  foreach iterm [[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no timing pin $name on the leaf $leaf"
+    }
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
 set port_leaves [dict create]
 foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 \
   -endpoint_path_count 1 -slack_max 0] {
@@ -356,7 +381,10 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_c
     if {[$iterm getIoType] ne "OUTPUT"} continue
     set leaf [[$iterm getInst] getName]
     if {[string match htree_* $leaf] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    set room [expr {$register_mean + $::env(HTREE_PORT_SKEW) - [leaf_latest $leaf]}]
+    set most [expr {max(0, int(floor($room / $step)))}]
     set count [expr {min($most, int(ceil(-[get_property $path slack] / $step)))}]
+    if {$count == 0} continue
     if {![dict exists $port_leaves $leaf] || [dict get $port_leaves $leaf] < $count} {
       dict set port_leaves $leaf $count
     }
@@ -374,7 +402,8 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-puts [format "Port leaves: %d delay buffers of %.1f ps on %d leaf buffers" $delayed $step [dict size $port_leaves]]
+puts [format "Port leaves: %d delay buffers of %.1f ps on %d leaf buffers, up to %.1f ps after the mean arrival %.1f ps" \
+  $delayed $step [dict size $port_leaves] $::env(HTREE_PORT_SKEW) $register_mean]
 
 # Repair setup, then hold, and legalize. Hold repair can be left out while the lane's
 # views come from its placement: their clock insertion, up to 1.7 ns, is not the tree's.
