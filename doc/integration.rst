@@ -1,7 +1,7 @@
 Kuusamo-CE integration
 ======================
 
-You integrate Kuusamo-CE as one hard block, ``kuusamo``, 628.992 x 314.55 um
+You integrate Kuusamo-CE as one hard block, ``kuusamo``, 624.672 x 312.39 um
 in ASAP7, which contains six placed copies of the hardened lane
 ``kuusamo_lane``. It runs on ``clk`` at 1.125 GHz (888.89 ps), takes
 descriptors from the copy front end, moves data over one 512-bit AXI4 read
@@ -10,13 +10,22 @@ port and one 512-bit AXI4 write port, and is configured over AHB-Lite on
 Kuusamo-CE interface, and the derivation of the floorplan, clock tree, grid
 and budgets is in Kuusamo-CE plan.
 
-Every measured figure below is from run R22: ``make signoff`` from a clean
-checkout of commit 7c54452, both levels from RTL to GDS, their sign-off runs
-and the project's own checks (runs, Seventh pass). The lane passes its
-sign-off. The top does not: it misses setup and hold by a few tens of
-picoseconds and the slew limit on 8 pins, and its flat timing and tap spread
-checks fail (Known limitations). Figures of later runs will replace these,
-each naming its run.
+The figures below are from run R24 unless another run is named (runs, Ninth
+pass). R24 built both levels at the outline fixed at RTL freeze, with the
+AXI port stages, the column registers of the read return and the job path,
+and the specification's BUFx2 at the clock port. Its lane was built from a
+clean clone of commit c664d54 and passed ``signoff run --release`` at
+commit e52a892, whose lane inputs are the same (SIGNOFF PASS, 29 checks).
+Its top routed with no violation, but the ECO after routing was killed for
+want of memory, so the top has no layout after an ECO. Sign-off of the
+routed top before its ECO ended SIGNOFF FAIL with 25 checks passed, clocks
+and record failed, and drc, slack and electrical open. The project's flat
+timing and tap spread checks fail on the same layout (Known limitations).
+Figures of the top are therefore those of "R24, routed top before its
+ECO". Where R24 measured nothing, the figure of run R22 is given and named,
+or the text says that it was not measured again. R22 was ``make signoff``
+from a clean checkout of commit 7c54452, on a die of 628.992 x 314.55 um and
+before the port stages and column registers.
 
 What you receive
 ----------------
@@ -27,12 +36,14 @@ build/handoff. It fails if a view is missing, if a sign-off run read other
 files than the ones handed off, or if a netlist differs from the export that
 sign-off extracted. ``manifest.tsv`` lists every file with its size and
 sha256, the commit, whether the checkout was dirty, the run name (``make
-handoff RUN=R22``, the commit by default) and each level's sign-off verdict.
-No view is committed to the repository.
+handoff RUN=name``, the commit by default) and each level's sign-off
+verdict. No view is committed to the repository. The top's views come from
+its layout after the ECO, which R24 does not have, so no hand-off of R24
+has been built.
 
-======== ============================================ ============================================
+======== ============================================ =============================================
 view     ``kuusamo_lane``                             ``kuusamo``
-======== ============================================ ============================================
+======== ============================================ =============================================
 GDS      ``kuusamo_lane.gds``                         ``kuusamo.gds``, the lanes' layout merged
 LEF      ``kuusamo_lane.lef``, abstract, supply pins  ``kuusamo.lef``, abstract, supply pins on M9,
          on the M5 straps                             M8 and the M1 and M2 rail ends
@@ -45,7 +56,7 @@ SPEF     ``kuusamo_lane_SS.spef``, ``_TT.spef``,      ``kuusamo_SS.spef``, ``_TT
 SDC      ``kuusamo_lane_func.sdc``,                   ``kuusamo_func.sdc``, ``kuusamo_shift.sdc``
          ``kuusamo_lane_shift.sdc`` and the shared    and the shared ``kuusamo.sdc``, in
          ``kuusamo_lane.sdc``, in constraints/        constraints/
-======== ============================================ ============================================
+======== ============================================ =============================================
 
 The files of each level are in a folder named after it.
 
@@ -53,17 +64,23 @@ Each Liberty view of the lane was written in an OpenROAD session that loaded
 its corner alone (``lane_views`` in flow/lane.mk runs flow/scripts/
 lane_abstract.tcl once a corner), so a fast view never carries the slow
 clock-to-output. The session reads the lane's final SDC with
-``set_driving_cell`` turned into a no-op, so no input arc, the clock's
-included, counts the BUFx2 that the SDC puts on every input. Your own driver
-therefore counts once. The lane's abstract is written in the SS session.
+``set_driving_cell`` turned into a no-op, so no arc counts the BUFx2 that
+the SDC puts on every input, and your own driver counts once. The slow and
+typical views are timed instead with an 80 ps edge on every input except
+the clock and the ring's, and in all three views each of those inputs
+carries 80 ps as its ``max_transition``. Your repair and sign-off must hold
+that edge at the lane pins. The ring's inputs are driven by the
+neighbouring lane with no cell of the top's between. The fast view keeps
+ideal input edges, which is the pessimistic case for hold. The lane's
+abstract is written in the SS session.
 
 The SPEF files are sign-off's extraction of each level's final database,
 which is also what sign-off timed and powered. The kit has one set of RC
 rules, so the three corners' files of a level are the same (the manifest
-shows equal hashes). Read each level's netlist with them: the netlist handed
-off equals sign-off's export to the byte, so the net names match. For a flat
-run, link the top's netlist with the lane's, and read each lane's SPEF with
-``-path g_lane[k].u_lane``.
+shows equal hashes). Read each level's netlist with them. The netlist
+handed off equals sign-off's export to the byte, so the net names match.
+For a flat run, link the top's netlist with the lane's, and read each lane's
+SPEF with ``-path g_lane[k].u_lane``.
 
 The SDC files keep their folder, so ``source constraints/kuusamo_func.sdc``
 from the hand-off folder finds the shared file. They count port delays from
@@ -76,64 +93,73 @@ Outline and floorplan
 
 Two rows of three lanes face a horizontal spine, and the top's own logic
 stands in the spine and in a strip along the west edge. The sizes are whole
-sites (0.054 um) and rows (0.27 um), as flow/outline.mk sets them, and R22's
-database has them.
+sites (0.054 um) and rows (0.27 um), as flow/outline.mk sets them for the
+outline fixed at RTL freeze. R24 built that outline, a die of 195,141 um2
+against the specification's 195,142 um2 and a lane of 20,112.2 um2 against
+20,113 um2.
 
-=================== =============================== =========================
-item                sites or rows                   um
-=================== =============================== =========================
-lane                3,264 sites by 434 rows         176.256 x 117.18
-spine               296 rows                        79.92
-west strip          1,568 sites                     84.672
-channel             144 sites, between columns      7.776
-empty row           below the south lanes           0.27
-die                 84.672 + 3 x 176.256 + 2 x      628.992 x 314.55
-                    7.776 by 2 x 117.18 + 79.92     (197,849 um2)
-                    + 0.27
-=================== =============================== =========================
+=========== =============================== ==========================
+item        sites or rows                   um
+=========== =============================== ==========================
+lane        3,208 sites by 430 rows         173.232 x 116.1
+spine       296 rows                        79.92
+west strip  1,656 sites                     89.424
+channel     144 sites, between columns      7.776
+empty row   below the south lanes           0.27
+die         89.424 + 3 x 173.232 + 2 x      624.672 x 312.39
+            7.776 by 2 x 116.1 + 79.92 +    (195,141 um2)
+            0.27
+=========== =============================== ==========================
 
-=========== ============= ====================== ===========================
-lane        orientation   lower-left corner (um)  ring
-=========== ============= ====================== ===========================
-0, 1, 2     R0            x = 84.672, 268.704,   east along the north row
-                          452.736; y = 197.37
-3, 4, 5     R180          x = 452.718, 268.686,  west along the south row
-                          84.654; y = 0.27
-=========== ============= ====================== ===========================
+flow/scripts/top_floorplan.tcl places the lanes as follows. The positions
+are those that the script gives on this outline. They were not read back
+from R24's database.
 
-The spine runs from y = 117.45 to 197.37 um. The south lanes lie 18 nm west
-of the north ones, so that their pins are on the top's tracks in R180. The
-hops 2 to 3 and 5 to 0 cross the spine at its east and west ends.
+=========== ============= ================================ ===========================
+lanes       orientation   lower-left corner (um)           ring
+=========== ============= ================================ ===========================
+0, 1, 2     R0            x = 89.424, 270.432, 451.44,     east along the north row
+                          y = 196.29
+5, 4, 3     R180          the same columns, y = 0.27       west along the south row
+=========== ============= ================================ ===========================
+
+Column c holds north lane c and south lane 5 - c. The south lanes are
+shifted by a few nanometres so that their pins are on the top's tracks in
+R180. In R22 they lay 18 nm west of the north ones, and R24's shift was not
+recorded. The spine runs
+from y = 116.37 to 196.29 um, with its middle line at y = 156.33 um. The
+hops 2 to 3 and 5 to 0 cross the spine at its east and west ends. The
+column stages of the read return and the job path stand in a band 10 um
+high under their column, from 2 um above the spine's middle line, over the
+column's width less 2 um at each side (flow/scripts/top_column_place.tcl).
 
 The block takes every metal layer. Signals of the top are routed on M2 to
-M7 and the lanes' on M1 to M5. The supplies use M1 and M2 rails and M5
+M7 and the lanes' on M2 to M5. The supplies use M1 and M2 rails and M5
 straps at both levels, and the M8 and M9 mesh over the whole die. The top's
 abstract is written with ``-bloat_occupied_layers``, so it blocks M1 to M9
-over the die outside the pins: route nothing over the block, and connect its
-supplies from above M9. R22's routed wire length of the top, by layer:
-
-===== ========= ===== ========= ===== =========
-layer um        layer um        layer um
-===== ========= ===== ========= ===== =========
-M2    396,533   M4    372,374   M6    295,925
-M3    352,650   M5    113,216   M7    39,497
-===== ========= ===== ========= ===== =========
+over the die outside the pins. Route nothing over the block, and connect
+its supplies from above M9. R24's routed top holds 2.157e6 um of wire (R22:
+1.5702e6 um). Its length by layer was not recorded.
 
 Pins
 ----
 
-``clk`` is an M7 pin at the middle of the north edge, x = 314.512 um, where
-the H-tree's trunk starts. Every other signal pin is on the west edge, on M4
-and M6, spread over 180 um centred on the spine's middle line (y = 157.41
-um) at no more than 45% of the places on every other track. The groups run
-north to south as in this table, taken from R22's database (pin centres).
+``clk`` is an M7 pin at the middle of the north edge, where the H-tree's
+trunk starts. flow/scripts/top_floorplan.tcl puts it on the first M7 track
+at or east of x = 312.336 um, the die's middle. R22 had it at 314.512 um on
+its wider die, and R24's position was not recorded. Every other signal pin
+is on the west edge, on M4 and M6, centred on the spine's middle line. The
+span grows until the pins take no more than 45% of the places on every
+other track. The groups run north to south as in this table. The counts
+follow from the ports. The y ranges are R22's pin centres, over 180 um
+about its middle line at y = 157.41 um, and R24's were not recorded.
 
 ==================== ======= =================== ====================================================
-interface            pins    y (um)              ports
+interface            pins    y, R22 (um)         ports
 ==================== ======= =================== ====================================================
 AXI read             558     179.148 to 247.308  ``axi_ar*`` (42), ``axi_r*`` (516)
 descriptor           139     162.128 to 179.024  ``desc_*``
-clocks and resets    3       161.744 to 162.000  ``hclk`` (M6), ``hresetn`` (M4), ``rst_n`` (M6)
+clocks and resets    3       161.744 to 162.000  ``hclk``, ``hresetn``, ``rst_n``
 scan                 60      154.380 to 161.616  ``scan_en``, ``test_mode``, ``scan_in[28:0]``,
                                                  ``scan_out[28:0]``
 AHB-Lite             86      143.824 to 154.284  ``ahb_*``
@@ -143,8 +169,8 @@ west edge in all     1,470
 
 The south and east edges carry no signal pin. The budgets assume that a
 BUFx2_ASAP7_75t_R drives each input and that each output sees 5 fF. They
-count from the mean clock arrival at the top's registers and leave outside
-the block, in ps:
+count from the mean clock arrival at the top's registers (Clock) and leave
+outside the block, in ps:
 
 ======================================== =========== ============ ============
 ports                                    mode        input max    output max
@@ -157,129 +183,139 @@ every port                               shift       3,000        3,000
 ======================================== =========== ============ ============
 
 Every minimum is 0, and the AHB-Lite figures are of the 2 ns fabric period.
-The AXI subset that the engine uses is in Kuusamo-CE
-interface, section AXI4.
+The AXI subset that the engine uses is in Kuusamo-CE interface, section
+AXI4. Every AXI output comes from a port stage register through one two-way
+multiplexer at most, and ``axi_arready``, ``axi_awready`` and
+``axi_wready`` reach only a few registers of their port stages.
 
 Power
 -----
 
 The block has two nets, VDD and VSS, 0.7 V at TT and 0.63 V at SS. Its
 supply pins are the M9 straps, 1.6 um wide, one a net every 10 um, VSS
-centred at 2.5 + 10k um and VDD at 7.5 + 10k um from the lower-left corner
-(63 straps a net). M8 carries the same pattern across. Place a bump for each
-net every 50 um with a 16 um pad, VDD pads centred at (12.5 + 50i, 12.5 +
-50j) um with i = 0 to 12 and j = 0 to 5 (78 pads), and VSS pads at (37.5 +
-50i, 37.5 + 50j) um with i = 0 to 11 and j = 0 to 5 (72 pads). Every pad
-then covers two M9 straps of its net. The drop analysis takes eight points
-2 um apart on each strap under a pad, 1,248 for VDD and 1,152 for VSS, as
-``make bumps`` writes them from the die size (signoff/kuusamo.bumps.toml,
-scripts/bump_sources.py). If your bumps differ, the drop below does not
-hold.
+centred at 2.5 + 10k um and VDD at 7.5 + 10k um from the lower-left corner.
+M8 carries the same pattern across. Place a bump for each net every 50 um
+with a 16 um pad, VDD pads centred at (12.5 + 50i, 12.5 + 50j) um with
+i = 0 to 12 and j = 0 to 5 (78 pads), and VSS pads at (37.5 + 50i,
+37.5 + 50j) um with i = 0 to 11 and j = 0 to 5 (72 pads). Every pad then
+covers two M9 straps of its net. The drop analysis takes eight points 2 um
+apart on each strap under a pad, 1,248 for VDD and 1,152 for VSS, as
+``make bumps`` writes them for the 624.672 x 312.39 um die
+(signoff/kuusamo.bumps.toml, scripts/bump_sources.py). If your bumps differ,
+the drop below does not hold.
 
-Power is sign-off's on the ``workload`` bench run (22,006 ns, mode ``func``,
-TT, ``clk`` at 888.89 ps and ``hclk`` at 2 ns), with the extracted
-parasitics. At the top each lane counts with the power of its own run.
+Power is sign-off's on the ``workload`` bench run (mode ``func``, TT,
+``clk`` at 888.89 ps and ``hclk`` at 2 ns), with the extracted parasitics.
+At the top each lane counts with the power of its own sign-off.
 
-======================= ========== =============================================================
-level                   mW (R22)   parts
-======================= ========== =============================================================
-``kuusamo_lane``        33.11      SRAMs 21.52 (from their Liberty, an estimate), clock tree
-                                   4.65, registers 4.51, logic 2.44
-``kuusamo``             240.21     six lanes 198.66, the top's own 41.56 (clock 7.19, registers
-                                   11.98, logic 22.39), 1.21 W/mm2 over the die
-======================= ========== =============================================================
+================ ========== ========== ================================================
+level            mW, R24    mW, R22    parts, R22
+================ ========== ========== ================================================
+``kuusamo_lane`` 33.06      33.11      SRAMs 21.52 (from their Liberty, an estimate),
+                                       clock tree 4.65, registers 4.51, logic 2.44
+``kuusamo``      248.51     240.21     six lanes 198.66, the top's own 41.56 (clock
+                                       7.19, registers 11.98, logic 22.39)
+================ ========== ========== ================================================
+
+The lane's figure is R24's release sign-off, and the top's is R24's
+sign-off of the routed top before its ECO. R24's parts were not recorded.
 
 The static drop at that power is shared as 0.5% of the supply in the lane
-and 2.5% in the top, the specification's 3% in all.
+and 2.5% in the top, the specification's 3% in all. R24's lane dropped
+0.38%, the one figure that its record gives. R24's sign-off of the routed
+top before its ECO passed its ir check, but its drop figures were not
+recorded, so the top's figures below are R22's.
 
 =================== ================= =================== ======================================
-level               VDD (R22)         VSS (R22)           fed at
+level, R22          VDD               VSS                 fed at
 =================== ================= =================== ======================================
-``kuusamo_lane``    0.22%, 1.54 mV    0.27%, 1.88 mV      its 33 M5 strap pins of each net
+``kuusamo_lane``    0.22%, 1.54 mV    0.27%, 1.88 mV      its M5 strap pins of each net
 ``kuusamo``         1.60%, 11.2 mV    2.25%, 15.7 mV      the bump points above
 =================== ================= =================== ======================================
 
-The top's worst VDD drop is over lane 1 at (356.991, 218.475) um and its
-worst VSS drop over lane 3 at (540.723, 96.58) um. Lane and top together
-reach 2.52% on VSS.
+In R22 the top's worst VDD drop lay over lane 1 and its worst VSS drop over
+lane 3, and lane and top together reached 2.52% on VSS.
 
 Clock
 -----
 
 The top's clock is a scripted H-tree, flow/scripts/top_clock_tree.tcl, run
-before the tree builder. R22's tree:
+before the tree builder. Its buffers are BUFx24_ASAP7_75t_L, and its nets
+are estimated on M6 and routed on M6 and M7.
 
-* The trunk runs from the ``clk`` pin (314.512, 314.45) um to the root
-  buffer at the centre of the lane array on the spine's middle line
-  (356.823, 157.41) um. The H-tree's buffers are BUFx24_ASAP7_75t_L, and
-  its nets are estimated and routed on M6 and M7.
-* The root drives a row buffer a quarter of the spine's height north and
-  south. Each row buffer drives, for each lane of its row, a side buffer
-  half way to the farthest column and a column buffer at the lane's clock
-  pin x, which drives the tap over the lane. The middle column's side
+* The trunk runs from the ``clk`` pin to the root buffer at the centre of
+  the lane array, on the spine's middle line.
+* The root drives a row buffer of its own for each lane, a quarter of the
+  spine's height north or south of the root. The row buffer drives a side
+  buffer half way to the farthest column, and the side buffer a column
+  buffer at the lane's clock pin x, which drives the tap alone. The tap is
+  the lane's M5 ``clk`` pin at the lane's centre. The middle column's side
   buffer stands out and its wire comes back, so that every branch has the
-  same length of wire. The tap is the lane's M5 ``clk`` pin at the lane's
-  centre.
-* Each column buffer also drives a spine branch for the spine registers
-  beside that lane that face it alone and are on no port path. The other
+  same length of wire. Branches that share a half of a row run on tracks
+  2.16 um apart.
+* A spine branch leaves each side net beside the column buffer. It clocks
+  the spine registers that face that lane alone, stand within its width and
+  are on no port path. A register that faces both lanes of a column, as the
+  column stages do, takes the branch of the nearer lane. The other
   registers east of the strip take the root's branch, and their clock gates
   a branch of their own. The west strip's registers and clock gates have
-  two branches, reached through 4 repeaters (at most 80 um of wire each).
+  two branches, reached through repeaters at most 80 um apart.
 * The tree builder (BUFx12f_ASAP7_75t_L) works below the branches only.
-  After it, flow/scripts/top_cts_repair.tcl delays the branches in steps of
-  BUFx4_ASAP7_75t_L toward the lane registers' arrival, to a tolerance of
-  10 ps, and leads the leaves of the registers that capture data inputs by
-  20 ps. In R22, five branches stopped 21 to 39 ps short of the lane
-  registers (the log of the tree stage).
+  After it, flow/scripts/top_cts_repair.tcl delays each branch in steps of
+  BUFx4_ASAP7_75t_L until its registers' mean arrival at SS is within 10 ps
+  of the lane registers' (the lane's tap plus the insertion of its slow
+  view). It leads the leaves of the registers that capture data inputs by
+  20 ps, and delays the leaves of registers that miss setup from an input
+  port. Since R24 the read return's column registers are clocked on their
+  branch like every other register, no longer 40 ps after it.
+
+Three changes in the flow came after R24, and no run has measured them yet.
+A port register's leaf is now delayed only until its latest register stands
+25 ps after the top's mean arrival at SS, where R24 allowed 25 ps from the
+leaf's own arrival. Lanes whose taps come more than 6 ps ahead of the
+latest at global route get delay buffers ahead of their side buffer
+(flow/scripts/top_post_global_route.tcl). The column stages' registers that
+face one lane alone stay where global placement put them.
 
 The own check tap_spread (``make check-tap-spread``) times the routed top
-with the lane's views at SS and FF. It reported these arrivals at the lane
-clock pins, in ps:
+with the lane's views at SS and FF. It does not run at TT. Flat timing
+(``make check-flat-timing``) reads the arrival at every register of both
+levels from the pin. Against the plan's clock budget, in ps:
 
-======= ============ ============= ============ ============
-lane    SS late      SS early      FF late      FF early
-======= ============ ============= ============ ============
-0       323.7        286.8         195.6        172.8
-1       349.2        309.2         217.3        192.1
-2       333.7        294.9         204.9        180.7
-3       334.2        296.1         203.8        180.2
-4       358.5        317.4         224.1        198.0
-5       350.0        309.8         218.0        192.5
-spread  34.8         30.6          28.5         25.2
-======= ============ ============= ============ ============
+=================================== ============== ====================================
+item                                budget (ps)    measured (ps)
+=================================== ============== ====================================
+tap arrival spread                  25             34.8 at SS, 28.3 at FF, R24 before
+                                                   its ECO
+H-tree insertion, pin to tap, SS    200            369.0 to 397.3, R24 at global route
+lane insertion, tap to register,    300            237.5, the lane's sign-off, R24
+SS
+total insertion, flat               595 at most    740.3 at SS, 458.7 at FF, R24 before
+                                                   its ECO
+skew over all registers, flat       100            189.6 at SS, 111.7 at FF, R24 before
+                                                   its ECO
+port registers off their mean,      44.4 at most   59.0 at SS, 49.7 at TT, 45.0 at FF,
+sign-off                                           R24 before its ECO
+=================================== ============== ====================================
 
-The late spread is 34.8 ps at SS and 28.5 ps at FF against the plan's 25 ps.
-The check does not run at TT. At TT sign-off read the mean arrival at the
-top's registers as 442.5 ps (593.8 ps at SS, 357.8 ps at FF).
+At global route the taps parted by row. At SS the north lanes 0 to 2 came at
+383.2 to 397.3 ps and the south lanes 3 to 5 at 369.0 to 369.9 ps, with the
+column stages' bands in the spine's north half under the north lanes' row
+and side wires. R24's routed arrival at each tap, its tap arrivals at FF and
+the stage delays of its routed tree were not recorded. The lane's sign-off
+read a skew of 60.9 ps inside the lane.
 
-Flat timing (``make check-flat-timing``) reads the arrival at every register
-of both levels from the pin:
+The constraints drive ``clk``, like every input, from a BUFx2_ASAP7_75t_R,
+which is the specification's driver. On R22 that driver took 111.1 ps to
+the root buffer at SS, and flat timing of R22 with a BUFx24 at the port read
+an insertion of 588.4 ps against 679.2 ps (runs, Eighth pass). The block is
+timed and signed off with the BUFx2.
 
-=============== ===================== ===================== ==================
-registers       SS (ps)               FF (ps)               count
-=============== ===================== ===================== ==================
-lane 0          522.9 to 607.7        321.3 to 387.4        11,430
-lane 1          548.1 to 633.0        342.9 to 408.9        11,430
-lane 2          532.5 to 617.4        330.4 to 396.4        11,430
-lane 3          533.2 to 618.1        329.4 to 395.4        11,430
-lane 4          557.7 to 642.6        349.8 to 415.9        11,430
-lane 5          550.0 to 634.8        344.1 to 410.2        11,430
-top             597.8 to 679.2        352.2 to 411.7        11,167
-insertion       679.2 (at most 595)   415.9
-skew            156.4 (at most 100)   94.6
-``hclk``, top   113.5 to 122.1        59.9 to 67.8          195
-=============== ===================== ===================== ==================
-
-Sign-off read the top's own skew as 74.2 ps and its port registers within
-41.6 ps of their mean at SS (at most 44.4 ps, 5% of the period), and the
-worst clock slew as 52.4 ps at TT (at most 60 ps). Inside the lane, sign-off
-read the mean arrival from the lane's pin as 248.7 ps at SS, 187.7 ps at TT
-and 155.9 ps at FF.
-
-The port budgets count from the clock at the top's registers, whose mean
-arrival is 593.8 ps after the pin at SS, not from the pin. Clock the
-registers that face the block with that insertion in view. No clock leaves
-the block, and ``hclk`` has a tree of its own from its west-edge pin.
+The port budgets count from the mean clock arrival at the top's registers,
+not from the pin. R22's sign-off read that mean as 593.8 ps at SS, 442.5 ps
+at TT and 357.8 ps at FF, and R24's was not recorded. Clock the registers
+that face the block with that insertion in view. No clock leaves the block,
+and ``hclk`` has a tree of its own from its west-edge pin.
 
 Lane port budgets
 -----------------
@@ -291,107 +327,162 @@ every delay counts from the lane's mean clock arrival. The values are those
 of constraints/kuusamo_lane.sdc in both modes, from Kuusamo-CE plan, section
 Lane SDC values.
 
-The far end's clock differs from the lane's mean by an offset. A column
-register, on the lane's own column buffer, is balanced to the lane within
-10 ps at FF, plus 1 ps of derate on each side of the tap segment: 12 ps. A
-register whose clock parts from the lane's at the root can differ by the
-planned tap spread of 25 ps and 5% of about 150 ps of H-tree on each side:
-40 ps. R22's taps spread by 34.8 ps at SS, more than the offset allows for.
-The far-end register is taken as an LVT scan flop, 90 ps from clock
-to output and 25 ps of setup at SS, 27 ps and 10 ps of hold at FF. With
+The far end's clock differs from the lane's mean by an offset.
+
+* A column register on the lane's own spine branch is balanced to the lane
+  within 10 ps at FF, and 1 ps of derate on each side of the tap segment
+  makes 12 ps. Since R23 the spine branch leaves the side net, so the two
+  clocks part one buffer before the tap, and the plan puts the offset at
+  15 ps. The budgets still carry 12 ps.
+* A register whose clock parts from the lane's at the root can differ by the
+  planned tap spread of 25 ps and 5% of about 150 ps of H-tree on each side,
+  40 ps. That holds for the ring, the grant registers, the write stages, the
+  scan retiming registers, and the column registers toward the lane of
+  their column whose branch they do not take.
+
+R24's taps spread by 34.8 ps at SS, more than the 25 ps that the 40 ps
+offset assumes. The far-end register is taken as an LVT scan flop, 90 ps from clock to
+output and 25 ps of setup at SS, 27 ps and 10 ps of hold at FF. With
 ``top max`` and ``top min`` the longest and shortest delay between that
 register and the lane pin, the budgets are
 
 * input max = offset + 90 + top max, input min = 27 + top min - offset
 * output max = top max + 25 + offset, output min = top min - 10 - offset
 
-A ring sender keeps 888.89 - 27 - 650 = 211.9 ps from its register to its
-pin, the top adds at most 28 ps of wire, and the receiver's clock can be 40
-ps early, which gives the ring input's 280 ps. The receiver carries the hold
-delay, so the ring output's minimum is 0.
-
-The last two columns are R22's flat timing in mode ``func``, worst over all
-six lanes, with the endpoints of the report grouped by the registers at
-their ends.
-
-============ ======================================== ===== ===== ====== ======= ======= ========== ==========
-group        far end                                  max   min   offset top max top min setup SS   hold FF
-============ ======================================== ===== ===== ====== ======= ======= ========== ==========
-column in    column registers: job bus, read ready,   300   15    12     198     0       -104.2     +83.8
-             write responses, reset leaf
-column out   column registers: splitter, read         350   -22   12     313     0       +11.6      +71.1
+============ ======================================== ===== ===== ====== ======= =======
+group        far end                                  max   min   offset top max top min
+============ ======================================== ===== ===== ====== ======= =======
+column in    column registers: job register and       300   15    12     198     0
+             valid flops, read ready, write
+             responses, reset leaf
+column out   column registers: splitter, read         350   -22   12     313     0
              arbiter, write arbiter, status
-read return  return register, clocked at the root     400   37    40     270     50      -117.6     +80.6
-grant        grant registers, shared by a column      300   -13   40     170     0       +41.4      +130.5
-write beat   write stage of the column, merging its   300   -40   40     235     10      -54.8      +10.8
+read return  return register of the lane's column,    400   37    40     270     50
+             on one of its two lanes' branches
+grant        grant registers, shared by a column      300   -13   40     170     0
+write beat   write stage of the column, merging its   300   -40   40     235     10
              north and south lane
-ring in      the previous lane's sender               280   -13   40     28      0       +276.3     +30.9
-ring out     the next lane's receiver                 650   0     \-     \-      \-      (as above) (as above)
-scan in      retiming register in the west strip      430   -13   40     300     0       -55.2      +92.1
-scan out     retiming register in the west strip      400   -40   40     335     10      +113.1     +56.4
-============ ======================================== ===== ===== ====== ======= ======= ========== ==========
+ring in      the previous lane's sender               280   -13   40     28      0
+ring out     the next lane's receiver                 650   0     \-     \-      \-
+scan in      retiming register in the west strip      430   -13   40     300     0
+scan out     retiming register in the west strip      400   -40   40     335     10
+============ ======================================== ===== ===== ====== ======= =======
 
 The column groups are ``rst_n``, ``job_*``, ``rreq_*``, ``wrsp_*``,
 ``wreq_request_*`` and ``sts_*``, the read return ``rret_*``, the grant
 ``wreq_grant`` and ``wreq_grant_meta``, the write beat ``wreq_valid``,
 ``wreq_addr``, ``wreq_data`` and ``wreq_strobe``, and the ring groups
-``ring_*``. ``scan_en`` and ``test_mode`` are held by case analysis. The
-worst paths are the job bus into lane 2, the read return into lane 3, lane
-5's ``wreq_valid`` into the write bus's slot gates and a scan retiming
-register into lane 3's ``SI`` pins, which only shift mode uses (+9,056 ps
-there).
+``ring_*``. ``scan_en`` and ``test_mode`` are held by case analysis.
+
+The read return has a top min of 50 ps because a hold delay stands behind
+each column return register. The job inputs toward the lane of the column
+whose clock parts at the root keep the group's 300 and 15 ps with a top max
+of at most 170 ps and a top min of at least 28 ps. The same lane's
+``job_ready`` keeps 350 and -22 ps with a top max of at most 285 ps and a
+top min of at least 28 ps.
+
+A ring sender keeps 888.89 - 27 - 650 = 211.9 ps from its register to its
+pin, the top adds at most 28 ps of wire, and the receiver's clock can be 40
+ps early, which gives the ring input's 280 ps. The receiver carries the hold
+delay, so the ring output's minimum is 0.
+
+Worst slack by group in flat timing, mode ``func``, in ps. R24's record
+names only the worst boundary paths of the routed top before its ECO, and
+the other groups were not read again. R22's figures are of the design
+before the port stages and column registers. A dash marks a figure that
+was not recorded.
+
+============ ============ ============== ============ ============
+group        R24 setup    R24 hold       R22 setup    R22 hold
+             at SS                       at SS        at FF
+============ ============ ============== ============ ============
+column in    \-           \-             -104.2       +83.8
+column out   -101.0       \-             +11.6        +71.1
+read return  \-           \-             -117.6       +80.6
+grant        \-           \-             +41.4        +130.5
+write beat   \-           -5.7 at SS     -54.8        +10.8
+ring in      \-           +159.5 at SS,  +276.3       +30.9
+                          +48.2 at FF
+ring out     \-           as ring in     as ring in   as ring in
+scan in      \-           \-             -55.2        +92.1
+scan out     \-           \-             +113.1       +56.4
+============ ============ ============== ============ ============
+
+R24's worst setup path is lane 2's ``job_ready`` into the job path's column
+2 stage (``u_splitter.g_column[2].column_valid[0]``). It crosses about
+200 um of the spine, because the stage's band spread that register with the
+data bits. Its worst hold path at SS runs from lane 5 into the write bus's
+column 0 stage. At FF the worst boundary hold was -3.7 ps, on a path that
+the record does not name.
 
 Flat timing
 -----------
 
 The own check flat_timing reads both levels' final netlists and parasitics
 flat, each corner and mode in a session of its own, with the lane's
-registers in place of its views. R22's results, worst slack in ps:
+registers in place of its views. It counts the drivers of nets without a
+load, such as the lanes' dummy clock loads, and fails on any other driver
+without parasitics. R24's check ran on copies of the routed top before its
+ECO with R24's routed lane. Worst slack in ps:
 
-======== ====== ============== ============ =============== ==============
-corner   mode   setup, design  hold, design setup, lanes'   hold, lanes'
-                                            boundaries      boundaries
-======== ====== ============== ============ =============== ==============
-SS       func   -117.6         -24.5        -117.6          +22.0
-FF       func   +50.2          -4.2         +144.0          +10.8
-SS       shift  +5,585.3       -9.4         +5,585.3        +22.0
-FF       shift  +6,063.8       -4.1         +6,063.8        +10.8
-======== ====== ============== ============ =============== ==============
+===== ======== ========== ============ ========== ============ ============
+run   corner   mode       setup,       hold,      setup,       hold,
+                          design       design     boundaries   boundaries
+===== ======== ========== ============ ========== ============ ============
+R24   SS       func       -101.0       -36.9      -101.0       -5.7
+R24   FF       not named  \-           -11.6      \-           -3.7
+R22   SS       func       -117.6       -24.5      -117.6       +22.0
+R22   FF       func       +50.2        -4.2       +144.0       +10.8
+R22   SS       shift      +5,585.3     -9.4       +5,585.3     +22.0
+R22   FF       shift      +6,063.8     -4.1       +6,063.8     +10.8
+===== ======== ========== ============ ========== ============ ============
 
-Every run counted 4,631 drivers without parasitics, which the report lists
-as a problem. Sign-off, which times the top on the lane's views, read setup
--80.5 ps at SS (92 endpoints), -3.4 ps at TT and +37.2 ps at FF, and hold
-+3.8 ps at SS and -4.1 ps at FF (12 endpoints), the same in both modes. The
-lane alone read setup +10.5 ps at SS and hold +6.1 ps at FF.
+R24's flat run also read setup -71.1 ps at the output ``axi_araddr[32]`` and
+its worst hold at ``u_read_return.edge_data[489]``. Its setup at FF and its
+mode ``shift`` were not recorded, and its record gives the FF figures
+without naming their mode.
 
-Boundary paths into and out of each lane, mode ``func``:
+Sign-off times the top on the lane's views, in both modes:
 
-====== ============ ============ ============ ============
-lane   setup SS in  setup SS out hold FF in   hold FF out
-====== ============ ============ ============ ============
-0      +167.6       -6.2         +80.6        +56.4
-1      +20.4        +5.6         +111.7       +84.4
-2      -104.2       +15.9        +193.5       +40.7
-3      -117.6       +13.6        +160.8       +10.8
-4      +6.0         +7.4         +90.1        +39.3
-5      +70.9        -54.8        +83.8        +30.4
-====== ============ ============ ============ ============
+==================== ========================================= ===========================
+item                 R24, routed top before its ECO            R22, after its ECO
+==================== ========================================= ===========================
+setup at SS          -98.8 ps (207 of 33,173 endpoints)        -80.5 ps (92 endpoints)
+output setup at SS   -20.0 ps at ``axi_araddr[32]`` (9)        \-
+setup at TT          \-                                        -3.4 ps
+hold at FF           -11.6 ps (107 endpoints)                  -4.1 ps (12 endpoints)
+hold at TT           -0.4 ps (1 endpoint)                      \-
+slew at SS           36 pins over 0.32 ns, worst 0.4229 ns     8 pins, worst 0.3468 ns
+==================== ========================================= ===========================
+
+The ECO's swaps and repair had taken R24's setup to -9.5 ps before its
+routing, which did not finish. The lane alone read setup +5.6 ps at SS and
+hold +6.8 ps at FF in R24's release sign-off. Since R23 the lane's slow and
+typical views are timed at the 80 ps input edge, and flat timing and
+sign-off now nearly agree at the boundary (-101.0 and -98.8 ps on the same
+endpoint, where R22 read -117.6 ps flat and -37.0 ps on the views into
+lane 3). On
+``axi_araddr[32]`` flat timing read -71.1 ps and sign-off -20.0 ps, and the
+records do not explain that difference.
 
 Each ring hop has 130 bits forward and one credit back, with no logic
-between the lanes (``make check-ring-hops``: 0 of 786 hop bits with a logic
-cell). Worst slack of each hop, mode ``func``:
+between the lanes (``make check-ring-hops`` on R24's routed netlists: 0 of
+786 hop bits with a logic cell). Worst slack of each hop, mode ``func``, in
+ps:
 
-====== ============ ============== ============ ==============
-hop    setup SS     setup SS,      hold FF      hold FF,
-                    credit                      credit
-====== ============ ============== ============ ==============
-0 to 1 +374.6       +401.9         +30.9        +154.1
-1 to 2 +336.9       +436.4         +63.6        +122.4
-2 to 3 +287.2       +387.7         +64.4        +152.1
-3 to 4 +369.6       +392.1         +32.5        +156.6
-4 to 5 +341.2       +423.0         +59.2        +130.3
-5 to 0 +276.3       +389.7         +89.2        +143.3
-====== ============ ============== ============ ==============
+====== ============ ============ ============ ==============
+hop    R24 hold     R24 hold     R22 setup    R22 setup at
+       at SS        at FF        at SS        SS, credit
+====== ============ ============ ============ ==============
+0 to 1 +159.5       +48.2        +374.6       +401.9
+1 to 2 +189.0       +67.3        +336.9       +436.4
+2 to 3 +226.7       +94.8        +287.2       +387.7
+3 to 4 +182.7       +63.6        +369.6       +392.1
+4 to 5 +173.4       +57.3        +341.2       +423.0
+5 to 0 +187.6       +61.7        +276.3       +389.7
+====== ============ ============ ============ ==============
+
+R24's setup on the hops was not recorded.
 
 Clocks and resets
 -----------------
@@ -400,10 +491,10 @@ Clocks and resets
 port            edge         use
 =============== ============ ==========================================================
 ``clk``         north, M7    engine clock, 888.89 ps, 10 ns in mode ``shift``
-``hclk``        west, M6     fabric clock, 2 ns, asynchronous to ``clk``, 10 ns in
+``hclk``        west         fabric clock, 2 ns, asynchronous to ``clk``, 10 ns in
                              mode ``shift``
-``rst_n``       west, M6     engine reset, asserted asynchronously, active low
-``hresetn``     west, M4     fabric reset, asserted and released on an ``hclk`` edge
+``rst_n``       west         engine reset, asserted asynchronously, active low
+``hresetn``     west         fabric reset, asserted and released on an ``hclk`` edge
 =============== ============ ==========================================================
 
 Every register resets synchronously except the synchronizer of ``rst_n``,
@@ -428,8 +519,8 @@ that meets a reset is in Kuusamo-CE interface, section Resets.
 
 The paths between ``clk`` and ``hclk`` pass synchronizers or the surface
 table's handshake only. The SDC bounds them to one ``clk`` period with
-``set_max_delay -ignore_clock_latency`` and drops their hold checks, and
-sign-off's crossing check passed on R22.
+``set_max_delay -ignore_clock_latency`` and drops their hold checks.
+Sign-off's crossing check passed on R24's routed top before its ECO.
 
 Scan
 ----
@@ -438,12 +529,15 @@ Scan is full scan with clock gating, and ``scan_en`` is also the clock gates'
 test enable. In mode ``shift`` both clocks run at 10 ns (100 MHz), and
 ``scan_en`` and ``test_mode`` are 1. Each lane chain passes one retiming
 register in the west strip at each end. ASAP7 scan flops have only an
-inverted output, so a chain may invert. R22's shift simulation of the final
-netlists (``make check-scan-shift``) measured:
+inverted output, so a chain may invert. ``make check-scan-shift`` shifted
+every chain of R24's routed netlists, 4 of 4 in the lane (11,428 flops) and
+29 of 29 at the top (82,677 flops, through the lanes' chains). R24's chain
+lengths and polarities were not recorded. R22's shift simulation of its
+final netlists measured these:
 
-======================= =============================== ============ ==========
-ports                   chains                          length       polarity
-======================= =============================== ============ ==========
+======================= =============================== ============ ===========
+ports                   chains, R22                     length       polarity
+======================= =============================== ============ ===========
 ``scan_in[4k+3:4k]``    the four chains of lane k,      2,858 or     first true,
                         k = 0 to 5                      2,859        others
                                                                      inverted
@@ -451,10 +545,10 @@ ports                   chains                          length       polarity
                                                         2,779        others
                                                                      inverted
 ``scan_in[28]``         the top's chain on ``hclk``     176          true
-======================= =============================== ============ ==========
+======================= =============================== ============ ===========
 
-``scan_out`` follows the same order. The 29 chains hold 79,901 flops. The
-lane alone has 4 chains of 2,856 and 2,857 flops (11,427).
+``scan_out`` follows the same order. In R22 the 29 chains held 79,901 flops,
+and the lane alone had 4 chains of 2,856 and 2,857 flops (11,427).
 
 Programming
 -----------
@@ -517,46 +611,54 @@ When all eight destination tiles are written, ``desc_done`` pulses with
 Known limitations
 -----------------
 
-Each open item of R22 stands in signoff/pending under the key given here,
-with its figure or reason.
+The lane is signed off and the top is not. Each open item of R24's top
+stands in signoff/pending under the key given here, with its figure or
+reason. The items without a key have no row there.
 
-========================================================== ================================================================
-signoff/pending                                            limitation
-========================================================== ================================================================
-``kuusamo:slack``                                          The top misses setup by 80.5 ps at SS and 3.4 ps at TT, and hold
-                                                           by 4.1 ps at FF, on the lane's views. The setup misses are
-                                                           ``axi_arready`` into the read arbiter's port registers (37
-                                                           endpoints), the write bus's slot gates enabled from lane 5 (7),
-                                                           the read return into lane 3 (44) and the job bus (3). They call
-                                                           for RTL changes.
-``kuusamo:electrical``                                     8 pins of the top exceed the 0.32 ns slew limit at SS, worst
-                                                           0.3468 ns.
-``flat_timing``                                            Flat timing fails at SS in ``func`` (setup -117.6 ps, hold
-                                                           -24.5 ps, insertion 679.2 ps, skew 156.4 ps) and on hold
-                                                           elsewhere, as in Flat timing. Flat setup into lane 3 reads 80 ps
-                                                           worse than sign-off on the lane's views, a gap that has not been
-                                                           traced, so the views may be optimistic for setup at the
-                                                           boundary.
-``tap_spread``                                             The lane taps spread by 34.8 ps at SS and 28.5 ps at FF, against
-                                                           25 ps.
-``kuusamo:drc:rule/M4.W.3``, ``kuusamo:drc:rule/M4.S.2``   The top's drc counts markers of M4.W.3 (1,744) and M4.S.2 (10)
-                                                           inside the lanes' SRAMs, whose cells hold no layout. ``make
-                                                           check-nested-markers`` stands in and found every one of the
-                                                           1,754 inside an SRAM's outline.
-``kuusamo:goals:bench_mismatched_cycles_per_tile``         A mismatched copy takes 100.33 cycles a tile at six lanes,
-                                                           against at most 96 (72 when R22 was signed off), because the
-                                                           lane takes about 600 cycles a tile.
-none yet                                                   The die is 197,849 um2 against the freeze outline's 195,142 um2
-                                                           (624.672 x 312.39 um), and the lane 20,653.7 um2 against 20,113
-                                                           um2 (173.232 x 116.1 um). These goals were added to the limits
-                                                           after R22, and flow/outline.mk still builds the larger lane.
-none, estimates                                            The SRAMs are the kit's fakeram macros, with abstract views and
-                                                           typical-only timing, derated by 10%. Their timing, power and
-                                                           drop figures are estimates.
-none                                                       The top has no Liberty view. Time it flat, from the netlists and
-                                                           SPEF of both levels.
-none                                                       The SDC files need the sign-off tool's ``sdc.tcl`` for
-                                                           ``at_mean_arrival``.
-none                                                       Descriptors do not overlap, so a short descriptor leaves the
-                                                           lanes idle while the one before drains its writes.
-========================================================== ================================================================
+========================================== ================================================================
+signoff/pending                            limitation
+========================================== ================================================================
+``kuusamo:slack``                          On R24's routed top before its ECO, setup misses by 98.8 ps at
+                                           SS, from lane 2's ``job_ready`` into the job path's column 2
+                                           stage (207 endpoints), and by 20.0 ps at ``axi_araddr[32]``.
+                                           Hold misses by 11.6 ps at FF in the write bus's column 0 stage
+                                           (107 endpoints) and by 0.4 ps at TT, in both modes.
+``kuusamo:electrical``                     36 pins exceed the 0.32 ns slew limit at SS in both modes, worst
+                                           0.4229 ns at ``u_read_return.edge_data[405]/SI``. At TT 5 lane
+                                           inputs and at FF 2 exceed the views' 80 ps input limit.
+``kuusamo:clocks:port_skew/func/SS/clk``,  Two of the 2,149 port registers, ``u_read_arbiter.beat_lane[5]``
+``kuusamo:clocks:port_skew/func/TT/clk``,  among them, stand late of the mean arrival, by 59.0 ps at SS,
+``kuusamo:clocks:port_skew/func/FF/clk``   49.7 ps at TT and 45.0 ps at FF against at most 44.4 ps. The
+                                           cause has not been traced.
+``flat_timing``                            Flat timing fails at SS in ``func`` on setup (-101.0 ps), hold
+                                           (-36.9 ps), insertion (740.3 ps against 595 ps) and skew
+                                           (189.6 ps against 100 ps), and at FF on hold (-11.6 ps) and skew
+                                           (111.7 ps). Every ring hop meets hold.
+``tap_spread``                             The lane taps spread by 34.8 ps at SS and 28.3 ps at FF against
+                                           25 ps, with the north lanes late.
+``kuusamo:drc:rule/M4.W.3``,               The top's drc counts 964 markers of M4.W.3 and 6 of M4.S.2 at
+``kuusamo:drc:rule/M4.S.2``                the lanes' SRAMs, whose cells hold no layout in the lane's GDS.
+                                           ``make check-nested-markers`` stands in and found every M4.S.2
+                                           marker and 962 of the M4.W.3 markers inside an SRAM's outline.
+                                           Two M4.W.3 markers lie outside, in lane 0 at (119.016, 270.306)
+                                           and (119.232, 270.306) um, and have not been traced, so the
+                                           stand-in fails on R24.
+``kuusamo:record``                         The top's recorded figures are still R22's. They are to be
+                                           recorded again from the top's first layout after an ECO that
+                                           sign-off reads.
+none                                       R24's top has no layout after an ECO, because its ECO was killed
+                                           for want of memory. No hand-off of R24 exists, and the top's
+                                           release sign-off cannot pass while pending rows stand.
+none                                       The routed lane's cells and macros take 59.1% of its 20,065 um2
+                                           core, which misses the 56% +/- 2 that ``make check-floorplan``
+                                           allows.
+none, estimates                            The SRAMs are the kit's fakeram macros, with abstract views and
+                                           typical-only timing, derated by 10%. Their timing, power and
+                                           drop figures are estimates.
+none                                       The top has no Liberty view. Time it flat, from the netlists and
+                                           SPEF of both levels.
+none                                       The SDC files need the sign-off tool's ``sdc.tcl`` for
+                                           ``at_mean_arrival``.
+none                                       Descriptors do not overlap, so a short descriptor leaves the
+                                           lanes idle while the one before drains its writes.
+========================================== ================================================================
