@@ -359,7 +359,7 @@ foreach pin [all_registers -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 proc leaf_latest {leaf} {
   set latest -1e9
-  foreach iterm [[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet] getITerms] {
+  foreach iterm [[[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet] getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
     set pin [sta::find_pin $name]
