@@ -3,8 +3,9 @@ Kuusamo-CE interface
 
 This document gives everything that is seen at the ports and registers of
 ``kuusamo`` and of its lane partition ``kuusamo_lane``. You can verify the
-engine from it alone. Sizes assume ``LANES`` = 8, and every figure that a
-test needs is stated once here.
+engine from it alone, and every figure that a test needs is stated once
+here. ``LANES`` is 6 in the built design. Where a size depends on it, the
+formula is given with its value at six lanes.
 
 Memory format
 -------------
@@ -166,9 +167,15 @@ port                         dir   clock    function
 ``ahb_*``                    AHB   hclk     AHB-Lite subordinate, see Registers
 ``scan_en``                  in             scan shift enable, also the clock gates' test enable
 ``test_mode``                in             held high in test modes
-``scan_in[4*LANES+4:0]``     in             chain inputs: 4 per lane, then 4 on ``clk`` and 1 on ``hclk``
+``scan_in[4*LANES+4:0]``     in             chain inputs, ``[28:0]`` at six lanes, 4 for each lane, then 4
+                                            on ``clk`` and 1 on ``hclk``
 ``scan_out[4*LANES+4:0]``    out            chain outputs, in the same order
 ============================ ===== ======== =========================================
+
+In the RTL the top's own five chains are not stitched, and
+``scan_out[4*LANES+4:4*LANES]`` is tied low. The flow stitches them, so they
+shift only in the netlist. Each lane chain passes one register of the top at
+each end, clocked by ``clk``.
 
 AXI4
 ~~~~
@@ -184,12 +191,25 @@ The AR, AW and W ports are each driven from a two-entry port stage in
 registers. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are the full
 flag of the entry at the stage's output pointer, and the address, data and
 strobes are that entry's contents, so every AXI output comes from a
-register through one two-way multiplexer at most. A handshake moves the
-output pointer, and a transfer can follow it in the next cycle, so each
-port can carry one transfer a cycle. ``axi_arready``, ``axi_awready`` and
-``axi_wready`` reach only a few registers of their stages and never the
-entries, and every other AXI input reaches only registers at the west
-edge, through two gates at most.
+register through one two-way multiplexer at most. An entry is written only
+when it was empty at the start of the cycle, so what a port shows does not
+change before its handshake. A handshake clears the full flag of the entry
+shown and moves the output pointer, and the other entry, when full, is
+shown in the next cycle, so each port can carry one transfer a cycle.
+
+``axi_awready`` and ``axi_wready`` each reach three flops of their stage,
+the two full flags and the output pointer, and never the entries.
+``axi_arready`` reaches the same three flops of the AR stage and one more,
+which holds the AR handshake for the arbiter's record of the lane that owns
+the read. Every other AXI input reaches only registers at the west edge,
+through two gates at most.
+
+The read arbiter fills the AR stage from a queue of four requests, which it
+takes from the lanes round robin. The AW and W stages are filled from one
+skid FIFO of ``LANES/2 + 5`` beats (8 at six lanes), which has a read
+pointer for each of them, so AW and W run apart. Either can lead the other
+by at most ``LANES/2 + 7`` transfers (10 at six lanes), the FIFO's depth and
+the two entries of the stage that waits.
 
 The engine keeps at most 128 reads outstanding (AR handshake done, R beat
 not yet taken) and at most 128 writes (AW or W handshake done, B response
@@ -197,9 +217,16 @@ not yet taken). Read data returns in request order, since there is one ID.
 ``axi_bready`` is high except during an engine reset and for a few cycles
 after it, and ``axi_rready`` is low then too, because no port accepts a
 transfer while the logic behind it is in reset. Both are high from the cycle
-in which ``desc_ready`` first rises. ``axi_rready`` is low only in a cycle
-after the lane that owns the next beat took a beat, because a lane can take
-a beat every other cycle.
+in which ``desc_ready`` first rises.
+
+A lane can take a beat only every other cycle. ``axi_rready`` is a register,
+and after reset it falls only for the one cycle after a beat, and only when
+the next beat might go to the same lane. The arbiter takes that to be so when
+the next read in request order is for the same lane, and also when its
+lane is not yet known, because that read's AR handshake came less than two
+cycles before the beat or has not come yet. Two beats can therefore come
+in consecutive cycles only when they are for different lanes and the AR
+handshake of the later one came at least two cycles before the earlier one.
 
 Registers
 ---------
@@ -218,7 +245,7 @@ address   name         access reset    contents
 0x008     STATUS       RO     \-       bit 0 ENGINE_RESET, bit 1 BUSY, each through a synchronizer
 0x00C     ERROR        RW1C   0        bit 0 READ, bit 1 WRITE, bit 2 DESC
 0x010     DONE_COUNT   RW     0        descriptors completed, a write sets it
-0x014     LANES        RO     LANES    number of lanes
+0x014     LANES        RO     LANES    number of lanes, 6
 ========= ============ ====== ======== ==================================================
 
 ``ERROR`` and ``DONE_COUNT`` follow events of the ``clk`` domain a few
@@ -308,13 +335,14 @@ port                        dir   function
 ``wreq_request_meta``       out   one-cycle pulse: one more metadata beat is offered
 ``wreq_request_data``       out   one-cycle pulse: one more payload beat is offered
 ``wreq_grant``              in    one-cycle pulse: send one beat two cycles later
-``wreq_grant_meta``         in    with ``wreq_grant``: the beat is a metadata beat
+``wreq_grant_meta``         in    with ``wreq_grant``: the beat is a metadata beat, shared by the
+                                  two lanes of a column
 ``wreq_valid``              out   the granted beat, two cycles after the grant
 ``wreq_addr[33:0]``         out   address bits 39:6
 ``wreq_data[511:0]``        out   write data
 ``wreq_strobe[63:0]``       out   byte strobes
 ``wrsp_valid``              in    one write response for this lane, in beat order
-``wrsp_error``              in    that response was not OKAY
+``wrsp_error``              in    that response was not OKAY, shared by all lanes
 ``ring_out_valid``          out   half-sector or token to the next lane
 ``ring_out_token``          out   the beat is a token
 ``ring_out_data[127:0]``    out   half-sector, four pixels
@@ -370,28 +398,39 @@ holds ``rreq_valid`` high sees at most ``LANES - 1`` requests of other lanes
 taken before its own.
 
 Because every lane input is registered, ``job_ready`` and ``rreq_valid``
-reach the top a cycle late. The top therefore never offers one lane jobs in
-two consecutive cycles, and never raises ``rreq_ready`` for a lane in the two
-cycles after it took a request from that lane.
+reach the top a cycle late. A read request is taken in a cycle in which
+``rreq_valid`` and ``rreq_ready`` are both high. ``rreq_ready`` is high for
+one cycle at a time, and the top does not raise it again for that lane in
+the next two cycles, whether or not the request was taken.
 
 Lane ``c`` and lane ``LANES - 1 - c`` form column ``c``, one north and one
-south of the spine. The top drives ``job_data`` of both lanes of a column
-from one job register of that column, and ``job_valid`` of each from a
-register of the column. A job is taken in a cycle in which ``job_valid``
-and ``job_ready`` are both high. ``job_valid`` stays high, with
-``job_data`` unchanged, up to and including that cycle, and is low in the
-next. While ``job_valid`` is low, ``job_data`` may change with a job for the
-other lane of the column.
+south of the spine (lanes 0 and 5, 1 and 4, 2 and 3 at six lanes). The top
+drives ``job_data`` of both lanes of a column from one job register of that
+column, which loads only when a job is offered to one of the two lanes, and
+``job_valid`` of each lane from a flop of its own in the column. A job is
+taken in a cycle in which ``job_valid`` and ``job_ready`` are both high.
+``job_valid`` stays high, with ``job_data`` unchanged, up to and including
+that cycle, and is low in the next. While ``job_valid`` is low, ``job_data``
+may change with a job for the other lane of the column.
+
+The top offers one job at a time over all lanes. When a job is taken in
+cycle ``k``, no lane sees ``job_valid`` high before cycle ``k + 3``, so no
+lane is offered jobs in two consecutive cycles.
 
 Read return
 ~~~~~~~~~~~
 
-A beat taken on the AXI R port in cycle ``r`` is on the ``rret_*`` pins of
-its lane in cycle ``r + 2``, with ``rret_valid`` high for that lane alone.
-The top drives ``rret_data`` and ``rret_error`` of both lanes of a column
-from one register of that column, which loads only for a beat of one of the
-two lanes and holds its value otherwise. A lane therefore reads them only
-while its own ``rret_valid`` is high.
+A beat taken on the AXI R port in cycle ``r`` is in the top's R register
+at the west edge in cycle ``r + 1`` and on the ``rret_*`` pins of its lane
+in cycle ``r + 2``, with ``rret_valid`` high for that lane alone and for that
+one cycle. Each lane's ``rret_valid`` comes from a flop of its own in the
+column, which is reset and loads in every cycle. ``rret_data`` and
+``rret_error`` of both lanes of a column come from one register of that
+column behind a clock gate of its own, which loads only for a beat of one of
+the two lanes and holds its value otherwise. A lane therefore reads them
+only while its own ``rret_valid`` is high. While the top is in reset the
+gate stays open and the register follows the R register, so ``rret_data``
+is not held then.
 
 Write beats and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,8 +446,26 @@ of the granted kind on ``wreq_valid``, ``wreq_addr``,
 ``wreq_data`` and ``wreq_strobe`` in the second cycle after the grant,
 because the grant is registered at the lane's input like every other input.
 A lane keeps at most 64 beats granted and not yet answered, and stops
-requesting beats while it is at that bound. Write responses return
-to the lane in the order of its beats.
+requesting beats while it is at that bound.
+
+The grant reaches the lanes of column ``c`` through ``LANES/2 - 1 - c``
+registers after the arbiter's grant register (2 - c at six lanes), so a
+lane farther west sees its grant later. Each column has one write stage, a
+register loaded in every cycle, column 0 included. It takes the beat of its
+north lane, of its south lane or of the stage to its east through an AND-OR
+merge, and passes it west, so every beat reaches the top's skid FIFO
+``LANES/2 + 3`` cycles after the grant register, whichever its column. The
+merge assumes at most one source a cycle, which the grants' fixed delays
+keep. A lane must therefore raise ``wreq_valid`` only for a granted beat,
+and the top ignores ``wreq_addr``, ``wreq_data`` and ``wreq_strobe`` while
+it is low. The FIFO's slots load through clock gates whose enables come
+from registers alone, never from a lane pin.
+
+Write responses return to the lane in the order of its beats. A B response
+taken in cycle ``b`` reaches its lane as ``wrsp_valid`` in cycle ``b + 2``.
+``wrsp_valid`` is a register for each lane, and ``wrsp_error`` is one
+register shared by all lanes, which a lane reads only with its own
+``wrsp_valid``.
 
 Ring link
 ~~~~~~~~~
