@@ -10,8 +10,10 @@ clock ``clk`` runs at 1.125 GHz (888.89 ps) and the AHB-Lite fabric clock
 came out at about twice its estimated size and six lanes bring the placed
 total nearest the planned 206,000 cells. The sections before Six lanes derive
 the plan at eight lanes and the estimated cell area. The section Six lanes
-derives the outline that the trial netlist sets, and holds the clock and
-drop budgets against what run R22 measured on the built design.
+derives the outline fixed at RTL freeze, which runs R23 and R24 built, and
+holds the clock, drop and hold budgets against what run R24 measured on it.
+Where R24 measured nothing, run R22's figure on its larger die is given and
+named.
 
 Everything seen at the ports and registers, with exact bit positions, is in
 Kuusamo-CE interface. The lane's internal design is in Kuusamo-CE lane, and
@@ -59,10 +61,10 @@ tile-job splitter           one job at a time into its job register, copied in t
                             into the job register of the addressed lane's column, which holds
                             ``job_valid`` until the lane takes the job
 read arbiter                per-lane request registers, round robin, a queue of four requests,
-                            a two-entry AR port stage in the west strip whose full flags and
-                            output pointer alone take ``axi_arready``, at most 128 reads
-                            counted from their take, and a FIFO of 128 lane numbers that
-                            steers each beat from registered R handshakes
+                            a two-entry AR port stage in the west strip whose full flags,
+                            output pointer and handshake register alone take ``axi_arready``,
+                            at most 128 reads counted from their take, and a FIFO of 128 lane
+                            numbers that steers each beat from registered R handshakes
 read return                 R register in the west strip, then a column return register for
                             ``rret_data`` and ``rret_error`` behind the column's own clock
                             gate, and an ungated ``rret_valid`` flop for each of the column's
@@ -73,8 +75,8 @@ write bus                   one registered stage per column, column 0 included, 
                             north and south lane, the stages chained west to a skid FIFO with
                             an address and a data read pointer, and two-entry AW and W port
                             stages
-write responses             B register, FIFO of lane numbers in grant order, per-lane
-                            ``wrsp_*`` registers
+write responses             B register, FIFO of lane numbers in grant order, a ``wrsp_valid``
+                            register for each lane and one ``wrsp_error`` register for all
 AHB-Lite registers          ``hclk`` registers, four-phase handshake to the surface table in
                             the ``clk`` domain
 reset and scan              ``rst_n`` synchronizer, a tree of reset registers (root, column,
@@ -97,8 +99,8 @@ so the read return has no mid-spine register: a register stage more on the
 data would write the high row on the sixth edge.
 ``make check-read-latency`` counts, on every ``axi_rdata`` bit of the
 routed netlists, the register stages and the write edge of the first row.
-That was 4 cycles on run R22's, and its script gives 4 as well on the
-flow's synthesized netlists of both levels at commit ec70244. The high
+That was 4 cycles on the routed netlists of runs R22 and R24, and 4 as well
+on the flow's synthesized netlists of both levels at commit ec70244. The high
 row's extra cycle comes from the lane's row sequence and is not in that
 count.
 
@@ -411,10 +413,10 @@ Top pins
 ~~~~~~~~
 
 ``clk`` is an M7 pin at the middle of the north edge (x = 248.96 at eight
-lanes, and 314.512 on the six-lane die of run R22). Every other top pin is
-on the west edge, centred on the spine. At six lanes the scan ports are
-``scan_in[28:0]`` and ``scan_out[28:0]``, 60 pins, and the west edge holds
-1,470 (run R22).
+lanes, and for six lanes see section Clock at six lanes). Every other top
+pin is on the west edge, centred on the spine. At six lanes the scan ports
+are ``scan_in[28:0]`` and ``scan_out[28:0]``, 60 pins, and the west edge
+holds 1,470 (run R22).
 
 ========================== ======= =======================================================
 interface                  pins    ports
@@ -434,9 +436,10 @@ The west edge is vertical, so its pins are on the horizontal layers M4
 (pitch 0.048 um) and M6 (0.064 um). With a pin on every other track the edge
 takes 10.4 pins a micrometre on M4 and 7.8 on M6. The pins take at most 45%
 of those places: the 1,470 pins of the built top stand over 180 um centred
-on the spine (y = 67.41 to 247.41), beside the lane rows as well as the
-spine. Until run R20 they filled 90% of the places over 90 um, and each
-AXI read pin there, 16 to the micrometre, took three to six hold buffers;
+on the spine (y = 67.41 to 247.41 on R22's die, 66.33 to 246.33 on the
+frozen die), beside the lane rows as well as the spine. Until run R20 they
+filled 90% of the places over 90 um, and each AXI read pin there, 16 to the
+micrometre, took three to six hold buffers;
 detailed routing then left every one of its violations in 8 x 10 um beside
 those pins.
 
@@ -617,14 +620,14 @@ AXI ports                      490 ps outside, 398.89 ps inside, to or from a we
 descriptor                     355 ps outside, 533.89 ps inside
 AHB-Lite and ``hresetn``       900 ps outside of the 2 ns fabric period, 1,100 ps inside
 read data                      5 cycles from the west edge to the farthest tile buffer
-west strip to column register  one cycle over about 400 to 550 um to the east column at six
-                               lanes, by where the R register stands in the strip and the column
-                               register between its two lanes' pins (x = 466 to 610 um),
-                               repeated on M4 and M6
+west strip to column register  one cycle over up to about 620 um at six lanes, from the R
+                               register in the strip (x below 89.424 um) to the east column's
+                               band (x = 453.44 to 622.672 um), repeated on M4 and M6
 column register to lane pins   inside the column, within the read-return and column-input
                                budgets
 job register to its column     one cycle along the spine
-write stage to write stage     one cycle over 122.48 um
+write stage to write stage     one cycle over the column pitch, 122.48 um at eight lanes and
+                               181.008 um at six
 ring hop                       one cycle, flop to flop, no logic, hold delay in the receiver
 crossings                      set_max_delay -ignore_clock_latency of 888.89 ps with
                                set_false_path -hold, through synchronizers and the handshake only
@@ -707,7 +710,9 @@ The two ring groups meet in one hop. A sender keeps 888.89 - 27 - 650 =
 40 ps early, which makes 279.9 ps against the ring input's 280 ps. An output
 min of 0 asks the sender only for its clock-to-output (about 28 ps at FF with
 its own derate and uncertainty), which is what the receiver's input min
-assumes.
+assumes. At six lanes the end hops cross the 79.92 um spine, more than the
+32 um counted here. Flat timing read at least +276.3 ps of setup on every
+hop of run R22, and at least +48.2 ps of hold at FF on every hop of run R24.
 
 The job inputs are in the column-in group, whose offset of 12 ps holds for
 the lane whose branch clocks the column job register. Toward the other lane
@@ -803,15 +808,15 @@ estimated at 150 + 2 x 45 = 240 um2 at six lanes. The flow's synthesis of
 the top alone at commit ec70244, with the lane as a black box of ports,
 gives 6,739 um2 of cells against 5,814 um2 before, 925 um2 more. With the
 estimate 463 um2 above the old one, the hold buffers would come to about
-968 of 9,871 um2, 9.8% against the limit of 10%. The return registers of
-columns 1 and up are therefore clocked 40 ps after the lanes' mean
-arrival. That takes their read-return delay out (300 um2 at six lanes) and
-moves their margin onto their leg from the R register, which runs at least
-180 um to column 1 and 370 um to column 2, long enough to hold 40 ps more. Their leg to the lane pins then keeps a top max of
-400 - 40 - 40 - 90 = 230 ps toward the lane whose clock parts at the root,
-for a path inside the column. Column 0's return register keeps its clock
-and its delay, because its leg from the R register is too short to hold
-40 ps more. The lane budget stays as it is.
+968 of 9,871 um2, 9.8% against the limit of 10%. The plan therefore
+clocked the return registers of columns 1 and up 40 ps after the lanes'
+mean arrival, to take their read-return delay out (300 um2 at six lanes)
+and move their margin onto their leg from the R register, which runs at
+least 180 um to column 1 and 370 um to column 2. Column 0's return register
+kept its clock and its delay, because its leg from the R register is too
+short to hold 40 ps more. Run R24 dropped the late clock, and its routed top
+held far fewer hold buffers than this estimate (section Hold buffers at six
+lanes). The lane budget stays as it is.
 
 Test and reset
 --------------
@@ -839,7 +844,9 @@ register in the west strip, clocked by ``clk``. This keeps the lane scan
 paths inside the 490 ps port budget of ``func`` and the lane's own scan
 budget, and these registers are kept out of the top's own chains. In mode
 ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and
-every chain is one register longer through its retiming registers.
+every lane chain is two registers longer at the top than in the lane, one
+retiming register at each end (2,858 or 2,859 flops against 2,856 or 2,857
+in run R22).
 
 The testbench runs each reset alone, in mid-traffic, and an access in the
 first cycle after each reset ends (runs engine_reset, fabric_reset and
@@ -854,35 +861,69 @@ count): the lane synthesized to 49,500 cells and the top to 32,547, against
 and six about 330,000. The lanes stand in two rows of three, and the outline
 is derived again from the placed lane.
 
-================================== ==================================== ============
-item                               arithmetic                           value
-================================== ==================================== ============
-lane core                          the core of run R3, whose cells      20,640 um2
-                                   and macros took 54.3% of it
-lane height h                      the lane of run R3, 2:1 with the     117.18 um
-                                   54 um spine and 32.4 um strip        (434 rows)
-lane width w                       w x h = 20,640, a multiple of        176.256 um
-                                   0.432 um                             (3,264 sites)
-spine                              296 rows                             79.92 um
-west strip s                       s + 3w + 2 x 7.776 =                 84.672 um
-                                   2(2h + 79.92 + 0.27)                 (1,568 sites)
-die                                84.672 + 3 x 176.256 + 2 x 7.776     628.99 x
-                                   by 2 x 117.18 + 79.92 + 0.27         314.55 um
-ratio                              628.99 / 314.55                      1.9997
-================================== ==================================== ============
+Frozen outline
+~~~~~~~~~~~~~~
 
-The first six-lane outline kept the spine at 30.24 um and the west strip at
-16.4 um, with lanes of 170.64 x 120.96 um and a die of 543.89 x 272.43 um.
-Global routing of the top on that outline (run R8) overflowed by 410,852,
-most of it at the west end of the spine and in the first 40 um of the lane
-rows beside it, on M6 above all. Two causes are taken out here. The spine
-and the strip are too small for the buses and the port registers at the
-west end, so the spine grows to 54 um and the strip to 32.4 um, and the
-lanes become wider and lower to keep the die 2:1 at the same lane core.
-And the supply stacks from the M5 straps to the M8 mesh took the whole
-1.6 um width of each M8 strap on M6, which closed about a third of the M6
-tracks over the die; they now take four rows of cuts, about 0.3 um. The die
-grows by 12%, to 166,460 um2.
+The outline fixed at RTL freeze is sized from the placed lane of run R11
+(runs, Second pass), whose cells and macros take 11,237 um2. The lane is 430
+rows high, and its core starts one row up from its spine edge, because the
+supply rail on the edge would lose its vias. For the same reason the row
+below the south lanes stays empty. flow/outline.mk sets the outline in whole
+sites and rows since commit 5a4fff7, and runs R23 and R24 built it.
+
+================== ======================================= =======================
+item               arithmetic                              value
+================== ======================================= =======================
+lane core          11,237 / 0.56 = 20,066 um2 asked,       173.232 x 115.83 um,
+                   3,208 sites by 429 rows                 20,065.5 um2 (56.0%)
+lane width         401 x 0.432 um, a multiple of the       173.232 um
+                   pitch common to the sites, M3 and M5    (3,208 sites)
+lane               the core and its empty row, 430 rows    173.232 x 116.1 um,
+                                                           20,112.2 um2
+spine              296 rows                                79.92 um
+channel            144 sites                               7.776 um
+die height         2 x 116.1 + 79.92 + 0.27                312.39 um
+west strip s       s + 3 x 173.232 + 2 x 7.776 =           89.424 um
+                   2 x 312.39 gives 89.532 um, taken to    (1,656 sites)
+                   the nearest multiple of 0.432 um
+die width          89.424 + 3 x 173.232 + 2 x 7.776        624.672 um
+ratio              624.672 / 312.39                        1.9997
+die area           624.672 x 312.39                        195,141 um2
+================== ======================================= =======================
+
+The specification's limits hold this outline as die-area goals of at most
+20,113 um2 for the lane and 195,142 um2 for the top (commit 4fd917d). Run
+R24's lane meets its goal at 20,112.2 um2 and its top at 195,141 um2. R24's
+lane placed at 55.7% of its core after repair, and its routed cells and
+macros took 59.1%, which misses the 56% +/- 2 that ``make check-floorplan``
+allows.
+
+At 116.1 um the lane is still tall enough for the 256x128 macros to stand
+upright at its west and east sides, with a band of about 32 um between
+their lower ends and the spine edge.
+
+The north lanes are 0 to 2 and the south lanes 5, 4 and 3, from west to
+east, and the hops 2 to 3 and 5 to 0 cross the spine. Column c holds lanes c
+and 5 - c. The lane budgets do not change, and there are 29 scan ports each
+way.
+
+Earlier outlines
+~~~~~~~~~~~~~~~~
+
+The frozen outline is the fourth at six lanes. The first kept the spine at
+30.24 um and the west strip at 16.4 um, with lanes of 170.64 x 120.96 um
+and a die of 543.89 x 272.43 um. Global routing of the top on that outline
+(run R8) overflowed by 410,852, most of it at the west end of the spine and
+in the first 40 um of the lane rows beside it, on M6 above all. Two causes
+were taken out. The spine and the strip were too small for the buses and
+the port registers at the west end, so the spine grew to 54 um and the
+strip to 32.4 um, and the lanes, sized from the core of run R3 (20,640
+um2), became wider and lower, 176.256 x 117.18 um (3,264 sites by 434
+rows), to keep the die 2:1. And the supply stacks from the M5 straps to the
+M8 mesh took the whole 1.6 um width of each M8 strap on M6, which closed
+about a third of the M6 tracks over the die. They now take four rows of
+cuts, about 0.3 um. The die grew by 12%, to 576.72 x 288.63 um (166,460
+um2).
 
 That outline still overflowed in global routing (run R12), by 3,776, all
 of it horizontal in the spine beside lane column 0, where 2,697 nets cross
@@ -890,143 +931,200 @@ the spine against about 2,500 horizontal tracks on M2, M4 and M6. There the
 column's write stage merges its north and south lanes, whose write pins lie
 at opposite ends of the column because the south lane is turned, while the
 write bus from the columns to the east and the read return pass through on
-their way to and from the west edge. The spine therefore grows to 79.92 um,
-which gives it about 48% more horizontal tracks, and the lanes keep their
-size, so the west strip widens to 84.672 um to keep the die 2:1. The strip
+their way to and from the west edge. The spine therefore grew to 79.92 um,
+which gives it about 48% more horizontal tracks, and the lanes kept their
+size, so the west strip widened to 84.672 um to keep the die 2:1. The strip
 then holds the skid FIFO and the port registers with room to spare, where
-the spine's west end was filled to 63%. The die grows by 19%, to 197,850
-um2.
-
-At 117.18 um the lane is still tall enough for the 256x128 macros to stand
-upright at its west and east sides, with a band of about 33 um between
-their lower ends and the spine edge.
-
-The north lanes are 0 to 2 and the south lanes 5, 4 and 3, from west to east,
-and the hops 2 to 3 and 5 to 0 cross the spine. The root stands above the
-middle column, and each row branch of the H-tree splits three ways, to the
-two outer lane buffers and to the middle lane's buffer beside the root. The
-middle branch is padded with wire and buffer delay to match the other two,
-so that the tap spread of 25 ps can hold as before. The lane budgets do not
-change, and there are 29 scan ports each way.
+the spine's west end was filled to 63%. The die grew by 19%, to 628.992 x
+314.55 um (197,849 um2).
 
 On the 79.92 um spine global routing left no overflow (runs R13 and R14),
 and run R14's detailed routing ended with no violation. Run R16, the lane
 rebuilt from a clean checkout (runs, Fourth pass), placed the same lane as
 R11: its router's passes, wire length and ECO equal R11's, and so did run
 R19 on a third machine (runs, Sixth pass) and run R22, built by ``make
-signoff`` from a clean checkout (runs, Seventh pass).
-
-Freeze outline
-~~~~~~~~~~~~~~
-
-For the freeze the outline is proposed from the placed lane of run R11
-(runs, Second pass), whose cells and macros take 54.5% of the 20,606 um2
-core, 11,237 um2. At 56% that asks for a core of 20,067 um2, and the
-arithmetic above, with the 79.92 um spine, gives 430 rows by 3,208 sites: a
-lane of 173.232 x 116.1 um with a core of 20,066 um2 (56.0%), a west strip
-of 89.424 um and a die of 624.672 x 312.39 um (1.9997). The west edge of
-that die, 312.39 um, holds the 180 um that the top's pins take since run
-R21.
-
-The specification's limits hold that outline since commit 4fd917d, as
-die-area goals of 20,113 um2 for the lane and 195,142 um2 for the top. The
-flow has not taken it: flow/outline.mk still sets 3,264 sites by 434 rows
-and a strip of 1,568 sites, so R22 built a lane of 20,653.7 um2 and a die
-of 197,849 um2 (628.992 x 314.55 um), 2.7% and 1.4% over the goals.
+signoff`` from a clean checkout (runs, Seventh pass). R22 is the last run on
+that die. For the freeze the lane was sized again from R11's placed lane at
+56%, 2.6% smaller, and the strip took up the width (section Frozen outline).
+On the frozen outline R23's global routing left no overflow and its
+detailed routing 9 violations after ten passes, and R24's global routing
+left 69, one a gcell, and its detailed routing none (runs, Eighth pass and
+Ninth pass).
 
 Bumps
 ~~~~~
 
 The bumps keep their 50 um pitch and their offsets from the die's
 lower-left corner, and every pad that fits wholly inside the die is used.
-On the 628.992 x 314.55 um die that is 78 VDD pads (i = 0 to 12, j = 0 to 5)
-and 72 VSS pads (i = 0 to 11, j = 0 to 5), and the freeze die of 624.672 x
-312.39 um takes the same. Each pad covers two M9 straps of its net, and the
-drop analysis takes eight points on each, 2 um apart, so that VDD has 1,248
-feed points and VSS 1,152, as R22's sign-off used them. The sign-off
+On the 624.672 x 312.39 um die that is 78 VDD pads (i = 0 to 12, j = 0 to 5)
+and 72 VSS pads (i = 0 to 11, j = 0 to 5), as on R22's die. Each pad covers
+two M9 straps of its net, and the drop analysis takes eight points on each,
+2 um apart, so that VDD has 1,248 feed points and VSS 1,152. The sign-off
 configuration includes them from a generated file, written by ``make
-bumps`` from the die size.
+bumps`` from the die size, which holds the frozen die's points since commit
+5a4fff7.
 
 Lane pins at six lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The 176.256 um spine edge of the lane has 4,896 M3 tracks and 3,672 M5
-tracks. With a pin on every third track that is 2,856 places, of which the
-1,599 pins take 56%, and with a pin on every other track 4,284 places, 37%.
+The 173.232 um spine edge of the lane has 4,812 M3 tracks and 3,609 M5
+tracks. With a pin on every third track that is 2,807 places, of which the
+1,599 pins take 57%, and with a pin on every other track 4,210 places, 38%.
+
+Top pins at six lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The west edge of the frozen die, 312.39 um, holds the 180 um over which the
+top's 1,470 west-edge pins have stood since run R21. R24's pin positions
+were not recorded.
 
 Clock at six lanes
 ~~~~~~~~~~~~~~~~~~
 
-The clock pin stands at the middle of the north edge, x = 314.496 um (R22
-put it on the M7 track at 314.512 um), and the root above the middle column, at the centre of the lane array, x =
-(84.672 + 628.992) / 2 = 356.832 um. The west strip moves the array 42.3 um
-east of the die's centre line, so the trunk runs 157 um south from the pin
-and then 42.3 um east. R22 placed the root at (356.823, 157.41) um.
+The clock pin stands at the middle of the north edge. The floorplan script
+puts it on the first M7 track at or east of x = 624.672 / 2 = 312.336 um,
+and R24's position was not recorded (R22 had it at 314.512 um on its wider
+die). The root buffer stands at the centre of the lane array on the
+spine's middle line, x = (89.424 + 624.672) / 2 = 357.048 um and
+y = 116.37 + 79.92 / 2 = 156.33 um. The west strip moves the array 44.7 um
+east of the die's centre line, so the trunk runs 156.06 um south from the
+pin and then about 44.7 um east.
 
-=============================================== ============ ==================================
-clock budget (SS)                               plan (ps)    R22 (ps)
-=============================================== ============ ==================================
-tap arrival spread                              25           34.8 (28.5 at FF)
-H-tree insertion, pin to tap                    200          286.8 to 358.5
-lane insertion, tap to register                 300          248.7, mean of the lane alone
-total insertion                                 595 at most  679.2 (415.9 at FF)
-skew over all registers, flat                   100          156.4 (94.6 at FF)
-=============================================== ============ ==================================
+Each lane has a row buffer of its own beside the root, a quarter of the
+spine's height north or south of it. The row buffer drives a side buffer
+half way to the farthest column, 90.5 um from the root, and the side buffer
+a column buffer at the lane's clock pin x, which drives the lane's tap
+alone. The middle column's side buffer stands out and its wire comes back,
+so that every branch has the same length of wire, and branches that share
+a half of a row run on tracks 2.16 um apart. Each lane's spine branch
+leaves its side net beside the column buffer. On R22's routed top every
+side wire was 90 to 92 um of M6 and every tap wire 78 um of M7, and the
+taps spread by 34.8 ps at SS because lanes shared a row buffer and the
+middle column's return wire ran beside the row's own (runs, Eighth pass).
+The present tree takes both causes out with a row buffer for each lane and
+the separate tracks.
 
-The R22 figures are from the own checks tap_spread and flat_timing and from
-the lane's sign-off. The H-tree takes up to 158.5 ps more than planned and the
-lane about 51 ps less, which leaves the total 84 ps over its 595 ps at SS.
-The latest registers are the top's own (597.8 to 679.2 ps, against 522.9
-to 642.6 ps in the lanes), and the spread at the taps exceeds the 25 ps that
-the lane port budgets' 40 ps offset assumes.
+The budget of section Clock applies at six lanes unchanged. The table
+splits it between the top's H-tree and the lane's own tree, with what R24
+measured. The taps were read at global route, and the flat figures on R24's
+routed top before its ECO (runs, Ninth pass). The lane's figures are from
+its release sign-off. R22's, on its larger die and after its ECO, stand
+beside them (runs, Seventh pass and Eighth pass).
+
+================================ ========= ================================== ======================
+clock budget (SS)                plan (ps) R24 (ps)                           R22 (ps), routed
+================================ ========= ================================== ======================
+H-tree, clock pin to tap         200       369.0 to 397.3 at global route     286.8 to 358.5
+lane's own tree, tap to register 300       237.5, lane sign-off (clock        248.7, mean of the
+                                           latency)                           lane alone
+port driver and late derate      95        not read apart                     111.1 from the BUFx2
+                                                                              to the root buffer
+total insertion, flat            595       740.3 (458.7 at FF), routed        679.2 (415.9 at FF)
+                                 at most
+tap arrival spread               25        34.8 (28.3 at FF) routed, 28.3     34.8 (28.5 at FF)
+                                           at global route
+spine registers against their    10 at FF  not read                           not read
+lane
+lane's own skew                  60        60.9, lane sign-off (corner not    84.9, spread of the
+                                           recorded)                          register arrivals in
+                                                                              the slow view
+skew over all registers, flat    100       189.6 (111.7 at FF), routed        156.4 (94.6 at FF)
+================================ ========= ================================== ======================
+
+The lane's tree keeps within its 300 ps by 62.5 ps, and its skew is 0.9 ps
+over its 60 ps share. The H-tree takes 169.0 to 197.3 ps more than its 200
+ps, so the two shares together come to 606.5 to 634.8 ps against their 500
+ps, which uses up the 95 ps kept for the port driver and the derate before
+any register of the top is counted. The taps include the BUFx2 that the
+specification puts at the clock port, which took 111.1 ps to the root buffer
+on R22's 156 um trunk, where the plan counts about 25 ps for the driving
+cell. The routed top's flat insertion of 740.3 ps is 145.3 ps over the 595
+ps at SS, and 458.7 ps at FF is within it. The tap spread of 34.8 ps at SS
+misses its 25 ps, with the north lanes 13 to 28 ps after the south lanes
+at global route, where the column stages stand in the spine's north half.
+The flat skew misses its 100 ps by 89.6 ps at SS and 11.7 ps at FF. R24's
+record puts it between the lanes' registers and the top's own, without
+saying which came late. Sign-off also read two of the top's port registers
+59.0 ps off their mean arrival at SS, against the 44.4 ps that it allows.
+
+The offsets in the lane's port budgets rest on this tree. A spine register
+on a lane's own branch is budgeted 12 ps off the lane's mean. Since run R23
+that branch leaves the side net, which makes the offset 15 ps (section Lane
+port budgets), and the lane's constraints still carry 12 ps. The 40 ps
+offset of registers that part at the root assumes a tap spread of 25 ps,
+which R24's routed taps exceed by 9.8 ps at SS.
+
+Three changes to the top's flow that bear on the clock came after R24
+(commit 86ff9e0). A port register's leaf is delayed only until its latest
+register stands 25 ps after the top's mean arrival at SS. Lanes whose taps
+come more than 6 ps ahead of the latest at global route get delay buffers
+ahead of their side buffer. The column stages' registers that face one lane
+alone stay where global placement put them. No run has measured these
+changes yet.
 
 Power and drop at six lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-R22's sign-off measured the power on the workload run at TT, with each lane
-at the power of its own run.
+Sign-off measures the power on the workload run at TT, with each lane at the
+power of its own sign-off. R24's lane figure is from its release sign-off,
+and its top's from the sign-off of the routed top before its ECO, which did
+not record the top's own part.
 
-==================== =================== =================== ==================
-item                 plan, eight lanes   R22, six lanes      R22 density
-==================== =================== =================== ==================
-lane                 24 mW               33.11 mW            1.60 W/mm2 on
-                                                             20,653.7 um2
-top's own logic      24 mW               41.56 mW
-die                  216 mW              240.21 mW           1.21 W/mm2 on
-                                                             197,849 um2
-one bump a net       4.35 mW, 6.2 mA     3.04 mW, 4.3 mA     50 x 50 um2 at
-                                                             1.21 W/mm2, 0.7 V
-==================== =================== =================== ==================
+==================== =================== ========================== ==========================
+item                 plan, eight lanes   R24, six lanes             R22, six lanes
+==================== =================== ========================== ==========================
+lane                 24 mW               33.06 mW, 1.64 W/mm2 on    33.11 mW, 1.60 W/mm2 on
+                                         20,112.2 um2               20,653.7 um2
+top's own logic      24 mW               not recorded               41.56 mW
+die                  216 mW              248.51 mW, 1.27 W/mm2 on   240.21 mW, 1.21 W/mm2 on
+                                         195,141 um2                197,849 um2
+one bump a net       4.35 mW, 6.2 mA     3.18 mW, 4.5 mA            3.04 mW, 4.3 mA
+==================== =================== ========================== ==========================
 
-The static drop limit of 3% stays shared as 0.5% in the lane and 2.5% in the
-top, 3.5 mV and 17.5 mV at 0.7 V.
+A bump a net feeds 50 x 50 um2 at the die's density, at 0.7 V. The static
+drop limit of 3% stays shared as 0.5% in the lane and 2.5% in the top, 3.5
+mV and 17.5 mV at 0.7 V.
 
 =============== =============== ================ ================ ================
-level           limit           VDD (R22)        VSS (R22)        left
+level           limit           R24              R22, VDD         R22, VSS
 =============== =============== ================ ================ ================
-lane            0.5%, 3.5 mV    0.22%, 1.54 mV   0.27%, 1.88 mV   0.23%
-top             2.5%, 17.5 mV   1.60%, 11.2 mV   2.25%, 15.7 mV   0.25%
-both            3%              1.82%            2.52%            0.48%
+lane            0.5%, 3.5 mV    0.38%            0.22%, 1.54 mV   0.27%, 1.88 mV
+top             2.5%, 17.5 mV   passed, not      1.60%, 11.2 mV   2.25%, 15.7 mV
+                                recorded
+both            3%              \-               1.82%            2.52%
 =============== =============== ================ ================ ================
 
-The top's drop is above the plan's estimate of about 1.4% with the pad's
-strap points, although the die's density came out lower than planned. Its
-worst points lie over lanes 1 (VDD) and 3 (VSS), whose density is 1.60
-W/mm2.
+R24's lane dropped 0.38%, 0.12% inside its share. That is the one drop
+figure its record gives, without the net, and it is above R22's 0.27%,
+which the records do not explain. R24's top passed the ir check of its
+sign-off before its ECO, so its drop was within its 2.5%, but the figures
+were not recorded, and no run has given both levels' drop at the frozen
+outline. On R22 the top's drop was above the plan's estimate of about 1.4%
+with the pad's strap points, although the die's density came out lower than
+planned. Its worst points lay over lanes 1 (VDD) and 3 (VSS), whose density
+was 1.60 W/mm2.
 
 Hold buffers at six lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-R22's lane holds 4,315 hold buffers, 320.02 um2 or 3.67% of its 8,708.94
+R22's lane held 4,315 hold buffers, 320.02 um2 or 3.67% of its 8,708.94
 um2 of cells, close to the 4,383 buffers and 319.5 um2 estimated above,
-while its cell area came out 2.3 times the planned 3,840 um2. The top holds
-6,909, 504.83 um2 or 5.95% of its 8,482.10 um2 (the own check hold_buffers).
+while its cell area came out 2.3 times the planned 3,840 um2. The top held
+6,909, 504.83 um2 or 5.95% of its 8,482.10 um2 (the own check
+hold_buffers).
+
+On the frozen outline R24's routed lane holds 4,246 hold buffers, 3.58% of
+its cell area, and its routed top before its ECO 4,890, 3.20% (``make
+check-cells``), while the top's cell area at sign-off grew from R22's
+8,482.8 um2 to 11,126 um2. The top's share is well under the
+9.8% estimated in section Hold buffers. Its ECO would have added 113 more
+but did not finish.
 
 The 40 ps of late clock on the return registers of columns 1 and up
-(Hold buffers, above) was dropped in run R24. With the column stages on
+(section Hold buffers) was dropped in run R24. With the column stages on
 their lanes' spine branches for the first time, column 2's late registers
 missed setup into lane 3, the south lane of their column, by 156 ps at
-global route before repair and by 68 ps after it: the registers stand in
+global route before repair and by 68 ps after it. The registers stand in
 the spine's north half, nearer lane 2, and their legs to lane 3's pins are
 the longer ones. The registers are now balanced to their branch like every
 other, and the read-return delay that the 40 ps was to save is left to hold
@@ -1042,8 +1140,8 @@ figure counts the lead-in jobs and the start and end of the descriptor: at
 commit e0ef310 a lane took 570 cycles a tile in all against 508 for a job in
 steady state. The goal thus leaves a tile about 515 cycles in steady state,
 which the workload's tiles meet and a raw source, at about 575, does not.
-The workload run measured 95.08 cycles a tile at commit e0ef310 (100.33
-at R22's commit).
+The workload run measured 95.08 cycles a tile at commit e0ef310, 95.31 in
+R24's lane sign-off (recorded at commit 4299770) and 100.33 at R22's commit.
 
 Sign-off names
 --------------
