@@ -329,6 +329,8 @@ foreach net [$block getNets] {
   }
 }
 
+puts "Tree marked, reading the constraints again"
+
 # Read the constraints again, so that the port budgets count from the built and balanced
 # tree. OpenSTA cannot replace an input delay that counts from a pin, so this comes last.
 set ::clock_tree_built 1
@@ -336,13 +338,14 @@ source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the leaves of registers that miss setup from an input port, until their latest
-# register stands HTREE_PORT_SKEW after the mean arrival of the top's registers at SS.
+# Delay the leaves of registers that miss setup from an input port, until the register
+# stands HTREE_PORT_SKEW after the mean arrival of the top's registers at SS.
 # Their budget counts from the mean arrival, while their outputs go to ports or nearby
 # logic with room to spare (the AXI port registers behind the ready inputs). Counted
 # from the leaf's own arrival rather than from the mean, a leaf that the tree builder
 # had left late took the full delay on top: the read arbiter's beat_lane[5] stood 59.0
-# ps after the mean at SS on the routed top, against sign-off's 44.4 ps (run R24).
+# ps after the mean at SS on the routed top, against sign-off's 44.4 ps (run R24). Each
+# leaf takes the least count of the port registers on it that miss.
 if {[llength $leaf_steps] == 0} {
   error "no delay buffer step was measured on the tree's leaves"
 }
@@ -357,19 +360,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-proc leaf_latest {leaf} {
-  set latest -1e9
-  foreach iterm [[[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set name [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "no timing pin $name on the leaf $leaf"
-    }
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
+puts [format "Port leaves: mean arrival of %d registers %.1f ps at SS, delay step %.1f ps" \
+  [llength $register_arrivals] $register_mean $step]
 set port_leaves [dict create]
 foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 \
   -endpoint_path_count 1 -slack_max 0] {
@@ -381,19 +373,22 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_c
     if {[$iterm getIoType] ne "OUTPUT"} continue
     set leaf [[$iterm getInst] getName]
     if {[string match htree_* $leaf] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-    set room [expr {$register_mean + $::env(HTREE_PORT_SKEW) - [leaf_latest $leaf]}]
+    set room [expr {$register_mean + $::env(HTREE_PORT_SKEW) - [get_property $clock_pin arrival_max_rise]}]
     set most [expr {max(0, int(floor($room / $step)))}]
     set count [expr {min($most, int(ceil(-[get_property $path slack] / $step)))}]
-    if {$count == 0} continue
-    if {![dict exists $port_leaves $leaf] || [dict get $port_leaves $leaf] < $count} {
+    if {![dict exists $port_leaves $leaf] || [dict get $port_leaves $leaf] > $count} {
       dict set port_leaves $leaf $count
     }
   }
 }
 set delayed 0
+set delayed_leaves 0
 dict for {leaf count} $port_leaves {
-  delay_leaf $leaf $count
-  incr delayed $count
+  if {$count > 0} {
+    delay_leaf $leaf $count
+    incr delayed $count
+    incr delayed_leaves
+  }
 }
 global_connect
 foreach inst [$block getInsts] {
@@ -403,7 +398,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 puts [format "Port leaves: %d delay buffers of %.1f ps on %d leaf buffers, up to %.1f ps after the mean arrival %.1f ps" \
-  $delayed $step [dict size $port_leaves] $::env(HTREE_PORT_SKEW) $register_mean]
+  $delayed $step $delayed_leaves $::env(HTREE_PORT_SKEW) $register_mean]
 
 # Repair setup, then hold, and legalize. Hold repair can be left out while the lane's
 # views come from its placement: their clock insertion, up to 1.7 ns, is not the tree's.
