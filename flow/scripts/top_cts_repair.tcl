@@ -362,10 +362,17 @@ foreach pin [all_registers -clock_pins] {
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 puts [format "Port leaves: mean arrival of %d registers %.1f ps at SS, delay step %.1f ps" \
   [llength $register_arrivals] $register_mean $step]
-set port_leaves [dict create]
+# Collect the misses first: a clock arrival read while the paths are held updates the
+# search and frees them (a crash in the trial of run R25)
+set misses {}
 foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 \
   -endpoint_path_count 1 -slack_max 0] {
   set register [regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] ""]
+  lappend misses [list $register [get_property $path slack]]
+}
+set port_leaves [dict create]
+foreach miss $misses {
+  lassign $miss register slack
   set clock_pin [sta::find_pin $register/CLK]
   if {$clock_pin eq "NULL" || $clock_pin eq ""} continue
   set net [[sta::sta_to_db_pin $clock_pin] getNet]
@@ -375,7 +382,7 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_c
     if {[string match htree_* $leaf] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
     set room [expr {$register_mean + $::env(HTREE_PORT_SKEW) - [get_property $clock_pin arrival_max_rise]}]
     set most [expr {max(0, int(floor($room / $step)))}]
-    set count [expr {min($most, int(ceil(-[get_property $path slack] / $step)))}]
+    set count [expr {min($most, int(ceil(-$slack / $step)))}]
     if {![dict exists $port_leaves $leaf] || [dict get $port_leaves $leaf] > $count} {
       dict set port_leaves $leaf $count
     }
