@@ -131,12 +131,15 @@ def main():
             place = None
             for corner in ((x1, y1), (x2, y2)):
                 for block_name, _, bx, by, borient in blocks:
-                    u, v = to_local(corner[0], corner[1], bx, by, borient, *block_size)
+                    # Round off the sums' float error: a marker on an SRAM's edge
+                    # (lane 0's metadata SRAM at y = 74.016 um) read 1e-14 um outside
+                    u, v = (round(value, 6) for value in
+                            to_local(corner[0], corner[1], bx, by, borient, *block_size))
                     if not (0 <= u <= block_size[0] and 0 <= v <= block_size[1]):
                         continue
                     for macro_name, master, mx, my, morient in macros:
                         width, height = macro_sizes[master]
-                        p, q = to_local(u, v, mx, my, morient, width, height)
+                        p, q = (round(value, 6) for value in to_local(u, v, mx, my, morient, width, height))
                         if -tolerance <= p <= width + tolerance and -tolerance <= q <= height + tolerance:
                             place = (block_name, macro_name)
                             break
