@@ -38,4 +38,29 @@ proc global_route {args} {
   eco_global_route {*}$args
 }
 
+# Join cells marked do-not-touch to the supplies as well, since global_connect skips them
+# (ODB-0383): R25's tap balance at global route marked its four delay buffers before it
+# joined them.
+rename global_connect eco_global_connect
+proc global_connect {args} {
+  set marked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend marked $inst
+        break
+      }
+    }
+  }
+  foreach inst $marked {
+    $inst setDoNotTouch 0
+  }
+  eco_global_connect {*}$args
+  foreach inst $marked {
+    $inst setDoNotTouch 1
+  }
+  puts "Top ECO: [llength $marked] cells marked do-not-touch joined to the supplies"
+}
+
 source [file join $::top_eco_scripts lane_eco.tcl]
