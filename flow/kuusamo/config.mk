@@ -97,8 +97,10 @@ export TOP_CTS_REPAIR_HOLD ?= 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_global_route.tcl
 # Lane taps more than this many ps ahead of the latest at global route, at SS, get delay
-# buffers ahead of their side buffer (top_post_global_route.tcl)
-export HTREE_TAP_TOLERANCE = 6
+# buffers ahead of their side buffer (top_post_global_route.tcl). A buffer there added 27
+# to 28 ps in R25, and lane 0, 13.9 ps early, came out the latest, so a tap is left
+# alone within about half that step.
+export HTREE_TAP_TOLERANCE = 14
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Route the critical nets on the layers of least resistance. The job bus and the read

@@ -236,15 +236,19 @@ if {[llength $changed] == 0} {
     set file [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]]
     set text [read $file]
     close $file
-    set found ""
+    # Take every such pin: R25's first try named two and kept only the last, so that its
+    # second try stopped on the other
+    set found {}
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set found $pin
+      if {$pin ni $stopped && $pin ni $found} {
+        lappend found $pin
+      }
     }
-    if {$found ne "" && $found ni $stopped} {
+    if {[llength $found]} {
       set file [open $stopped_file a]
-      puts $file $found
+      puts $file [join $found "\n"]
       close $file
-      puts "ECO: routing stopped on $found without an access point; the next try takes its net"
+      puts "ECO: routing stopped on [join $found {, }] without an access point; the next try takes their nets"
     }
     error "ECO: detailed routing failed: $message"
   }

@@ -96,10 +96,19 @@ proc top_delay_side {index count} {
     $input disconnect
     $input connect $delay_net
     $net setDoNotTouch $marked
-    $delay setDoNotTouch 1
-    $delay_net setDoNotTouch 1
   }
   $side setDoNotTouch 1
+}
+
+# Keep repair off the delay buffers, once global_connect has joined them to the supplies,
+# since it skips cells marked do-not-touch (ODB-0383, R25)
+proc top_mark_side_delays {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match htree_lane*_side_delay* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
 }
 
 set taps [top_tap_arrivals]
@@ -118,6 +127,7 @@ if {[dict size $early]} {
     top_delay_side $index 1
   }
   top_route_end
+  top_mark_side_delays
   set after [top_tap_arrivals]
   set more 0
   dict for {index arrival} $early {
@@ -136,6 +146,7 @@ if {[dict size $early]} {
   }
   if {$more} {
     top_route_end
+    top_mark_side_delays
   }
   top_report_repair "after tap balance"
 }
