@@ -71,7 +71,22 @@ R24L  lane,            c664d54  routed, GDS,   +5.6      0.0       +6.8 (FF)  0 
 R24   top, column      65f248b  routed, GDS    -98.8     -3779.6   -11.6 (FF) 69         0        \-    \-            ninth_pass.rst
       stages, BUFx2                                                                      (n)
       clock port
+R25L  lane, make       cc63125  routed, GDS,   +5.6      0.0       +6.8 (FF)  0          0        56.0  11,175        tenth_pass.rst
+      signoff on a              ECO, release                                             (o)
+      new machine               sign-off
+R25   top, taps        cc63125  routed, GDS    -71.0     -4571.0   -48.1 (FF) 146        0        \-    \-            tenth_pass.rst
+      balanced, port                                                                     (o)
+      leaves capped
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(o) R25 is ``make signoff`` in a clean clone; its flow files are those of
+commit cc63125 (runs, Tenth pass, How the run went). R25L's figures are
+its ``signoff run`` and ``signoff run --release`` (SIGNOFF PASS, 29 checks
+each), equal to R24L's. R25's figures are the routed top before its ECO,
+from the flow's final report and a sign-off stopped in drc; its overflow
+is global routing's, and its DRC column the router's after its last pass.
+Its ECO's first three detailed routing tries stopped on pins without an
+access point.
 
 (n) R24L is ``make lane-abstract`` from a clean clone of commit c664d54; its
 figures are ``signoff run --release`` at commit e52a892, whose lane inputs

@@ -3,13 +3,15 @@ Status
 
 Both levels are built at the outline fixed at RTL freeze, a lane of
 173.232 x 116.1 um and a die of 624.672 x 312.39 um, and pass the bench.
-The lane is signed off and the top is not. Run R24 (runs, Ninth pass) is
-the latest build of both. Its lane passed ``signoff run --release`` (29
-checks). Its top routed with no violation, and its sign-off before the ECO
-ended SIGNOFF FAIL. The ECO was killed by the kernel for want of memory
-while two sign-off runs of the top ran beside it. Release 1.0 has not been
-cut. signoff/pending lists every check that has not passed,
-with its figure or reason.
+The lane is signed off and the top is not. Run R25 (runs, Tenth pass) is
+the latest build of both, ``make signoff`` in a clean clone on a new
+machine. Its lane equals R24's and passed ``signoff run`` and ``signoff run
+--release`` (29 checks each). Its top routed with no violation, but the
+first three detailed routing tries of its ECO stopped on pins without an
+access point (DRT-1231), and the fourth was still running when this was
+written, so no layout of the top after an ECO has been signed off. Run R24 (runs, Ninth pass) is the build before it.
+Release 1.0 has not been cut. signoff/pending lists every check that has
+not passed, with its figure or reason.
 
 The lane
 --------
@@ -101,12 +103,16 @@ each lane from the lane's GDS as empty cells, while the lane's own drc takes
 them as black boxes. ``make check-nested-markers`` stands in for those two
 rules and fails on any marker of a failed rule outside an SRAM's outline.
 Every marker of R14, R21 and R22 lay inside an SRAM. On R24 it found 962
-of the 964 M4.W.3 markers inside, and 2 outside in lane 0, at (119.016,
-270.306) and (119.232, 270.306) um, which have not been traced, so the
-stand-in fails on R24.
+of the 964 M4.W.3 markers inside, and 2 it read as outside in lane 0, at
+(119.016, 270.306) and (119.232, 270.306) um. Those lie on the bottom edge
+of lane 0's metadata SRAM, at the M4 pad of a supply via, and the check's
+float comparison read them 1e-14 um outside; it now rounds (58e8cec, runs,
+Tenth pass). It has not run on a sign-off of the top since.
 
 Commit 86ff9e0 changed the top's flow after R24 against its worst path,
-its port skew and its tap spread. No run has measured it yet.
+its port skew and its tap spread, and R25 measured it: the job path no
+longer binds, port skew passes, and the taps spread by 17.8 ps at global
+route (runs, Tenth pass).
 
 The top at R22
 ~~~~~~~~~~~~~~
