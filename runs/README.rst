@@ -85,8 +85,8 @@ its ``signoff run`` and ``signoff run --release`` (SIGNOFF PASS, 29 checks
 each), equal to R24L's. R25's figures are the routed top before its ECO,
 from the flow's final report and a sign-off stopped in drc; its overflow
 is global routing's, and its DRC column the router's after its last pass.
-Its ECO's first three detailed routing tries stopped on pins without an
-access point.
+Its ECO's four detailed routing tries stopped on pins without an access
+point, which ended ``make signoff``.
 
 (n) R24L is ``make lane-abstract`` from a clean clone of commit c664d54; its
 figures are ``signoff run --release`` at commit e52a892, whose lane inputs

@@ -7,9 +7,9 @@ The lane is signed off and the top is not. Run R25 (runs, Tenth pass) is
 the latest build of both, ``make signoff`` in a clean clone on a new
 machine. Its lane equals R24's and passed ``signoff run`` and ``signoff run
 --release`` (29 checks each). Its top routed with no violation, but the
-first three detailed routing tries of its ECO stopped on pins without an
-access point (DRT-1231), and the fourth was still running when this was
-written, so no layout of the top after an ECO has been signed off. Run R24 (runs, Ninth pass) is the build before it.
+four detailed routing tries of its ECO stopped on pins without an access
+point (DRT-1231), so ``make signoff`` ended there and no layout of the top
+after an ECO has been signed off. Run R24 (runs, Ninth pass) is the build before it.
 Release 1.0 has not been cut. signoff/pending lists every check that has
 not passed, with its figure or reason.
 

@@ -140,6 +140,47 @@ the old check fails both and the new one passes both, and a marker in the
 spine still fails it. R24's marker file was lost with its machine, so the
 markers' exact boxes were not read again.
 
+Own checks on the routed top before its ECO
+-------------------------------------------
+
+``make check-tap-spread check-flat-timing check-cells check-ring-hops
+check-read-latency`` ran on the same copies. Scan shift, four-state reset,
+the floorplan checks and the nested-marker check did not run on R25's top.
+
+=========================== ======================== ========================
+check                       R24, before its ECO      R25, before its ECO
+=========================== ======================== ========================
+tap spread, SS              34.8 ps (fail)           17.4 ps (pass)
+tap spread, FF              28.3 ps (fail)           15.6 ps (pass)
+flat insertion, SS          740.3 ps                 732.7 ps (fail)
+flat skew, SS               189.6 ps                 143.6 ps (fail)
+flat skew, FF               111.7 ps                 91.7 ps
+boundary setup, SS          -101.0 ps                -72.9 ps
+boundary hold, SS / FF      -5.7 / -3.7 ps           +5.2 / +5.6 ps
+whole-design hold, SS / FF  -36.9 / -11.6 ps         -52.8 / -48.1 ps
+hold buffers, top           3.20%                    2.78% (4,200)
+SLVT, top                   6.13%                    6.18%
+=========================== ======================== ========================
+
+Ring hops carry no logic (786 bits), read latency is 4 cycles, and every
+ring hop meets hold flat in func:
+
+============ ============ ============
+hop          SS (ps)      FF (ps)
+============ ============ ============
+0 to 1       +179.8       +55.7
+1 to 2       +191.5       +70.0
+2 to 3       +195.8       +79.0
+3 to 4       +176.2       +60.7
+4 to 5       +161.5       +49.0
+5 to 0       +204.8       +74.4
+============ ============ ============
+
+The taps now meet their limit at both corners, so the tap-spread row is
+gone from the pending list. The boundary misses at SS are setup from the
+lanes' outputs into the top (the status register, and the read arbiter's
+queue from lanes 0, 2 and 5) and from the top into lanes 2 and 3.
+
 The top's ECO
 -------------
 
@@ -163,6 +204,10 @@ The first try named two pins and the script kept only the last, so the
 second try stopped on the other. Commit cc097ef keeps every such pin for
 later runs. Each try takes the ECO's repair again from the routed top.
 
-The fourth and last try, with all three pins' nets taken again, had passed
-80% of its first pass without stopping when this was written (46,000
-violations at that point, as in a routing from scratch).
+The fourth and last try, with those three pins' nets taken again, passed
+80% of its first pass and then stopped on
+``u_write_bus.g_column[0].east_beat[141]/SE``, so ``make signoff`` ended at
+the top's ECO, before the top's sign-off and the own checks. Every stopping
+pin is a scan-enable pin of a write-bus flop, where the ECO's hold buffers
+stand. Further tries, with all four pins' nets taken from the start and the
+script of cc097ef, were started by hand after ``make signoff`` ended.

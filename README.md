@@ -24,7 +24,7 @@ Every figure names the run that gave it. R25 is `make signoff` in a clean
 clone with the flow files of commit cc63125 (runs, Tenth pass): its lane
 equals R24's and is signed off with the release bars, and its top routed
 with no violation, and the top's figures are from its routed layout before
-the ECO, whose first three routing tries stopped. R24 is the build before
+the ECO, whose four routing tries in `make signoff` stopped. R24 is the build before
 it (runs, Ninth pass). R22 is the last `make signoff` that reached the top's
 sign-off after an ECO (commit 7c54452). runs/README.rst has the table of
 runs.
@@ -32,7 +32,7 @@ runs.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, with the throughput RTL at the frozen outline; `signoff run` and `signoff run --release` pass (29 checks each) | R25 lane (equal to R24's) |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | R25 routed, before its ECO: setup -71.0 ps at SS (lane 3's `sts_write_error` into the west strip's status register), hold -52.8 ps at SS and -48.1 ps at FF (the R register into column 0's return register); its ECO's repair met setup on estimates and left hold at -33.3 ps, and three of its routing tries stopped (DRT-1231); no sign-off of a layout after an ECO (open). R24 before its ECO: -98.8 ps, hold -11.6 ps at FF. R22 after its ECO: -80.5 ps, hold -4.1 ps | R25, R24, R22 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | R25 routed, before its ECO: setup -71.0 ps at SS (lane 3's `sts_write_error` into the west strip's status register), hold -52.8 ps at SS and -48.1 ps at FF (the R register into column 0's return register); its ECO's repair met setup on estimates and left hold at -33.3 ps, and its four routing tries stopped (DRT-1231); no sign-off of a layout after an ECO (open). R24 before its ECO: -98.8 ps, hold -11.6 ps at FF. R22 after its ECO: -80.5 ps, hold -4.1 ps | R25, R24, R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, R24 lane release sign-off |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) built; R22: 197,849 um2 | R24 |
@@ -43,11 +43,11 @@ runs.
 | channels between lanes | at most 8 um | 7.776 um by construction, since the R3 outline | R22 |
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
 | read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R24 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; every hop meets hold flat, worst +48.2 ps at FF (hop 0 to 1) | R24 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; every hop meets hold flat, worst +49.0 ps at FF (hop 4 to 5) | R25, before the top's ECO |
 | scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,677 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R24 |
-| hold buffers | under 10% of cell area | lane 3.58% (4,246), top 3.20% (4,890) on the routed layouts, the top's before its ECO (`make check-cells`) | R24 |
-| SLVT | at most 35% of cells | lane 9.34%, top 6.13% on the routed layouts (`make check-cells`) | R24 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | R25 at global route, after its tap balance: taps spread by 17.8 ps at SS and 13.1 ps at FF (before it 32.4 ps at SS); not measured on its routed top. R24's routed top before its ECO, with the specification's BUFx2 at the clock port: taps 34.8 ps at SS and 28.3 ps at FF; flat at SS, insertion 740.3 ps and skew 189.6 ps (all open) | R25, R24 |
+| hold buffers | under 10% of cell area | lane 3.58% (4,246, R24), top 2.78% (4,200) on the routed layouts, the top's before its ECO (`make check-cells`) | R25, R24 |
+| SLVT | at most 35% of cells | lane 9.34% (R24), top 6.18% on the routed layouts, the top's before its ECO (`make check-cells`) | R25, R24 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | R25's routed top before its ECO, with the specification's BUFx2 at the clock port: taps spread by 17.4 ps at SS and 15.6 ps at FF (pass; R24: 34.8 and 28.3 ps); flat insertion 732.7 ps and skew 143.6 ps at SS (open), skew 91.7 ps at FF | R25 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
@@ -75,16 +75,17 @@ A sign-off of it, stopped in drc to leave the machine to the ECO, passed
 port skew, whose rows are gone, and failed grid and ir on four tap delay
 buffers without supply connections, slack (setup -71.0 ps at SS, hold
 -52.8 ps at SS, -48.1 ps at FF) and electrical (43 pins over their slew
-limit at SS). The first three routing tries of R25's ECO stopped on
-scan-enable pins without an access point, and the fourth was running when
-this was written. R24's routed top before its ECO ended `signoff
+limit at SS). The four routing tries of R25's ECO in `make signoff` stopped
+on scan-enable pins without an access point, so `make signoff` ended
+there; more tries were started by hand. R24's routed top before its ECO ended `signoff
 run` with SIGNOFF FAIL: 25 checks passed, clocks and record failed, and
 drc (the two 'tool:' rows), slack and electrical open. Of the own checks on
-R24, tap spread, flat timing, the routed lane's utilization and the drc
-stand-in failed, the last on two markers on an SRAM's edge that the check
-now counts as inside; scan shift, four-state reset, ring hops, read
-latency, SLVT and hold buffers passed. The own checks did not run on R25's
-top. No top layout after an ECO has been signed off, and release 1.0 has
+R25's routed top before its ECO, tap spread, ring hops, read latency, SLVT
+and hold buffers pass, and flat timing fails (hold -52.8 ps, insertion
+732.7 ps, skew 143.6 ps at SS); scan shift, four-state reset and the drc
+stand-in did not run on it. On R24 they passed but for the stand-in, which
+failed on two markers on an SRAM's edge that it now counts as inside. The
+routed lane's utilization fails its own check (59.1% against 56% +/- 2). No top layout after an ECO has been signed off, and release 1.0 has
 not been cut. `signoff/pending` lists every check that has not passed with
 its figure or reason. runs, Tenth pass and runs, Status have the details.
 
