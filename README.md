@@ -12,7 +12,7 @@ set `LANES` to 6.
 
 ![The routed top](doc/images/top_routed.png)
 
-The routed top of run R24 before its ECO, 624.672 x 312.39 um, with the M8 and
+The routed top of run R25 before its ECO, 624.672 x 312.39 um, with the M8 and
 M9 supply mesh hidden: the buses on M6 along the 79.92 um spine, the six
 lanes above and below it, and the 89.4 um west strip at the left, whose
 pins stand on the west edge. `make routed-pictures` draws
