@@ -8,8 +8,10 @@ the latest build of both, ``make signoff`` in a clean clone on a new
 machine. Its lane equals R24's and passed ``signoff run`` and ``signoff run
 --release`` (29 checks each). Its top routed with no violation, but the
 four detailed routing tries of its ECO stopped on pins without an access
-point (DRT-1231), so ``make signoff`` ended there and no layout of the top
-after an ECO has been signed off. Run R24 (runs, Ninth pass) is the build before it.
+point (DRT-1231), so ``make signoff`` ended there. A fifth try by hand
+routed clean but left setup at -389.8 ps and hold at -101.4 ps, worse than
+before the ECO, and was not signed off. No layout of the top after an ECO
+has been signed off. Run R24 (runs, Ninth pass) is the build before it.
 Release 1.0 has not been cut. signoff/pending lists every check that has
 not passed, with its figure or reason.
 

@@ -211,3 +211,23 @@ the top's ECO, before the top's sign-off and the own checks. Every stopping
 pin is a scan-enable pin of a write-bus flop, where the ECO's hold buffers
 stand. Further tries, with all four pins' nets taken from the start and the
 script of cc097ef, were started by hand after ``make signoff`` ended.
+
+The fifth try (R25E, by hand at 12 threads, started at 03:22) routed
+through: 60,022 violations after the first pass, 2,931 after the second,
+9 after the fourth and 0 at the end, 46 minutes in all, with the final
+report and GDS after it. Its layout is worse than the one it repaired:
+
+.. code-block:: text
+
+   ECO after: corner slow, setup WNS -334.7 ps, TNS -1080.9 ps; hold WNS -101.4 ps
+   ECO after: corner fast, setup WNS -247.4 ps, TNS -261.7 ps; hold WNS -73.7 ps
+   finish report_wns: wns max -389.76 (before the ECO: -71.01)
+
+The worst path is ``axi_rdata[304]`` into the R register, where the net
+after the repeater ``wire62798`` now takes 343 ps with a 1.03 ns edge. The
+total wire length moved little (2.173e6 against 2.143e6 um), so the loss
+is in single nets that the routing from scratch left long, which was not
+traced further. No sign-off ran on R25E. The ECO's global route from
+scratch above 5,000 nets (e52a892) is the change to revisit: it reroutes
+every net, not only the ECO's, and here it broke the timing that the
+routed top had.

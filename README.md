@@ -77,7 +77,9 @@ buffers without supply connections, slack (setup -71.0 ps at SS, hold
 -52.8 ps at SS, -48.1 ps at FF) and electrical (43 pins over their slew
 limit at SS). The four routing tries of R25's ECO in `make signoff` stopped
 on scan-enable pins without an access point, so `make signoff` ended
-there; more tries were started by hand. R24's routed top before its ECO ended `signoff
+there. A fifth try by hand routed clean, but its layout read setup -389.8
+ps and hold -101.4 ps at SS, worse than before the ECO, and was not signed
+off. R24's routed top before its ECO ended `signoff
 run` with SIGNOFF FAIL: 25 checks passed, clocks and record failed, and
 drc (the two 'tool:' rows), slack and electrical open. Of the own checks on
 R25's routed top before its ECO, tap spread, ring hops, read latency, SLVT
