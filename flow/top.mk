@@ -96,8 +96,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 
 # ECO on the routed top by the lane's ECO script, which reads only the level's own
 # results: threshold swaps on the extracted parasitics, or else repair of slew, setup
-# and hold and routing of the changed nets, and the final layout again. At the top the
-# changed nets are routed globally from scratch (top_eco.tcl).
+# and hold and routing of the changed nets, and the final layout again. At the top only
+# the changed cells' own nets are routed again, in increments (top_eco.tcl).
 $(STAMP_DIR)/top_eco.sum: flow-force
 	$(call stamp,kuusamo,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,lane_eco.tcl top_eco.tcl \
 	  top_pre_global_route.tcl))

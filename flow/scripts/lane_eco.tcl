@@ -148,8 +148,12 @@ if {[llength $changed] == 0} {
   # which took only the changed cells' nets). Run R9's second try took the neighbours too,
   # but its repair had changed 198 cells, and its 4,167 nets did not converge; the
   # repair here changes only what misses.
+  # Take only the changed cells' own nets where ECO_ROUTE_NEIGHBOURS is 0. At the top,
+  # 702 changed cells had 3,561 neighbours (run R25), and their 6,860 nets were too many
+  # to route in increments.
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round(0.3 * $dbu)}]
+  set neighbours [expr {![info exists ::env(ECO_ROUTE_NEIGHBOURS)] || $::env(ECO_ROUTE_NEIGHBOURS) ne "0"}]
   set bin [expr {10 * $dbu}]
   set bins [dict create]
   foreach inst [$block getInsts] {
@@ -162,6 +166,10 @@ if {[llength $changed] == 0} {
   }
   set touched {}
   foreach inst [lsort -unique $changed] {
+    if {!$neighbours} {
+      lappend touched $inst
+      continue
+    }
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set y0 [expr {[$box yMin] - $margin}]

@@ -1,39 +1,15 @@
 # Top ECO on the routed database
 
-# Route the ECO's changes with the top's own layer settings, and globally from scratch
-# when they are many. R23's ECO, with 1,791 hold buffers and 9,720 nets to route again,
-# spent 81 minutes in the incremental global route without output and was stopped, while
-# R22's, with 385 hold buffers, routed incrementally in 29 minutes in all. From scratch,
-# R23's copy reached detailed routing 7 minutes after its repair.
+# Route the ECO's changes in increments with the top's own layer settings, and only the
+# changed cells' nets. R25's ECO took their neighbours' nets too, 6,860 in all, and routed
+# them globally from scratch. Detailed routing then kept none of the old wires, and setup
+# fell from -71.0 to -389.8 ps at SS, on a read-data net with a 1.03 ns edge (R25E).
 set ::top_eco_scripts [file dirname [info script]]
-set ::top_eco_full_route_nets 5000
+set ::env(ECO_ROUTE_NEIGHBOURS) 0
 rename global_route eco_global_route
 proc global_route {args} {
   if {"-start_incremental" in $args} {
     source [file join $::top_eco_scripts top_pre_global_route.tcl]
-    eco_global_route -start_incremental
-    return
-  }
-  if {"-end_incremental" in $args} {
-    # The ECO script's list of nets stands in the frame that called the first wrapper
-    set count ""
-    for {set level [expr {[info level] - 1}]} {$level >= 0} {incr level -1} {
-      if {[uplevel #$level {info exists nets}]} {
-        set count [uplevel #$level {llength $nets}]
-        break
-      }
-    }
-    if {$count eq ""} {
-      error "Top ECO: no list of nets to route again"
-    }
-    if {$count > $::top_eco_full_route_nets} {
-      puts "Top ECO: $count nets to route again, over $::top_eco_full_route_nets, routed globally from scratch"
-      eco_global_route -allow_congestion
-    } else {
-      puts "Top ECO: $count nets to route again, routed globally in increments"
-      eco_global_route -end_incremental -allow_congestion
-    }
-    return
   }
   eco_global_route {*}$args
 }
