@@ -30,14 +30,16 @@ orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(call threads,$(1)) $(MAKE) -j1 --n
 run_script = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) $(3))
 
 # routed_eco LEVEL, RESULTS, SETTINGS, SCRIPT: the ECO on a routed level by SCRIPT (the
-# lane's ECO script unless given), then its final files again. Each routing try is a session of its own, and a try that stops on a pin without
-# an access point leaves that pin for the next.
+# lane's ECO script unless given), then its final files again. Each routing try is a
+# session of its own. A try that stops on a pin without an access point leaves that pin
+# for the next, and the last try routes every net again on its old guides.
 ECO_ROUTE_TRIES ?= 4
 define routed_eco
 	rm -f $(2)/6_eco_stopped_pins.txt
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  echo "ECO try $$try"; \
-	  $(call run_script,$(1),$(or $(4),lane_eco.tcl),RUN_LOG_NAME_STEM=6_eco_$$try $(3)) && break; \
+	  every=$$(test $$try -gt 1 -a $$try -eq $(ECO_ROUTE_TRIES) && echo 1 || echo 0); \
+	  echo "ECO try $$try, every net routed again: $$every"; \
+	  $(call run_script,$(1),$(or $(4),lane_eco.tcl),RUN_LOG_NAME_STEM=6_eco_$$try ECO_ROUTE_EVERY_NET=$$every $(3)) && break; \
 	  stopped=$$(cat $(2)/6_eco_stopped_pins.txt 2>/dev/null | wc -l); \
 	  test $$try -lt $(ECO_ROUTE_TRIES) -a $$stopped -ge $$try || exit 1; \
 	done

@@ -221,6 +221,17 @@ if {[llength $changed] == 0} {
     }
     lappend nets [$iterm getNet]
   }
+  # Route every net again, on its old guides, where ECO_ROUTE_EVERY_NET is 1: the last
+  # try, after earlier ones stopped on DRT-1231. R25's top met a new pin without an access
+  # point in each of five tries, on nets next to the changed cells that kept their wires.
+  if {[info exists ::env(ECO_ROUTE_EVERY_NET)] && $::env(ECO_ROUTE_EVERY_NET) eq "1"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+      }
+    }
+    puts "ECO: every net routed again"
+  }
   set nets [lsort -unique $nets]
   foreach net $nets {
     set wire [$net getWire]
