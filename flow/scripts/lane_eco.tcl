@@ -115,16 +115,31 @@ repair_timing -hold -hold_margin 0 -verbose
 # misses before them, mended them, and sign-off then read 8 on the repairs' repeaters
 repair_design -verbose
 
-# Legalize only the new and resized cells
+# Legalize only the new and resized cells. A cell swapped to a twin with the same pins
+# keeps its place and its wires: R26E routed such a buffer's input again, on the read
+# arbiter's axi_rready, and the new wire took 318 ps where the old one had met timing.
 set changed {}
+set twins 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  set old [lindex [dict get $before $name] 0]
+  if {$old ne [$master getName]} {
+    if {[pin_shapes [[ord::get_db] findMaster $old]] ne [pin_shapes $master]} {
+      lappend changed $inst
+      continue
+    }
+    incr twins
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+puts "ECO: $twins cells swapped to a twin with the same pins keep their wires"
 
 # Keep the new and resized cells a site clear of their neighbours. Placed against an
 # existing flop, a hold buffer left its scan-enable pin without an access point, and
