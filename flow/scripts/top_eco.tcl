@@ -10,6 +10,13 @@ rename global_route eco_global_route
 proc global_route {args} {
   if {"-start_incremental" in $args} {
     source [file join $::top_eco_scripts top_pre_global_route.tcl]
+
+    # Give the ECO's nets every track. With the top's adjustments, R26E's incremental
+    # route took long detours in the spine: edge_data[358]'s net, whose pins lie within
+    # 30 um, was extracted at 54 fF with a 736 ps edge.
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+      set_global_routing_layer_adjustment $layer 0
+    }
   }
   eco_global_route {*}$args
 }
