@@ -140,17 +140,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $twins cells swapped to a twin with the same pins keep their wires"
-
-# Keep the new and resized cells a site clear of their neighbours. Placed against an
-# existing flop, a hold buffer left its scan-enable pin without an access point, and
-# detailed routing stopped on a net that was routed again (DRT-1231, R25 and R26E).
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
 detailed_placement
-foreach inst $changed {
-  dpl::set_padding_inst $inst 0 0
-}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
