@@ -109,6 +109,16 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing_helper -setup
+
+# Repair hold with the kit's delay cells first, which the flow bars elsewhere since
+# repair used them as repeaters on long wires (R21), and then with buffers. Column 0's
+# return register needed about 95 ps at FF from the R register, six BUFx2 or two
+# HB4xp67 a bit (R26E). Repair takes one kind of cell, and HB4xp67 left 10.7 ps on an
+# AXI input whose setup it would have broken, which a buffer mends.
+set delay_cells [get_lib_cells */HB*xp67*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0 -verbose
+set_dont_use $delay_cells
 repair_timing -hold -hold_margin 0 -verbose
 
 # Repair slew once more, since the timing repairs drive new loads: R22's ECO found 13 slew
