@@ -246,17 +246,6 @@ if {[llength $changed] == 0} {
     }
     lappend nets [$iterm getNet]
   }
-  # Route every net again, on its old guides, where ECO_ROUTE_EVERY_NET is 1: the last
-  # try, after earlier ones stopped on DRT-1231. R25's top met a new pin without an access
-  # point in each of five tries, on nets next to the changed cells that kept their wires.
-  if {[info exists ::env(ECO_ROUTE_EVERY_NET)] && $::env(ECO_ROUTE_EVERY_NET) eq "1"} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-        lappend nets $net
-      }
-    }
-    puts "ECO: every net routed again"
-  }
   set nets [lsort -unique $nets]
   foreach net $nets {
     set wire [$net getWire]
@@ -266,6 +255,21 @@ if {[llength $changed] == 0} {
   }
   puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength $stopped] pins of earlier tries, [llength $nets] nets to route again"
   global_route -end_incremental
+
+  # Route every net again, on its old guides, where ECO_ROUTE_EVERY_NET is 1: the last
+  # try, after earlier ones stopped on DRT-1231 (a new pin each in R25's and R26E's
+  # tries). The wires go after the global route, which then routes only the ECO's nets.
+  if {[info exists ::env(ECO_ROUTE_EVERY_NET)] && $::env(ECO_ROUTE_EVERY_NET) eq "1"} {
+    set every 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr every
+      }
+    }
+    puts "ECO: every net routed again, $every more wires taken out"
+  }
 
   # Note the pin where the router stops without an access point, for the next try. The
   # router's error carries only its number, and the pin stands in the log.
