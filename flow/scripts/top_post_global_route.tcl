@@ -35,6 +35,15 @@ proc top_report_repair {stage} {
 
 estimate_parasitics -global_routing
 top_report_repair "before"
+repair_design_helper
+top_route_changes
+top_report_repair "after design repair"
+repair_timing_helper -hold
+top_route_changes
+top_report_repair "after hold repair"
+repair_timing_helper -setup
+top_route_changes
+top_report_repair "after setup repair"
 
 # Balance the lane taps on the global routes. At R24's global route the north lanes'
 # taps came 13 to 28 ps after the south lanes' at SS (383.2 to 397.3 against 369.0 to
@@ -139,21 +148,8 @@ if {[dict size $early]} {
     top_route_end
     top_mark_side_delays
   }
+  top_report_repair "after tap balance"
 }
-
-top_report_repair "after tap balance"
-
-# Repair after the tap balance, whose delay buffers also delay the spine branches: R25 balanced
-# the taps last, and hold at global route went from -27.6 to -44.7 ps with no repair after it
-repair_design_helper
-top_route_changes
-top_report_repair "after design repair"
-repair_timing_helper -hold
-top_route_changes
-top_report_repair "after hold repair"
-repair_timing_helper -setup
-top_route_changes
-top_report_repair "after setup repair"
 
 # Report the lane taps' arrivals on the global routes, late at SS and early at FF, to judge
 # the H-tree's balance before detailed routing
