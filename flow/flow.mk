@@ -33,7 +33,9 @@ run_script = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) $(3))
 # lane's ECO script unless given), then its final files again. Each routing try is a
 # session of its own. A try that stops on a pin without an access point leaves that pin
 # for the next, and the last try routes every net again on its old guides.
-ECO_ROUTE_TRIES ?= 4
+# R26E's incremental tries stopped on a new scan-enable pin in each of the first two and
+# routed in the third, and R26F's stopped in three, so five tries are allowed.
+ECO_ROUTE_TRIES ?= 5
 define routed_eco
 	rm -f $(2)/6_eco_stopped_pins.txt
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
