@@ -77,7 +77,21 @@ R25L  lane, make       cc63125  routed, GDS,   +5.6      0.0       +6.8 (FF)  0 
 R25   top, taps        cc63125  routed, GDS    -71.0     -4571.0   -48.1 (FF) 146        0        \-    \-            tenth_pass.rst
       balanced, port                                                                     (o)
       leaves capped
+R26E  top, ECO of R25  567112b  routed, GDS,   -156.4    -870.6    -21.6 (FF) \-         0        \-    \-            eleventh_pass.rst
+      in increments             ECO                                                      (p)
+R27L  lane, make       3404bd1, routed, GDS,   +5.6      0.0       +6.8 (FF)  0          0        56.0  11,175        eleventh_pass.rst
+      signoff          1b29a2d  ECO, sign-off                                            (p)
+R27   top, make        3404bd1  stopped in     \-        \-        -27.6      not read   not run  \-    \-            eleventh_pass.rst
+      signoff, taps             global route                                             (p)
+      balanced first
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(p) R26E's figures are sign-off's corners read by OpenSTA on its final
+report's extraction (SS setup, FF hold), with its DRC the router's. R27 is
+``make signoff`` in a clean clone of 3404bd1, whose checkout took the ECO
+scripts of 1b29a2d before the lane's ECO; R27L's figures are its ``signoff
+run`` (SIGNOFF PASS, 29 checks), equal to R25L's, and R27's hold is its
+global route's before the stage stopped on EST-0104.
 
 (o) R25 is ``make signoff`` in a clean clone; its flow files are those of
 commit cc63125 (runs, Tenth pass, How the run went). R25L's figures are
