@@ -170,3 +170,95 @@ ECO script, and passed its ``signoff run`` with R25L's figures:
    SIGNOFF PASS kuusamo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``make signoff`` then ended with Error 1 on the top's global route.
+
+Run R26F: the revised ECO on R25's routed top, and its sign-off
+---------------------------------------------------------------
+
+R26F ran the ECO of commit 128d7bb by hand in R25's clone, from R25's routed
+database. The repair swapped 16 cells to SLVT, repaired slew and setup as
+before, and repaired hold with 396 HB4xp67 and then 2 BUFx2. Of the cells
+the repair touched, 67 were swapped to a twin with the same pins and kept
+their wires, so 455 changed cells and 924 nets were routed again, globally
+with every track and no congestion warning. The tries, at 6 threads and
+then 10:
+
+===== ============================================ ===============================================
+try   routed again                                 result
+===== ============================================ ===============================================
+1     the ECO's 924 nets                           DRT-1231 on ``g_slot[6].stored[484]/SE``
+2     and that pin's net                           DRT-1231 on ``g_slot[4].stored[348]/SE`` and
+                                                   ``g_slot[0].stored[243]/SE``
+3     and theirs                                   DRT-1231 on ``g_column[0].east_beat[359]/SE``
+4     and that one's                               DRT-1231 on ``g_column[1].east_beat[14]/SE``
+5     every net, on its old guides (70,565 wires   0 violations, about 60 minutes
+      taken out after the global route)
+===== ============================================ ===============================================
+
+The four pins of R25's tries came back, in another order. The fourth try
+ran by hand as a try in increments; ``make`` now allows five tries
+(de9483d). The first try of every-net routing in R26F's script had been
+stopped at its start to run the fourth.
+
+``signoff run -j 8`` on R26F's layout, with R25's lane (the log is
+/var/cache/kuusamo/r26f_signoff on the build machine; excerpt):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 472 s
+         fail slew/func/SS: 40 pins over; worst place49151/A 0.4631 ns (at most 0.32), g_lane[0].u_lane/rret_data[334] 0.208 ns (at most 0.08)
+   OPEN  slack        35 of 42 items passed, 478 s
+         fail setup/func/SS: -0.053708 ns (at least 0), axi_rvalid to u_read_arbiter.beat_lane[5]$_SDFF_PN0_/D; 37 of 33173 endpoints miss, by 0.3605 ns in all
+         fail hold/func/SS: -0.021809 ns (at least 0), u_read_return.edge_data[502]$_DFF_P_/QN to u_read_return.g_column[0].column_data_n[502]$_DFF_P_/D; 1 of 33152 endpoints miss
+         fail hold/func/FF: -0.028665 ns (at least 0), u_read_return.edge_data[502]$_DFF_P_/QN to u_read_return.g_column[0].column_data_n[502]$_DFF_P_/D; 31 of 33152 endpoints miss, by 0.0717 ns in all
+   PASS  grid         7 of 7 items passed, 123 s
+   PASS  ir           2 of 2 items passed, 1268 s
+   PASS  clocks       16 of 16 items passed, 1196 s
+
+Lock, size, placement, design, structure, grid, crossings, equiv, bench,
+coverage, parasitics, corners, macros, rtl, gatesim, power, lvs,
+exceptions, clocks, constrained, sdc and ir passed in the first 21
+minutes, and routing after 29. Drc, mutants and record had not reported
+when this record was written, so the run has no verdict here yet. The tap delay buffers now have their supplies, so grid and ir
+pass, and output setup passes.
+
+========================== ============================ ============================ ==========================
+figure                     R25, before the ECO          R26E                         R26F
+========================== ============================ ============================ ==========================
+setup, SS                  -71.0 ps, 204 endpoints      -156.4 ps                    -53.7 ps, 37 endpoints
+output setup, SS           -29.2 ps                     \-                           passes
+hold, SS / FF              -52.8 / -48.1 ps             -5.5 / -21.6 ps              -21.8 / -28.7 ps
+hold endpoints at FF       406                          \-                           31
+slew pins over, SS         43                           \-                           40
+hold buffers, top          2.78% (4,200)                \-                           3.13% (4,598)
+SLVT, top                  6.18%                        \-                           6.28%
+========================== ============================ ============================ ==========================
+
+R26E's figures are OpenSTA's on its final report's extraction, the others
+sign-off's and ``make check-cells``. Flat timing of R26F (``make
+check-flat-timing-SS_func check-flat-timing-FF_func``, with R25's lane):
+
+.. code-block:: text
+
+   flat_timing_SS_func: FAIL flat_timing SS func: boundary setup -20.9 ps, hold 4.3 ps, insertion 731.3 ps, skew 144.4 ps, whole design setup -26.3 ps, hold -21.8 ps, 8 problems
+   flat_timing_FF_func: FAIL flat_timing FF func: boundary setup 259.1 ps, hold 5.5 ps, insertion 451.9 ps, skew 91.8 ps, whole design setup 68.8 ps, hold -28.7 ps, 1 problems
+
+The hold misses left are column 0's return registers, where the
+repair's estimates, with wire-load models for the new nets (EST-0027),
+read them met. The slew misses are on nets that the ECO routed again, among
+them lane 0's ``rret_data[334]``. Setup binds on ``axi_rvalid`` into the
+read arbiter's ``beat_lane`` registers. The shift mode's flat timing, tap
+spread, ring hops, scan shift, four-state reset, read latency and the
+floorplan checks were not run on R26F.
+
+What is open
+------------
+
+- A second ECO round on the routed database, for the 31 hold endpoints and
+  40 slew pins that the first leaves, with the repair on extracted
+  parasitics.
+- DRT-1231: every failing pin is a scan flop's ``SE`` next to a changed
+  net; routing the nets of every pin of the flops on changed nets is the
+  next thing to try in place of the every-net try.
+- The top's global route with the taps balanced before the repairs, once
+  the cause of EST-0104 is known.
+- Insertion and skew, as in R25.

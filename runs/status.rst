@@ -3,17 +3,16 @@ Status
 
 Both levels are built at the outline fixed at RTL freeze, a lane of
 173.232 x 116.1 um and a die of 624.672 x 312.39 um, and pass the bench.
-The lane is signed off and the top is not. Run R25 (runs, Tenth pass) is
-the latest build of both, ``make signoff`` in a clean clone on a new
-machine. Its lane equals R24's and passed ``signoff run`` and ``signoff run
---release`` (29 checks each). Its top routed with no violation, but the
-four detailed routing tries of its ECO stopped on pins without an access
-point (DRT-1231), so ``make signoff`` ended there. A fifth try by hand
-routed clean but left setup at -389.8 ps and hold at -101.4 ps, worse than
-before the ECO, and was not signed off. No layout of the top after an ECO
-has been signed off. Run R24 (runs, Ninth pass) is the build before it.
-Release 1.0 has not been cut. signoff/pending lists every check that has
-not passed, with its figure or reason.
+The lane is signed off and the top is not. Run R27 (runs, Eleventh pass)
+is ``make signoff`` in a clean clone: its lane equals R24's and R25's and
+passed ``signoff run`` (29 checks), and its top's global route stopped on a
+change of that pass, since taken back. Run R26F is the best top layout: R25's
+routed top after the revised ECO, routed with no violation. Its sign-off
+passes grid, ir, clocks and output setup, and leaves setup -53.7 ps at SS
+(37 endpoints), hold -28.7 ps at FF (31 endpoints) and 40 pins over their
+slew limit at SS open. Run R25 (runs, Tenth pass) is the routed top before
+the ECO. Release 1.0 has not been cut. signoff/pending lists every check
+that has not passed, with its figure or reason.
 
 The lane
 --------

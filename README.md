@@ -12,27 +12,27 @@ set `LANES` to 6.
 
 ![The routed top](doc/images/top_routed.png)
 
-The routed top of run R25 before its ECO, 624.672 x 312.39 um, with the M8 and
-M9 supply mesh hidden: the buses on M6 along the 79.92 um spine, the six
-lanes above and below it, and the 89.4 um west strip at the left, whose
-pins stand on the west edge. `make routed-pictures` draws
-it.
+The routed top of run R26F, R25's routed top after its ECO, 624.672 x 312.39 um,
+with the M8 and M9 supply mesh hidden: the buses on M6 along the 79.92 um
+spine, the six lanes above and below it, and the 89.4 um west strip at the
+left, whose pins stand on the west edge. `make routed-pictures` draws it.
 
 ## Targets and measured results
 
-Every figure names the run that gave it. R25 is `make signoff` in a clean
-clone with the flow files of commit cc63125 (runs, Tenth pass): its lane
-equals R24's and is signed off with the release bars, and its top routed
-with no violation, and the top's figures are from its routed layout before
-the ECO, whose four routing tries in `make signoff` stopped. R24 is the build before
-it (runs, Ninth pass). R22 is the last `make signoff` that reached the top's
-sign-off after an ECO (commit 7c54452). runs/README.rst has the table of
-runs.
+Every figure names the run that gave it. R27 is `make signoff` in a clean
+clone of commit 3404bd1 with the ECO scripts of 1b29a2d (runs, Eleventh
+pass): its lane equals R24's and R25's and is signed off, and its top's
+global route stopped. R26F is R25's routed top after the ECO of commit
+128d7bb, the best top layout, with a sign-off run. R25 is the `make
+signoff` before (runs, Tenth pass), whose top figures are from its routed
+layout before the ECO. R22 is the last `make signoff` that reached the
+top's sign-off after an ECO (commit 7c54452). runs/README.rst has the table
+of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, with the throughput RTL at the frozen outline; `signoff run` and `signoff run --release` pass (29 checks each) | R25 lane (equal to R24's) |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | R25 routed, before its ECO: setup -71.0 ps at SS (lane 3's `sts_write_error` into the west strip's status register), hold -52.8 ps at SS and -48.1 ps at FF (the R register into column 0's return register); its ECO's repair met setup on estimates and left hold at -33.3 ps, and its four routing tries stopped (DRT-1231); no sign-off of a layout after an ECO (open). R24 before its ECO: -98.8 ps, hold -11.6 ps at FF. R22 after its ECO: -80.5 ps, hold -4.1 ps | R25, R24, R22 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | R26F after its ECO, in sign-off: setup -53.7 ps at SS (37 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`), hold -21.8 ps at SS and -28.7 ps at FF (31 endpoints, the R register into column 0's return register), output setup met (open). R25 before its ECO: setup -71.0 ps, hold -48.1 ps at FF. R22 after its ECO: -80.5 ps, hold -4.1 ps | R26F, R25, R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, R24 lane release sign-off |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) built; R22: 197,849 um2 | R24 |
@@ -45,9 +45,9 @@ runs.
 | read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R24 |
 | ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; every hop meets hold flat, worst +49.0 ps at FF (hop 4 to 5) | R25, before the top's ECO |
 | scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,677 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R24 |
-| hold buffers | under 10% of cell area | lane 3.58% (4,246, R24), top 2.78% (4,200) on the routed layouts, the top's before its ECO (`make check-cells`) | R25, R24 |
-| SLVT | at most 35% of cells | lane 9.34% (R24), top 6.18% on the routed layouts, the top's before its ECO (`make check-cells`) | R25, R24 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | R25's routed top before its ECO, with the specification's BUFx2 at the clock port: taps spread by 17.4 ps at SS and 15.6 ps at FF (pass; R24: 34.8 and 28.3 ps); flat insertion 732.7 ps and skew 143.6 ps at SS (open), skew 91.7 ps at FF | R25 |
+| hold buffers | under 10% of cell area | lane 3.58% (4,246, R24), top 3.13% (4,598) on R26F's layout after its ECO (`make check-cells`) | R26F, R24 |
+| SLVT | at most 35% of cells | lane 9.34% (R24), top 6.28% on R26F's layout (`make check-cells`) | R26F, R24 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | R25's routed top before its ECO, with the specification's BUFx2 at the clock port: taps spread by 17.4 ps at SS and 15.6 ps at FF (pass; R24: 34.8 and 28.3 ps); flat insertion 732.7 ps and skew 143.6 ps at SS (open), skew 91.7 ps at FF; R26F after its ECO: 731.3 ps and 144.4 ps at SS | R25, R26F |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
@@ -70,26 +70,23 @@ The lane is signed off at the frozen outline with the throughput RTL. R25's
 lane, built by `make signoff` in a clean clone, passed `signoff run` and
 `signoff run --release`: SIGNOFF PASS, 29 checks each, with R24's figures.
 
-The top is not. R25's routed top before its ECO routes with no violation.
-A sign-off of it, stopped in drc to leave the machine to the ECO, passed
-port skew, whose rows are gone, and failed grid and ir on four tap delay
-buffers without supply connections, slack (setup -71.0 ps at SS, hold
--52.8 ps at SS, -48.1 ps at FF) and electrical (43 pins over their slew
-limit at SS). The four routing tries of R25's ECO in `make signoff` stopped
-on scan-enable pins without an access point, so `make signoff` ended
-there. A fifth try by hand routed clean, but its layout read setup -389.8
-ps and hold -101.4 ps at SS, worse than before the ECO, and was not signed
-off. R24's routed top before its ECO ended `signoff
-run` with SIGNOFF FAIL: 25 checks passed, clocks and record failed, and
-drc (the two 'tool:' rows), slack and electrical open. Of the own checks on
-R25's routed top before its ECO, tap spread, ring hops, read latency, SLVT
-and hold buffers pass, and flat timing fails (hold -52.8 ps, insertion
-732.7 ps, skew 143.6 ps at SS); scan shift, four-state reset and the drc
-stand-in did not run on it. On R24 they passed but for the stand-in, which
-failed on two markers on an SRAM's edge that it now counts as inside. The
-routed lane's utilization fails its own check (59.1% against 56% +/- 2). No top layout after an ECO has been signed off, and release 1.0 has
-not been cut. `signoff/pending` lists every check that has not passed with
-its figure or reason. runs, Tenth pass and runs, Status have the details.
+The top is not. R26F, R25's routed top after the revised ECO, routed with
+no violation in the fifth routing try, which routed every net again on its
+old guides after four tries stopped on scan-enable pins without an access
+point. Its `signoff run` passed lock, size, placement, design, structure,
+grid, crossings, equiv, bench, coverage, parasitics, corners, macros, rtl,
+gatesim, power, lvs, exceptions, clocks, constrained, sdc, ir and routing,
+and left slack open (setup -53.7 ps at SS, hold -28.7 ps at FF) and
+electrical open (40 pins over their slew limit at SS); its drc, mutants
+and record had not reported at this commit. Flat timing of R26F
+fails on hold (-21.8 ps at SS, -28.7 ps at FF), insertion (731.3 ps) and
+skew (144.4 ps at SS); its boundary hold passes. R27, `make signoff` in a
+clean clone, signed off its lane again and stopped in the top's global
+route on a reordering of the tap balance (EST-0104), which was taken back.
+The routed lane's utilization fails its own check (59.1% against 56% +/-
+2). No top layout has SIGNOFF PASS, and release 1.0 has not been cut.
+`signoff/pending` lists every check that has not passed with its figure or
+reason. runs, Eleventh pass and runs, Status have the details.
 
 ## Tools
 
