@@ -51,6 +51,7 @@ module kuusamo_ahb_regs #(
   logic [2:0]  write_register;
   logic        ctrl_pause;
   logic [2:0]  error_flags;
+  logic        hresetn_held;
   logic [31:0] done_count;
   logic [3:0]  done_held;
   logic        pause_next;
@@ -104,11 +105,19 @@ module kuusamo_ahb_regs #(
     end
   end
 
-  // Registers
+  // Registers. The fabric reset clears ERROR in its first cycle and then
+  // records error events as they come, since the engine runs on. An engine
+  // reset seen while hresetn is low clears it as well: after power-up the
+  // event counters hold unknown values until the engine reset clears them,
+  // and their differences until then are not events.
+  always_ff @(posedge hclk) begin
+    hresetn_held <= hresetn;
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ctrl_pause <= 1'b0;
-      error_flags <= '0;
+      error_flags <= engine_reset ? '0 : ((hresetn_held ? '0 : error_flags) | error_event);
       done_count <= '0;
       done_held <= '0;
     end else begin

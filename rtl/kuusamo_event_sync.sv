@@ -16,7 +16,10 @@ module kuusamo_event_sync #(
 
   localparam int BUNDLE = EVENTS * COUNT_BITS + 2;
 
+  localparam int TAIL = 5;
+
   logic                              in_reset;
+  logic [TAIL-1:0]                   reset_history;
   logic                              busy_held;
   logic [EVENTS-1:0][COUNT_BITS-1:0] count;
   logic [EVENTS-1:0][COUNT_BITS-1:0] count_next;
@@ -26,11 +29,18 @@ module kuusamo_event_sync #(
   logic [EVENTS-1:0][COUNT_BITS-1:0] count_seen;
   logic [EVENTS-1:0][COUNT_BITS-1:0] count_last;
 
-  // Flag the engine reset one cycle before the counters clear, and let them
-  // count again only after the flag has dropped. The fabric side then never
-  // sees a counter move while it believes the engine is running.
+  // Flag the engine reset TAIL + 1 cycles after this leaf falls, one cycle
+  // before the counters clear, and let them count again only after the flag
+  // has dropped, two cycles after the leaf rises. The units and the lanes go
+  // on for up to three cycles after the leaf falls, and their last events
+  // change the counters at least three cycles, more than an hclk period,
+  // before the flag rises, so the fabric side takes every count before it
+  // sees the reset. The leaf is low for at least 10 cycles, so the flag
+  // stays high over the cleared counters for at least 4 cycles and the
+  // fabric side sees them at zero before counting resumes.
   always_ff @(posedge clk) begin
-    in_reset <= !rst_n;
+    reset_history <= {reset_history[TAIL-2:0], !rst_n};
+    in_reset <= &reset_history;
     busy_held <= rst_n && busy;
   end
 

@@ -24,14 +24,18 @@ module kuusamo_status_collect #(
     if (!rst_n) begin
       jobs_finished <= '0;
       any_busy <= 1'b0;
-      read_error <= 1'b0;
-      write_error <= 1'b0;
     end else begin
       jobs_finished <= finished_count;
       any_busy <= |sts_busy;
-      read_error <= |sts_read_error;
-      write_error <= |sts_write_error;
     end
+  end
+
+  // Error pulses pass without a reset: the lanes' registers reset a cycle
+  // after this unit's and can still report an error in that cycle, which the
+  // event counters take
+  always_ff @(posedge clk) begin
+    read_error <= |sts_read_error;
+    write_error <= |sts_write_error;
   end
 
   // Count finished jobs
