@@ -507,9 +507,9 @@ this order:
    arrives after it. Assert and release ``hresetn`` on ``hclk`` edges.
 #. Release both. The AHB registers take a transfer in the first ``hclk``
    cycle after ``hresetn`` rises.
-#. Wait until ``STATUS.ENGINE_RESET`` reads 0 or ``desc_ready`` rises. Until
-   then surface-table accesses end with an ERROR response and no descriptor
-   is taken.
+#. Wait until ``STATUS.ENGINE_RESET`` reads 0. Until then surface-table
+   accesses end with an ERROR response, also in the few ``hclk`` cycles
+   after ``desc_ready`` has risen.
 
 Either reset can be applied alone. An engine reset stops all engine work at
 once, abandons writes in flight and clears the descriptor queue and the

@@ -77,7 +77,9 @@ Descriptors
 -----------
 
 The copy front end sends one descriptor of 128 bits on ``desc_data`` while
-``desc_valid`` and ``desc_ready`` are both high.
+``desc_valid`` and ``desc_ready`` are both high. Before the handshake the
+front end may change ``desc_data`` or lower ``desc_valid``. The descriptor of
+the handshake cycle is taken.
 
 ========== ============ ===================================================
 bits       field        meaning
@@ -106,7 +108,8 @@ same layout and ``o`` is 0. Every other copy is mismatched. A descriptor is
 refused, with no memory traffic, when ``width`` or ``height`` is zero, when
 ``reserved`` is not zero, when ``dst_x + width`` exceeds the destination
 pitch, or when a matched copy has ``src_x + width`` over the source pitch. A
-refused descriptor sets ``ERROR.DESC`` and completes like any other.
+refused descriptor completes like any other and sets ``ERROR.DESC`` when it
+completes.
 
 When the source and destination rectangles of one descriptor overlap in
 memory, the result is undefined.
@@ -232,25 +235,42 @@ Registers
 ---------
 
 The AHB-Lite subordinate takes 32-bit accesses (``ahb_hsize`` = 2) on the
-word addresses below. Any other size, and any access to the surface table
-that the engine refuses, ends with the two-cycle ERROR response. Addresses
-that are not listed read zero and ignore writes. Registers from ``0x000`` to
-``0x0FF`` are in the ``hclk`` domain and answer with no wait state.
+word addresses below. Any other size, at any address, ends with the
+two-cycle ERROR response, and so does any access to the surface table that
+the engine refuses. A 32-bit access to an address that is not listed reads
+zero, ignores a write and is answered OKAY with no wait state. Bits that no
+table lists read zero and ignore writes, and writes to RO registers are
+ignored and answered OKAY. Registers from ``0x000`` to ``0x0FF`` are in the
+``hclk`` domain and answer with no wait state.
 
 ========= ============ ====== ======== ==================================================
 address   name         access reset    contents
 ========= ============ ====== ======== ==================================================
 0x000     ID           RO     4B434501 identification
 0x004     CTRL         RW     0        bit 0 PAUSE: no new descriptor starts while it is 1
-0x008     STATUS       RO     \-       bit 0 ENGINE_RESET, bit 1 BUSY, each through a synchronizer
+0x008     STATUS       RO     \-       bit 0 ENGINE_RESET, bit 1 BUSY (an accepted descriptor, held
+                                        ones included, has not completed), each through a synchronizer
 0x00C     ERROR        RW1C   0        bit 0 READ, bit 1 WRITE, bit 2 DESC
 0x010     DONE_COUNT   RW     0        descriptors completed, a write sets it
 0x014     LANES        RO     LANES    number of lanes, 6
 ========= ============ ====== ======== ==================================================
 
-``ERROR`` and ``DONE_COUNT`` follow events of the ``clk`` domain a few
-``hclk`` cycles late. No event is lost, however close together they come,
-except that completions while ``hresetn`` is low are not counted.
+``ERROR`` and ``DONE_COUNT`` follow events of the ``clk`` domain. A read
+returns an event when its address phase ends at least 5 ``hclk`` cycles
+after the ``clk`` cycle with the ``desc_done`` pulse (for the ``ERROR.DESC``
+of a refused descriptor too), or 8 ``hclk`` cycles after the R or B
+handshake of a response other than OKAY. No event is lost, however close
+together they come, except that completions while ``hresetn`` is low are
+not counted. Error events while ``hresetn`` is low set their bits, but an
+engine reset seen while ``hresetn`` is low clears ``ERROR``, because the two
+resets together are the power-up reset.
+
+While ``CTRL.PAUSE`` is 1 no descriptor starts. The next descriptor then
+issues no AXI request and does not complete until ``PAUSE`` is written 0,
+and the queue still takes descriptors while it has room. A write that sets
+``PAUSE`` holds every descriptor that has not started 2 ``hclk`` cycles after
+the end of its data phase. A descriptor that has started runs to its
+completion.
 
 Surface table
 ~~~~~~~~~~~~~
@@ -267,13 +287,18 @@ offset   name               contents
 0x10     CONFIG             bits 15:0 pitch in tiles, bit 16 COMPRESSED, bit 17 QUAD
 ======== ================== ==================================================
 
+Offsets ``0x14`` to ``0x1C`` of an entry are not table accesses. They read
+zero and ignore writes with no wait state, also during an engine reset.
+
 Each access is carried to the ``clk`` domain by a four-phase request and
 acknowledge handshake and keeps ``ahb_hreadyout`` low until it completes.
 The table is cleared by an engine reset. A write to an entry that an
 accepted descriptor names, as source or destination, is refused with an
 ERROR response until that descriptor has completed. A descriptor accepted in
 an earlier cycle than the write is carried out blocks it. One accepted later
-sees the new value. Reads are never refused while the engine runs.
+sees the new value. ``desc_ready`` is low in the cycle in which a table
+write is carried out, so a descriptor either blocks the write or sees its
+new value. Reads are never refused while the engine runs.
 
 Resets
 ------
@@ -305,10 +330,14 @@ carried out
 engine reset after the access is         write: the table is cleared by the reset;
 carried out                              read: OKAY with the data read, or ERROR, as the
                                          acknowledge or the reset is seen first
-fabric reset during an access            the access is carried out exactly once if its request
-                                         was raised; the fabric side lowers the request only
-                                         after the acknowledge, and the next access waits
-                                         with ``ahb_hreadyout`` low until the handshake is idle
+fabric reset during an access            the access is carried out exactly once when
+                                         ``hresetn`` is first sampled low on the second
+                                         ``hclk`` edge after the edge that samples the
+                                         address phase, or later, and the handshake was
+                                         idle. An access cut earlier has no effect. The fabric side lowers the request
+                                         only after the acknowledge, and the next access
+                                         waits with ``ahb_hreadyout`` low until the
+                                         handshake is idle
 ======================================== ===================================================
 
 Lane partition ports

@@ -198,8 +198,12 @@ of up to 256 tiles.
 Matched copies
 ~~~~~~~~~~~~~~
 
-The splitter cuts a matched copy into runs of up to 256 tiles of one row and
-spreads them over all lanes. A lane fills one slot while the other drains.
+The splitter cuts each destination row of a matched copy into runs and
+spreads them over all lanes. A run is r tiles long, the smallest r with
+r x ``LANES`` at least ``width``, but at most 256. Each row's first run starts
+at its first tile (``dst_x``, with the source at ``src_x``), each further run
+just after the run before, and the row's last run takes the tiles
+left. A lane fills one slot while the other drains.
 Both need both macros for every row, so a lane moves one row (32 bytes) a
 cycle in all, 16 bytes each way, and four busy lanes fill both 64-byte ports.
 Only the stored size of each block is read and written.
@@ -828,9 +832,8 @@ through the synchronizer. The lanes leave reset a fixed number of cycles
 later, through the same number of register stages to every lane, and
 ``desc_ready`` stays low until the last lane has left reset. ``hresetn`` is
 asserted and released on an ``hclk`` edge, resets the ``hclk`` logic
-directly and is timed like an AHB input. Only its copy into the ``clk``
-domain is synchronized, so the AHB block takes a transfer in the first cycle
-after ``hresetn`` rises. What each reset does alone is in Kuusamo-CE
+directly and is timed like an AHB input, so the AHB block takes a transfer
+in the first ``hclk`` cycle after ``hresetn`` rises. What each reset does alone is in Kuusamo-CE
 interface, section Resets.
 
 Clock gates are ICG cells behind the project's clock-gate wrapper. The enable is the

@@ -42,7 +42,7 @@ of runs.
 | top cells | 14,000 planned, 42,000 at most | 36,651 synthesized, 33,944 without buffers and ties (R1: 32,547) | R22 |
 | channels between lanes | at most 8 um | 7.776 um by construction, since the R3 outline | R22 |
 | layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
-| read data to the farthest tile buffer | at most 5 cycles | 4 cycles (3 register stages and the SRAM write), `make check-read-latency` on the routed netlists | R24 |
+| read data to the farthest tile buffer | at most 5 cycles | 5 cycles, at the limit: a beat's low row is written on the fourth edge after the port and its high row on the fifth; `make check-read-latency` counts the register stages from `axi_rdata` to the SRAM's data pins on the routed netlists (3 in every lane) and adds the SRAM write, so it sees the low row only | R24 |
 | ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; every hop meets hold flat, worst +49.0 ps at FF (hop 4 to 5) | R25, before the top's ECO |
 | scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,677 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R24 |
 | hold buffers | under 10% of cell area | lane 3.58% (4,246, R24), top 3.13% (4,598) on R26F's layout after its ECO (`make check-cells`) | R26F, R24 |
