@@ -179,6 +179,12 @@ if {[llength $changed] == 0} {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round(0.3 * $dbu)}]
   set neighbours [expr {![info exists ::env(ECO_ROUTE_NEIGHBOURS)] || $::env(ECO_ROUTE_NEIGHBOURS) ne "0"}]
+
+  # Take the scan-enable nets of the scan flops near a changed cell where
+  # ECO_ROUTE_SCAN_NEIGHBOURS is 1. Every try of R25's and R26F's ECOs at the top that
+  # stopped on DRT-1231 stopped on such a flop's SE pin, one or two a try, and the
+  # shift-mode nets have slack to spare for a new route.
+  set scan_neighbours [expr {[info exists ::env(ECO_ROUTE_SCAN_NEIGHBOURS)] && $::env(ECO_ROUTE_SCAN_NEIGHBOURS) eq "1"}]
   set bin [expr {10 * $dbu}]
   set bins [dict create]
   foreach inst [$block getInsts] {
@@ -190,10 +196,11 @@ if {[llength $changed] == 0} {
     }
   }
   set touched {}
+  set scan_enables {}
   foreach inst [lsort -unique $changed] {
     if {!$neighbours} {
       lappend touched $inst
-      continue
+      if {!$scan_neighbours} continue
     }
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
@@ -207,13 +214,17 @@ if {[llength $changed] == 0} {
           if {[[$other getMaster] isBlock] || [[$other getMaster] getType] eq "BLOCK"} continue
           set near [$other getBBox]
           if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
-            lappend touched $other
+            if {$neighbours} {
+              lappend touched $other
+            } elseif {[set enable [$other findITerm SE]] ne "NULL" && [$enable getNet] ne "NULL"} {
+              lappend scan_enables [$enable getNet]
+            }
           }
         }
       }
     }
   }
-  set nets {}
+  set nets [lsort -unique $scan_enables]
   foreach inst [lsort -unique $touched] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -253,7 +264,7 @@ if {[llength $changed] == 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength $stopped] pins of earlier tries, [llength $nets] nets to route again"
+  puts "ECO: [llength [lsort -unique $changed]] cells changed, [llength [lsort -unique $touched]] cells near them, [llength [lsort -unique $scan_enables]] scan-enable nets near them, [llength $stopped] pins of earlier tries, [llength $nets] nets to route again"
   global_route -end_incremental
 
   # Route every net again, on its old guides, where ECO_ROUTE_EVERY_NET is 1: the last

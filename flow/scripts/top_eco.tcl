@@ -6,6 +6,7 @@
 # fell from -71.0 to -389.8 ps at SS, on a read-data net with a 1.03 ns edge (R25E).
 set ::top_eco_scripts [file dirname [info script]]
 set ::env(ECO_ROUTE_NEIGHBOURS) 0
+set ::env(ECO_ROUTE_SCAN_NEIGHBOURS) 1
 rename global_route eco_global_route
 proc global_route {args} {
   if {"-start_incremental" in $args} {
