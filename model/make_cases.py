@@ -457,7 +457,7 @@ def code_counts(memory, surfaces, entries):
     return counts
 
 
-def report_codes(case, final):
+def report_codes(case, final, codes):
     sources = []
     destinations = []
     for descriptor in case.descriptors:
@@ -471,8 +471,9 @@ def report_codes(case, final):
     source_counts = code_counts(case.memory, case.surfaces, sources)
     destination_counts = code_counts(final, case.surfaces, destinations)
     print(f"  {case.name} codes 0 to 3: source blocks {source_counts}, destination blocks {destination_counts}")
-    if 0 in source_counts or 0 in destination_counts:
-        raise ValueError(f"{case.name}: a code is missing")
+    for counts in (source_counts, destination_counts):
+        if {code for code, count in enumerate(counts) if count} != set(codes):
+            raise ValueError(f"{case.name}: blocks should hold exactly codes {codes}")
 
 
 # Compressed runs of 1, 17 and 300 tiles at destination columns 3 and 5 all
@@ -548,19 +549,39 @@ def mixed():
     return case
 
 
+# Every channel of every group of 4 columns by 8 rows spans exactly 0 to 31
+# above the given bases, so every block at an offset of a multiple of 4
+# pixels is stored with code 2.
+def code_2_rows(rng, pitch, bases):
+    rows = [[0] * (model.TILE_SIZE * pitch) for _ in range(model.TILE_SIZE)]
+    for band in range(model.TILE_SIZE // 8):
+        for group in range(8 * pitch):
+            levels = [spread_levels(rng, 32, 31, True) for _ in range(model.CHANNELS)]
+            for n in range(32):
+                pixel = model.pixel_of([base + level[n] for base, level in zip(bases, levels)])
+                rows[8 * band + n // 4][4 * group + n % 4] = pixel
+    return rows
+
+
+# The mismatched copy reads source tiles of 96 stored rows (code 2 in every
+# block) and writes code 2 in every block, with the lead-in column 0.
+def workload_copy(case, width, height):
+    case.surface(0, pitch=72, rows=height, compressed=True, quad=False)
+    case.surface(1, pitch=72, rows=height, compressed=True, quad=True)
+    bases = [case.random.randint(0, 255 - 31) for _ in range(model.CHANNELS)]
+    for ty in range(height):
+        case.put_row(0, ty, code_2_rows(case.random, width + 1, bases), range(width + 1))
+    return case.copy(0, 1, (1, 0), (0, 0), width=width, height=height, offset=4)
+
+
 def workload():
     case = Case("workload", 606)
-    case.surface(0, pitch=256, rows=1, compressed=False, quad=False)
-    case.surface(1, pitch=256, rows=1, compressed=False, quad=False)
-    case.surface(2, pitch=40, rows=2, compressed=True, quad=False)
-    case.surface(3, pitch=36, rows=2, compressed=True, quad=True)
+    case.surface(2, pitch=256, rows=1, compressed=False, quad=False)
+    case.surface(3, pitch=256, rows=1, compressed=False, quad=False)
+    case.put_row(2, 0, gradient_rows(case.random, 256, 3), range(256))
+    case.copy(2, 3, (0, 0), (0, 0), width=256, thin=8)
 
-    case.put_row(0, 0, gradient_rows(case.random, 256, 3), range(256))
-    case.copy(0, 1, (0, 0), (0, 0), width=256, thin=8)
-
-    for ty in range(2):
-        case.put_row(2, ty, gradient_rows(case.random, 40, ty), range(3, 36))
-    case.copy(2, 3, (4, 0), (2, 0), width=32, height=2, offset=4)
+    workload_copy(case, width=32, height=2)
     return case
 
 
@@ -640,6 +661,7 @@ def protocol():
 
 
 BUILDERS = (basic, offsets, matched_edges, burst, mixed, workload, queue, protocol, long_run)
+CODES = {"offsets": (0, 1, 2, 3), "mixed": (0, 1, 2, 3), "workload": (2,)}
 
 
 def main():
@@ -647,8 +669,8 @@ def main():
     for builder in BUILDERS:
         case = builder()
         final, size = case.write()
-        if case.name in ("offsets", "mixed", "workload"):
-            report_codes(case, final)
+        if case.name in CODES:
+            report_codes(case, final, CODES[case.name])
         total += size
     print(f"wrote {len(BUILDERS)} cases, {total / 1e6:.2f} MB")
     return 0
