@@ -1,6 +1,6 @@
 name,figure,value
 kuusamo,bench_matched_bytes_per_cycle,62.66
-kuusamo,bench_mismatched_cycles_per_tile,95.31
+kuusamo,bench_mismatched_cycles_per_tile,105.2
 kuusamo,cell_area_um2,8482.76
 kuusamo,core_area_um2,197849
 kuusamo,die_area_um2,197849
@@ -15,7 +15,7 @@ kuusamo,synth_cells,36651
 kuusamo,timed_endpoints,56704
 kuusamo,wire_length_um,1.57019e+06
 kuusamo_lane,bench_matched_bytes_per_cycle,62.66
-kuusamo_lane,bench_mismatched_cycles_per_tile,95.31
+kuusamo_lane,bench_mismatched_cycles_per_tile,105.2
 kuusamo_lane,cell_area_um2,8631.88
 kuusamo_lane,core_area_um2,20065.5
 kuusamo_lane,die_area_um2,20112.2
