@@ -272,13 +272,16 @@ and Kuusamo-CE lane.
        above 96 cycles a tile, while the plan gave about 520 and a fit within
        576.
      - serious
-     - The plan and the lane guide give the tile time as about R + 390 and
-       2R + 320, the goal's margin of about 515 cycles in steady state, and
-       claim the goal for the workload's copy (plan, Mismatched copies and
-       Six lanes). Reads every other cycle with about 56 outstanding would
-       bring a raw tile to about 522, but need a change at the read port,
-       which is not made.
-     - workload, mismatched_cycles_per_tile at most 96
+     - None in the RTL. The plan and the lane guide give the tile time as
+       about R + 390 and 2R + 320, and state that the goal is missed: the
+       workload's copy, whose source tiles hold 96 stored rows, takes
+       105.20 cycles a tile, and only sources of fewer stored rows meet the
+       goal over 64 tiles (plan, Mismatched copies and Mismatched
+       throughput). signoff/pending lists the miss. Reads every other cycle
+       with about 56 outstanding would bring a raw tile to about 522, but
+       need a change at the read port, which is not made.
+     - workload, mismatched_cycles_per_tile at most 96 in sign-off's goals
+       check (missed)
    * - 32
      - A raw destination on lane 0 or 5 (column 0) at six lanes. The grant
        comes four cycles after the pulse, each packer entry is busy for seven
@@ -310,8 +313,11 @@ and Kuusamo-CE lane.
      - minor
      - The lane guide derives the part ``X`` of the first pass that follows
        the sender's ninth foreign half and the bound
-       ``LANES * (X + post) / (LANES - 1)``, and the goal is claimed for the
-       workload's copy at ``o`` = 4 (lane, Cycle budget).
+       ``LANES * (X + post) / (LANES - 1)``, about 480 cycles for the
+       workload's copy at ``o`` = 4, below the 530 cycles a tile and lane
+       that its tiles take in steady state. The goal is missed on that copy
+       by the start and end of the descriptor and the lead-in jobs (lane,
+       Cycle budget).
      - workload
    * - 35
      - An engine reset in the middle of a tile's payload leaves its entry's

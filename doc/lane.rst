@@ -242,17 +242,28 @@ metadata there is no round trip, the whole fill lands during the second pass,
 and a tile takes about ``2R + 285`` cycles (estimates at a latency of 100).
 
 The top-level testbench's workload run gives the figures of the
-specification, at six lanes and at commit e0ef310. The other rows were
-measured with a lane-level bench of two and eight lanes, a memory that
-answers after 100 cycles and a write grant two cycles after the request,
-before the second pass started at the metadata grant, and were not run
-again. That bench is not part of the repository.
+specification at six lanes, at commit d051133. Its mismatched copy reads
+source tiles of 96 stored rows (code 2 in every block) and writes code 2 in
+every block. The rows "as the workload" ran the same copy in other shapes at
+that commit, with the top-level testbench and, at eight lanes, a copy of it
+with ``LANES`` = 8. The other rows were measured with a lane-level bench of
+two and eight lanes, a memory that answers after 100 cycles and a write
+grant two cycles after the request, before the second pass started at the
+metadata grant, and were not run again. The cases of other shapes and both
+of these benches are not part of the repository.
 
 ================================================================ ===========================
 run                                                              measured
 ================================================================ ===========================
-top-level workload, matched, 256 uncompressed tiles              62.67 bytes a cycle
-top-level workload, ``o`` = 4, compressed to QUAD, 64 tiles      95.08 cycles a tile
+top-level workload, matched, 256 uncompressed tiles              62.66 bytes a cycle
+top-level workload, ``o`` = 4, compressed to QUAD, 32 x 2 tiles  105.20 cycles a tile
+six lanes, as the workload, 64 x 1, 16 x 4 and 8 x 8 tiles       103.86, 109.55 and 112.70
+                                                                 cycles a tile
+six lanes, as the workload, 128 x 1 and 256 x 1 tiles            95.99 and 92.14 cycles a
+                                                                 tile, 88.3 a tile in steady
+                                                                 state
+eight lanes, as the workload, 32 x 2, 64 x 1, 16 x 4 and 8 x 8   86.19, 85.95, 85.86 and
+                                                                 92.89 cycles a tile
 one lane, matched, 16 uncompressed tiles                         14.6 bytes a cycle each way
 eight lanes, matched, 96 compressed tiles in runs of 12          58.9 bytes a cycle each way
 two lanes, ``o`` = 0, compressed LINEAR to QUAD, 32 tiles        533 cycles a tile and lane in
@@ -263,14 +274,15 @@ eight lanes, ``o`` = 12, compressed, 4 rows of 19 tiles          108 cycles a ti
 eight lanes, ``o`` = 0, compressed, 4 rows of 19 tiles           86 cycles a tile
 ================================================================ ===========================
 
-In that workload run a steady-state tile of 96 source rows and 46
-destination beats (lane 2, its third job) took 537 cycles. The first pass
-took 255 and the codes 4. In the round trip of 114 cycles, 58 rows of the
-next fill landed and the second pass read 14 rows into the held packer. The
-rest of the second pass took 162 cycles, 40 of them waiting for grants while
-four lanes were in their second passes and shared the write port. A job took
-508 cycles on average after each lane's first, and 570 cycles a tile and lane
-in all, with the lead-in jobs and the start and end of the descriptor.
+In a trace of the workload run at commit e0ef310, on gradient data, a
+steady-state tile of 96 source rows and 46 destination beats (lane 2, its
+third job) took 537 cycles. The first pass took 255 and the codes 4. In the
+round trip of 114 cycles, 58 rows of the next fill landed and the second
+pass read 14 rows into the held packer. The rest of the second pass took
+162 cycles, 40 of them waiting for grants while four lanes were in their
+second passes and shared the write port. A job took 508 cycles on average
+after each lane's first, and 570 cycles a tile and lane in all, with the
+lead-in jobs and the start and end of the descriptor.
 
 With ``o`` above 0 the ring also ties the lanes together. A sender stalls
 once eight of its beats wait in the next lane, and the next lane takes them
@@ -286,9 +298,19 @@ after its first pass ends, with ``S`` the rest of its second pass, and around
 the ring of ``LANES`` lanes the tile time is at least
 ``LANES * (X + post) / (LANES - 1)``. For the workload's copy (``o`` = 4,
 ``S`` about 140) that is about 480 cycles, close to the buffer bound, and at
-``o`` = 8 about 540. The goal of 96 cycles a tile is claimed for the workload
-run's copy.
+``o`` = 8 about 540.
 
 At the start of a descriptor every first pass waits for the token of the job
 before it, and that chain begins with the lead-in job, whose fill takes two
 read round trips (the line, then the beats).
+
+The goal of 96 cycles a tile at six lanes is missed for tiles of 96 stored
+rows. The steady-state figure of 88.3 cycles a tile, about 530 cycles a tile
+and lane, is the slope between the rows of 64, 128 and 256 tiles, and is
+within the goal. The start and end of the descriptor add about 1,000 cycles,
+and every further row of tiles adds 80 to 120 for its lead-in job, so the
+workload's 64 tiles take 105.20 cycles a tile. Over 64 tiles the goal is met
+only by sources of fewer stored rows, such as the gradient data of about 64
+stored rows a tile that the workload case held up to commit df3723e, which
+took 95.31 cycles a tile. At eight lanes the workload's copy takes 86.19
+cycles a tile against the goal of 72.

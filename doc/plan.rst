@@ -261,8 +261,11 @@ in rows of n tiles (72 at n = 8, 66 at n = 32), and fewer for compressed
 sources, which read only stored sizes. The mismatched figure is the slowest
 of these bounds. The goals are at least 60 bytes a cycle matched and at most
 72 cycles a tile mismatched at eight lanes, measured in the workload run
-against a memory that answers 100 cycles after each request. At six lanes
-the mismatched goal is at most 96 cycles a tile (section Six lanes).
+against a memory that answers 100 cycles after each request. The workload's
+mismatched copy is 32 x 2 tiles at ``o`` = 4 from compressed LINEAR to
+compressed QUAD, whose source tiles hold 96 stored rows (code 2 in every
+block). At six lanes the mismatched goal is at most 96 cycles a tile
+(section Mismatched throughput).
 
 Ring link
 ~~~~~~~~~
@@ -1135,13 +1138,21 @@ Mismatched throughput
 
 The requirements let the mismatched throughput scale with the lane count.
 At six lanes the lane bound becomes P / 6, and the goal is at most 96 cycles
-a tile, which allows each lane 576 cycles a tile in all. The workload run's
-figure counts the lead-in jobs and the start and end of the descriptor: at
-commit e0ef310 a lane took 570 cycles a tile in all against 508 for a job in
-steady state. The goal thus leaves a tile about 515 cycles in steady state,
-which the workload's tiles meet and a raw source, at about 575, does not.
-The workload run measured 95.08 cycles a tile at commit e0ef310, 95.31 in
-R24's lane sign-off (recorded at commit 4299770) and 100.33 at R22's commit.
+a tile, which allows each lane 576 cycles a tile in all. The time is counted
+from the descriptor's handshake to ``desc_done``, so it includes the lead-in
+jobs and the start and end of the descriptor.
+
+The goal is missed. The workload run's copy, whose source tiles hold 96
+stored rows, takes 105.20 cycles a tile at commit d051133, 631 cycles a tile
+and lane, and signoff/pending lists the miss. Such tiles take 88.3 cycles a
+tile in steady state, 530 a lane, within the goal. The start and end of the
+descriptor add about 1,000 cycles, and every further row of tiles 80 to 120
+more for its lead-in job, 17 cycles a tile over the workload's 64 tiles
+(Kuusamo-CE lane, section Cycle budget). Over 64 tiles the goal is met only
+by sources of fewer stored rows, such as the gradient data that the
+workload case held up to commit df3723e, about 64 stored rows a tile, which
+took 95.31 cycles a tile. A raw source, at about 575 cycles a tile in steady
+state (estimate), misses the goal in steady state too.
 
 Sign-off names
 --------------

@@ -34,7 +34,7 @@ of runs.
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, with the throughput RTL at the frozen outline; `signoff run` and `signoff run --release` pass (29 checks each) | R25 lane (equal to R24's) |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | R26F after its ECO, in sign-off: setup -53.7 ps at SS (37 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`), hold -21.8 ps at SS and -28.7 ps at FF (31 endpoints, the R register into column 0's return register), output setup met (open). R25 before its ECO: setup -71.0 ps, hold -48.1 ps at FF. R22 after its ECO: -80.5 ps, hold -4.1 ps | R26F, R25, R22 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
-| mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | 95.31 cycles a tile (R22's commit: 100.33) | bench workload, R24 lane release sign-off |
+| mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | missed (open): 105.20 cycles a tile on the workload's copy of 64 tiles, whose source tiles hold 96 stored rows (code 2 in every block) | bench workload, d051133 |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) built; R22: 197,849 um2 | R24 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R24 lane release sign-off |
 | lane utilization | 56% | 55.7% after placement and repair and 59.1% routed, cells and macros over the 20,065 um2 core (`make check-floorplan`: the routed figure misses the 56% +/- 2 that the check allows); R22: 54.5% placed, 57.9% routed | R24 lane |
