@@ -310,7 +310,7 @@ and lane, is the slope between the rows of 64, 128 and 256 tiles, and is
 within the goal. The start and end of the descriptor add about 1,000 cycles,
 and every further row of tiles adds 80 to 120 for its lead-in job, so the
 workload's 64 tiles take 105.20 cycles a tile. Over 64 tiles the goal is met
-only by sources of fewer stored rows, such as the gradient data of about 64
-stored rows a tile that the workload case held up to commit df3723e, which
-took 95.31 cycles a tile. At eight lanes the workload's copy takes 86.19
+only by sources of fewer stored rows, such as gradient data of about 64
+stored rows a tile, which took 95.31 cycles a tile in the workload run at
+commit df3723e. At eight lanes the workload's copy takes 86.19
 cycles a tile against the goal of 72.

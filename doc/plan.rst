@@ -1152,9 +1152,9 @@ tile in steady state, 530 a lane, within the goal. The start and end of the
 descriptor add about 1,000 cycles, and every further row of tiles 80 to 120
 more for its lead-in job, 17 cycles a tile over the workload's 64 tiles
 (Kuusamo-CE lane, section Cycle budget). Over 64 tiles the goal is met only
-by sources of fewer stored rows, such as the gradient data that the
-workload case held up to commit df3723e, about 64 stored rows a tile, which
-took 95.31 cycles a tile. A raw source, at about 575 cycles a tile in steady
+by sources of fewer stored rows, such as gradient data of about 64 stored
+rows a tile, which took 95.31 cycles a tile in the workload run at commit
+df3723e. A raw source, at about 575 cycles a tile in steady
 state (estimate), misses the goal in steady state too.
 
 Sign-off names
