@@ -95,6 +95,31 @@ module kuusamo_tb;
   int     write_errors_cleared;
   bit     test_controls_raised;
 
+  // Events as the ports show them, whatever the resets
+  typedef struct {
+    int done;
+    int refused;
+    int accepted;
+    int reads;
+    int writes;
+    int read_errors;
+    int write_errors;
+    int late_read_errors;
+    int late_write_errors;
+  } port_counts_t;
+
+  port_counts_t port;
+  logic [255:0] refused_tags;
+  realtime      accept_time;
+  realtime      read_time;
+  realtime      write_time;
+  realtime      read_error_time;
+  realtime      write_error_time;
+  realtime      done_times [$];
+  realtime      refused_times [$];
+  realtime      read_error_times [$];
+  realtime      write_error_times [$];
+
   // Case contents
   logic [511:0] expected [0:MEMORY_LINES-1];
   logic [31:0]  surface_words [0:39];
@@ -305,6 +330,46 @@ module kuusamo_tb;
       engine_up <= 0;
     end else if (desc_ready) begin
       engine_up <= 1;
+    end
+  end
+
+  // Count completions, acceptances and handshakes at the ports. An error response taken on an
+  // edge at which rst_n is already low is counted apart, because the interconnect is reset
+  // with the engine and the engine may or may not use it.
+  always @(posedge clk) begin
+    if (desc_done === 1'b1) begin
+      port.done++;
+      done_times.push_back($realtime);
+      if (refused_tags[desc_done_tag]) begin
+        port.refused++;
+        refused_times.push_back($realtime);
+      end
+    end
+    if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+      port.accepted++;
+      accept_time = $realtime;
+    end
+    if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+      port.reads++;
+      read_time = $realtime;
+      if (axi_rresp != 2'b00 && rst_n) begin
+        port.read_errors++;
+        read_error_time = $realtime;
+        read_error_times.push_back($realtime);
+      end else if (axi_rresp != 2'b00) begin
+        port.late_read_errors++;
+      end
+    end
+    if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+      port.writes++;
+      write_time = $realtime;
+      if (axi_bresp != 2'b00 && rst_n) begin
+        port.write_errors++;
+        write_error_time = $realtime;
+        write_error_times.push_back($realtime);
+      end else if (axi_bresp != 2'b00) begin
+        port.late_write_errors++;
+      end
     end
   end
 
@@ -764,6 +829,19 @@ module kuusamo_tb;
     end
   endtask
 
+  // Register events against the ports
+
+  // Events of one kind in the window (from, upto]
+  function automatic int events_in(input realtime times [$], input realtime from, input realtime upto);
+    int count = 0;
+    foreach (times[n]) begin
+      if (times[n] > from && times[n] <= upto) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic test_engine_reset();
     logic [31:0] data;
     logic [31:0] done_before;
@@ -891,6 +969,10 @@ module kuusamo_tb;
     int done_after;
     localparam logic [31:0] COUNT_START = 32'h1000_0000;
 
+    // Registers after the power-up resets, which start the event path from unknown values
+    read_expect(ERRORS, 32'h0, 32'h7);
+    read_expect(DONE_COUNT, 32'h0, 32'hffff_ffff);
+
     load_case("mixed");
     program_table();
     first_done = u_scoreboard.done_count;
@@ -936,6 +1018,104 @@ module kuusamo_tb;
                      done_after - done_at_write, done_after - done_at_reset));
     end
     read_expect(ERRORS, 32'h0, 32'h7);
+
+    errors_under_fabric_reset();
+  endtask
+
+  // Errors and completions while hresetn is low. A mismatched copy of the mixed case, from
+  // compressed LINEAR entry 0 to uncompressed QUAD entry 3 at o = 8, has one read in nine
+  // failing, and two refused descriptors follow it. hresetn falls 50 cycles after the copy is
+  // offered and rises once all three have completed. ERROR must then hold what the ports
+  // showed during the reset, and DONE_COUNT none of those completions.
+  task automatic errors_under_fabric_reset();
+    // Time from an event at a port to the hclk registers, with room to spare
+    localparam realtime MARGIN = 12.0;
+    logic [127:0] copy = {16'd2, 16'd6, 64'd0, 15'd0, 3'd2, 3'd3, 3'd0, 8'hb1};
+    logic [127:0] refused = {16'd1, 16'd0, 64'd0, 15'd0, 3'd0, 3'd3, 3'd0, 8'hc1};
+    port_counts_t base;
+    realtime fall;
+    realtime rise;
+    realtime now;
+    logic [31:0] data;
+    logic [2:0] must;
+    logic [2:0] may;
+    int outcome;
+    int done_least;
+    int done_most;
+
+    refused_tags[8'hc1] = 1;
+    base = port;
+    u_memory.read_error_period = 9;
+    fork
+      begin
+        send_descriptor(copy);
+        send_descriptor(refused);
+        send_descriptor(refused);
+      end
+      begin
+        wait (desc_valid);
+        repeat (50) @(posedge clk);
+        fabric_reset_assert();
+        fall = $realtime;
+        $display("%s: fabric reset asserted 50 cycles after the copy was offered, at cycle %0d", test_name, cycle);
+      end
+    join
+    for (int n = 0; n < 4000 && port.done < base.done + 3; n++) begin
+      @(posedge hclk);
+    end
+    if (port.done < base.done + 3) begin
+      fail("the copy and the two refused descriptors did not complete within 4000 hclk cycles of the fabric reset");
+    end
+    repeat (20) @(posedge hclk);
+    fabric_reset_release();
+    rise = $realtime;
+    u_memory.read_error_period = 0;
+    $display("%s: fabric reset released after %0d hclk cycles, with %0d read error responses and %0d refused completions shown while it was low",
+             test_name, int'((rise - fall) / HCLK_PERIOD + 0.5), events_in(read_error_times, fall, rise),
+             events_in(refused_times, fall, rise));
+    repeat (30) @(posedge hclk);
+
+    // Expect every event from a little after the fall, and allow those from a little before
+    now = $realtime;
+    must = {events_in(refused_times, fall + MARGIN, now) != 0, events_in(write_error_times, fall + MARGIN, now) != 0,
+            events_in(read_error_times, fall + MARGIN, now) != 0};
+    may = {events_in(refused_times, fall - MARGIN, now) != 0, events_in(write_error_times, fall - MARGIN, now) != 0,
+           events_in(read_error_times, fall - MARGIN, now) != 0};
+    ahb_read(ERRORS, data, outcome);
+    $display("%s: ERROR reads %h 30 hclk cycles after the release", test_name, data[2:0]);
+    if (outcome != OKAY || (data[2:0] & must) != must || (data[2:0] & ~may) != 3'b0) begin
+      fail($sformatf("ERROR reads %h (%s) 30 hclk cycles after a fabric reset, expected %h, since the port showed %0d read error responses and %0d refused completions while hresetn was low",
+                     data[2:0], outcome_name(outcome), must, events_in(read_error_times, fall, rise),
+                     events_in(refused_times, fall, rise)));
+    end
+    if (must != 3'h5) begin
+      fail($sformatf("the fabric reset held %h of the ERROR events, expected READ and DESC (5)", must));
+    end
+
+    // Count only the completions after the release
+    done_least = events_in(done_times, rise, now - MARGIN);
+    done_most = events_in(done_times, rise - MARGIN, now);
+    ahb_read(DONE_COUNT, data, outcome);
+    $display("%s: DONE_COUNT reads %0d, with %0d completions shown while hresetn was low", test_name, data,
+             events_in(done_times, fall, rise));
+    if (outcome != OKAY || data < 32'(done_least) || data > 32'(done_most)) begin
+      fail($sformatf("DONE_COUNT reads %h (%s) after a fabric reset, expected %0d to %0d, as the port showed %0d completions while hresetn was low and %0d after",
+                     data, outcome_name(outcome), done_least, done_most, events_in(done_times, fall, rise),
+                     events_in(done_times, rise, now)));
+    end
+
+    // A fabric reset clears what ERROR held before it
+    fabric_reset_assert();
+    repeat (4) @(posedge hclk);
+    fabric_reset_release();
+    ahb_read(ERRORS, data, outcome);
+    if (outcome != OKAY || data[2:0] != 3'h0) begin
+      fail($sformatf("ERROR reads %h (%s) after a fabric reset with no event, expected 0", data[2:0],
+                     outcome_name(outcome)));
+    end
+    read_expect(DONE_COUNT, 32'h0, 32'hffff_ffff);
+    read_errors_cleared = u_memory.read_errors_sent;
+    write_errors_cleared = u_memory.write_errors_sent;
   endtask
 
   // One surface-table access cut by a reset of either side
@@ -1441,6 +1621,8 @@ module kuusamo_tb;
     read_errors_cleared = 0;
     write_errors_cleared = 0;
     test_controls_raised = 0;
+    port = '{default: 0};
+    refused_tags = '0;
     rst_n = 0;
     hresetn = 0;
     desc_valid = 0;
@@ -1460,8 +1642,8 @@ module kuusamo_tb;
     $display("%s: clk period %0.5f ns, hclk period %0.1f ns, watchdog at %0d cycles", test_name, period_ns,
              HCLK_PERIOD, watchdog_cycles);
 
-    // Reset both sides
-    repeat (16) @(posedge clk);
+    // Reset both sides together
+    repeat (setting("power_up_cycles", 16)) @(posedge clk);
     fabric_reset_release();
     engine_reset_release();
     wait_engine_ready();

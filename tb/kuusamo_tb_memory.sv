@@ -48,9 +48,10 @@ module kuusamo_tb_memory (
   bit  burst_mode;
 
   // Error injection and held write responses, set by the bench top or by plusargs.
-  // An armed rule takes the first write to its line (any line for -1) whose strobes
-  // meet its mask, once.
+  // read_error_period above 0 fails the last read of every period. An armed rule takes the
+  // first write to its line (any line for -1) whose strobes meet its mask, once.
   int          read_error_beat;
+  int          read_error_period;
   bit          write_error_armed;
   longint      write_error_line;
   logic [63:0] write_error_mask;
@@ -139,6 +140,7 @@ module kuusamo_tb_memory (
     b_left = 0;
     burst_mode = 0;
     read_error_beat = -1;
+    read_error_period = 0;
     write_error_armed = 0;
     write_error_line = 0;
     write_error_mask = '1;
@@ -355,7 +357,8 @@ module kuusamo_tb_memory (
           read_due.push_back(cycle + LATENCY - 1);
         end
         read_data.push_back(lines[axi_araddr[23:6]]);
-        if (reads_accepted == longint'(read_error_beat)) begin
+        if (reads_accepted == longint'(read_error_beat)
+            || (read_error_period > 0 && reads_accepted % read_error_period == read_error_period - 1)) begin
           read_resp.push_back(SLVERR);
         end else begin
           read_resp.push_back(OKAY);
