@@ -402,13 +402,15 @@ module kuusamo_tb;
   endtask
 
   // Wait until the engine takes descriptors again
-  task automatic wait_engine_ready();
+  task automatic wait_engine_ready(input bit report = 1);
     int waited = 0;
     while (!desc_ready) begin
       @(posedge clk);
       waited++;
     end
-    $display("%s: desc_ready rose %0d cycles after the engine reset ended", test_name, waited);
+    if (report) begin
+      $display("%s: desc_ready rose %0d cycles after the engine reset ended", test_name, waited);
+    end
   endtask
 
   // Wait until the fabric side sees the engine out of reset, as the table refuses accesses until then
@@ -831,6 +833,12 @@ module kuusamo_tb;
 
   // Register events against the ports
 
+  // Position of a clk edge after the last rising hclk edge, in ns
+  function automatic real hclk_offset(input realtime at);
+    real since = at - (HCLK_PHASE + HCLK_PERIOD / 2.0);
+    return since - HCLK_PERIOD * $floor(since / HCLK_PERIOD);
+  endfunction
+
   // Events of one kind in the window (from, upto]
   function automatic int events_in(input realtime times [$], input realtime from, input realtime upto);
     int count = 0;
@@ -841,6 +849,222 @@ module kuusamo_tb;
     end
     return count;
   endfunction
+
+  // Write DONE_COUNT, clear ERROR, and note the port counts at that point
+  task automatic mark_registers(input logic [31:0] count, output port_counts_t base);
+    write_expect(DONE_COUNT, count, OKAY);
+    write_expect(ERRORS, 32'h7, OKAY);
+    base = port;
+  endtask
+
+  // Check DONE_COUNT and ERROR against what the ports showed since mark_registers
+  task automatic expect_port_events(input string what, input logic [31:0] count, input port_counts_t base);
+    logic [31:0] data;
+    logic [31:0] expected_count;
+    logic [2:0]  must;
+    logic [2:0]  may;
+    int          outcome;
+
+    expected_count = count + 32'(port.done - base.done);
+    must = {port.refused != base.refused, port.write_errors != base.write_errors,
+            port.read_errors != base.read_errors};
+    may = must | {1'b0, port.late_write_errors != base.late_write_errors,
+                  port.late_read_errors != base.late_read_errors};
+    ahb_read(DONE_COUNT, data, outcome);
+    if (outcome != OKAY || data != expected_count) begin
+      fail($sformatf("%s: DONE_COUNT reads %h (%s), expected %h, since the port showed %0d completions after %h was written",
+                     what, data, outcome_name(outcome), expected_count, port.done - base.done, count));
+    end
+    ahb_read(ERRORS, data, outcome);
+    if (outcome != OKAY || (data[2:0] & must) != must || (data[2:0] & ~may) != 3'b0) begin
+      fail($sformatf("%s: ERROR reads %h (%s), expected %h%s, since the port showed %0d refused completions, %0d read and %0d write error responses after the clear",
+                     what, data[2:0], outcome_name(outcome), must, may != must ? $sformatf(" or up to %h", may) : "",
+                     port.refused - base.refused, port.read_errors - base.read_errors,
+                     port.write_errors - base.write_errors));
+    end
+  endtask
+
+  // Offer a descriptor so that it is taken on a clk edge of the given phase (0 to 8) against
+  // hclk, as nine clk cycles span four hclk cycles. The queue must be empty.
+  task automatic offer_at_phase(input logic [127:0] data, input int phase);
+    int accepted = port.accepted;
+    do begin
+      @(posedge clk);
+    end while (cycle % 9 != longint'(phase));
+    #(DRIVE_DELAY);
+    quiet = 0;
+    desc_valid = 1;
+    desc_data = data;
+    do begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end while (port.accepted == accepted);
+    desc_valid = 0;
+  endtask
+
+  // Assert rst_n inside the given cycle after an edge, hold it for some edges and wait until
+  // the engine is back and the fabric side has had 20 hclk cycles to take its events
+  task automatic engine_reset_after(input realtime edge_time, input int cycles, input int hold);
+    #((edge_time + (real'(cycles) + 0.3) * period_ns) - $realtime);
+    rst_n = 0;
+    repeat (hold - 1) @(posedge clk);
+    engine_reset_release();
+    wait_engine_ready(0);
+    repeat (20) @(posedge hclk);
+  endtask
+
+  // Wait for a port count (completions, write responses, read or write errors) to reach a
+  // mark, or fail after a while
+  localparam int PORT_DONE = 0;
+  localparam int PORT_WRITES = 1;
+  localparam int PORT_READ_ERRORS = 2;
+  localparam int PORT_WRITE_ERRORS = 3;
+
+  function automatic int port_count(input int which);
+    case (which)
+      PORT_DONE: return port.done;
+      PORT_WRITES: return port.writes;
+      PORT_READ_ERRORS: return port.read_errors;
+      default: return port.write_errors;
+    endcase
+  endfunction
+
+  task automatic wait_port(input string what, input int which, input int target);
+    for (int n = 0; n < 5000 && port_count(which) < target; n++) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+    end
+    if (port_count(which) < target) begin
+      fail($sformatf("%s did not reach the port within 5000 cycles", what));
+    end
+  endtask
+
+  // Refused descriptors cut by an engine reset. The completion is due 9 cycles after the
+  // acceptance, and the engine may still show it up to 8 cycles after rst_n falls, so rst_n
+  // falls inside cycles 3 to 10 after the acceptance, at each of the nine phases of clk
+  // against hclk, and is held 12 to 20 cycles.
+  task automatic refused_under_reset();
+    logic [127:0] refused = {16'd1, 16'd0, 64'd0, 15'd0, 3'd0, 3'd1, 3'd0, 8'hc0};
+    port_counts_t base;
+    int shown_total = 0;
+
+    refused_tags[8'hc0] = 1;
+    for (int phase = 0; phase < 9; phase++) begin
+      string shown = "";
+      real offset = 0.0;
+      for (int fall = 3; fall <= 10; fall++) begin
+        logic [31:0] count = 32'h0100_0000 * 32'(phase + 1) + 32'h100 * 32'(fall);
+        int done_before;
+        mark_registers(count, base);
+        done_before = port.done;
+        offer_at_phase(refused, phase);
+        offset = hclk_offset(accept_time);
+        engine_reset_after(accept_time, fall, 12 + (phase + fall) % 9);
+        if (port.done != done_before) begin
+          shown = {shown, $sformatf(" %0d", fall)};
+          shown_total++;
+        end
+        expect_port_events($sformatf("refused descriptor taken %0.3f ns after hclk rose, rst_n low inside cycle %0d after",
+                                     offset, fall), count, base);
+      end
+      $display("%s: refused descriptors taken %0.3f ns after hclk rose: completion shown with rst_n low inside cycles%s after the acceptance",
+               test_name, offset, shown == "" ? " (none)" : shown);
+    end
+    if (shown_total == 0) begin
+      fail("no refused descriptor showed its completion in the sweep");
+    end
+  endtask
+
+  // Write the source and destination entries of the basic case again after an engine reset
+  task automatic program_copy_entries();
+    wait_status_running();
+    for (int word = 0; word < 10; word++) begin
+      write_expect(table_address(word), surface_words[word], OKAY);
+      u_scoreboard.table_words[word] = surface_words[word];
+    end
+  endtask
+
+  // A one-tile matched copy of the basic case cut by an engine reset. rst_n falls inside
+  // cycles 0 to 7 after the last write response, before the completion that is due 8 cycles
+  // after it, or inside cycles 0 to 3 after an error response to the last read or to the first
+  // write, at three phases against hclk.
+  task automatic copy_under_reset();
+    localparam int LAST_WRITE = 0;
+    localparam int READ_ERROR = 1;
+    localparam int WRITE_ERROR = 2;
+    logic [127:0] copy;
+    port_counts_t base;
+    int reads;
+    int writes;
+    int gap;
+    string kinds [3] = '{"last write response", "read error response", "write error response"};
+
+    copy = descriptor_words[0];
+    copy[7:0] = 8'hb0;
+    copy[111:96] = 16'd1;
+
+    // Measure the copy without a reset
+    program_copy_entries();
+    mark_registers(32'h0200_0000, base);
+    offer_at_phase(copy, 0);
+    wait_port("completion of the one-tile copy", PORT_DONE, base.done + 1);
+    reads = port.reads - base.reads;
+    writes = port.writes - base.writes;
+    gap = int'((done_times[$] - write_time) / period_ns + 0.5);
+    $display("%s: one-tile matched copy took %0d reads and %0d writes, completion %0d cycles after the last write response",
+             test_name, reads, writes, gap);
+    repeat (20) @(posedge hclk);
+    expect_port_events("one-tile matched copy", 32'h0200_0000, base);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      int last = (kind == LAST_WRITE) ? gap - 1 : 3;
+      for (int phase = 0; phase < 9; phase += 3) begin
+        string shown = "";
+        for (int after = 0; after <= last; after++) begin
+          logic [31:0] count = 32'h0300_0000 + 32'h10_0000 * 32'(kind) + 32'h1000 * 32'(phase) + 32'(after);
+          realtime edge_time;
+          int done_before;
+          string what;
+          program_copy_entries();
+          mark_registers(count, base);
+          done_before = port.done;
+          if (kind == READ_ERROR) begin
+            u_memory.read_error_beat = int'(u_memory.reads_accepted) + reads - 1;
+          end else if (kind == WRITE_ERROR) begin
+            fail_write(-1, '1);
+          end
+          offer_at_phase(copy, phase);
+          case (kind)
+            LAST_WRITE: begin
+              wait_port("last write response of the copy", PORT_WRITES, base.writes + writes);
+              edge_time = write_time;
+            end
+            READ_ERROR: begin
+              wait_port("read error response", PORT_READ_ERRORS, base.read_errors + 1);
+              edge_time = read_error_time;
+            end
+            default: begin
+              wait_port("write error response", PORT_WRITE_ERRORS, base.write_errors + 1);
+              edge_time = write_error_time;
+            end
+          endcase
+          what = $sformatf("one-tile copy, rst_n low inside cycle %0d after its %s (%0.3f ns after hclk rose)", after,
+                           kinds[kind], hclk_offset(edge_time));
+          engine_reset_after(edge_time, after, 12 + (phase + after) % 9);
+          u_memory.read_error_beat = -1;
+          u_memory.write_error_armed = 0;
+          if (port.done != done_before) begin
+            shown = {shown, $sformatf(" %0d", after)};
+          end
+          expect_port_events(what, count, base);
+        end
+        $display("%s: one-tile copy taken at phase %0d, rst_n low 0 to %0d cycles after its %s: completion shown at%s",
+                 test_name, phase, last, kinds[kind], shown == "" ? " none" : shown);
+      end
+    end
+    read_errors_cleared = u_memory.read_errors_sent;
+    write_errors_cleared = u_memory.write_errors_sent;
+  endtask
 
   task automatic test_engine_reset();
     logic [31:0] data;
@@ -958,6 +1182,10 @@ module kuusamo_tb;
     repeat (300) @(posedge clk);
     wait_status_running();
     run_case("basic", 0);
+
+    // Completions and errors shown in the first cycles of an engine reset
+    refused_under_reset();
+    copy_under_reset();
   endtask
 
   task automatic test_fabric_reset();
@@ -1561,7 +1789,8 @@ module kuusamo_tb;
       "workload": return 80000;
       "matched_edges": return 60000;
       "stress": return 50000;
-      "engine_reset", "fabric_reset": return 40000;
+      "engine_reset": return 120000;
+      "fabric_reset": return 40000;
       "table_reset": return 30000;
       default: return 20000;
     endcase
