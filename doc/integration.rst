@@ -504,7 +504,11 @@ this order:
 #. Start ``clk`` and ``hclk``.
 #. Hold ``rst_n`` low for at least 8 ``clk`` cycles, and reset the AXI
    interconnect with the engine, so that no response from before the reset
-   arrives after it. Assert and release ``hresetn`` on ``hclk`` edges.
+   arrives after it. Assert and release ``hresetn`` on ``hclk`` edges, and
+   keep it low until at least 9 ``hclk`` cycles after ``rst_n`` has fallen.
+   The engine's event counters start from unknown values, and ``ERROR``
+   reads 0 after the resets only if the fabric side has seen them cleared
+   while ``hresetn`` was low.
 #. Release both. The AHB registers take a transfer in the first ``hclk``
    cycle after ``hresetn`` rises.
 #. Wait until ``STATUS.ENGINE_RESET`` reads 0. Until then surface-table

@@ -313,8 +313,9 @@ payload and metadata of every destination tile of the descriptor that the
 reset interrupts are then undefined, and the writes issued before the reset
 kept the order of section Write order inside a descriptor. The descriptor
 queue and the surface table are cleared. The ``hclk`` registers
-keep their values, and ``STATUS.ENGINE_RESET`` reads 1 until the engine has
-left reset.
+keep their values, except that an engine reset seen while ``hresetn`` is low
+clears ``ERROR`` (section Registers), and ``STATUS.ENGINE_RESET`` reads 1
+until the engine has left reset.
 
 ``hresetn`` resets the ``hclk`` registers directly. The first transfer
 after ``hresetn`` rises is taken. A fabric reset leaves the engine and its
