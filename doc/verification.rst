@@ -9,12 +9,16 @@ model into tests/cases. The lane is tested where it stands, as every
 coverage and its mutants at each level (``make function``).
 
 =================== ================================== ======================================
-figure              ``kuusamo`` (commit ec70244)       ``kuusamo_lane`` (R22)
+figure              ``kuusamo`` (commit f9b99e3)       ``kuusamo_lane`` (commit f9b99e3)
 =================== ================================== ======================================
-bench               12 of 12 runs pass, 12.6 s         12 of 12 runs pass, 10.1 s
+bench               12 of 12 runs pass, 19.3 s         12 of 12 runs pass, 13.7 s
 coverage            99.75% lines, 99.71% branches      100% lines, 100% branches
-mutants caught      27 of 30, 18 of 20 in control      27 of 30, 19 of 20 in control
+mutants caught      27 of 30, 18 of 20 in control      28 of 30, 19 of 20 in control
 =================== ================================== ======================================
+
+The figures are ``make function`` at that commit. Its mutants check drew
+the survivors below again: 8, 9, 21, 97 and 108 at the top, 5, 23 and 105
+at the lane.
 
 Mutant survivors
 ----------------

@@ -33,7 +33,7 @@ of runs.
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, with the throughput RTL at the frozen outline; `signoff run` and `signoff run --release` pass (29 checks each) | R25 lane (equal to R24's) |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | R26F after its ECO, in sign-off: setup -53.7 ps at SS (37 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`), hold -21.8 ps at SS and -28.7 ps at FF (31 endpoints, the R register into column 0's return register), output setup met (open). R25 before its ECO: setup -71.0 ps, hold -48.1 ps at FF. R22 after its ECO: -80.5 ps, hold -4.1 ps | R26F, R25, R22 |
-| matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, 8266dd2 |
+| matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, `make function` at f9b99e3 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | missed (open): 105.20 cycles a tile on the workload's copy of 64 tiles, whose source tiles hold 96 stored rows (code 2 in every block) | bench workload, d051133 |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) built; R22: 197,849 um2 | R24 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R24 lane release sign-off |
@@ -49,11 +49,11 @@ of runs.
 | SLVT | at most 35% of cells | lane 9.34% (R24), top 6.28% on R26F's layout (`make check-cells`) | R26F, R24 |
 | clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | R25's routed top before its ECO, with the specification's BUFx2 at the clock port: taps spread by 17.4 ps at SS and 15.6 ps at FF (pass; R24: 34.8 and 28.3 ps); flat insertion 732.7 ps and skew 143.6 ps at SS (open), skew 91.7 ps at FF; R26F after its ECO: 731.3 ps and 144.4 ps at SS | R25, R26F |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
-| bench | all runs pass, under 40 s together | 12 of 12 pass, in 12.6 s of RTL simulation at the top (ec70244; R22: 16.2 s) and 10.1 s at the lane (R22) | signoff bench |
+| bench | all runs pass, under 40 s together | 12 of 12 pass, in 19.3 s of RTL simulation at the top and 13.7 s at the lane | `make function` at f9b99e3 |
 | four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
-| coverage | 90% of lines and branches | top 99.75% lines (1,620 of 1,624), 99.71% branches (692 of 694); lane 100% and 100% | signoff coverage, 8266dd2 |
-| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 8, 9, 21, 97 and 108 change no output (Kuusamo-CE verification); 16 is caught by the protocol run | signoff mutants, 03d4247 |
-| mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 5, 23 and 105 change no output (Kuusamo-CE verification) | signoff mutants, 8266dd2 |
+| coverage | 90% of lines and branches | top 99.75% lines (1,622 of 1,626), 99.71% branches (694 of 696); lane 100% and 100% | `make function` at f9b99e3 |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 8, 9, 21, 97 and 108 change no output (Kuusamo-CE verification) | `make function` at f9b99e3 |
+| mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 5, 23 and 105 change no output (Kuusamo-CE verification) | `make function` at f9b99e3 |
 
 At six lanes the mismatched goal is 96 cycles a tile, which gives each lane
 576 cycles a tile. A trace of the workload run at 4fd917d showed where a
