@@ -84,7 +84,21 @@ R27L  lane, make       3404bd1, routed, GDS,   +5.6      0.0       +6.8 (FF)  0 
 R27   top, make        3404bd1  stopped in     \-        \-        -27.6      not read   not run  \-    \-            eleventh_pass.rst
       signoff, taps             global route                                             (p)
       balanced first
+R28L  lane, new        8865979, routed, GDS,   +5.6      0.0       +6.8 (FF)  0          0        59.1  11,799        twelfth_pass.rst
+      machine, clean   f9b99e3  ECO, sign-off                                            (q)
+      clone
+R28   top, event       f24ffc1, routed, GDS,   -98.5     -739      -8.3 (FF)  45         0        67.6  \-            twelfth_pass.rst
+      RTL mended,      f9b99e3  ECO, sign-off                                            (q)
+      first ECO try
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(q) R28 is ``make signoff``'s stages by hand in a clean clone on a new
+machine (runs, Twelfth pass, for the commits of each stage). R28L's figures
+are its ``signoff run`` (SIGNOFF PASS, 29 checks), equal to R25L's but for
+power, and its utilization and area are sign-off's of the routed lane,
+cells and macros (R25L's repair after placement gave 56.0% and 11,175). R28's are its sign-off after the ECO, which ran as partial runs
+(TNS is sign-off's sum over the 35 endpoints that miss at SS), its
+utilization sign-off's, and its overflow global routing's.
 
 (p) R26E's figures are sign-off's corners read by OpenSTA on its final
 report's extraction (SS setup, FF hold), with its DRC the router's. R27 is

@@ -12,45 +12,41 @@ set `LANES` to 6.
 
 ![The routed top](doc/images/top_routed.png)
 
-The routed top of run R26F, R25's routed top after its ECO, 624.672 x 312.39 um,
+The routed top of run R28 after its ECO, 624.672 x 312.39 um,
 with the M8 and M9 supply mesh hidden: the buses on M6 along the 79.92 um
 spine, the six lanes above and below it, and the 89.4 um west strip at the
 left, whose pins stand on the west edge. `make routed-pictures` draws it.
 
 ## Targets and measured results
 
-Every figure names the run that gave it. R27 is `make signoff` in a clean
-clone of commit 3404bd1 with the ECO scripts of 1b29a2d (runs, Eleventh
-pass): its lane equals R24's and R25's and is signed off, and its top's
-global route stopped. R26F is R25's routed top after the ECO of commit
-128d7bb, the best top layout, with a sign-off run. R25 is the `make
-signoff` before (runs, Tenth pass), whose top figures are from its routed
-layout before the ECO. R22 is the last `make signoff` that reached the
-top's sign-off after an ECO (commit 7c54452). runs/README.rst has the table
-of runs.
+Every figure names the run or commit that gave it. R28 is `make signoff`'s
+stages in a clean clone, finished at commit f9b99e3 (runs, Twelfth pass):
+its lane (R28L) equals R24L's and R25L's and is signed off, and its top,
+routed and through its ECO, is the layout that this README reports. The
+other runs are older layouts, named only in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, with the throughput RTL at the frozen outline; `signoff run` and `signoff run --release` pass (29 checks each) | R25 lane (equal to R24's) |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | R26F after its ECO, in sign-off: setup -53.7 ps at SS (37 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`), hold -21.8 ps at SS and -28.7 ps at FF (31 endpoints, the R register into column 0's return register), output setup met (open). R25 before its ECO: setup -71.0 ps, hold -48.1 ps at FF. R22 after its ECO: -80.5 ps, hold -4.1 ps | R26F, R25, R22 |
+| engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, at the frozen outline; `signoff run` passes (29 checks) | R28L |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | missed (open): in sign-off, setup -98.5 ps at SS (35 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`) and -6.5 ps at TT, output setup -42.1 ps at SS (5 `axi_araddr` bits), hold -8.3 ps at FF (11 endpoints, the R register into column 0's return register); hold at SS and TT met | R28 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, `make function` at f9b99e3 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | missed (open): 105.20 cycles a tile on the workload's copy of 64 tiles, whose source tiles hold 96 stored rows (code 2 in every block) | bench workload, d051133 |
-| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) built; R22: 197,849 um2 | R24 |
-| lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um); R22: 20,653.7 um2 | R24 lane release sign-off |
-| lane utilization | 56% | 55.7% after placement and repair and 59.1% routed, cells and macros over the 20,065 um2 core (`make check-floorplan`: the routed figure misses the 56% +/- 2 that the check allows); R22: 54.5% placed, 57.9% routed | R24 lane |
-| lane cells | 24,000 planned, 72,000 at most | 48,897 synthesized (49,500 in R1) | R24 lane release sign-off |
-| top cells | 14,000 planned, 42,000 at most | 36,651 synthesized, 33,944 without buffers and ties (R1: 32,547) | R22 |
-| channels between lanes | at most 8 um | 7.776 um by construction, since the R3 outline | R22 |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation; the top's clock nets above the leaves on M6 and M7 | R11, R19, R22 |
-| read data to the farthest tile buffer | at most 5 cycles | 5 cycles, at the limit: a beat's low row is written on the fourth edge after the port and its high row on the fifth; `make check-read-latency` counts the register stages from `axi_rdata` to the SRAM's data pins on the routed netlists (3 in every lane) and adds the SRAM write, so it sees the low row only | R24 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; every hop meets hold flat, worst +49.0 ps at FF (hop 4 to 5) | R25, before the top's ECO |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,677 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R24 |
-| hold buffers | under 10% of cell area | lane 3.58% (4,246, R24), top 3.13% (4,598) on R26F's layout after its ECO (`make check-cells`) | R26F, R24 |
-| SLVT | at most 35% of cells | lane 9.34% (R24), top 6.28% on R26F's layout (`make check-cells`) | R26F, R24 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | R25's routed top before its ECO, with the specification's BUFx2 at the clock port: taps spread by 17.4 ps at SS and 15.6 ps at FF (pass; R24: 34.8 and 28.3 ps); flat insertion 732.7 ps and skew 143.6 ps at SS (open), skew 91.7 ps at FF; R26F after its ECO: 731.3 ps and 144.4 ps at SS | R25, R26F |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.22% VDD, 0.27% VSS (as R11); top 1.60% VDD, 2.25% VSS, fed at the bumps' M9 strap points, each lane at the power of its own sign-off | R22 |
+| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) | R28 |
+| lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um) | R28L |
+| lane utilization | 56% | 55.7% after placement and repair and 59.1% routed, cells and macros over the 20,065 um2 core (`make check-floorplan`: the routed figure misses the 56% +/- 2 that the check allows) | R28L |
+| lane cells | 24,000 planned, 72,000 at most | 48,897 synthesized | R28L |
+| top cells | 14,000 planned, 42,000 at most | 39,734 synthesized | R28 |
+| channels between lanes | at most 8 um | 7.776 um, by construction | R28 |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation (sign-off's routing check) | R28L, R28 |
+| read data to the farthest tile buffer | at most 5 cycles | 5 cycles, at the limit: a beat's low row is written on the fourth edge after the port and its high row on the fifth; `make check-read-latency` counts the register stages from `axi_rdata` to the SRAM's data pins on the routed netlists (3 in every lane) and adds the SRAM write, so it sees the low row only | R28 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; flat hold at FF (`make check-flat-timing`) misses only inside the top, so every hop meets it | R28 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,683 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R28 |
+| hold buffers | under 10% of cell area | lane 3.58% (4,246), top 3.10% (4,530), after the top's ECO (`make check-cells`) | R28L, R28 |
+| SLVT | at most 35% of cells | lane 9.34%, top 6.11% (`make check-cells`) | R28L, R28 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | with the specification's BUFx2 at the clock port: taps spread by 19.7 ps at SS and 22.7 ps at FF (`make check-tap-spread`, pass); flat insertion 724.7 ps and skew 146.1 ps at SS (`make check-flat-timing`, open), skew 102.0 ps at FF | R28 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.38%, top 2.33%, the worst net of each, fed at the bumps' M9 strap points, each lane at the power of its own sign-off (sign-off's ir) | R28L, R28 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 19.3 s of RTL simulation at the top and 13.7 s at the lane | `make function` at f9b99e3 |
-| four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, as at 9548cf3) | R22 |
+| four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, on the RTL) | R28 (f9b99e3) |
 | coverage | 90% of lines and branches | top 99.75% lines (1,622 of 1,626), 99.71% branches (694 of 696); lane 100% and 100% | `make function` at f9b99e3 |
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 8, 9, 21, 97 and 108 change no output (Kuusamo-CE verification) | `make function` at f9b99e3 |
 | mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 5, 23 and 105 change no output (Kuusamo-CE verification) | `make function` at f9b99e3 |
@@ -66,27 +62,25 @@ sections Mismatched tiles and Write beats and responses).
 
 ## What is signed off
 
-The lane is signed off at the frozen outline with the throughput RTL. R25's
-lane, built by `make signoff` in a clean clone, passed `signoff run` and
-`signoff run --release`: SIGNOFF PASS, 29 checks each, with R24's figures.
+The lane is signed off at the frozen outline: R28's lane passed `signoff
+run`, SIGNOFF PASS with 29 checks, with the figures of R24 and R25.
 
-The top is not. R26F, R25's routed top after the revised ECO, routed with
-no violation in the fifth routing try, which routed every net again on its
-old guides after four tries stopped on scan-enable pins without an access
-point. Its `signoff run` passed lock, size, placement, design, structure,
-grid, crossings, equiv, bench, coverage, parasitics, corners, macros, rtl,
-gatesim, power, lvs, exceptions, clocks, constrained, sdc, ir and routing,
-and left slack open (setup -53.7 ps at SS, hold -28.7 ps at FF) and
-electrical open (40 pins over their slew limit at SS); its drc, mutants
-and record had not reported at this commit. Flat timing of R26F
-fails on hold (-21.8 ps at SS, -28.7 ps at FF), insertion (731.3 ps) and
-skew (144.4 ps at SS); its boundary hold passes. R27, `make signoff` in a
-clean clone, signed off its lane again and stopped in the top's global
-route on a reordering of the tap balance (EST-0104), which was taken back.
-The routed lane's utilization fails its own check (59.1% against 56% +/-
-2). No top layout has SIGNOFF PASS, and release 1.0 has not been cut.
+The top is not. R28's top routed with no violation, and its ECO routed in
+its first try. Its sign-off ran as partial runs at commit f9b99e3: `make
+function` (bench, coverage and mutants pass), a run of every layout and
+timing check, and a run of drc alone. Slack is open (setup -98.5 ps at
+SS, output setup -42.1 ps, hold -8.3 ps at FF), electrical is open (4 lane
+job inputs over their slew limit), and clocks fails on port skew (46.6 ps
+against 44.4 ps at SS) and on two clock pins at TT (88.7 ps against 60 ps).
+The mismatched throughput goal is open, record is open (its figures are
+R22's), and the other checks pass. The drc run had not finished at this commit. Of the project's own checks,
+flat timing fails on setup, insertion (724.7 ps) and skew (146.1 ps) at SS
+and hold at FF, and the routed lane's utilization fails its check (59.1%
+against 56% +/- 2); tap spread, ring hops, read latency, scan shift,
+four-state reset, hold buffers, SLVT and the top's floorplan pass. No top
+layout has SIGNOFF PASS, and release 1.0 has not been cut.
 `signoff/pending` lists every check that has not passed with its figure or
-reason. runs, Eleventh pass and runs, Status have the details.
+reason. runs, Twelfth pass and runs, Status have the details.
 
 ## Tools
 
@@ -128,7 +122,7 @@ constraints, macros and supplies, `signoff run --early` on both levels, and
 /var/cache. Each flow stage runs again when the content of its inputs
 changes. The thread count of each stage is pinned in flow/flow.mk,
 flow/lane.mk and flow/top.mk. `make signoff` exits 2 while the top's
-sign-off or an own check fails, as it did for R22.
+sign-off or an own check fails.
 
 ## Contents
 
