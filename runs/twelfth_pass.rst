@@ -161,9 +161,11 @@ SLVT, top                  6.28%                        6.11%
 Own checks on R28
 ~~~~~~~~~~~~~~~~~
 
-``make own-checks`` ran in the clone after ``make top-final``, and flat
+``make own-checks`` ran in the clone after ``make top-final``. Flat
 timing, tap spread and the floorplan checks ran beside it into a folder of
-their own, to have their results sooner.
+their own, to have their results sooner, and ``make own-checks`` was
+stopped in its second flat-timing run, which had repeated the first's
+figures, to give the drc run the cores.
 
 .. code-block:: text
 

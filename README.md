@@ -30,7 +30,7 @@ other runs are older layouts, named only in `runs/`.
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, at the frozen outline; `signoff run` passes (29 checks) | R28L |
 | engine clock, top | 1.125 GHz (888.89 ps) at SS | missed (open): in sign-off, setup -98.5 ps at SS (35 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`) and -6.5 ps at TT, output setup -42.1 ps at SS (5 `axi_araddr` bits), hold -8.3 ps at FF (11 endpoints, the R register into column 0's return register); hold at SS and TT met | R28 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, `make function` at f9b99e3 |
-| mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | missed (open): 105.20 cycles a tile on the workload's copy of 64 tiles, whose source tiles hold 96 stored rows (code 2 in every block) | bench workload, d051133 |
+| mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | missed (open): 105.20 cycles a tile on the workload's copy of 64 tiles, whose source tiles hold 96 stored rows (code 2 in every block) | bench workload, `make function` at f9b99e3 |
 | die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) | R28 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um) | R28L |
 | lane utilization | 56% | 55.7% after placement and repair and 59.1% routed, cells and macros over the 20,065 um2 core (`make check-floorplan`: the routed figure misses the 56% +/- 2 that the check allows) | R28L |
