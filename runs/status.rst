@@ -88,7 +88,8 @@ Two of the drc rows are the tool's. The top's drc reads the SRAMs nested in
 each lane from the lane's GDS as empty cells, while the lane's own drc takes
 them as black boxes. ``make check-nested-markers`` stands in for those two
 rules and fails on any marker of a failed rule outside an SRAM's outline.
-It has not run on R28, whose drc had not finished at this commit.
+On R28's drc it found all 930 M4.W.3 markers and all 6 M4.S.2 markers
+inside the lanes' SRAMs, and drc had no other failed rule.
 
 Limits
 ------

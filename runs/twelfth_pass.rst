@@ -137,6 +137,16 @@ layout and timing run:
    figures: synth_cells=39734 die_area_um2=1.9514e+05 core_area_um2=1.9514e+05 cell_area_um2=11038 wire_length_um=2.1444e+06 power_mw=252.44 period_ns=0.88889 setup_slack_ns=-0.098455 hold_slack_ns=-0.008345 timed_endpoints=67818 exceptions=8 excepted_endpoints=3088 max_delays_ns=10.889
    SIGNOFF FAIL kuusamo (not signed off): 21 passed; failed: clocks, goals; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults; not run: bench, coverage, mutants, drc
 
+The drc run, at 13 jobs, took 37 minutes and is open only on the two rules
+of the tool's rows:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 2216 s
+         fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' at (119.46, 273.01) in kuusamo, (119.49, 273.01) in kuusamo, (232.61, 11.96) in kuusamo and 3 more; stock blocks have none
+         fail rule/M4.W.3: 930 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (454.37, 5.73) in kuusamo, (454.66, 6.11) in kuusamo, (454.45, 6.11) in kuusamo and 927 more; stock blocks have none
+   nested_markers: PASS 936 markers, all inside the lanes' SRAMs
+
 Lock, size, placement, design, structure, equiv, crossings, grid,
 parasitics, corners, macros, rtl, power, gatesim, lvs, ir (2.33%),
 routing, exceptions, constrained, sdc and levels passed. Goals failed in
@@ -182,8 +192,7 @@ figures, to give the drc run the cores.
    floorplan_top_routed: PASS floorplan kuusamo 6_final.odb: 17 passed, 0 failed
 
 The lane's scan shift (4 of 4 chains), both four-state runs, hold buffers,
-SLVT and the placed lane's floorplan pass too. ``make check-nested-markers``
-had not run, since the top's drc had not finished at this commit.
+SLVT and the placed lane's floorplan pass too.
 
 What is open
 ------------

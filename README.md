@@ -73,7 +73,9 @@ SS, output setup -42.1 ps, hold -8.3 ps at FF), electrical is open (4 lane
 job inputs over their slew limit), and clocks fails on port skew (46.6 ps
 against 44.4 ps at SS) and on two clock pins at TT (88.7 ps against 60 ps).
 The mismatched throughput goal is open, record is open (its figures are
-R22's), and the other checks pass. The drc run had not finished at this commit. Of the project's own checks,
+R22's), and the other checks pass. drc is open only on the two rules that
+the tool counts inside the lanes' SRAMs (930 and 6 markers, all inside them
+by `make check-nested-markers`, which stands in). Of the project's own checks,
 flat timing fails on setup, insertion (724.7 ps) and skew (146.1 ps) at SS
 and hold at FF, and the routed lane's utilization fails its check (59.1%
 against 56% +/- 2); tap spread, ring hops, read latency, scan shift,
