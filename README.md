@@ -70,8 +70,8 @@ its first try. Its sign-off ran as partial runs at commit f9b99e3: `make
 function` (bench, coverage and mutants pass), a run of every layout and
 timing check, and a run of drc alone. Slack is open (setup -98.5 ps at
 SS, output setup -42.1 ps, hold -8.3 ps at FF), electrical is open (4 lane
-job inputs over their slew limit), and clocks fails on port skew (46.6 ps
-against 44.4 ps at SS) and on two clock pins at TT (88.7 ps against 60 ps).
+job inputs over their slew limit), and clocks fails, now listed in `signoff/pending`, on port skew
+(46.6 ps against 44.4 ps at SS) and on two clock pins at TT (88.7 ps against 60 ps).
 The mismatched throughput goal is open, record is open (its figures are
 R22's), and the other checks pass. drc is open only on the two rules that
 the tool counts inside the lanes' SRAMs (930 and 6 markers, all inside them
