@@ -94,7 +94,7 @@ include checks.mk
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 RUN ?=
-TOP_ABSTRACT = $(TOP_RESULTS)/kuusamo.lef
+TOP_ABSTRACT = $(TOP_FINAL_RESULTS)/kuusamo.lef
 CORNER_NAMES = SS TT FF
 
 .PHONY: handoff handoff-files top-abstract
@@ -103,8 +103,8 @@ handoff: lane-abstract top-final top-abstract $(SIGNOFF_DIR)/kuusamo/report.json
 
 top-abstract: $(TOP_ABSTRACT)
 
-$(TOP_ABSTRACT): $(TOP_RESULTS)/6_eco.odb
-	ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$@ \
+$(TOP_ABSTRACT): $(TOP_FINAL_RESULTS)/6_eco.odb
+	ABSTRACT_ODB=$(TOP_FINAL_RESULTS)/6_final.odb ABSTRACT_LEF=$@ \
 	  openroad -no_splash -exit -threads 1 $(PROJECT_DIR)/scripts/top_abstract.tcl
 
 # The hand-off takes the parasitics of sign-off's run, so a level is signed off again
@@ -113,14 +113,14 @@ $(TOP_ABSTRACT): $(TOP_RESULTS)/6_eco.odb
 $(SIGNOFF_DIR)/kuusamo_lane/report.json: $(LANE_RESULTS)/6_eco.odb
 	-$(SIGNOFF) run signoff/kuusamo_lane.toml -j $(JOBS)
 
-$(SIGNOFF_DIR)/kuusamo/report.json: $(TOP_RESULTS)/6_eco.odb $(SIGNOFF_DIR)/kuusamo_lane/report.json
+$(SIGNOFF_DIR)/kuusamo/report.json: $(TOP_FINAL_RESULTS)/6_eco.odb $(SIGNOFF_DIR)/kuusamo_lane/report.json
 	-$(SIGNOFF) run signoff/kuusamo.toml -j $(JOBS)
 
 # handoff_level LEVEL, RESULTS: the views of a level that both levels have
 handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).v=$(2)/6_final.v \
 	$(foreach corner,$(CORNER_NAMES),$(1)/$(1)_$(corner).spef=$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef)
 
-HANDOFF_VIEWS = $(call handoff_level,kuusamo_lane,$(LANE_RESULTS)) $(call handoff_level,kuusamo,$(TOP_RESULTS)) \
+HANDOFF_VIEWS = $(call handoff_level,kuusamo_lane,$(LANE_RESULTS)) $(call handoff_level,kuusamo,$(TOP_FINAL_RESULTS)) \
 	kuusamo_lane/kuusamo_lane.lef=$(LANE_RESULTS)/kuusamo_lane.lef kuusamo/kuusamo.lef=$(TOP_ABSTRACT) \
 	$(foreach corner,slow typical fast,kuusamo_lane/kuusamo_lane_$(corner).lib=$(LANE_RESULTS)/kuusamo_lane_$(corner).lib) \
 	$(foreach file,$(addsuffix .sdc,kuusamo kuusamo_func kuusamo_shift kuusamo_lane kuusamo_lane_func kuusamo_lane_shift), \
@@ -134,7 +134,7 @@ handoff-files:
 	  $(addprefix --view ,$(HANDOFF_VIEWS)) \
 	  $(foreach level,$(LEVELS),--signoff $(level)=$(SIGNOFF_DIR)/$(level)) \
 	  --same $(LANE_RESULTS)/6_final.v=$(SIGNOFF_DIR)/kuusamo_lane/layout/final.v \
-	  --same $(TOP_RESULTS)/6_final.v=$(SIGNOFF_DIR)/kuusamo/layout/final.v
+	  --same $(TOP_FINAL_RESULTS)/6_final.v=$(SIGNOFF_DIR)/kuusamo/layout/final.v
 
 # Picture of the placed lane for the README, drawn under a virtual display
 lane-picture: $(LANE_RESULTS)/3_6_place_repair_timing.odb
@@ -146,7 +146,7 @@ lane-picture: $(LANE_RESULTS)/3_6_place_repair_timing.odb
 routed-pictures: $(LANE_RESULTS)/6_final.gds
 	PICTURE_ODB=$(LANE_RESULTS)/6_final.odb PICTURE_PNG=doc/images/lane_routed.png PICTURE_ROUTED=1 \
 	  xvfb-run -a openroad -no_splash -exit flow/scripts/layout_picture.tcl
-	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=doc/images/top_routed.png PICTURE_ROUTED=1 \
+	PICTURE_ODB=$(TOP_FINAL_RESULTS)/6_final.odb PICTURE_PNG=doc/images/top_routed.png PICTURE_ROUTED=1 \
 	  xvfb-run -a openroad -no_splash -exit flow/scripts/layout_picture.tcl
 
 # Bump feed points of the top's drop analysis, from the die size

@@ -11,7 +11,7 @@ CHECK_ENV = env FLOW_HOME=$(FLOW_HOME) OMP_NUM_THREADS=1
 
 # Inputs, the flow's final results of each level
 CHECK_LANE_DIR ?= $(BUILD_DIR)/orfs/results/asap7/kuusamo_lane/base
-CHECK_TOP_DIR ?= $(BUILD_DIR)/orfs/results/asap7/kuusamo/base
+CHECK_TOP_DIR ?= $(BUILD_DIR)/orfs/results/asap7/kuusamo/signoff_eco
 LANE_FINAL_ODB ?= $(CHECK_LANE_DIR)/6_final.odb
 LANE_FINAL_V ?= $(CHECK_LANE_DIR)/6_final.v
 LANE_FINAL_SPEF ?= $(CHECK_LANE_DIR)/6_final.spef
@@ -19,7 +19,7 @@ LANE_SCAN_CHAINS ?= $(CHECK_LANE_DIR)/scan_chains.txt
 TOP_FINAL_ODB ?= $(CHECK_TOP_DIR)/6_final.odb
 TOP_FINAL_V ?= $(CHECK_TOP_DIR)/6_final.v
 TOP_FINAL_SPEF ?= $(CHECK_TOP_DIR)/6_final.spef
-TOP_SCAN_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.txt
+TOP_SCAN_CHAINS ?= $(BUILD_DIR)/orfs/results/asap7/kuusamo/base/scan_chains.txt
 
 # Limits
 SLVT_LIMIT ?= 35
@@ -241,7 +241,7 @@ floorplan = $(RUN_CHECK) $(CHECK_DIR)/floorplan_$(1).log 600 $(MAKE) --no-print-
 check-floorplan:
 	-$(call floorplan,lane_placed,kuusamo_lane,3_6_place_repair_timing.odb,$(LANE_CHAINS))
 	-$(call floorplan,lane_routed,kuusamo_lane,6_final.odb,$(LANE_CHAINS))
-	-$(call floorplan,top_routed,kuusamo,6_final.odb,$(TOP_CHAINS))
+	-$(call floorplan,top_routed,kuusamo,$(TOP_FINAL_ODB),$(TOP_CHAINS))
 
 check-floorplan-level:
 	$(call check_level,$(CHECK_LEVEL),$(CHECK_LEVEL_ODB),$(CHECK_LEVEL_CHAINS))

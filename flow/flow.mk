@@ -30,7 +30,7 @@ orfs = cd $(PROJECT_DIR) && OMP_NUM_THREADS=$(call threads,$(1)) $(MAKE) -j1 --n
 run_script = $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) $(3))
 
 # routed_eco LEVEL, RESULTS, SETTINGS, SCRIPT: the ECO on a routed level by SCRIPT (the
-# lane's ECO script unless given), then its final files again. Each routing try is a
+# lane's ECO script unless given), then its final files again with the same SETTINGS. Each routing try is a
 # session of its own. A try that stops on a pin without an access point leaves that pin
 # for the next, and the last try routes every net again on its old guides.
 # R26E's incremental tries stopped on a new scan-enable pin in each of the first two and
@@ -45,7 +45,7 @@ define routed_eco
 	  stopped=$$(cat $(2)/6_eco_stopped_pins.txt 2>/dev/null | wc -l); \
 	  test $$try -lt $(ECO_ROUTE_TRIES) -a $$stopped -ge $$try || exit 1; \
 	done
-	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds)
+	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds $(3))
 endef
 
 results = $(BUILD_DIR)/orfs/results/asap7/$(1)/base
@@ -62,6 +62,13 @@ define stamp
 	@new=$@.$$$$; { $(call orfs,$(1),$(addprefix print-,$(2))) && cd $(PROJECT_DIR) && sha256sum $(sort $(3)); } \
 	  | sed 's|$(BUILD_DIR)/||g; s|$(PROJECT_DIR)/||g' > $$new || exit 1; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# settings_stamp TEXT: a stamp of settings that ORFS does not read, replaced when TEXT changes
+define settings_stamp
+	@mkdir -p $(STAMP_DIR)
+	@echo "$(1)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 SYNTH_SETTINGS = VERILOG_FILES SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_ARGS ADDER_MAP_FILE \

@@ -77,9 +77,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMP_DIR)/top_route.sum
 # 2 h at 8 threads. It alone runs at 14 threads, on an otherwise idle machine.
 TOP_ROUTE_PASSES = 10
 $(STAMP_DIR)/top_detail_route.sum: flow-force
-	@mkdir -p $(STAMP_DIR)
-	@echo "DETAILED_ROUTE_END_ITERATION = $(TOP_ROUTE_PASSES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of top_detail_route changed"; fi
+	$(call settings_stamp,DETAILED_ROUTE_END_ITERATION = $(TOP_ROUTE_PASSES))
 
 $(TOP_RESULTS)/5_route.odb: private TOP_THREADS = 14
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMP_DIR)/top_detail_route.sum
@@ -108,12 +106,46 @@ $(STAMP_DIR)/top_eco.sum: flow-force
 # last passes, at one spot of the spine, still falling.
 TOP_ECO_ROUTE_PASSES = 20
 $(STAMP_DIR)/top_eco_route.sum: flow-force
-	@mkdir -p $(STAMP_DIR)
-	@echo "ECO_ROUTE_PASSES = $(TOP_ECO_ROUTE_PASSES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of top_eco_route changed"; fi
+	$(call settings_stamp,ECO_ROUTE_PASSES = $(TOP_ECO_ROUTE_PASSES))
 
 $(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum $(STAMP_DIR)/top_eco_route.sum | $(TOP_RESULTS)/6_final.gds
 	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES),top_eco.tcl)
+
+# A second ECO on sign-off's extraction of the first one's layout, in a flow variant of
+# its own whose final files are the top's. The first ECO's resizer timed the nets that
+# it changed on the wire-load model, and sign-off read 41 setup, 11 hold and 4 slew
+# misses on its layout (R28), with 57 port registers up to 2.2 ps too early and 2 clock
+# pins with slow edges. ASAP7 has one extraction, so sign-off's SS file serves both
+# corners. The variant starts from the clocks alone, and its script reads the
+# constraints once the extraction is in.
+TOP_FINAL_VARIANT = signoff_eco
+TOP_FINAL_RESULTS = $(BUILD_DIR)/orfs/results/asap7/kuusamo/$(TOP_FINAL_VARIANT)
+FIRST_ECO_SIGNOFF = $(BUILD_DIR)/signoff/kuusamo_first_eco
+SIGNOFF_ECO_SETTINGS = SIGNOFF_ECO_CORNER=slow SIGNOFF_ECO_CLOCK_SLEW=55 SIGNOFF_ECO_FAR_SINK=40 \
+	SIGNOFF_ECO_SPLIT_BUFFER=BUFx6f_ASAP7_75t_L SIGNOFF_ECO_PORT_SKEW=41 SIGNOFF_ECO_LAUNCH_MARGIN=20 \
+	SIGNOFF_ECO_HOLD_MARGIN=10 SIGNOFF_ECO_LEAF_DELAYS=4 SIGNOFF_ECO_DELAY_BUFFER=BUFx12f_ASAP7_75t_L \
+	SIGNOFF_ECO_DELAY_STEP=20 SIGNOFF_ECO_WIRE_DELAY=30 \
+	SIGNOFF_ECO_REPEATER=BUFx12f_ASAP7_75t_SL SIGNOFF_ECO_HOLD_REPAIR_MARGIN=8 ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)
+
+$(STAMP_DIR)/top_signoff_eco.sum: flow-force
+	$(call stamp,kuusamo,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN,$(addprefix $(FLOW_DIR)/scripts/,top_signoff_eco.tcl \
+	  lane_eco.tcl top_eco.tcl top_pre_global_route.tcl))
+
+$(STAMP_DIR)/top_signoff_eco_settings.sum: flow-force
+	$(call settings_stamp,$(SIGNOFF_ECO_SETTINGS))
+
+$(FIRST_ECO_SIGNOFF)/parasitics/SS.spef: $(TOP_RESULTS)/6_eco.odb
+	$(SIGNOFF) run signoff/kuusamo.toml --only parasitics -D top_layout=$(TOP_RESULTS) --out $(FIRST_ECO_SIGNOFF)
+
+$(TOP_FINAL_RESULTS)/6_eco.odb: $(FIRST_ECO_SIGNOFF)/parasitics/SS.spef $(STAMP_DIR)/top_signoff_eco.sum \
+  $(STAMP_DIR)/top_signoff_eco_settings.sum
+	rm -rf $(TOP_FINAL_RESULTS)
+	mkdir -p $(TOP_FINAL_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_routed.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
+	cp $(FIRST_ECO_SIGNOFF)/parasitics/SS.spef $(TOP_FINAL_RESULTS)/6_routed.spef
+	grep '^create_clock' $(PROJECT_DIR)/constraints/kuusamo_func.sdc > $(TOP_FINAL_RESULTS)/6_routed.sdc
+	$(call routed_eco,kuusamo,$(TOP_FINAL_RESULTS),FLOW_VARIANT=$(TOP_FINAL_VARIANT) $(SIGNOFF_ECO_SETTINGS),top_signoff_eco.tcl)
 
 # The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
 # view from its first global placement stands in for the routed lane's
@@ -132,7 +164,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-placed: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_eco.odb
+top-final: $(TOP_FINAL_RESULTS)/6_eco.odb
 top-eco: $(TOP_RESULTS)/6_eco.odb
 
 top-report: top-placed

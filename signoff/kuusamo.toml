@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 lane_views = "build/orfs/results/asap7/kuusamo_lane/base"
+top_layout = "build/orfs/results/asap7/kuusamo/signoff_eco"
 
 [files]
 synth = "build/orfs/results/asap7/kuusamo/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/kuusamo/base/6_final.odb"
-gds = "build/orfs/results/asap7/kuusamo/base/6_final.gds"
+odb = "$top_layout/6_final.odb"
+gds = "$top_layout/6_final.gds"
 
 [[mode]]
 name = "func"
