@@ -331,14 +331,21 @@ carried out
 engine reset after the access is         write: the table is cleared by the reset;
 carried out                              read: OKAY with the data read, or ERROR, as the
                                          acknowledge or the reset is seen first
-fabric reset during an access            the access is carried out exactly once when
-                                         ``hresetn`` is first sampled low on the second
-                                         ``hclk`` edge after the edge that samples the
-                                         address phase, or later, and the handshake was
-                                         idle. An access cut earlier has no effect. The fabric side lowers the request
-                                         only after the acknowledge, and the next access
-                                         waits with ``ahb_hreadyout`` low until the
-                                         handshake is idle
+fabric reset during an access            an access that finds the handshake idle is
+                                         carried out exactly once when ``hresetn`` is
+                                         first sampled low on the second ``hclk`` edge
+                                         after the edge that samples the address phase,
+                                         or later. An access cut earlier has no effect.
+                                         For an access that follows another table
+                                         access, count instead from the fourth ``hclk``
+                                         edge after the end of the previous access's data
+                                         phase, if that edge is later. Cut between the
+                                         two edges, such an access is carried out exactly
+                                         once or has no effect, and you must not rely on
+                                         either. The fabric side lowers the request only
+                                         after the acknowledge, and the next access waits
+                                         with ``ahb_hreadyout`` low until the handshake
+                                         is idle
 ======================================== ===================================================
 
 Lane partition ports
