@@ -57,7 +57,8 @@ and Kuusamo-CE lane.
      - The next tile's reads are issued during the first pass behind its
        read pointer. The figure is measured at a latency of 100 and counts
        the lead-in reads (plan, Mismatched copies).
-     - workload, mismatched_cycles_per_tile at most 72
+     - workload, mismatched_cycles_per_tile at most 96 at six lanes in
+       sign-off's goals check and 72 at eight (both missed)
    * - 5
      - With ``hresetn`` synchronized, the AHB block stayed in reset for two
        ``hclk`` edges after the fabric released it, and a write in the first
