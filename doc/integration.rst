@@ -20,7 +20,7 @@ Its top routed with no violation, but the ECO after routing was killed for
 want of memory, so the top has no layout after an ECO. Sign-off of the
 routed top before its ECO ended SIGNOFF FAIL with 25 checks passed, clocks
 and record failed, and drc, slack and electrical open. The project's flat
-timing and tap spread checks fail on the same layout (Known limitations).
+timing and tap spread checks fail on the same layout.
 Figures of the top are therefore those of "R24, routed top before its
 ECO". Where R24 measured nothing, the figure of run R22 is given and named,
 or the text says that it was not measured again. R22 was ``make signoff``
@@ -615,54 +615,91 @@ When all eight destination tiles are written, ``desc_done`` pulses with
 Known limitations
 -----------------
 
-The lane is signed off and the top is not. Each open item of R24's top
-stands in signoff/pending under the key given here, with its figure or
-reason. The items without a key have no row there.
+The lane is signed off and the top is not. Each open item of R28's top, the
+layout that the README reports, stands in signoff/pending under the key
+given here, with its figure or reason. The figures are those of R28's routed
+top after its ECO, and of its lane R28L, unless a row names another run. The
+top's release sign-off cannot pass while a pending row stands. The items
+without a key have no row there.
 
-========================================== ================================================================
-signoff/pending                            limitation
-========================================== ================================================================
-``kuusamo:slack``                          On R24's routed top before its ECO, setup misses by 98.8 ps at
-                                           SS, from lane 2's ``job_ready`` into the job path's column 2
-                                           stage (207 endpoints), and by 20.0 ps at ``axi_araddr[32]``.
-                                           Hold misses by 11.6 ps at FF in the write bus's column 0 stage
-                                           (107 endpoints) and by 0.4 ps at TT, in both modes.
-``kuusamo:electrical``                     36 pins exceed the 0.32 ns slew limit at SS in both modes, worst
-                                           0.4229 ns at ``u_read_return.edge_data[405]/SI``. At TT 5 lane
-                                           inputs and at FF 2 exceed the views' 80 ps input limit.
-``kuusamo:clocks:port_skew/func/SS/clk``,  Two of the 2,149 port registers, ``u_read_arbiter.beat_lane[5]``
-``kuusamo:clocks:port_skew/func/TT/clk``,  among them, stand late of the mean arrival, by 59.0 ps at SS,
-``kuusamo:clocks:port_skew/func/FF/clk``   49.7 ps at TT and 45.0 ps at FF against at most 44.4 ps. The
-                                           cause has not been traced.
-``flat_timing``                            Flat timing fails at SS in ``func`` on setup (-101.0 ps), hold
-                                           (-36.9 ps), insertion (740.3 ps against 595 ps) and skew
-                                           (189.6 ps against 100 ps), and at FF on hold (-11.6 ps) and skew
-                                           (111.7 ps). Every ring hop meets hold.
-``tap_spread``                             The lane taps spread by 34.8 ps at SS and 28.3 ps at FF against
-                                           25 ps, with the north lanes late.
-``kuusamo:drc:rule/M4.W.3``,               The top's drc counts 964 markers of M4.W.3 and 6 of M4.S.2 at
-``kuusamo:drc:rule/M4.S.2``                the lanes' SRAMs, whose cells hold no layout in the lane's GDS.
-                                           ``make check-nested-markers`` stands in and found every M4.S.2
-                                           marker and 962 of the M4.W.3 markers inside an SRAM's outline.
-                                           Two M4.W.3 markers lie outside, in lane 0 at (119.016, 270.306)
-                                           and (119.232, 270.306) um, and have not been traced, so the
-                                           stand-in fails on R24.
-``kuusamo:record``                         The top's recorded figures are still R22's. They are to be
-                                           recorded again from the top's first layout after an ECO that
-                                           sign-off reads.
-none                                       R24's top has no layout after an ECO, because its ECO was killed
-                                           for want of memory. No hand-off of R24 exists, and the top's
-                                           release sign-off cannot pass while pending rows stand.
-none                                       The routed lane's cells and macros take 59.1% of its 20,065 um2
-                                           core, which misses the 56% +/- 2 that ``make check-floorplan``
-                                           allows.
-none, estimates                            The SRAMs are the kit's fakeram macros, with abstract views and
-                                           typical-only timing, derated by 10%. Their timing, power and
-                                           drop figures are estimates.
-none                                       The top has no Liberty view. Time it flat, from the netlists and
-                                           SPEF of both levels.
-none                                       The SDC files need the sign-off tool's ``sdc.tcl`` for
-                                           ``at_mean_arrival``.
-none                                       Descriptors do not overlap, so a short descriptor leaves the
-                                           lanes idle while the one before drains its writes.
-========================================== ================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signoff/pending
+     - limitation
+   * - ``kuusamo:drc:rule/M4.W.3``
+     - The top's drc (signoff 1.6d) counts 930 markers of M4.W.3 at the via
+       pads on the SRAMs' supply pins (M4 0.216 x 0.096 um). It reads the
+       lane's GDS, whose SRAM cells (fakeram_256x128, fakeram7_256x32) hold
+       no layout, while the lane's own drc takes the SRAMs as black boxes and
+       drops markers inside their outlines. ``make check-nested-markers``
+       stands in and found all 930 inside the lanes' SRAMs.
+   * - ``kuusamo:drc:rule/M4.S.2``
+     - The top's drc counts 6 markers of M4.S.2, for the same reason as
+       M4.W.3, at M4 wire ends 36 nm from the ends of the SRAMs' supply
+       strips. ``make check-nested-markers`` found all 6 inside the lanes'
+       SRAMs.
+   * - ``kuusamo:slack``
+     - Setup misses by 98.5 ps at SS, from ``axi_rvalid`` into the read
+       arbiter's ``beat_lane[2]`` (35 of 33,185 endpoints, 739 ps in all),
+       and by 6.5 ps at TT (4 endpoints). Output setup misses by 42.1 ps at
+       SS, from the AR port's read pointer to ``axi_araddr[23]`` (5 of 722
+       endpoints). Hold misses by 8.3 ps at FF in both modes, from the R
+       register ``u_read_return.edge_data[126]`` into column 0's return
+       register (11 endpoints). Hold at SS and TT is met.
+   * - ``kuusamo:electrical``
+     - In both modes 4 pins exceed their slew limit at SS, 2 at TT and 1 at
+       FF, and every one is a lane's job input. The worst is
+       ``g_lane[4].u_lane/job_data[151]`` at 0.1415 ns against the lane
+       view's 0.08 ns. Capacitance is met.
+   * - ``kuusamo:clocks``
+     - Port skew at SS in ``func`` is 46.6 ps against 44.4 ps. Of the 2,147
+       port registers 57 are over, and ``u_desc_queue.g_entry[0].stored[70]``
+       is clocked at 553.4 ps against their mean of 600 ps. At TT, in both
+       modes, 2 clock pins have an 88.7 ps edge against 60 ps
+       (``u_write_bus.g_column[0].east_beat[9]``). The cause has not been
+       traced.
+   * - ``kuusamo:goals:bench_mismatched_cycles_per_tile``
+     - A mismatched copy takes 105.20 cycles a tile at six lanes against at
+       most 96, in the bench's workload run at commits d051133 and f9b99e3
+       (32 x 2 tiles at ``o`` = 4, compressed LINEAR to QUAD, source tiles of
+       96 stored rows with code 2 in every block). Such tiles take 88.3
+       cycles a tile in steady state (about 530 a lane). The start and end of
+       the descriptor add about 1,000 cycles, and each further row's lead-in
+       job 80 to 120. The RTL has not been changed for it.
+   * - ``flat_timing``
+     - ``make check-flat-timing`` fails at SS in ``func``. Whole-design setup
+       is -76.2 ps (36 endpoints, the read arbiter's ``beat_lane``), and
+       boundary setup is -61.4 ps from the top into lane 3's job register
+       (``job_data[69]``) and -18.0 ps into lane 2's. Insertion is 724.7 ps
+       against 595 ps and skew 146.1 ps against 100 ps, in both modes. At FF
+       hold misses by 8.3 ps in both modes (11 endpoints,
+       ``u_read_return.edge_data`` into column 0's return register), where
+       skew is 102.0 ps and insertion 454.6 ps. Boundary hold (+3.1 ps at SS,
+       +3.7 ps at FF) and setup in ``shift`` are met.
+   * - ``floorplan_lane_routed``
+     - The routed lane's cells and macros take 59.1% of its 20,065 um2 core,
+       against the 56% +/- 2 that ``make check-floorplan`` allows. After
+       placement and repair they take 55.7%, which passes. Where the 3.4
+       points come from has not been traced.
+   * - ``kuusamo:record``
+     - The recorded figures are R22's but for the bench figures. R28's cell
+       area (11,038 against 8,482.8 um2), power (252.44 against 237.63 mW),
+       setup (-98.5 against -80.5 ps), synthesized cells (39,734 against
+       36,651), timed endpoints (67,818 against 56,704) and wire length
+       (2.144e6 against 1.570e6 um) differ. They are to be recorded
+       (``signoff run --record``) from a top that sign-off passes.
+   * - none, estimates
+     - The SRAMs are the kit's fakeram macros, with abstract views and
+       typical-only timing, derated by 10%. Their timing, power and drop
+       figures are estimates.
+   * - none
+     - The top has no Liberty view. Time it flat, from the netlists and SPEF
+       of both levels.
+   * - none
+     - The SDC files need the sign-off tool's ``sdc.tcl`` for
+       ``at_mean_arrival``.
+   * - none
+     - Descriptors do not overlap, so a short descriptor leaves the lanes
+       idle while the one before drains its writes.
