@@ -339,13 +339,15 @@ fabric reset during an access            an access that finds the handshake idle
                                          For an access that follows another table
                                          access, count instead from the fourth ``hclk``
                                          edge after the end of the previous access's data
-                                         phase, if that edge is later. Cut between the
-                                         two edges, such an access is carried out exactly
-                                         once or has no effect, and you must not rely on
-                                         either. The fabric side lowers the request only
-                                         after the acknowledge, and the next access waits
-                                         with ``ahb_hreadyout`` low until the handshake
-                                         is idle
+                                         phase, if that edge is later. Such an access
+                                         cut on the second edge after its address phase
+                                         or later, but before that fourth edge, is
+                                         carried out exactly once or has no effect, and
+                                         you must not rely on either. The fabric side
+                                         lowers the request only after the acknowledge,
+                                         and the next access waits with
+                                         ``ahb_hreadyout`` low until the handshake is
+                                         idle
 ======================================== ===================================================
 
 Lane partition ports
