@@ -20,46 +20,13 @@ proc read_spef {args} {
   }
 }
 
-# Estimate the nets that the repair changes from their placement, and start incremental
-# global routing only once the repair is done. With it running from the start, as the
-# first ECO's script has it, placement estimates stopped the repair on GRT-0703, and the
-# wire-load model (EST-0027) left R29's first try with a BUFx2 on 147 um of wire at
-# axi_araddr[23] and hold cells with 0.39 ns edges at SS.
-rename global_route signoff_eco_global_route
-proc global_route {args} {
-  if {"-start_incremental" in $args} {
-    est::set_parasitics_src placement
-    puts "Signoff ECO: changed nets estimated from placement, incremental global routing deferred"
-    return
-  }
-  if {"-end_incremental" in $args} {
-    signoff_eco_global_route -start_incremental
-
-    # Connect one pin of each net without a wire again, so that the router takes the net
-    set marked 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
-      set iterms [$net getITerms]
-      if {[llength $iterms] < 2} continue
-      set iterm [lindex $iterms 0]
-      set inst [$iterm getInst]
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $net
-      $inst setDoNotTouch $kept
-      incr marked
-    }
-    puts "Signoff ECO: $marked nets without wires routed again"
-  }
-  signoff_eco_global_route {*}$args
-}
-
-# Leave the extraction in place when the first ECO's script reports its result
+# Leave the extraction in place when the first ECO's script reports its result. The
+# changed nets stay on the wire-load model, as in the repair (EST-0027): estimating them
+# from placement stopped the repair on GRT-0703 while incremental global routing ran.
 rename estimate_parasitics signoff_eco_estimate_parasitics
 proc estimate_parasitics {args} {
   if {$args eq "-global_routing"} {
-    puts "Signoff ECO: changed nets estimated from placement, all others extracted"
+    puts "Signoff ECO: changed nets on the wire-load model, all others extracted"
     return
   }
   signoff_eco_estimate_parasitics {*}$args
@@ -122,34 +89,31 @@ proc mend_clock {} {
   }
   set split 0
   foreach net [lsort -unique $slow_nets] {
+    set far {}
+    set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
         lassign [location [$iterm getInst]] driver_x driver_y
       }
     }
-
-    # Group the far sinks by their quadrant around the leaf buffer. On R29's first try, one
-    # buffer for sinks on both sides of leaf 84 stood at the leaf, and they read 77.7 ps.
-    set groups [dict create]
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       lassign [location [$iterm getInst]] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(SIGNOFF_ECO_FAR_SINK)} {
-        dict lappend groups [expr {$x > $driver_x}],[expr {$y > $driver_y}] [list [timing_pin $iterm] $x $y]
+        lappend far [timing_pin $iterm]
+        lappend xs $x
+        lappend ys $y
       }
     }
-    if {[dict size $groups] == 0} {
+    if {[llength $far] == 0} {
       puts "Signoff ECO: [$net getName] has slow edges but no sink beyond $::env(SIGNOFF_ECO_FAR_SINK) um"
       continue
     }
-    dict for {quadrant sinks} $groups {
-      set pins [lmap sink $sinks {lindex $sink 0}]
-      set where [list [mean [lmap sink $sinks {lindex $sink 1}]] [mean [lmap sink $sinks {lindex $sink 2}]]]
-      set buffered [clock_buffer $net $pins $::env(SIGNOFF_ECO_SPLIT_BUFFER) eco_clock_far $where]
-      puts [format "Signoff ECO: %d sinks of %s beyond %.0f um moved to %s at %.1f %.1f" \
-        [llength $pins] [$net getName] $::env(SIGNOFF_ECO_FAR_SINK) [$buffered getName] {*}$where]
-      incr split
-    }
+    set buffered [clock_buffer $net $far $::env(SIGNOFF_ECO_SPLIT_BUFFER) eco_clock_far [list [mean $xs] [mean $ys]]]
+    puts [format "Signoff ECO: %d sinks of %s beyond %.0f um moved to %s" \
+      [llength $far] [$net getName] $::env(SIGNOFF_ECO_FAR_SINK) [$buffered getName]]
+    incr split
   }
 
   # Find the port registers, which must stand within the port skew of the mean arrival
@@ -267,15 +231,14 @@ proc mend_clock {} {
       $leaf [llength $registers] $moved $added $need $room]
   }
   set arrivals [slow_arrivals]
-  puts [format "Signoff ECO: %d far sink groups split for slew, %d delay buffers; mean arrival %.1f ps at SS" \
+  puts [format "Signoff ECO: %d leaves split for slew, %d delay buffers; mean arrival %.1f ps at SS" \
     $split $delayed [mean [dict values $arrivals]]]
 }
 
 # Put a repeater on each long wire of a path that misses setup at SS. The resizer's own
 # rebuffering failed on such nets (RSZ-0075): on R28, axi_rvalid's BUFx24 drove three
 # NAND2s 142 um away on the lower layers, 74.9 ps of wire and a 62.8 ps NAND2 behind the
-# slow edge. The repeater takes the far loads from halfway there: at three quarters, the
-# wire ahead of it and the repeater took 103.2 ps on R29's first try.
+# slow edge. The repeater takes the far loads from three quarters of the way there.
 proc repeat_long_wires {} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -318,7 +281,7 @@ proc repeat_long_wires {} {
       }
     }
     if {[llength $loads] == 0} continue
-    set where [list [expr {($driver_x + [mean $xs]) / 2}] [expr {($driver_y + [mean $ys]) / 2}]]
+    set where [list [expr {$driver_x + 0.75 * ([mean $xs] - $driver_x)}] [expr {$driver_y + 0.75 * ([mean $ys] - $driver_y)}]]
     insert_buffer -buffer_cell $::env(SIGNOFF_ECO_REPEATER) -net [get_nets $name] -load_pins $loads \
       -location $where -buffer_name eco_repeater -net_name eco_repeater_net
     puts [format "Signoff ECO: repeater for %d of the loads of %s, %.0f um from its driver" [llength $loads] $name $far]
@@ -327,8 +290,9 @@ proc repeat_long_wires {} {
   puts "Signoff ECO: $repeated long wires repeated"
 }
 
-# Mend the clock and repeat long wires ahead of the first repair, where the first ECO's
-# script counts new cells as changed. Repair setup once more after the last repair, since slew repair drives new loads after
+# Mend the clock and repeat long wires ahead of the first repair, once incremental global
+# routing has started: new nets that were made before it got no route (run R29 trial).
+# Repair setup once more after the last repair, since slew repair drives new loads after
 # the hold repair.
 set ::signoff_eco_repairs 0
 rename repair_design signoff_eco_repair_design
@@ -344,7 +308,7 @@ proc repair_design {args} {
 }
 
 # Repair hold with a margin. The first ECO's script repairs it without one, and sign-off
-# then read 4 hold misses at FF, up to 4.4 ps, on a trial of run R29.
+# then read 4 hold misses at FF, up to 4.4 ps, on the trial of run R29.
 rename repair_timing signoff_eco_repair_timing
 proc repair_timing {args} {
   set at [lsearch $args -hold_margin]
