@@ -90,7 +90,20 @@ R28L  lane, new        8865979, routed, GDS,   +5.6      0.0       +6.8 (FF)  0 
 R28   top, event       f24ffc1, routed, GDS,   -98.5     -739      -8.3 (FF)  45         0        67.6  \-            twelfth_pass.rst
       RTL mended,      f9b99e3  ECO, sign-off                                            (q)
       first ECO try
+R29   top, second ECO  dc0ad97  routed, GDS,   -51.0     -422      -12.6 (FF) \-         0        67.6  \-            thirteenth_pass.rst
+      on sign-off's             2nd ECO,                                                 (r)
+      extraction                sign-off
+R29B  top, second      589611b  routed, GDS,   -15.6     \-        met        \-         0        \-    \-            thirteenth_pass.rst
+      ECO, placement            2nd ECO                                                  (r)
+      estimates
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(r) R29 is R28's layout through the second ECO, in R28's build folder; its
+figures are its whole ``signoff run`` (SIGNOFF OPEN, 24 checks passed, TNS
+sign-off's sum over its 23 endpoints at SS) and its utilization
+sign-off's. R29B's figures are a sign-off run stopped after its timing
+checks, whose parasitics check failed on 407 nets without whole wires, so
+they do not stand; it was not landed.
 
 (q) R28 is ``make signoff``'s stages by hand in a clean clone on a new
 machine (runs, Twelfth pass, for the commits of each stage). R28L's figures

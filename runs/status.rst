@@ -5,9 +5,10 @@ Both levels are built at the outline fixed at RTL freeze, a lane of
 173.232 x 116.1 um and a die of 624.672 x 312.39 um, and pass the bench.
 Run R28 (runs, Twelfth pass) built both from a clean clone on a new
 machine, with the mended register events. Its lane passed ``signoff run``
-(SIGNOFF PASS, 29 checks). Its top routed with no violation after its ECO,
-and its sign-off leaves slack, electrical, clocks and the mismatched goal
-unmet. Release 1.0 has not been cut. signoff/pending lists every check
+(SIGNOFF PASS, 29 checks). Run R29 (runs, Thirteenth pass) took R28's top
+through a second ECO on sign-off's extraction, and its ``signoff run`` is
+OPEN: slack, electrical, clocks, the mismatched goal, record and the
+tool's two drc rows are unmet. Release 1.0 has not been cut. signoff/pending lists every check
 that has not passed, with its figure or reason.
 
 The lane
@@ -49,46 +50,53 @@ The top
 
 R28's top was synthesized, placed, clocked and routed on the lane's views
 after its tree, and took the routed lane's views for its GDS, its ECO and
-sign-off. Its ECO routed in the first try. Sign-off at commit f9b99e3 ran
-as partial runs: ``make function`` for bench, coverage and mutants, one run
-of every layout and timing check, and one of drc.
+sign-off. R29 added the second ECO, which starts from the first one's
+layout and sign-off's extraction of it, delays leaves whose port registers
+stand early or miss setup from an input, splits far clock sinks, repeats
+long wires and repairs again. Its whole ``signoff run`` reads:
 
 ========================= ==========================================
-item                      R28, after its ECO
+item                      R29, after its second ECO
 ========================= ==========================================
-setup at SS               -98.5 ps (35 of 33,185 endpoints)
-setup at TT               -6.5 ps (4 endpoints)
-output setup at SS        -42.1 ps (5 of 722 endpoints)
-hold at FF                -8.3 ps (11 endpoints)
-slew                      4 pins at SS, worst 0.1415 ns
-port skew (clocks)        46.6 ps at SS against 44.4 ps
-clock pin slew at TT      88.7 ps against 60 ps (2 pins)
+setup at SS               -51.0 ps (23 of 33,185 endpoints)
+setup at TT               +34.8 ps
+output setup at SS        -44.1 ps (3 of 722 endpoints)
+hold at FF                -12.6 ps (1 endpoint)
+slew                      5 pins at SS, worst 0.3933 ns
+port skew (clocks)        42.8 ps at SS, passes (44.4 ps)
+clock pin slew at TT      77.7 ps against 60 ps (4 pins)
 die                       195,141 um2 (624.672 x 312.39 um)
 synthesized cells         39,734
-cell area                 11,038 um2
-power                     252.44 mW
+cell area                 11,093 um2
+power                     252.65 mW
 static IR drop            2.33%
-hold buffers              3.10% (4,530)
-SLVT                      6.11%
+hold buffers              3.38% (4,854)
+SLVT                      6.14%
 ========================= ==========================================
 
 Setup binds on ``axi_rvalid`` into the read arbiter's ``beat_lane``
-registers and on the AR port's read pointer into ``axi_araddr``. The hold
-misses are column 0's return registers behind the R register. The slew
-misses are lanes' job inputs.
+registers, whose data path crosses 200 um from the west pins, and on the
+AR port's read pointer into ``axi_araddr``. The hold miss is
+``any_busy``'s scan input, which the second ECO's far-sink buffer clocks
+later. The slew misses are at one of its hold cells, and the slow clock
+pins are four far sinks of one leaf.
 
-The own checks on the same layout pass on tap spread (19.7 ps at SS, 22.7
+The own checks on the same layout pass on tap spread (19.7 ps at SS, 22.8
 ps at FF), ring hops, read latency (the check's 4 cycles, 5 for a beat's
 high row), scan shift, four-state reset, hold buffers, SLVT and the top's
-floorplan. Flat timing fails: at SS whole-design setup -76.2 ps, boundary
-setup -61.4 ps into lane 3's job register, insertion 724.7 ps against 595
-ps and skew 146.1 ps against 100 ps, and at FF hold -8.3 ps.
+floorplan. Flat timing fails: at SS whole-design setup -67.3 ps, boundary
+setup -35.0 ps into lane 3's job register, insertion 723.0 ps against 595
+ps and skew 146.0 ps against 100 ps, and at FF hold -12.6 ps.
+
+.. image:: ../doc/images/top_routed.png
+
+The picture is R29's routed top, with the M8 and M9 mesh hidden.
 
 Two of the drc rows are the tool's. The top's drc reads the SRAMs nested in
 each lane from the lane's GDS as empty cells, while the lane's own drc takes
 them as black boxes. ``make check-nested-markers`` stands in for those two
 rules and fails on any marker of a failed rule outside an SRAM's outline.
-On R28's drc it found all 930 M4.W.3 markers and all 6 M4.S.2 markers
+On R29's drc it found all 930 M4.W.3 markers and all 6 M4.S.2 markers
 inside the lanes' SRAMs, and drc had no other failed rule.
 
 Limits
@@ -107,7 +115,7 @@ level               goal                     figure                  verdict
 ``kuusamo``         mismatched, at most 96   105.20 cycles a tile,   misses (open)
                     cycles a tile            bench workload at
                                              f9b99e3
-``kuusamo``         die, at most 195,142     195,141 um2, R28        meets
+``kuusamo``         die, at most 195,142     195,141 um2, R29        meets
                     um2 (624.672 x 312.39)
 ``kuusamo_lane``    die, at most 20,113      20,112.2 um2, R28L      meets
                     um2 (173.232 x 116.1)
