@@ -89,31 +89,34 @@ proc mend_clock {} {
   }
   set split 0
   foreach net [lsort -unique $slow_nets] {
-    set far {}
-    set xs {}
-    set ys {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
         lassign [location [$iterm getInst]] driver_x driver_y
       }
     }
+
+    # Group the far sinks by their quadrant around the leaf buffer. On R29, one
+    # buffer for sinks on both sides of leaf 84 stood at the leaf, and they read 77.7 ps.
+    set groups [dict create]
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       lassign [location [$iterm getInst]] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(SIGNOFF_ECO_FAR_SINK)} {
-        lappend far [timing_pin $iterm]
-        lappend xs $x
-        lappend ys $y
+        dict lappend groups [expr {$x > $driver_x}],[expr {$y > $driver_y}] [list [timing_pin $iterm] $x $y]
       }
     }
-    if {[llength $far] == 0} {
+    if {[dict size $groups] == 0} {
       puts "Signoff ECO: [$net getName] has slow edges but no sink beyond $::env(SIGNOFF_ECO_FAR_SINK) um"
       continue
     }
-    set buffered [clock_buffer $net $far $::env(SIGNOFF_ECO_SPLIT_BUFFER) eco_clock_far [list [mean $xs] [mean $ys]]]
-    puts [format "Signoff ECO: %d sinks of %s beyond %.0f um moved to %s" \
-      [llength $far] [$net getName] $::env(SIGNOFF_ECO_FAR_SINK) [$buffered getName]]
-    incr split
+    dict for {quadrant sinks} $groups {
+      set pins [lmap sink $sinks {lindex $sink 0}]
+      set where [list [mean [lmap sink $sinks {lindex $sink 1}]] [mean [lmap sink $sinks {lindex $sink 2}]]]
+      set buffered [clock_buffer $net $pins $::env(SIGNOFF_ECO_SPLIT_BUFFER) eco_clock_far $where]
+      puts [format "Signoff ECO: %d sinks of %s beyond %.0f um moved to %s at %.1f %.1f" \
+        [llength $pins] [$net getName] $::env(SIGNOFF_ECO_FAR_SINK) [$buffered getName] {*}$where]
+      incr split
+    }
   }
 
   # Find the port registers, which must stand within the port skew of the mean arrival
@@ -238,7 +241,8 @@ proc mend_clock {} {
 # Put a repeater on each long wire of a path that misses setup at SS. The resizer's own
 # rebuffering failed on such nets (RSZ-0075): on R28, axi_rvalid's BUFx24 drove three
 # NAND2s 142 um away on the lower layers, 74.9 ps of wire and a 62.8 ps NAND2 behind the
-# slow edge. The repeater takes the far loads from three quarters of the way there.
+# slow edge. The repeater takes the far loads from halfway there: at three quarters, on
+# R29, the wire ahead of it and the repeater took 103.2 ps.
 proc repeat_long_wires {} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -281,7 +285,7 @@ proc repeat_long_wires {} {
       }
     }
     if {[llength $loads] == 0} continue
-    set where [list [expr {$driver_x + 0.75 * ([mean $xs] - $driver_x)}] [expr {$driver_y + 0.75 * ([mean $ys] - $driver_y)}]]
+    set where [list [expr {($driver_x + [mean $xs]) / 2}] [expr {($driver_y + [mean $ys]) / 2}]]
     insert_buffer -buffer_cell $::env(SIGNOFF_ECO_REPEATER) -net [get_nets $name] -load_pins $loads \
       -location $where -buffer_name eco_repeater -net_name eco_repeater_net
     puts [format "Signoff ECO: repeater for %d of the loads of %s, %.0f um from its driver" [llength $loads] $name $far]
