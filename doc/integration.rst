@@ -615,9 +615,9 @@ When all eight destination tiles are written, ``desc_done`` pulses with
 Known limitations
 -----------------
 
-The lane is signed off and the top is not. Each open item of R29's top, the
+The lane is signed off and the top is not. Each open item of R30's top, the
 layout that the README reports, stands in signoff/pending under the key
-given here, with its figure or reason. The figures are those of R29's routed
+given here, with its figure or reason. The figures are those of R30's routed
 top after its second ECO, and of its lane R28L, unless a row names another
 run. The top's release sign-off cannot pass while a pending row stands.
 The items without a key have no row there.
@@ -641,22 +641,18 @@ The items without a key have no row there.
        strips. ``make check-nested-markers`` found all 6 inside the lanes'
        SRAMs.
    * - ``kuusamo:slack``
-     - Setup misses by 51.0 ps at SS, from ``axi_rvalid`` into the read
-       arbiter's ``beat_lane[2]`` (23 of 33,185 endpoints, 422 ps in all).
-       Output setup misses by 44.1 ps at SS, from the AR port's read
-       pointer to ``axi_araddr[23]`` (3 of 722 endpoints). Hold misses by
-       12.6 ps at FF in both modes, at ``u_status.any_busy``'s scan input (1
+     - Setup misses by 35.6 ps at SS, from ``axi_rvalid`` into the read
+       arbiter's ``beat_lane[2]`` (16 of 33,185 endpoints, 192 ps in all).
+       Output setup misses by 34.7 ps at SS, from the AR port's read
+       pointer to ``axi_araddr[23]`` (2 of 722 endpoints). Hold misses by
+       13.7 ps at FF in both modes, at ``u_status.any_busy``'s scan input (1
        endpoint). Setup at TT and FF and hold at SS and TT are met.
    * - ``kuusamo:electrical``
-     - In both modes 5 pins exceed their slew limit at SS. The worst is
+     - In both modes 6 pins exceed their slew limit at SS. The worst is
        ``u_read_return.g_column[0].column_data_n[37]``'s data input at
-       0.3933 ns against 0.32 ns, behind a hold cell of the second ECO.
-       ``g_lane[0].u_lane/rret_data[243]`` reads 0.0837 ns against the lane
+       0.3706 ns against 0.32 ns, behind a hold cell of the second ECO.
+       ``g_lane[0].u_lane/rret_data[243]`` reads 0.0836 ns against the lane
        view's 0.08 ns. TT, FF and capacitance are met.
-   * - ``kuusamo:clocks``
-     - At TT, in both modes, 4 clock pins have a 77.7 ps edge against 60 ps
-       (``u_write_bus.g_column[1].east_beat[335]`` and three others, the far
-       sinks of one leaf). Port skew is met (42.8 ps at SS against 44.4 ps).
    * - ``kuusamo:goals:bench_mismatched_cycles_per_tile``
      - A mismatched copy takes 105.20 cycles a tile at six lanes against at
        most 96, in the bench's workload run at commits d051133 and f9b99e3
@@ -667,21 +663,21 @@ The items without a key have no row there.
        job 80 to 120. The RTL has not been changed for it.
    * - ``flat_timing``
      - ``make check-flat-timing`` fails at SS in ``func``. Whole-design setup
-       is -67.3 ps (the read arbiter's ``beat_lane``), and boundary setup is
-       -35.0 ps from the top into lane 3's job register. Insertion is 723.0
-       ps against 595 ps and skew 146.0 ps against 100 ps, in both modes. At
-       FF hold misses by 12.6 ps in both modes (``any_busy``'s scan input),
-       where skew is 98.1 ps and insertion 453.7 ps. Boundary hold (+3.1 ps
-       at SS, +3.7 ps at FF) and setup in ``shift`` are met.
+       is -56.9 ps (the read arbiter's ``beat_lane``), and boundary setup is
+       -2.3 ps from the top into a lane. Insertion is 723.0 ps against 595 ps
+       and skew 146.0 ps against 100 ps, in both modes. At FF hold misses by
+       13.7 ps in both modes (``any_busy``'s scan input), where skew is 98.0
+       ps and insertion 453.7 ps. Boundary hold (+3.2 ps at SS, +3.7 ps at
+       FF) and setup in ``shift`` are met.
    * - ``floorplan_lane_routed``
      - The routed lane's cells and macros take 59.1% of its 20,065 um2 core,
        against the 56% +/- 2 that ``make check-floorplan`` allows. After
        placement and repair they take 55.7%, which passes. Where the 3.4
        points come from has not been traced.
    * - ``kuusamo:record``
-     - The recorded figures are R22's but for the bench figures. R29's cell
-       area (11,093 against 8,482.8 um2), power (252.65 against 237.63 mW),
-       setup (-51.0 against -80.5 ps), synthesized cells (39,734 against
+     - The recorded figures are R22's but for the bench figures. R30's cell
+       area (11,093 against 8,482.8 um2), power (252.64 against 237.63 mW),
+       setup (-35.6 against -80.5 ps), synthesized cells (39,734 against
        36,651), timed endpoints (67,818 against 56,704) and wire length
        (2.145e6 against 1.570e6 um) differ. They are to be recorded
        (``signoff run --record``) from a top that sign-off passes.

@@ -96,6 +96,10 @@ R29   top, second ECO  dc0ad97  routed, GDS,   -51.0     -422      -12.6 (FF) \-
 R29B  top, second      589611b  routed, GDS,   -15.6     \-        met        \-         0        \-    \-            thirteenth_pass.rst
       ECO, placement            2nd ECO                                                  (r)
       estimates
+R30   top, far sinks   7ae89ac  routed, GDS,   -35.6     -192      -13.7 (FF) \-         0        67.6  \-            thirteenth_pass.rst
+      by quadrant,              2nd ECO,                                                 (r)
+      repeaters                 sign-off
+      halfway
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 (r) R29 is R28's layout through the second ECO, in R28's build folder; its
@@ -103,7 +107,10 @@ figures are its whole ``signoff run`` (SIGNOFF OPEN, 24 checks passed, TNS
 sign-off's sum over its 23 endpoints at SS) and its utilization
 sign-off's. R29B's figures are a sign-off run stopped after its timing
 checks, whose parasitics check failed on 407 nets without whole wires, so
-they do not stand; it was not landed.
+they do not stand; it was not landed. R30 is R29's inputs through the
+second ECO of commit 7ae89ac; its figures are its whole ``signoff run``,
+which failed only on the pending row of clocks, whose items passed, and a
+``signoff run --only lock,clocks`` once the row was taken out.
 
 (q) R28 is ``make signoff``'s stages by hand in a clean clone on a new
 machine (runs, Twelfth pass, for the commits of each stage). R28L's figures

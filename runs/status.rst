@@ -5,10 +5,10 @@ Both levels are built at the outline fixed at RTL freeze, a lane of
 173.232 x 116.1 um and a die of 624.672 x 312.39 um, and pass the bench.
 Run R28 (runs, Twelfth pass) built both from a clean clone on a new
 machine, with the mended register events. Its lane passed ``signoff run``
-(SIGNOFF PASS, 29 checks). Run R29 (runs, Thirteenth pass) took R28's top
-through a second ECO on sign-off's extraction, and its ``signoff run`` is
-OPEN: slack, electrical, clocks, the mismatched goal, record and the
-tool's two drc rows are unmet. Release 1.0 has not been cut. signoff/pending lists every check
+(SIGNOFF PASS, 29 checks). Runs R29 and R30 (runs, Thirteenth pass) took
+R28's top through a second ECO on sign-off's extraction. R30's sign-off
+leaves slack, electrical, the mismatched goal, record and the tool's two
+drc rows unmet, and passes clocks. Release 1.0 has not been cut. signoff/pending lists every check
 that has not passed, with its figure or reason.
 
 The lane
@@ -53,22 +53,23 @@ after its tree, and took the routed lane's views for its GDS, its ECO and
 sign-off. R29 added the second ECO, which starts from the first one's
 layout and sign-off's extraction of it, delays leaves whose port registers
 stand early or miss setup from an input, splits far clock sinks, repeats
-long wires and repairs again. Its whole ``signoff run`` reads:
+long wires and repairs again, and R30 split the far sinks by quadrant and
+put the repeaters halfway. R30's sign-off reads:
 
 ========================= ==========================================
-item                      R29, after its second ECO
+item                      R30, after its second ECO
 ========================= ==========================================
-setup at SS               -51.0 ps (23 of 33,185 endpoints)
-setup at TT               +34.8 ps
-output setup at SS        -44.1 ps (3 of 722 endpoints)
-hold at FF                -12.6 ps (1 endpoint)
-slew                      5 pins at SS, worst 0.3933 ns
-port skew (clocks)        42.8 ps at SS, passes (44.4 ps)
-clock pin slew at TT      77.7 ps against 60 ps (4 pins)
+setup at SS               -35.6 ps (16 of 33,185 endpoints)
+setup at TT               +50.5 ps
+output setup at SS        -34.7 ps (2 of 722 endpoints)
+hold at FF                -13.7 ps (1 endpoint)
+slew                      6 pins at SS, worst 0.3706 ns
+port skew (clocks)        42.9 ps at SS, passes (44.4 ps)
+clock pin slew at TT      43.0 ps, passes (60 ps)
 die                       195,141 um2 (624.672 x 312.39 um)
 synthesized cells         39,734
 cell area                 11,093 um2
-power                     252.65 mW
+power                     252.64 mW
 static IR drop            2.33%
 hold buffers              3.38% (4,854)
 SLVT                      6.14%
@@ -78,25 +79,24 @@ Setup binds on ``axi_rvalid`` into the read arbiter's ``beat_lane``
 registers, whose data path crosses 200 um from the west pins, and on the
 AR port's read pointer into ``axi_araddr``. The hold miss is
 ``any_busy``'s scan input, which the second ECO's far-sink buffer clocks
-later. The slew misses are at one of its hold cells, and the slow clock
-pins are four far sinks of one leaf.
+later. The slew misses are at two of its hold cells.
 
-The own checks on the same layout pass on tap spread (19.7 ps at SS, 22.8
-ps at FF), ring hops, read latency (the check's 4 cycles, 5 for a beat's
-high row), scan shift, four-state reset, hold buffers, SLVT and the top's
-floorplan. Flat timing fails: at SS whole-design setup -67.3 ps, boundary
-setup -35.0 ps into lane 3's job register, insertion 723.0 ps against 595
-ps and skew 146.0 ps against 100 ps, and at FF hold -12.6 ps.
+The own checks on the same layout pass on tap spread (19.7 ps at SS, 22.8 ps at FF), ring hops,
+read latency (the check's 4 cycles, 5 for a beat's high row), scan shift,
+four-state reset, hold buffers, SLVT and the top's floorplan. Flat timing
+fails: at SS whole-design setup -56.9 ps, boundary setup -2.3 ps into a
+lane, insertion 723.0 ps against 595 ps and skew 146.0 ps against 100 ps,
+and at FF hold -13.7 ps.
 
 .. image:: ../doc/images/top_routed.png
 
-The picture is R29's routed top, with the M8 and M9 mesh hidden.
+The picture is R30's routed top, with the M8 and M9 mesh hidden.
 
 Two of the drc rows are the tool's. The top's drc reads the SRAMs nested in
 each lane from the lane's GDS as empty cells, while the lane's own drc takes
 them as black boxes. ``make check-nested-markers`` stands in for those two
 rules and fails on any marker of a failed rule outside an SRAM's outline.
-On R29's drc it found all 930 M4.W.3 markers and all 6 M4.S.2 markers
+On R30's drc it found all 930 M4.W.3 markers and all 6 M4.S.2 markers
 inside the lanes' SRAMs, and drc had no other failed rule.
 
 Limits
@@ -115,7 +115,7 @@ level               goal                     figure                  verdict
 ``kuusamo``         mismatched, at most 96   105.20 cycles a tile,   misses (open)
                     cycles a tile            bench workload at
                                              f9b99e3
-``kuusamo``         die, at most 195,142     195,141 um2, R29        meets
+``kuusamo``         die, at most 195,142     195,141 um2, R30        meets
                     um2 (624.672 x 312.39)
 ``kuusamo_lane``    die, at most 20,113      20,112.2 um2, R28L      meets
                     um2 (173.232 x 116.1)

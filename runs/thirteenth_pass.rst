@@ -1,5 +1,5 @@
-Thirteenth pass: run R29
-========================
+Thirteenth pass: runs R29 and R30
+=================================
 
 R28's top missed setup, hold, slew and two clock limits after its ECO.
 Most of the misses came from the ECO itself. Its resizer timed every net
@@ -10,7 +10,8 @@ sign-off's at SS. R29 adds a second ECO that starts from the first one's
 layout and from sign-off's own extraction of it (``signoff run --only
 parasitics``), in a flow variant of its own (``signoff_eco``) whose final
 files are now the top's. RTL, lane, placement, tree, routing and the first
-ECO are R28's, in the same build folder.
+ECO are R28's, in the same build folder. R30 changed two of the second
+ECO's steps and is the layout that the README reports.
 
 What changed
 ------------
@@ -145,13 +146,83 @@ halfway. Its ECO routed clean, but sign-off's parasitics check failed:
 (setup -15.6 ps and output setup -26.9 ps at SS, hold met) does not stand.
 The cause was not traced, and the layout was set aside.
 
+Run R30: far sinks by quadrant, repeaters halfway
+-------------------------------------------------
+
+R30 changed two steps of R29's script (commit 7ae89ac): the far clock
+sinks of a leaf get one buffer for each quadrant around the leaf, and each
+repeater stands halfway to its far loads. It ran from the same inputs as
+R29 (``TOP_THREADS=10``, in a flow variant of its own, from a copy of the
+script that differs from the commit only in comments and in the path it
+sources from). Its results were then moved to ``signoff_eco`` and its
+final report and GDS written there. The ECO changed 412 cells, put in 324
+hold buffers and routed 1,004 nets in its first try, clean after 7 passes.
+The whole ``signoff run`` (``-j 12``):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 528 s
+         fail slew/func/SS: 6 pins over; worst u_read_return.g_column[0].column_data_n[37]$_DFF_P_/D 0.3706 ns (at most 0.32), hold64213/Y 0.3678 ns (at most 0.32)
+   OPEN  slack        38 of 42 items passed, 533 s
+         fail setup/func/SS: -0.035569 ns (at least 0), axi_rvalid to u_read_arbiter.beat_lane[2]$_SDFF_PN0_/D; 16 of 33185 endpoints miss, by 0.1917 ns in all
+         fail output_setup/func/SS: -0.03468 ns (at least 0), u_read_arbiter.u_port.read_pointer$_SDFFE_PN0P_/QN to axi_araddr[23]; 2 of 722 endpoints miss, by 0.04265 ns in all
+         fail hold/func/FF: -0.013656 ns (at least 0), u_reset.g_unit_leaf[3].leaf_n$_DFF_P_/QN to u_status.any_busy$_SDFF_PN0_/SI; 1 of 33164 endpoints miss, by 0.01366 ns in all
+   OPEN  drc          3 of 5 items passed, 2576 s
+         fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' ...
+         fail rule/M4.W.3: 930 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   FAIL  clocks       16 of 17 items passed, 1068 s
+         fail pending/*: nothing fails under the pending row kuusamo:clocks: remove the row
+   figures: bench_matched_bytes_per_cycle=62.66 bench_mismatched_cycles_per_tile=105.2 synth_cells=39734 die_area_um2=1.9514e+05 core_area_um2=1.9514e+05 cell_area_um2=11093 wire_length_um=2.1451e+06 power_mw=252.64 period_ns=0.88889 setup_slack_ns=-0.035569 hold_slack_ns=-0.013656 timed_endpoints=67818 exceptions=8 excepted_endpoints=3088 max_delays_ns=10.889
+   SIGNOFF FAIL kuusamo (not signed off): 24 passed; failed: clocks; open: drc, slack, electrical, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+Its only failure was the pending row of clocks, whose items all passed
+(port skew 42.9 ps, clock pins at most 43.0 ps at TT). The row was taken
+out of signoff/pending, and ``signoff run --only lock,clocks`` on the same
+layout then read:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 968 s
+   SIGNOFF PARTIAL kuusamo (not signed off): 2 passed; not run: ...
+
+Clocks passes: the split of leaf 84 gave each side its own buffer, and no
+clock pin is over 60 ps at TT. The repeaters halfway gave ``beat_lane``
+15.5 ps and ``axi_araddr[23]`` 9.4 ps. The hold miss at ``any_busy`` and
+the slew at the new hold cells stand as in R29.
+
+========================== ============================ ============================
+figure                     R29                          R30
+========================== ============================ ============================
+setup, SS                  -51.0 ps, 23 endpoints       -35.6 ps, 16 endpoints
+output setup, SS           -44.1 ps, 3 endpoints        -34.7 ps, 2 endpoints
+hold, FF                   -12.6 ps, 1 endpoint         -13.7 ps, 1 endpoint
+slew pins over, SS         5                            6
+clocks                     4 pins at 77.7 ps at TT      passes
+========================== ============================ ============================
+
+``make own-checks`` on R30 read:
+
+.. code-block:: text
+
+   flat_timing_SS_func: FAIL flat_timing SS func: boundary setup -2.3 ps, hold 3.2 ps, insertion 723.0 ps, skew 146.0 ps, whole design setup -56.9 ps, hold 1.5 ps, 7 problems
+   flat_timing_FF_func: FAIL flat_timing FF func: boundary setup 291.3 ps, hold 3.7 ps, insertion 453.7 ps, skew 98.0 ps, whole design setup 92.1 ps, hold -13.7 ps, 1 problems
+   tap_spread_SS: PASS tap_spread SS 19.7 ps (limit 25 ps, 6 taps, insertion 334.5 to 398.1 ps)
+   tap_spread_FF: PASS tap_spread FF 22.8 ps (limit 25 ps, 6 taps, insertion 208.4 to 258.3 ps)
+   nested_markers: PASS 936 markers, all inside the lanes' SRAMs
+   floorplan_lane_routed: FAIL floorplan kuusamo_lane 6_final.odb: 18 passed, 1 failed, utilization 59.1%
+   floorplan_top_routed: PASS floorplan kuusamo .../signoff_eco/6_final.odb: 17 passed, 0 failed
+
+Four-state reset, hold buffers (3.38%, 4,854), SLVT (6.14%), ring hops,
+read latency (4 cycles), scan shift (29 of 29 chains at the top, 4 of 4 in
+the lane) and the placed lane's floorplan pass as well.
+
 What is open
 ------------
 
 - Setup at SS on ``beat_lane`` and ``axi_araddr``, hold at FF on
-  ``any_busy``, the new hold cells' slew and leaf 84's far sinks. R29B's
-  placement estimates look right for all of them once its changed nets
-  route whole.
+  ``any_busy`` and the new hold cells' slew. R29B's placement estimates
+  look right for all of them once its changed nets route whole.
 - Flat insertion and skew at SS.
 - The mismatched goal, by the cause in signoff/pending.
 - The routed lane's utilization.
