@@ -10,22 +10,22 @@ port and one 512-bit AXI4 write port, and is configured over AHB-Lite on
 Kuusamo-CE interface, and the derivation of the floorplan, clock tree, grid
 and budgets is in Kuusamo-CE plan.
 
-The figures below are from run R24 unless another run is named (runs, Ninth
-pass). R24 built both levels at the outline fixed at RTL freeze, with the
-AXI port stages, the column registers of the read return and the job path,
-and the specification's BUFx2 at the clock port. Its lane was built from a
-clean clone of commit c664d54 and passed ``signoff run --release`` at
-commit e52a892, whose lane inputs are the same (SIGNOFF PASS, 29 checks).
-Its top routed with no violation, but the ECO after routing was killed for
-want of memory, so the top has no layout after an ECO. Sign-off of the
-routed top before its ECO ended SIGNOFF FAIL with 25 checks passed, clocks
-and record failed, and drc, slack and electrical open. The project's flat
-timing and tap spread checks fail on the same layout.
-Figures of the top are therefore those of "R24, routed top before its
-ECO". Where R24 measured nothing, the figure of run R22 is given and named,
-or the text says that it was not measured again. R22 was ``make signoff``
-from a clean checkout of commit 7c54452, on a die of 628.992 x 314.55 um and
-before the port stages and column registers.
+The figures below are of run R30 unless another run is named (runs,
+Thirteenth pass). R30 is the top that the README reports and that ``make
+handoff`` takes: R28's routed top, built by ``make signoff``'s stages in a
+clean clone and finished at commit f9b99e3 (runs, Twelfth pass), through its
+first ECO and a second ECO on sign-off's extraction of that layout, at
+commit 7ae89ac. Its lane is R28L, which passed ``signoff run`` (SIGNOFF
+PASS, 29 checks) and equals the lanes of R24 and R25. R30's top routed with
+no violation. Its sign-off leaves slack, electrical, two drc rules and
+record open, and the project's flat timing check fails on it (Known
+limitations). Where R30 measured nothing, the figure of an earlier run is
+given and named. R24 built both levels at the outline fixed at RTL freeze,
+with the AXI port stages, the column registers of the read return and the
+job path, and the specification's BUFx2 at the clock port (runs, Ninth
+pass). R22 was ``make signoff`` from a clean checkout of commit 7c54452, on
+a die of 628.992 x 314.55 um and before the port stages and column
+registers.
 
 What you receive
 ----------------
@@ -38,8 +38,14 @@ sign-off extracted. ``manifest.tsv`` lists every file with its size and
 sha256, the commit, whether the checkout was dirty, the run name (``make
 handoff RUN=name``, the commit by default) and each level's sign-off
 verdict. No view is committed to the repository. The top's views come from
-its layout after the ECO, which R24 does not have, so no hand-off of R24
-has been built.
+its layout after the second ECO, flow variant ``signoff_eco``, which for
+this document is R30's. R30's hand-off was written by ``make handoff-files
+RUN=R30`` at commit 6913892 (21 files). Its manifest gives the lane's
+verdict as PASS and the top's as FAIL, the verdict of R30's whole sign-off
+run. That run's one failed check was clocks, on a row of signoff/pending
+whose items all passed. With the row taken out, ``signoff run --only
+lock,clocks`` passes, and the items that stay open are those of Known
+limitations.
 
 ======== ============================================ =============================================
 view     ``kuusamo_lane``                             ``kuusamo``
@@ -94,9 +100,8 @@ Outline and floorplan
 Two rows of three lanes face a horizontal spine, and the top's own logic
 stands in the spine and in a strip along the west edge. The sizes are whole
 sites (0.054 um) and rows (0.27 um), as flow/outline.mk sets them for the
-outline fixed at RTL freeze. R24 built that outline, a die of 195,141 um2
-against the specification's 195,142 um2 and a lane of 20,112.2 um2 against
-20,113 um2.
+outline fixed at RTL freeze. R30's die is 195,141 um2 against the
+specification's 195,142 um2, and its lane 20,112.2 um2 against 20,113 um2.
 
 =========== =============================== ==========================
 item        sites or rows                   um
@@ -113,7 +118,7 @@ die         89.424 + 3 x 173.232 + 2 x      624.672 x 312.39
 
 flow/scripts/top_floorplan.tcl places the lanes as follows. The positions
 are those that the script gives on this outline. They were not read back
-from R24's database.
+from R30's database.
 
 =========== ============= ================================ ===========================
 lanes       orientation   lower-left corner (um)           ring
@@ -125,8 +130,8 @@ lanes       orientation   lower-left corner (um)           ring
 
 Column c holds north lane c and south lane 5 - c. The south lanes are
 shifted by a few nanometres so that their pins are on the top's tracks in
-R180. In R22 they lay 18 nm west of the north ones, and R24's shift was not
-recorded. The spine runs
+R180. In R22 they lay 18 nm west of the north ones, and R30's shift was not
+read back. The spine runs
 from y = 116.37 to 196.29 um, with its middle line at y = 156.33 um. The
 hops 2 to 3 and 5 to 0 cross the spine at its east and west ends. The
 column stages of the read return and the job path stand in a band 10 um
@@ -138,32 +143,33 @@ M7 and the lanes' on M2 to M5. The supplies use M1 and M2 rails and M5
 straps at both levels, and the M8 and M9 mesh over the whole die. The top's
 abstract is written with ``-bloat_occupied_layers``, so it blocks M1 to M9
 over the die outside the pins. Route nothing over the block, and connect
-its supplies from above M9. R24's routed top holds 2.157e6 um of wire (R22:
-1.5702e6 um). Its length by layer was not recorded.
+its supplies from above M9. R30's routed top holds 2.145e6 um of wire of its
+own: 0.484e6 um on M2, 0.432e6 on M3, 0.514e6 on M4, 0.216e6 on M5,
+0.408e6 on M6 and 0.091e6 on M7 (sign-off's routing check).
 
 Pins
 ----
 
 ``clk`` is an M7 pin at the middle of the north edge, where the H-tree's
 trunk starts. flow/scripts/top_floorplan.tcl puts it on the first M7 track
-at or east of x = 312.336 um, the die's middle. R22 had it at 314.512 um on
-its wider die, and R24's position was not recorded. Every other signal pin
+at or east of x = 312.336 um, the die's middle, and R30 has it there, at
+x = 312.336 um. Every other signal pin
 is on the west edge, on M4 and M6, centred on the spine's middle line. The
 span grows until the pins take no more than 45% of the places on every
 other track. The groups run north to south as in this table. The counts
-follow from the ports. The y ranges are R22's pin centres, over 180 um
-about its middle line at y = 157.41 um, and R24's were not recorded.
+follow from the ports. The y ranges are R30's pin centres, read from its
+final DEF, over 180 um about the spine's middle line.
 
 ==================== ======= =================== ====================================================
-interface            pins    y, R22 (um)         ports
+interface            pins    y, R30 (um)         ports
 ==================== ======= =================== ====================================================
-AXI read             558     179.148 to 247.308  ``axi_ar*`` (42), ``axi_r*`` (516)
-descriptor           139     162.128 to 179.024  ``desc_*``
-clocks and resets    3       161.744 to 162.000  ``hclk``, ``hresetn``, ``rst_n``
-scan                 60      154.380 to 161.616  ``scan_en``, ``test_mode``, ``scan_in[28:0]``,
+AXI read             558     178.044 to 246.204  ``axi_ar*`` (42), ``axi_r*`` (516)
+descriptor           139     161.040 to 177.936  ``desc_*``
+clocks and resets    3       160.656 to 160.912  ``hclk``, ``hresetn``, ``rst_n``
+scan                 60      153.276 to 160.528  ``scan_en``, ``test_mode``, ``scan_in[28:0]``,
                                                  ``scan_out[28:0]``
-AHB-Lite             86      143.824 to 154.284  ``ahb_*``
-AXI write            624     67.500 to 143.724   ``axi_aw*`` (42), ``axi_w*`` (578), ``axi_b*`` (4)
+AHB-Lite             86      142.736 to 153.180  ``ahb_*``
+AXI write            624     66.396 to 142.620   ``axi_aw*`` (42), ``axi_w*`` (578), ``axi_b*`` (4)
 west edge in all     1,470
 ==================== ======= =================== ====================================================
 
@@ -208,33 +214,30 @@ Power is sign-off's on the ``workload`` bench run (mode ``func``, TT,
 ``clk`` at 888.89 ps and ``hclk`` at 2 ns), with the extracted parasitics.
 At the top each lane counts with the power of its own sign-off.
 
-================ ========== ========== ================================================
-level            mW, R24    mW, R22    parts, R22
-================ ========== ========== ================================================
-``kuusamo_lane`` 33.06      33.11      SRAMs 21.52 (from their Liberty, an estimate),
-                                       clock tree 4.65, registers 4.51, logic 2.44
-``kuusamo``      248.51     240.21     six lanes 198.66, the top's own 41.56 (clock
-                                       7.19, registers 11.98, logic 22.39)
-================ ========== ========== ================================================
+================ ========== ================================================
+level            mW         parts
+================ ========== ================================================
+``kuusamo_lane`` 33.37      SRAMs 21.53 (from their Liberty, an estimate),
+                            clock tree 4.69, registers 4.57, logic 2.59
+``kuusamo``      252.64     six lanes 200.22, the top's own 52.43 (clock
+                            8.99, registers 14.79, logic 28.64)
+================ ========== ================================================
 
-The lane's figure is R24's release sign-off, and the top's is R24's
-sign-off of the routed top before its ECO. R24's parts were not recorded.
+The lane's figures are R28L's sign-off, and the top's R30's.
 
 The static drop at that power is shared as 0.5% of the supply in the lane
-and 2.5% in the top, the specification's 3% in all. R24's lane dropped
-0.38%, the one figure that its record gives. R24's sign-off of the routed
-top before its ECO passed its ir check, but its drop figures were not
-recorded, so the top's figures below are R22's.
+and 2.5% in the top, the specification's 3% in all. Sign-off's ir check
+read:
 
 =================== ================= =================== ======================================
-level, R22          VDD               VSS                 fed at
+level               VDD               VSS                 fed at
 =================== ================= =================== ======================================
-``kuusamo_lane``    0.22%, 1.54 mV    0.27%, 1.88 mV      its M5 strap pins of each net
-``kuusamo``         1.60%, 11.2 mV    2.25%, 15.7 mV      the bump points above
+``kuusamo_lane``    0.23%, 1.61 mV    0.38%, 2.68 mV      its M5 strap pins of each net
+``kuusamo``         1.95%, 13.7 mV    2.33%, 16.3 mV      the bump points above
 =================== ================= =================== ======================================
 
-In R22 the top's worst VDD drop lay over lane 1 and its worst VSS drop over
-lane 3, and lane and top together reached 2.52% on VSS.
+In R30 the top's worst VDD drop lay over lane 1 and its worst VSS drop over
+lane 3, and lane and top together reach 2.71% on VSS, within the 3%.
 
 Clock
 -----
@@ -266,16 +269,16 @@ are estimated on M6 and routed on M6 and M7.
   of the lane registers' (the lane's tap plus the insertion of its slow
   view). It leads the leaves of the registers that capture data inputs by
   20 ps, and delays the leaves of registers that miss setup from an input
-  port. Since R24 the read return's column registers are clocked on their
-  branch like every other register, no longer 40 ps after it.
-
-Three changes in the flow came after R24, and no run has measured them yet.
-A port register's leaf is now delayed only until its latest register stands
-25 ps after the top's mean arrival at SS, where R24 allowed 25 ps from the
-leaf's own arrival. Lanes whose taps come more than 6 ps ahead of the
-latest at global route get delay buffers ahead of their side buffer
-(flow/scripts/top_post_global_route.tcl). The column stages' registers that
-face one lane alone stay where global placement put them.
+  port, until the latest register of the leaf stands 25 ps after the top's
+  mean arrival at SS. The read return's column registers are clocked on
+  their branch like every other register.
+* Lanes whose taps come more than 6 ps ahead of the latest at global route
+  get delay buffers ahead of their side buffer
+  (flow/scripts/top_post_global_route.tcl).
+* The second ECO gives the far sinks of a leaf with slow edges a buffer of
+  their own, and puts delay buffers after the leaves of port registers that
+  stand more than 41 ps before the mean arrival at SS or miss setup from an
+  input, as far as the port skew allows.
 
 The own check tap_spread (``make check-tap-spread``) times the routed top
 with the lane's views at SS and FF. It does not run at TT. Flat timing
@@ -285,25 +288,23 @@ levels from the pin. Against the plan's clock budget, in ps:
 =================================== ============== ====================================
 item                                budget (ps)    measured (ps)
 =================================== ============== ====================================
-tap arrival spread                  25             34.8 at SS, 28.3 at FF, R24 before
-                                                   its ECO
-H-tree insertion, pin to tap, SS    200            369.0 to 397.3, R24 at global route
-lane insertion, tap to register,    300            237.5, the lane's sign-off, R24
+tap arrival spread                  25             19.7 at SS, 22.8 at FF
+H-tree insertion, pin to tap, SS    200            378.3 to 398.1
+lane insertion, tap to register,    300            237.5, the lane's sign-off, R28L
 SS
-total insertion, flat               595 at most    740.3 at SS, 458.7 at FF, R24 before
-                                                   its ECO
-skew over all registers, flat       100            189.6 at SS, 111.7 at FF, R24 before
-                                                   its ECO
-port registers off their mean,      44.4 at most   59.0 at SS, 49.7 at TT, 45.0 at FF,
-sign-off                                           R24 before its ECO
+total insertion, flat               595 at most    723.0 at SS, 453.7 at FF
+skew over all registers, flat       100            146.0 at SS, 98.0 at FF
+port registers off their mean,      44.4 at most   42.9 at SS, 30.4 at TT, 28.8 at FF
+sign-off
 =================================== ============== ====================================
 
-At global route the taps parted by row. At SS the north lanes 0 to 2 came at
-383.2 to 397.3 ps and the south lanes 3 to 5 at 369.0 to 369.9 ps, with the
-column stages' bands in the spine's north half under the north lanes' row
-and side wires. R24's routed arrival at each tap, its tap arrivals at FF and
-the stage delays of its routed tree were not recorded. The lane's sign-off
-read a skew of 60.9 ps inside the lane.
+Tap spread and pin-to-tap insertion are the late arrivals of the routed top
+in ``make check-tap-spread``. At SS the north lanes 0 to 2 came at 383.7,
+396.1 and 381.9 ps and the south lanes 3 to 5 at 391.1, 398.1 and 378.3
+ps; at FF the taps came at 235.5 to 258.3 ps. The stage delays of the routed
+tree were not read. The lane's insertion is the mean clock arrival that
+its sign-off's clocks check reads at SS, and its skew inside the lane was
+read as 60.9 ps in R24L's sign-off.
 
 The constraints drive ``clk``, like every input, from a BUFx2_ASAP7_75t_R,
 which is the specification's driver. On R22 that driver took 111.1 ps to
@@ -312,8 +313,8 @@ an insertion of 588.4 ps against 679.2 ps (runs, Eighth pass). The block is
 timed and signed off with the BUFx2.
 
 The port budgets count from the mean clock arrival at the top's registers,
-not from the pin. R22's sign-off read that mean as 593.8 ps at SS, 442.5 ps
-at TT and 357.8 ps at FF, and R24's was not recorded. Clock the registers
+not from the pin. R30's sign-off read that mean as 599.1 ps at SS, 447.9 ps
+at TT and 363.2 ps at FF. Clock the registers
 that face the block with that insertion in view. No clock leaves the block,
 and ``hclk`` has a tree of its own from its west-edge pin.
 
@@ -340,8 +341,8 @@ The far end's clock differs from the lane's mean by an offset.
   scan retiming registers, and the column registers toward the lane of
   their column whose branch they do not take.
 
-R24's taps spread by 34.8 ps at SS, more than the 25 ps that the 40 ps
-offset assumes. The far-end register is taken as an LVT scan flop, 90 ps from clock to
+R30's taps spread by 19.7 ps at SS and 22.8 ps at FF, within the 25 ps
+that the 40 ps offset assumes. The far-end register is taken as an LVT scan flop, 90 ps from clock to
 output and 25 ps of setup at SS, 27 ps and 10 ps of hold at FF. With
 ``top max`` and ``top min`` the longest and shortest delay between that
 register and the lane pin, the budgets are
@@ -386,11 +387,12 @@ pin, the top adds at most 28 ps of wire, and the receiver's clock can be 40
 ps early, which gives the ring input's 280 ps. The receiver carries the hold
 delay, so the ring output's minimum is 0.
 
-Worst slack by group in flat timing, mode ``func``, in ps. R24's record
-names only the worst boundary paths of the routed top before its ECO, and
-the other groups were not read again. R22's figures are of the design
-before the port stages and column registers. A dash marks a figure that
-was not recorded.
+Worst slack by group in flat timing, mode ``func``, in ps, of R24's routed
+top before its ECO and of R22. R24's record names only its worst boundary
+paths, and R22's figures are of the design before the port stages and
+column registers. A dash marks a figure that was not recorded. R30's flat
+run lists its boundary paths by the levels that they join, not by group,
+and its figures follow the table.
 
 ============ ============ ============== ============ ============
 group        R24 setup    R24 hold       R22 setup    R22 hold
@@ -408,12 +410,21 @@ scan in      \-           \-             -55.2        +92.1
 scan out     \-           \-             +113.1       +56.4
 ============ ============ ============== ============ ============
 
-R24's worst setup path is lane 2's ``job_ready`` into the job path's column
-2 stage (``u_splitter.g_column[2].column_valid[0]``). It crosses about
-200 um of the spine, because the stage's band spread that register with the
-data bits. Its worst hold path at SS runs from lane 5 into the write bus's
-column 0 stage. At FF the worst boundary hold was -3.7 ps, on a path that
-the record does not name.
+In R30's flat run, mode ``func``, the worst boundary paths are these, in ps:
+
+================ ================ ================ ================ ================
+paths            setup at SS      hold at SS       setup at FF      hold at FF
+================ ================ ================ ================ ================
+top into lanes   -1.4             +126.2           +325.1           +37.2
+lanes into top   -2.3             +3.2             +291.3           +3.7
+between lanes    +358.4           +162.5           +560.1           +40.2
+================ ================ ================ ================ ================
+
+The worst setup into a lane runs from the splitter's column 2 stage
+(``u_splitter.g_column[2].column_job_n[9]``) into lane 3's job queue. The
+worst out of a lane, and the worst boundary hold at both corners, run from
+lane 5's write request (``wreq_valid`` for setup, ``wreq_data`` for hold)
+into the write bus's column 0 stage.
 
 Flat timing
 -----------
@@ -422,67 +433,43 @@ The own check flat_timing reads both levels' final netlists and parasitics
 flat, each corner and mode in a session of its own, with the lane's
 registers in place of its views. It counts the drivers of nets without a
 load, such as the lanes' dummy clock loads, and fails on any other driver
-without parasitics. R24's check ran on copies of the routed top before its
-ECO with R24's routed lane. Worst slack in ps:
+without parasitics. R30's check ran on R30's top with R28L's routed lane.
+Worst slack in ps:
 
-===== ======== ========== ============ ========== ============ ============
-run   corner   mode       setup,       hold,      setup,       hold,
-                          design       design     boundaries   boundaries
-===== ======== ========== ============ ========== ============ ============
-R24   SS       func       -101.0       -36.9      -101.0       -5.7
-R24   FF       not named  \-           -11.6      \-           -3.7
-R22   SS       func       -117.6       -24.5      -117.6       +22.0
-R22   FF       func       +50.2        -4.2       +144.0       +10.8
-R22   SS       shift      +5,585.3     -9.4       +5,585.3     +22.0
-R22   FF       shift      +6,063.8     -4.1       +6,063.8     +10.8
-===== ======== ========== ============ ========== ============ ============
+======== ========== ============ ========== ============ ============
+corner   mode       setup,       hold,      setup,       hold,
+                    design       design     boundaries   boundaries
+======== ========== ============ ========== ============ ============
+SS       func       -56.9        +1.5       -2.3         +3.2
+FF       func       +92.1        -13.7      +291.3       +3.7
+SS       shift      +5,409.4     +3.2       +5,409.4     +3.2
+FF       shift      +5,994.1     -13.7      +5,994.1     +3.7
+======== ========== ============ ========== ============ ============
 
-R24's flat run also read setup -71.1 ps at the output ``axi_araddr[32]`` and
-its worst hold at ``u_read_return.edge_data[489]``. Its setup at FF and its
-mode ``shift`` were not recorded, and its record gives the FF figures
-without naming their mode.
-
-Sign-off times the top on the lane's views, in both modes:
-
-==================== ========================================= ===========================
-item                 R24, routed top before its ECO            R22, after its ECO
-==================== ========================================= ===========================
-setup at SS          -98.8 ps (207 of 33,173 endpoints)        -80.5 ps (92 endpoints)
-output setup at SS   -20.0 ps at ``axi_araddr[32]`` (9)        \-
-setup at TT          \-                                        -3.4 ps
-hold at FF           -11.6 ps (107 endpoints)                  -4.1 ps (12 endpoints)
-hold at TT           -0.4 ps (1 endpoint)                      \-
-slew at SS           36 pins over 0.32 ns, worst 0.4229 ns     8 pins, worst 0.3468 ns
-==================== ========================================= ===========================
-
-The ECO's swaps and repair had taken R24's setup to -9.5 ps before its
-routing, which did not finish. The lane alone read setup +5.6 ps at SS and
-hold +6.8 ps at FF in R24's release sign-off. Since R23 the lane's slow and
-typical views are timed at the 80 ps input edge, and flat timing and
-sign-off now nearly agree at the boundary (-101.0 and -98.8 ps on the same
-endpoint, where R22 read -117.6 ps flat and -37.0 ps on the views into
-lane 3). On
-``axi_araddr[32]`` flat timing read -71.1 ps and sign-off -20.0 ps, and the
-records do not explain that difference.
+Sign-off times the top on the lane's views, in both modes, and its slack
+and slew figures for R30 are in Known limitations. The lane alone read
+setup +5.6 ps at SS and hold +6.8 ps at FF in R28L's sign-off. The lane's
+slow and typical views are timed at the 80 ps input edge. Flat timing's
+worst setup of the design is -56.9 ps at the output ``axi_araddr[23]``
+(28 endpoints of the top miss), where sign-off reads -34.7 ps. That
+difference was not traced.
 
 Each ring hop has 130 bits forward and one credit back, with no logic
-between the lanes (``make check-ring-hops`` on R24's routed netlists: 0 of
-786 hop bits with a logic cell). Worst slack of each hop, mode ``func``, in
-ps:
+between the lanes (``make check-ring-hops`` on R30's routed netlists: 0 of
+786 hop bits with a logic cell). Worst slack of each hop in flat timing,
+mode ``func``, in ps:
 
 ====== ============ ============ ============ ==============
-hop    R24 hold     R24 hold     R22 setup    R22 setup at
-       at SS        at FF        at SS        SS, credit
+hop    hold at SS   hold at FF   setup at SS  setup at SS,
+                                              credit
 ====== ============ ============ ============ ==============
-0 to 1 +159.5       +48.2        +374.6       +401.9
-1 to 2 +189.0       +67.3        +336.9       +436.4
-2 to 3 +226.7       +94.8        +287.2       +387.7
-3 to 4 +182.7       +63.6        +369.6       +392.1
-4 to 5 +173.4       +57.3        +341.2       +423.0
-5 to 0 +187.6       +61.7        +276.3       +389.7
+0 to 1 +162.5       +40.2        +406.4       +417.0
+1 to 2 +189.5       +78.0        +376.8       +429.0
+2 to 3 +189.5       +72.4        +373.2       +382.5
+3 to 4 +163.0       +51.7        +400.1       +418.8
+4 to 5 +187.5       +67.1        +376.3       +442.8
+5 to 0 +205.0       +76.0        +358.4       +380.2
 ====== ============ ============ ============ ==============
-
-R24's setup on the hops was not recorded.
 
 Clocks and resets
 -----------------
@@ -524,7 +511,7 @@ that meets a reset is in Kuusamo-CE interface, section Resets.
 The paths between ``clk`` and ``hclk`` pass synchronizers or the surface
 table's handshake only. The SDC bounds them to one ``clk`` period with
 ``set_max_delay -ignore_clock_latency`` and drops their hold checks.
-Sign-off's crossing check passed on R24's routed top before its ECO.
+Sign-off's crossing check passed on R30's top.
 
 Scan
 ----
@@ -534,25 +521,25 @@ test enable. In mode ``shift`` both clocks run at 10 ns (100 MHz), and
 ``scan_en`` and ``test_mode`` are 1. Each lane chain passes one retiming
 register in the west strip at each end. ASAP7 scan flops have only an
 inverted output, so a chain may invert. ``make check-scan-shift`` shifted
-every chain of R24's routed netlists, 4 of 4 in the lane (11,428 flops) and
-29 of 29 at the top (82,677 flops, through the lanes' chains). R24's chain
-lengths and polarities were not recorded. R22's shift simulation of its
-final netlists measured these:
+every chain of R30's routed netlists, 4 of 4 in the lane (11,428 flops) and
+29 of 29 at the top (82,683 flops, through the lanes' chains), and measured
+these:
 
 ======================= =============================== ============ ===========
-ports                   chains, R22                     length       polarity
+ports                   chains                          length       polarity
 ======================= =============================== ============ ===========
-``scan_in[4k+3:4k]``    the four chains of lane k,      2,858 or     first true,
-                        k = 0 to 5                      2,859        others
+``scan_in[4k+3:4k]``    the four chains of lane k,      2,859, of    inverted
+                        k = 0 to 5, with a retiming     them 2,857
+                        register at each end            in the lane
+``scan_in[27:24]``      the top's own chains on ``clk`` 3,472 or     24 and 26
+                                                        3,473        true, 25
+                                                                     and 27
                                                                      inverted
-``scan_in[27:24]``      the top's own chains on ``clk`` 2,778 to     24 true,
-                                                        2,779        others
-                                                                     inverted
-``scan_in[28]``         the top's chain on ``hclk``     176          true
+``scan_in[28]``         the top's chain on ``hclk``     177          inverted
 ======================= =============================== ============ ===========
 
-``scan_out`` follows the same order. In R22 the 29 chains held 79,901 flops,
-and the lane alone had 4 chains of 2,856 and 2,857 flops (11,427).
+``scan_out`` follows the same order. The lane alone has 4 chains of 2,857
+flops, each inverted.
 
 Programming
 -----------
@@ -615,11 +602,9 @@ When all eight destination tiles are written, ``desc_done`` pulses with
 Known limitations
 -----------------
 
-The lane is signed off and the top is not. Each open item of R30's top, the
-layout that the README reports, stands in signoff/pending under the key
-given here, with its figure or reason. The figures are those of R30's routed
-top after its second ECO, and of its lane R28L, unless a row names another
-run. The top's release sign-off cannot pass while a pending row stands.
+The lane is signed off and the top is not. Each open item of R30's top
+stands in signoff/pending under the key given here, with its figure or
+reason. The top's release sign-off cannot pass while a pending row stands.
 The items without a key have no row there.
 
 .. list-table::
@@ -663,8 +648,9 @@ The items without a key have no row there.
        job 80 to 120. The RTL has not been changed for it.
    * - ``flat_timing``
      - ``make check-flat-timing`` fails at SS in ``func``. Whole-design setup
-       is -56.9 ps (the read arbiter's ``beat_lane``), and boundary setup is
-       -2.3 ps from the top into a lane. Insertion is 723.0 ps against 595 ps
+       is -56.9 ps (the output ``axi_araddr[23]``, 28 endpoints), and
+       boundary setup -2.3 ps from lane 5 into the top and -1.4 ps into
+       lane 3. Insertion is 723.0 ps against 595 ps
        and skew 146.0 ps against 100 ps, in both modes. At FF hold misses by
        13.7 ps in both modes (``any_busy``'s scan input), where skew is 98.0
        ps and insertion 453.7 ps. Boundary hold (+3.2 ps at SS, +3.7 ps at

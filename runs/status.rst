@@ -84,8 +84,8 @@ later. The slew misses are at two of its hold cells.
 The own checks on the same layout pass on tap spread (19.7 ps at SS, 22.8 ps at FF), ring hops,
 read latency (the check's 4 cycles, 5 for a beat's high row), scan shift,
 four-state reset, hold buffers, SLVT and the top's floorplan. Flat timing
-fails: at SS whole-design setup -56.9 ps, boundary setup -2.3 ps into a
-lane, insertion 723.0 ps against 595 ps and skew 146.0 ps against 100 ps,
+fails: at SS whole-design setup -56.9 ps at ``axi_araddr[23]``, boundary
+setup -2.3 ps out of lane 5 and -1.4 ps into lane 3, insertion 723.0 ps against 595 ps and skew 146.0 ps against 100 ps,
 and at FF hold -13.7 ps.
 
 .. image:: ../doc/images/top_routed.png
