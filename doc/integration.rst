@@ -658,8 +658,12 @@ The items without a key have no row there.
    * - ``floorplan_lane_routed``
      - The routed lane's cells and macros take 59.1% of its 20,065 um2 core,
        against the 56% +/- 2 that ``make check-floorplan`` allows. After
-       placement and repair they take 55.7%, which passes. Where the 3.4
-       points come from has not been traced.
+       placement and repair they take 55.7%, which passes. The 3.4 points
+       come from the clock tree stage (1,090 clock buffers, 714 dummy clock
+       loads and 3,606 hold buffers, 629.8 um2 with a few delay buffers) and
+       from repair at global routing (61.5 um2, of which 465 hold buffers
+       take 33.9 um2), read from R28L's database after each stage. The lane has not been
+       built again for it.
    * - ``kuusamo:record``
      - The recorded figures are R22's but for the bench figures. R30's cell
        area (11,093 against 8,482.8 um2), power (252.64 against 237.63 mW),
