@@ -111,13 +111,15 @@ $(STAMP_DIR)/top_eco_route.sum: flow-force
 $(TOP_RESULTS)/6_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMP_DIR)/top_eco.sum $(STAMP_DIR)/top_eco_route.sum | $(TOP_RESULTS)/6_final.gds
 	$(call routed_eco,kuusamo,$(TOP_RESULTS),ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES),top_eco.tcl)
 
-# A second ECO on sign-off's extraction of the first one's layout, in a flow variant of
-# its own whose final files are the top's. The first ECO's resizer timed the nets that
-# it changed on the wire-load model, and sign-off read 41 setup, 11 hold and 4 slew
-# misses on its layout (R28), with 57 port registers up to 2.2 ps too early and 2 clock
-# pins with slow edges. ASAP7 has one extraction, so sign-off's SS file serves both
-# corners. The variant starts from the clocks alone, and its script reads the
-# constraints once the extraction is in.
+# A second ECO on sign-off's extraction of the first one's layout, in rounds, each in a
+# flow variant of its own on the layout of the round before and sign-off's extraction of
+# it. The last round's variant, signoff_eco, holds the top's final files. The first ECO's
+# resizer timed the nets that it changed on the wire-load model, and sign-off read 41
+# setup, 11 hold and 4 slew misses on its layout (R28), with 57 port registers up to
+# 2.2 ps too early and 2 clock pins with slow edges. Each round estimates the nets that it
+# changes from placement, so the next round finds what those estimates missed. ASAP7 has
+# one extraction, so sign-off's SS file serves both corners. A round starts from the
+# clocks alone, and its script reads the constraints once the extraction is in.
 TOP_FINAL_VARIANT = signoff_eco
 TOP_FINAL_RESULTS = $(BUILD_DIR)/orfs/results/asap7/kuusamo/$(TOP_FINAL_VARIANT)
 FIRST_ECO_SIGNOFF = $(BUILD_DIR)/signoff/kuusamo_first_eco
@@ -134,18 +136,26 @@ $(STAMP_DIR)/top_signoff_eco.sum: flow-force
 $(STAMP_DIR)/top_signoff_eco_settings.sum: flow-force
 	$(call settings_stamp,$(SIGNOFF_ECO_SETTINGS))
 
-$(FIRST_ECO_SIGNOFF)/parasitics/SS.spef: $(TOP_RESULTS)/6_eco.odb
-	$(SIGNOFF) run signoff/kuusamo.toml --only parasitics -D top_layout=$(TOP_RESULTS) --out $(FIRST_ECO_SIGNOFF)
+# signoff_eco_round VARIANT, FROM, EXTRACTION: a round in flow variant VARIANT on the
+# results in FROM, with sign-off's extraction of them written to EXTRACTION
+define signoff_eco_round
+$(3)/parasitics/SS.spef: $(2)/6_eco.odb
+	$$(SIGNOFF) run signoff/kuusamo.toml --only parasitics -D top_layout=$(2) --out $(3)
 
-$(TOP_FINAL_RESULTS)/6_eco.odb: $(FIRST_ECO_SIGNOFF)/parasitics/SS.spef $(STAMP_DIR)/top_signoff_eco.sum \
-  $(STAMP_DIR)/top_signoff_eco_settings.sum
-	rm -rf $(TOP_FINAL_RESULTS)
-	mkdir -p $(TOP_FINAL_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_routed.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
-	cp $(FIRST_ECO_SIGNOFF)/parasitics/SS.spef $(TOP_FINAL_RESULTS)/6_routed.spef
-	grep '^create_clock' $(PROJECT_DIR)/constraints/kuusamo_func.sdc > $(TOP_FINAL_RESULTS)/6_routed.sdc
-	$(call routed_eco,kuusamo,$(TOP_FINAL_RESULTS),FLOW_VARIANT=$(TOP_FINAL_VARIANT) $(SIGNOFF_ECO_SETTINGS),top_signoff_eco.tcl)
+$$(BUILD_DIR)/orfs/results/asap7/kuusamo/$(1)/6_eco.odb: $(3)/parasitics/SS.spef $$(STAMP_DIR)/top_signoff_eco.sum \
+  $$(STAMP_DIR)/top_signoff_eco_settings.sum
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(2)/6_final.odb $$(@D)/6_routed.odb
+	cp $$(TOP_RESULTS)/5_route.sdc $$(@D)/5_route.sdc
+	cp $(3)/parasitics/SS.spef $$(@D)/6_routed.spef
+	grep '^create_clock' $$(PROJECT_DIR)/constraints/kuusamo_func.sdc > $$(@D)/6_routed.sdc
+	$$(call routed_eco,kuusamo,$$(@D),FLOW_VARIANT=$(1) $$(SIGNOFF_ECO_SETTINGS),top_signoff_eco.tcl)
+endef
+
+SIGNOFF_ECO_FIRST = $(BUILD_DIR)/orfs/results/asap7/kuusamo/signoff_eco_1
+$(eval $(call signoff_eco_round,signoff_eco_1,$(TOP_RESULTS),$(FIRST_ECO_SIGNOFF)))
+$(eval $(call signoff_eco_round,$(TOP_FINAL_VARIANT),$(SIGNOFF_ECO_FIRST),$(BUILD_DIR)/signoff/kuusamo_signoff_eco_1))
 
 # The top's netlist for CI, whose synthesis needs only the lane's ports: the lane's slow
 # view from its first global placement stands in for the routed lane's

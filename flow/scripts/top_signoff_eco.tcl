@@ -20,13 +20,106 @@ proc read_spef {args} {
   }
 }
 
-# Leave the extraction in place when the first ECO's script reports its result. The
-# changed nets stay on the wire-load model, as in the repair (EST-0027): estimating them
-# from placement stopped the repair on GRT-0703 while incremental global routing ran.
+# The signal and clock nets of the block, each with its pins
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Estimate the nets that the repair changes from their placement, and start incremental
+# global routing only once the repair is done. With it running from the start, placement
+# estimates stopped the repair on GRT-0703, and the wire-load model (EST-0027), which
+# gives a changed net no wire at all, left R30 with a BUFx2 on 15.6 fF at
+# axi_araddr[23] and hold cells with 0.37 ns edges at SS.
+rename global_route signoff_eco_global_route
+proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    est::set_parasitics_src placement
+    set ::signoff_eco_net_pins [net_pins]
+    puts "Signoff ECO: changed nets estimated from placement, incremental global routing deferred"
+    return
+  }
+  if {"-end_incremental" in $args} {
+    set block [ord::get_db_block]
+
+    # Take out the wire of each net whose pins the repair changed. Removing a buffer
+    # joins its loads to its driver's net, and that net's old wire does not reach them:
+    # R29B's sign-off found 407 nets with no or partial parasitics.
+    set rewired 0
+    dict for {name pins} [net_pins] {
+      set net [$block findNet $name]
+      if {![dict exists $::signoff_eco_net_pins $name] || [$net getWire] eq "NULL"} continue
+      if {$pins ne [dict get $::signoff_eco_net_pins $name]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+      }
+    }
+    signoff_eco_global_route -start_incremental
+
+    # Hand the router each net without a wire. It takes a net that has a route guide when
+    # one of its pins is connected again, and a net without one only when the net is made
+    # anew: R29B connected a pin again on every such net, and its hold cells' nets, made
+    # during the repair, got no route.
+    set connected 0
+    set made 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+      set iterms [$net getITerms]
+      if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
+      set kept {}
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+          lappend kept $inst
+          $inst setDoNotTouch 0
+        }
+      }
+      if {[llength [$net getGuides]] > 0} {
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
+        incr connected
+      } elseif {[llength [$net getBTerms]] > 0} {
+        error "Signoff ECO: port net [$net getName] has neither a wire nor a route guide"
+      } else {
+        set name [$net getName]
+        set type [$net getSigType]
+        foreach iterm $iterms {
+          $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $type
+        foreach iterm $iterms {
+          $iterm connect $net
+        }
+        incr made
+      }
+      foreach inst $kept {
+        $inst setDoNotTouch 1
+      }
+    }
+    puts "Signoff ECO: $rewired nets with changed pins lose their wires; of the nets without wires, $connected with route guides connected again and $made without made anew"
+  }
+  signoff_eco_global_route {*}$args
+}
+
+# Leave the extraction in place when the first ECO's script reports its result
 rename estimate_parasitics signoff_eco_estimate_parasitics
 proc estimate_parasitics {args} {
   if {$args eq "-global_routing"} {
-    puts "Signoff ECO: changed nets on the wire-load model, all others extracted"
+    puts "Signoff ECO: changed nets estimated from placement, all others extracted"
     return
   }
   signoff_eco_estimate_parasitics {*}$args
@@ -294,10 +387,8 @@ proc repeat_long_wires {} {
   puts "Signoff ECO: $repeated long wires repeated"
 }
 
-# Mend the clock and repeat long wires ahead of the first repair, once incremental global
-# routing has started: new nets that were made before it got no route (run R29 trial).
-# Repair setup once more after the last repair, since slew repair drives new loads after
-# the hold repair.
+# Mend the clock and repeat long wires ahead of the first repair. Repair setup once more
+# after the last repair, since slew repair drives new loads after the hold repair.
 set ::signoff_eco_repairs 0
 rename repair_design signoff_eco_repair_design
 proc repair_design {args} {
