@@ -100,7 +100,15 @@ R30   top, far sinks   7ae89ac  routed, GDS,   -35.6     -192      -13.7 (FF) \-
       by quadrant,              2nd ECO,                                                 (r)
       repeaters                 sign-off
       halfway
+R31L  lane, new        3814cbd  routed, GDS,   +5.6      0.0       +6.8 (FF)  0          0        59.1  11,799        fourteenth_pass.rst
+      machine, empty            ECO, sign-off                                            (s)
+      build folder
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(s) R31L is ``make signoff``'s lane on a new machine with an empty build
+folder, at the threads of R28; its figures are its ``signoff run``
+(SIGNOFF PASS, 29 checks), equal to R28L's in every figure that R28L's
+record gives.
 
 (r) R29 is R28's layout through the second ECO, in R28's build folder; its
 figures are its whole ``signoff run`` (SIGNOFF OPEN, 24 checks passed, TNS

@@ -6,7 +6,10 @@ Both levels are built at the outline fixed at RTL freeze, a lane of
 Run R28 (runs, Twelfth pass) built both from a clean clone on a new
 machine, with the mended register events. Its lane passed ``signoff run``
 (SIGNOFF PASS, 29 checks). Runs R29 and R30 (runs, Thirteenth pass) took
-R28's top through a second ECO on sign-off's extraction. R30's sign-off
+R28's top through a second ECO on sign-off's extraction. Run R31 (runs,
+Fourteenth pass) built both levels again on a new machine from an empty
+build folder and repeated R28 through the top's first ECO; its lane
+passed ``signoff run`` with R28L's figures. R30's sign-off
 leaves slack, electrical, the mismatched goal, record and the tool's two
 drc rows unmet, and passes clocks. Release 1.0 has not been cut. signoff/pending lists every check
 that has not passed, with its figure or reason.
