@@ -61,3 +61,42 @@ R28L's figures:
 (the figures line is cut to the figures that R28L's record gives). The
 own four-state reset check passed at both levels (``unknown_controls 0 of
 12`` in the lane, ``0 of 9`` at the top).
+
+Second ECO, first round
+-----------------------
+
+The first round (flow variant ``signoff_eco_1``) started from sign-off's
+extraction of the first ECO's layout, which read as R29's did:
+
+.. code-block:: text
+
+   ECO before: corner slow, setup WNS -98.9 ps, TNS -830.3 ps; hold WNS 6.8 ps
+   ECO before: corner fast, setup WNS 41.7 ps, TNS 0.0 ps; hold WNS -8.3 ps
+   Signoff ECO: 3 leaves split for slew, 44 delay buffers; mean arrival 600.6 ps at SS
+   Signoff ECO: 35 long wires repeated
+   [INFO RSZ-0032] Inserted 319 hold buffers.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   ECO: 408 cells changed, 408 cells near them, 186 scan-enable nets near them, 0 pins of earlier tries, 987 nets to route again
+   Signoff ECO: 1 nets with changed pins lose their wires; of the nets without wires, 582 with route guides connected again and 406 without made anew
+   ECO after: corner slow, setup WNS -9.2 ps, TNS -18.1 ps; hold WNS -36.9 ps
+   ECO after: corner fast, setup WNS 98.8 ps, TNS 0.0 ps; hold WNS -52.8 ps
+
+The 406 nets made anew are the hold cells' nets and others that the repair
+made before incremental global routing began, which R29B left without a
+route. Detailed routing ended with no violation. The "after" lines are
+estimates from the global route of the changed nets. The flow's final
+report, on OpenROAD's own extraction and not sign-off's, read setup
+-37.5 ps (TNS -575.0 ps, 70 endpoints), hold +1.6 ps and 6 slew pins, where
+it read -86.6 ps, -767.8 ps, -13.1 ps and 4 on the first ECO's layout.
+
+What is open
+------------
+
+- Sign-off of the first round's layout, and the second round, which
+  starts from sign-off's extraction of the first.
+- A whole ``signoff run`` of R31's top and ``make own-checks`` on it. The
+  README reports R30 until then.
+- ``make signoff`` waits for the lane's whole sign-off (50 minutes here)
+  before the top's first ECO, which needs only the lane's views and GDS;
+  this run stopped the make process after the top's route and ran the
+  top's stages by hand.
