@@ -89,11 +89,14 @@ report, on OpenROAD's own extraction and not sign-off's, read setup
 -37.5 ps (TNS -575.0 ps, 70 endpoints), hold +1.6 ps and 6 slew pins, where
 it read -86.6 ps, -767.8 ps, -13.1 ps and 4 on the first ECO's layout.
 
+Sign-off's extraction of the round (``signoff run --only parasitics``,
+which the second round starts from) passed its parasitics check, 3 of 3
+items, so every net has whole parasitics, where R29B's failed on 407 nets.
+
 What is open
 ------------
 
-- Sign-off of the first round's layout, and the second round, which
-  starts from sign-off's extraction of the first.
+- Sign-off's timing of the first round's layout, and the second round.
 - A whole ``signoff run`` of R31's top and ``make own-checks`` on it. The
   README reports R30 until then.
 - ``make signoff`` waits for the lane's whole sign-off (50 minutes here)
