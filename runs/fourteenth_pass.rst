@@ -93,10 +93,30 @@ Sign-off's extraction of the round (``signoff run --only parasitics``,
 which the second round starts from) passed its parasitics check, 3 of 3
 items, so every net has whole parasitics, where R29B's failed on 407 nets.
 
+``signoff run signoff/kuusamo.toml --only lock,parasitics,slack,electrical,clocks
+-j 4 -D top_layout=<first round>`` then read (clocks had not finished when
+this record was written):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 349 s
+         fail slew/func/SS: 6 pins over; worst place49490/A 0.3439 ns (at most 0.32), place49354/A 0.3329 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 353 s
+   OPEN  slack        40 of 42 items passed, 355 s
+         fail setup/func/SS: -0.037484 ns (at least 0), u_read_return.g_column[2].column_data_n[19]$_DFF_P_/QN to g_lane[3].u_lane/rret_data[19]; 69 of 33185 endpoints miss, by 0.544 ns in all
+         fail output_setup/func/SS: -0.036399 ns (at least 0), u_read_arbiter.u_port.read_pointer$_SDFFE_PN0P_/QN to axi_araddr[23]; 1 of 722 endpoints miss, by 0.0364 ns in all
+
+Hold now passes at every corner (R30: -13.7 ps at FF), but setup at SS is
+worse than R30's in its sum (69 endpoints, 544 ps, against 16 and 192 ps)
+and its worst path moved to the read-return columns' drive into lane 3.
+The second round started from this extraction; its ECO read the same
+setup (-37.5 ps, TNS -577.6 ps) and hold +15.6 ps at SS and +4.8 ps at FF.
+
 What is open
 ------------
 
-- Sign-off's timing of the first round's layout, and the second round.
+- Setup at SS and slew on the first round's layout, clocks on it, and the
+  second round's result.
 - A whole ``signoff run`` of R31's top and ``make own-checks`` on it. The
   README reports R30 until then.
 - ``make signoff`` waits for the lane's whole sign-off (50 minutes here)
