@@ -118,7 +118,7 @@ constraints, macros and supplies, `signoff run --early` on both levels, and
 | `make bench` | the bench at both levels through `signoff` |
 | `make lane-placed`, `make lane-report`, `make lane-check` | the lane through placement and timing repair, its timing report and its floorplan and scan checks |
 | `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-eco`, `make lane-abstract` | the lane's clock tree, routing and GDS, the repair of the routed lane on its extracted parasitics, and its abstract and timing views for the top |
-| `make top-placed`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final`, `make top-abstract` | the top through placement with the lane's abstract, its H-tree, routing and GDS; the first ECO, on the flow's extraction of the routed top by the lane's ECO script; the second ECO, on sign-off's extraction of the first one's layout, in the flow variant `signoff_eco`, whose final files are the top's (`top-final` includes both ECOs); and the top's abstract |
+| `make top-placed`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final`, `make top-abstract` | the top through placement with the lane's abstract, its H-tree, routing and GDS; the first ECO, on the flow's extraction of the routed top by the lane's ECO script; the second ECO, in two rounds, each on sign-off's extraction of the layout before it (flow variants `signoff_eco_1` and then `signoff_eco`, whose final files are the top's; R30 ran the one round of commit 7ae89ac) (`top-final` includes both ECOs); and the top's abstract |
 | `make bumps` | writes the top's bump feed points for the drop analysis from the die size |
 | `make routed-pictures` | draws the routed lane and top for this README (needs `xvfb-run`) |
 
