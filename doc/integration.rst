@@ -278,7 +278,14 @@ are estimated on M6 and routed on M6 and M7.
 * The second ECO gives the far sinks of a leaf with slow edges a buffer of
   their own, and puts delay buffers after the leaves of port registers that
   stand more than 41 ps before the mean arrival at SS or miss setup from an
-  input, as far as the port skew allows.
+  input. Its window for the port registers is 41 ps either side of the mean
+  at SS and at FF, the mean taken over every register and over the port
+  registers alone, whichever bounds tighter. A delay buffer stays only while
+  every port register below its leaf stands within the window at both
+  corners, those behind a far-sink buffer included. A port register that a
+  far-sink buffer would put after the window stays on its leaf. Each round
+  first takes out an earlier round's delay buffers ahead of a port register
+  that its extraction puts after the window.
 
 The own check tap_spread (``make check-tap-spread``) times the routed top
 with the lane's views at SS and FF. It does not run at TT. Flat timing
