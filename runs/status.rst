@@ -9,7 +9,11 @@ machine, with the mended register events. Its lane passed ``signoff run``
 R28's top through a second ECO on sign-off's extraction. Run R31 (runs,
 Fourteenth pass) built both levels again on a new machine from an empty
 build folder and repeated R28 through the top's first ECO; its lane
-passed ``signoff run`` with R28L's figures. R30's sign-off
+passed ``signoff run`` with R28L's figures. Run R32 (runs, Fifteenth
+pass) did so again and took the top through the second ECO of commit
+81d47e8, which bounds its clock changes by the port skew; on its first
+round sign-off's clocks check passed (port skew 40.8 ps at SS against
+44.4 ps), with setup -44.0 ps at SS. R30's sign-off
 leaves slack, electrical, the mismatched goal, record and the tool's two
 drc rows unmet, and passes clocks. Release 1.0 has not been cut. signoff/pending lists every check
 that has not passed, with its figure or reason.
