@@ -105,19 +105,16 @@ R31L  lane, new        3814cbd  routed, GDS,   +5.6      0.0       +6.8 (FF)  0 
       build folder
 R32L  lane, new        d38a563  routed, GDS,   +5.6      0.0       +6.8 (FF)  0          0        59.1  11,799        fifteenth_pass.rst
       machine again             ECO, sign-off                                            (t)
-R32   top, second ECO  81d47e8  routed, GDS,   -44.0     -740      +4.9 (FF)  \-         0        \-    \-            fifteenth_pass.rst
-      bounded by the            2nd ECO's                                                (t)
-      port skew                 first round,
-                                sign-off in
-                                part
+R32   top, second ECO  81d47e8  routed, GDS,   -36.5     -385      +8.0 (FF)  \-         0        67.6  \-            fifteenth_pass.rst
+      bounded by the            2nd ECO,                                                 (t)
+      port skew                 sign-off
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
 
 (t) R32L is R31L again on a new machine (SIGNOFF PASS, 29 checks, with
-R31L's figures). R32's figures are the second ECO's first round at commit
-81d47e8, read by ``signoff run --only lock,parasitics,clocks,slack,electrical``:
-port skew passes at every corner (40.8 ps at SS against 44.4 ps), WNS is
-the output setup of ``axi_araddr[23]`` and TNS the sum over the 74 setup
-endpoints at SS; utilization and area were not read.
+R31L's figures). R32 is the top of the same build through the second ECO
+of commit 81d47e8; its figures are its whole ``signoff run`` (SIGNOFF
+OPEN, 25 checks passed, clocks among them with port skew 40.8 ps at SS;
+TNS sign-off's sum over its 30 endpoints at SS).
 
 (s) R31L is ``make signoff``'s lane on a new machine with an empty build
 folder, at the threads of R28; its figures are its ``signoff run``

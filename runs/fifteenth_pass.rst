@@ -102,10 +102,67 @@ had the looser bound (-38.5 ps on 74 endpoints, 0.74 ns in all, against
 -37.5 ps on 69, 0.544 ns; output setup -44.0 ps on 2 endpoints against
 -36.4 ps on 1).
 
+Second ECO, second round, and sign-off
+--------------------------------------
+
+The second round (flow variant ``signoff_eco``, the top's final files)
+started from sign-off's extraction of the first round and changed no
+clock:
+
+.. code-block:: text
+
+   ECO before: corner slow, setup WNS -44.6 ps, TNS -829.7 ps; hold WNS 15.1 ps
+   ECO before: corner fast, setup WNS 86.2 ps, TNS 0.0 ps; hold WNS 4.9 ps
+   Signoff ECO: before, corner slow: 2148 port registers 559.7 to 621.5 ps, mean 581.5 ps (every register 600.5 ps); 0 before and 0 after the window 559.5 to 622.5 ps
+   Signoff ECO: 0 earlier delay buffers taken out, 0 leaves split for slew, 0 delay buffers
+   Signoff ECO: 56 long wires repeated
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   ECO: 71 cells changed, 71 cells near them, 31 scan-enable nets near them, 0 pins of earlier tries, 184 nets to route again
+
+Detailed routing ended with no violation. The whole ``signoff run
+signoff/kuusamo.toml -j 12`` on it (42 minutes) read:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1051 s
+   OPEN  slack        41 of 42 items passed, 515 s
+         fail setup/func/SS: -0.036518 ns (at least 0), axi_rvalid to u_read_arbiter.beat_lane[2]$_SDFF_PN0_/D; 30 of 33185 endpoints miss, by 0.3852 ns in all
+   OPEN  electrical   11 of 13 items passed, 510 s
+         fail slew/func/SS: 1 pins over; worst g_lane[0].u_lane/rret_data[243] 0.08374 ns (at most 0.08)
+   figures: ... cell_area_um2=11105 wire_length_um=2.146e+06 power_mw=252.71 period_ns=0.88889 setup_slack_ns=-0.036518 hold_slack_ns=0.007973 timed_endpoints=67818 ...
+   SIGNOFF OPEN kuusamo (not signed off): 25 passed; open: drc, slack, electrical, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+(lines cut to the groups that changed and the figures that differ from
+R30's). Every item that failed has a row in signoff/pending, so the
+verdict is OPEN, where ``make signoff`` at d38a563 failed on port skew.
+Port skew reads 40.8 ps at SS (``u_desc_queue.g_entry[1].stored[114]``,
+on the early side), 30.3 ps at TT and 28.7 ps at FF, against 44.4 ps.
+Output setup passes at SS, hold passes at every corner (+8.0 ps at FF),
+and clock-pin slew at TT is 41.4 ps. The drc rows that the tool's reading
+of the SRAMs makes read as on R30 (930 markers of M4.W.3, 6 of M4.S.2);
+``make check-nested-markers`` did not run this session.
+
+========================== ============================ ============================
+item                       R30                          R32
+========================== ============================ ============================
+setup, SS                  -35.6 ps, 16 endpoints       -36.5 ps, 30 endpoints
+output setup, SS           -34.7 ps, 2 endpoints        passes
+hold, FF                   -13.7 ps, 1 endpoint         +8.0 ps
+slew pins over, SS         6                            1 (lane 0's rret_data[243])
+port skew, SS              42.9 ps                      40.8 ps
+power                      252.64 mW                    252.71 mW
+cell area                  11,093 um2                   11,105 um2
+utilization                67.6%                        67.6%
+static IR drop             2.33%                        2.33%
+========================== ============================ ============================
+
 What is open
 ------------
 
-- The second round, and a whole ``signoff run`` of its layout.
+- Setup at SS (-36.5 ps, 30 endpoints) and one slew pin at SS, under
+  their pending rows, which still name R30's figures.
+- ``make own-checks`` on R32's top (flat timing among them) did not run
+  this session.
 - The ECO's window on the late side, which could count from the mean
   over every register alone, as sign-off does, and give setup 19 ps more
   room for leaf delays.

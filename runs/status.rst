@@ -11,9 +11,10 @@ Fourteenth pass) built both levels again on a new machine from an empty
 build folder and repeated R28 through the top's first ECO; its lane
 passed ``signoff run`` with R28L's figures. Run R32 (runs, Fifteenth
 pass) did so again and took the top through the second ECO of commit
-81d47e8, which bounds its clock changes by the port skew; on its first
-round sign-off's clocks check passed (port skew 40.8 ps at SS against
-44.4 ps), with setup -44.0 ps at SS. R30's sign-off
+81d47e8, which bounds its clock changes by the port skew. Its whole
+``signoff run`` reads SIGNOFF OPEN: clocks pass (port skew 40.8 ps at SS
+against 44.4 ps), setup misses by 36.5 ps at SS on 30 endpoints, one
+slew pin is over, and hold and output setup pass. R30's sign-off
 leaves slack, electrical, the mismatched goal, record and the tool's two
 drc rows unmet, and passes clocks. Release 1.0 has not been cut. signoff/pending lists every check
 that has not passed, with its figure or reason.
