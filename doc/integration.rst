@@ -279,8 +279,8 @@ are estimated on M6 and routed on M6 and M7.
   their own, and puts delay buffers after the leaves of port registers that
   stand more than 41 ps before the mean arrival at SS or miss setup from an
   input. Its window for the port registers is 41 ps either side of the mean
-  at SS and at FF, the mean taken over every register and over the port
-  registers alone, whichever bounds tighter. A delay buffer stays only while
+  arrival over every register at SS and at FF, the mean that sign-off's
+  clocks check takes. A delay buffer stays only while
   every port register below its leaf stands within the window at both
   corners, those behind a far-sink buffer included. A port register that a
   far-sink buffer would put after the window stays on its leaf. Each round
