@@ -279,8 +279,11 @@ are estimated on M6 and routed on M6 and M7.
   their own, and puts delay buffers after the leaves of port registers that
   stand more than 41 ps before the mean arrival at SS or miss setup from an
   input. Its window for the port registers is 41 ps either side of the mean
-  arrival over every register at SS and at FF, the mean that sign-off's
-  clocks check takes. A delay buffer stays only while
+  at SS and at FF, the mean taken over every register and over the port
+  registers alone, whichever bounds tighter. The port registers' mean stands
+  about 19 ps before the other at SS, which keeps the late bound clear of
+  the error of the clock nets that the ECO estimates from placement (runs,
+  Sixteenth pass). A delay buffer stays only while
   every port register below its leaf stands within the window at both
   corners, those behind a far-sink buffer included. A port register that a
   far-sink buffer would put after the window stays on its leaf. Each round

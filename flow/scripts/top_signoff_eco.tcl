@@ -255,10 +255,10 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# The port registers must stand within the port skew of the mean arrival at every corner,
-# the mean over every register, as sign-off's clocks check and the constraints take it.
-# The port registers' own mean stands before it, since the tree puts input registers
-# early, and is reported alongside: {corner {low high every port}} in ps.
+# The port registers must stand within the port skew of the mean arrival at every corner.
+# The window at each corner is bounded by the mean over every register, as the
+# constraints take it, and by the mean over the port registers alone, whichever is
+# tighter: {corner {low high every port}} in ps, the last two the two means.
 proc port_window {arrivals port_registers limit} {
   set window [dict create]
   foreach corner [dict keys [lindex [dict values $arrivals] 0]] {
@@ -270,7 +270,7 @@ proc port_window {arrivals port_registers limit} {
       }
     }
     set port [mean $times]
-    dict set window $corner [list [expr {$all - $limit}] [expr {$all + $limit}] $all $port]
+    dict set window $corner [list [expr {max($all, $port) - $limit}] [expr {min($all, $port) + $limit}] $all $port]
   }
   return $window
 }
