@@ -108,7 +108,17 @@ R32L  lane, new        d38a563  routed, GDS,   +5.6      0.0       +6.8 (FF)  0 
 R32   top, second ECO  81d47e8  routed, GDS,   -36.5     -385      +8.0 (FF)  \-         0        67.6  \-            fifteenth_pass.rst
       bounded by the            2nd ECO,                                                 (t)
       port skew                 sign-off
+R33   top, late bound  322529a  routed, GDS,   -19.2     -154      +6.1 (FF)  \-         0        67.6  \-            sixteenth_pass.rst
+      from every                2nd ECO,                                                 (u)
+      register's mean           sign-off
 ===== ================ ======== ============== ========= ========= ========== ========== ======== ===== ============= ===============================
+
+(u) R33 is R32's first ECO through the second ECO of commit 322529a,
+whose late bound counts from the mean over every register alone; its
+figures are its whole ``signoff run`` (SIGNOFF FAIL on clocks: port skew
+50.4 ps at SS against 44.4 ps; TNS sign-off's sum over its 25 endpoints at
+SS). Commit eec00b6 reverted 322529a, so the head builds R32. runs,
+Sixteenth pass also has R32's own checks.
 
 (t) R32L is R31L again on a new machine (SIGNOFF PASS, 29 checks, with
 R31L's figures). R32 is the top of the same build through the second ECO

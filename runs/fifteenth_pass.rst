@@ -162,7 +162,7 @@ What is open
 - Setup at SS (-36.5 ps, 30 endpoints) and one slew pin at SS, under
   their pending rows, which still name R30's figures.
 - ``make own-checks`` on R32's top (flat timing among them) did not run
-  this session.
+  this session; runs, Sixteenth pass, has it.
 - The ECO's window on the late side, which could count from the mean
   over every register alone, as sign-off does, and give setup 19 ps more
   room for leaf delays.
