@@ -10,16 +10,17 @@ port and one 512-bit AXI4 write port, and is configured over AHB-Lite on
 Kuusamo-CE interface, and the derivation of the floorplan, clock tree, grid
 and budgets is in Kuusamo-CE plan.
 
-The figures below are of run R30 unless another run is named (runs,
-Thirteenth pass). R30 is the top that the README reports and that ``make
-handoff`` takes: R28's routed top, built by ``make signoff``'s stages in a
-clean clone and finished at commit f9b99e3 (runs, Twelfth pass), through its
-first ECO and a second ECO on sign-off's extraction of that layout, at
-commit 7ae89ac. Its lane is R28L, which passed ``signoff run`` (SIGNOFF
-PASS, 29 checks) and equals the lanes of R24 and R25. R30's top routed with
-no violation. Its sign-off leaves slack, electrical, two drc rules and
+The figures below are of run R32 unless another run is named (runs,
+Fifteenth pass, and its own checks in runs, Sixteenth pass). R32 is the top
+that ``make top-final`` builds at the head, that the README reports and
+that ``make handoff`` takes: both levels built by ``make signoff``'s stages
+from an empty build folder, which repeated R28 (runs, Twelfth pass) through
+the top's first ECO, and the second ECO of commit 81d47e8 on sign-off's
+extraction of that layout. Its lane, R32L, passed ``signoff run`` (SIGNOFF
+PASS, 29 checks) with the figures of R28L, R24L and R25L. R32's top routed
+with no violation. Its sign-off leaves slack, electrical, two drc rules and
 record open, and the project's flat timing check fails on it (Known
-limitations). Where R30 measured nothing, the figure of an earlier run is
+limitations). Where R32 measured nothing, the figure of an earlier run is
 given and named. R24 built both levels at the outline fixed at RTL freeze,
 with the AXI port stages, the column registers of the read return and the
 job path, and the specification's BUFx2 at the clock port (runs, Ninth
@@ -39,12 +40,10 @@ sha256, the commit, whether the checkout was dirty, the run name (``make
 handoff RUN=name``, the commit by default) and each level's sign-off
 verdict. No view is committed to the repository. The top's views come from
 its layout after the second ECO, flow variant ``signoff_eco``, which for
-this document is R30's. R30's hand-off was written by ``make handoff-files
-RUN=R30`` at commit 6913892 (21 files). Its manifest gives the lane's
-verdict as PASS and the top's as FAIL, the verdict of R30's whole sign-off
-run. That run's one failed check was clocks, on a row of signoff/pending
-whose items all passed. With the row taken out, ``signoff run --only
-lock,clocks`` passes, and the items that stay open are those of Known
+this document is R32's. R32's hand-off was written by ``make handoff-files
+RUN=R32`` at commit eec00b6 (21 files). Its manifest
+gives the lane's verdict as PASS and the top's as OPEN, the verdict of
+R32's whole sign-off run, whose open items are those of Known
 limitations.
 
 ======== ============================================ =============================================
@@ -100,7 +99,7 @@ Outline and floorplan
 Two rows of three lanes face a horizontal spine, and the top's own logic
 stands in the spine and in a strip along the west edge. The sizes are whole
 sites (0.054 um) and rows (0.27 um), as flow/outline.mk sets them for the
-outline fixed at RTL freeze. R30's die is 195,141 um2 against the
+outline fixed at RTL freeze. R32's die is 195,141 um2 against the
 specification's 195,142 um2, and its lane 20,112.2 um2 against 20,113 um2.
 
 =========== =============================== ==========================
@@ -118,7 +117,7 @@ die         89.424 + 3 x 173.232 + 2 x      624.672 x 312.39
 
 flow/scripts/top_floorplan.tcl places the lanes as follows. The positions
 are those that the script gives on this outline. They were not read back
-from R30's database.
+from R32's database.
 
 =========== ============= ================================ ===========================
 lanes       orientation   lower-left corner (um)           ring
@@ -130,7 +129,7 @@ lanes       orientation   lower-left corner (um)           ring
 
 Column c holds north lane c and south lane 5 - c. The south lanes are
 shifted by a few nanometres so that their pins are on the top's tracks in
-R180. In R22 they lay 18 nm west of the north ones, and R30's shift was not
+R180. In R22 they lay 18 nm west of the north ones, and R32's shift was not
 read back. The spine runs
 from y = 116.37 to 196.29 um, with its middle line at y = 156.33 um. The
 hops 2 to 3 and 5 to 0 cross the spine at its east and west ends. The
@@ -143,25 +142,25 @@ M7 and the lanes' on M2 to M5. The supplies use M1 and M2 rails and M5
 straps at both levels, and the M8 and M9 mesh over the whole die. The top's
 abstract is written with ``-bloat_occupied_layers``, so it blocks M1 to M9
 over the die outside the pins. Route nothing over the block, and connect
-its supplies from above M9. R30's routed top holds 2.145e6 um of wire of its
-own: 0.484e6 um on M2, 0.432e6 on M3, 0.514e6 on M4, 0.216e6 on M5,
-0.408e6 on M6 and 0.091e6 on M7 (sign-off's routing check).
+its supplies from above M9. R32's routed top holds 2.146e6 um of wire of its
+own: 0.483e6 um on M2, 0.432e6 on M3, 0.514e6 on M4, 0.216e6 on M5,
+0.409e6 on M6 and 0.092e6 on M7 (sign-off's routing check).
 
 Pins
 ----
 
 ``clk`` is an M7 pin at the middle of the north edge, where the H-tree's
 trunk starts. flow/scripts/top_floorplan.tcl puts it on the first M7 track
-at or east of x = 312.336 um, the die's middle, and R30 has it there, at
+at or east of x = 312.336 um, the die's middle, and R32 has it there, at
 x = 312.336 um. Every other signal pin
 is on the west edge, on M4 and M6, centred on the spine's middle line. The
 span grows until the pins take no more than 45% of the places on every
 other track. The groups run north to south as in this table. The counts
-follow from the ports. The y ranges are R30's pin centres, read from its
+follow from the ports. The y ranges are R32's pin centres, read from its
 final DEF, over 180 um about the spine's middle line.
 
 ==================== ======= =================== ====================================================
-interface            pins    y, R30 (um)         ports
+interface            pins    y, R32 (um)         ports
 ==================== ======= =================== ====================================================
 AXI read             558     178.044 to 246.204  ``axi_ar*`` (42), ``axi_r*`` (516)
 descriptor           139     161.040 to 177.936  ``desc_*``
@@ -219,11 +218,11 @@ level            mW         parts
 ================ ========== ================================================
 ``kuusamo_lane`` 33.37      SRAMs 21.53 (from their Liberty, an estimate),
                             clock tree 4.69, registers 4.57, logic 2.59
-``kuusamo``      252.64     six lanes 200.22, the top's own 52.43 (clock
-                            8.99, registers 14.79, logic 28.64)
+``kuusamo``      252.71     six lanes 200.22, the top's own 52.49 (clock
+                            8.94, registers 14.79, logic 28.76)
 ================ ========== ================================================
 
-The lane's figures are R28L's sign-off, and the top's R30's.
+The lane's figures are R28L's sign-off, and the top's R32's.
 
 The static drop at that power is shared as 0.5% of the supply in the lane
 and 2.5% in the top, the specification's 3% in all. Sign-off's ir check
@@ -236,7 +235,7 @@ level               VDD               VSS                 fed at
 ``kuusamo``         1.95%, 13.7 mV    2.33%, 16.3 mV      the bump points above
 =================== ================= =================== ======================================
 
-In R30 the top's worst VDD drop lay over lane 1 and its worst VSS drop over
+In R32 the top's worst VDD drop lay over lane 1 and its worst VSS drop over
 lane 3, and lane and top together reach 2.71% on VSS, within the 3%.
 
 Clock
@@ -298,20 +297,20 @@ levels from the pin. Against the plan's clock budget, in ps:
 =================================== ============== ====================================
 item                                budget (ps)    measured (ps)
 =================================== ============== ====================================
-tap arrival spread                  25             19.7 at SS, 22.8 at FF
-H-tree insertion, pin to tap, SS    200            378.3 to 398.1
+tap arrival spread                  25             19.3 at SS, 22.7 at FF
+H-tree insertion, pin to tap, SS    200            380.0 to 399.3
 lane insertion, tap to register,    300            237.5, the lane's sign-off, R28L
 SS
-total insertion, flat               595 at most    723.0 at SS, 453.7 at FF
-skew over all registers, flat       100            146.0 at SS, 98.0 at FF
-port registers off their mean,      44.4 at most   42.9 at SS, 30.4 at TT, 28.8 at FF
+total insertion, flat               595 at most    724.5 at SS, 454.6 at FF
+skew over all registers, flat       100            145.9 at SS, 98.1 at FF
+port registers off their mean,      44.4 at most   40.8 at SS, 30.3 at TT, 28.7 at FF
 sign-off
 =================================== ============== ====================================
 
 Tap spread and pin-to-tap insertion are the late arrivals of the routed top
-in ``make check-tap-spread``. At SS the north lanes 0 to 2 came at 383.7,
-396.1 and 381.9 ps and the south lanes 3 to 5 at 391.1, 398.1 and 378.3
-ps; at FF the taps came at 235.5 to 258.3 ps. The stage delays of the routed
+in ``make check-tap-spread``. At SS the north lanes 0 to 2 came at 385.6,
+397.6 and 383.4 ps and the south lanes 3 to 5 at 392.7, 399.3 and 380.0
+ps; at FF the taps came at 236.6 to 259.2 ps. The stage delays of the routed
 tree were not read. The lane's insertion is the mean clock arrival that
 its sign-off's clocks check reads at SS, and its skew inside the lane was
 read as 60.9 ps in R24L's sign-off.
@@ -323,8 +322,8 @@ an insertion of 588.4 ps against 679.2 ps (runs, Eighth pass). The block is
 timed and signed off with the BUFx2.
 
 The port budgets count from the mean clock arrival at the top's registers,
-not from the pin. R30's sign-off read that mean as 599.1 ps at SS, 447.9 ps
-at TT and 363.2 ps at FF. Clock the registers
+not from the pin. R32's sign-off read that mean as 600.5 ps at SS, 449.0 ps
+at TT and 364.0 ps at FF. Clock the registers
 that face the block with that insertion in view. No clock leaves the block,
 and ``hclk`` has a tree of its own from its west-edge pin.
 
@@ -351,7 +350,7 @@ The far end's clock differs from the lane's mean by an offset.
   scan retiming registers, and the column registers toward the lane of
   their column whose branch they do not take.
 
-R30's taps spread by 19.7 ps at SS and 22.8 ps at FF, within the 25 ps
+R32's taps spread by 19.3 ps at SS and 22.7 ps at FF, within the 25 ps
 that the 40 ps offset assumes. The far-end register is taken as an LVT scan flop, 90 ps from clock to
 output and 25 ps of setup at SS, 27 ps and 10 ps of hold at FF. With
 ``top max`` and ``top min`` the longest and shortest delay between that
@@ -400,7 +399,7 @@ delay, so the ring output's minimum is 0.
 Worst slack by group in flat timing, mode ``func``, in ps, of R24's routed
 top before its ECO and of R22. R24's record names only its worst boundary
 paths, and R22's figures are of the design before the port stages and
-column registers. A dash marks a figure that was not recorded. R30's flat
+column registers. A dash marks a figure that was not recorded. R32's flat
 run lists its boundary paths by the levels that they join, not by group,
 and its figures follow the table.
 
@@ -420,21 +419,21 @@ scan in      \-           \-             -55.2        +92.1
 scan out     \-           \-             +113.1       +56.4
 ============ ============ ============== ============ ============
 
-In R30's flat run, mode ``func``, the worst boundary paths are these, in ps:
+In R32's flat run, mode ``func``, the worst boundary paths are these, in ps:
 
 ================ ================ ================ ================ ================
 paths            setup at SS      hold at SS       setup at FF      hold at FF
 ================ ================ ================ ================ ================
-top into lanes   -1.4             +126.2           +325.1           +37.2
-lanes into top   -2.3             +3.2             +291.3           +3.7
-between lanes    +358.4           +162.5           +560.1           +40.2
+top into lanes   -5.7             +125.9           +324.7           +36.8
+lanes into top   -18.0            +2.9             +277.7           +3.7
+between lanes    +358.7           +163.0           +560.5           +40.6
 ================ ================ ================ ================ ================
 
 The worst setup into a lane runs from the splitter's column 2 stage
-(``u_splitter.g_column[2].column_job_n[9]``) into lane 3's job queue. The
-worst out of a lane, and the worst boundary hold at both corners, run from
-lane 5's write request (``wreq_valid`` for setup, ``wreq_data`` for hold)
-into the write bus's column 0 stage.
+(``u_splitter.g_column[2].column_job_n[69]``) into lane 3's job queue. The
+worst out of a lane runs from lane 4's ``wreq_valid`` into the write bus's
+column 0 stage (13 endpoints miss), and the worst boundary hold at both
+corners from lane 5's ``wreq_data`` into the same stage.
 
 Flat timing
 -----------
@@ -443,29 +442,29 @@ The own check flat_timing reads both levels' final netlists and parasitics
 flat, each corner and mode in a session of its own, with the lane's
 registers in place of its views. It counts the drivers of nets without a
 load, such as the lanes' dummy clock loads, and fails on any other driver
-without parasitics. R30's check ran on R30's top with R28L's routed lane.
+without parasitics. R32's check ran on R32's top with R32L's routed lane.
 Worst slack in ps:
 
 ======== ========== ============ ========== ============ ============
 corner   mode       setup,       hold,      setup,       hold,
                     design       design     boundaries   boundaries
 ======== ========== ============ ========== ============ ============
-SS       func       -56.9        +1.5       -2.3         +3.2
-FF       func       +92.1        -13.7      +291.3       +3.7
-SS       shift      +5,409.4     +3.2       +5,409.4     +3.2
-FF       shift      +5,994.1     -13.7      +5,994.1     +3.7
+SS       func       -21.0        +2.9       -18.0        +2.9
+FF       func       +82.4        +3.7       +277.7       +3.7
+SS       shift      +5,411.3     +2.9       +5,411.3     +2.9
+FF       shift      +5,994.7     +3.7       +5,994.7     +3.7
 ======== ========== ============ ========== ============ ============
 
 Sign-off times the top on the lane's views, in both modes, and its slack
-and slew figures for R30 are in Known limitations. The lane alone read
-setup +5.6 ps at SS and hold +6.8 ps at FF in R28L's sign-off. The lane's
-slow and typical views are timed at the 80 ps input edge. Flat timing's
-worst setup of the design is -56.9 ps at the output ``axi_araddr[23]``
-(28 endpoints of the top miss), where sign-off reads -34.7 ps. That
-difference was not traced.
+and slew figures are in Known limitations. The lane alone read setup
++5.6 ps at SS and hold +6.8 ps at FF in R28L's sign-off. The lane's slow
+and typical views are timed at the 80 ps input edge. Flat timing's worst
+setup of the design is -21.0 ps at the output ``axi_araddr[6]`` (32
+endpoints of the top miss), where sign-off reads +2.6 ps. That difference
+was not traced.
 
 Each ring hop has 130 bits forward and one credit back, with no logic
-between the lanes (``make check-ring-hops`` on R30's routed netlists: 0 of
+between the lanes (``make check-ring-hops`` on R32's routed netlists: 0 of
 786 hop bits with a logic cell). Worst slack of each hop in flat timing,
 mode ``func``, in ps:
 
@@ -473,12 +472,12 @@ mode ``func``, in ps:
 hop    hold at SS   hold at FF   setup at SS  setup at SS,
                                               credit
 ====== ============ ============ ============ ==============
-0 to 1 +162.5       +40.2        +406.4       +417.0
-1 to 2 +189.5       +78.0        +376.8       +429.0
-2 to 3 +189.5       +72.4        +373.2       +382.5
-3 to 4 +163.0       +51.7        +400.1       +418.8
-4 to 5 +187.5       +67.1        +376.3       +442.8
-5 to 0 +205.0       +76.0        +358.4       +380.2
+0 to 1 +163.0       +40.6        +405.8       +417.4
+1 to 2 +189.5       +78.1        +376.7       +429.0
+2 to 3 +189.4       +72.3        +373.2       +382.4
+3 to 4 +163.3       +52.0        +399.8       +419.1
+4 to 5 +187.1       +66.8        +376.8       +442.4
+5 to 0 +204.5       +75.6        +358.7       +379.9
 ====== ============ ============ ============ ==============
 
 Clocks and resets
@@ -521,7 +520,7 @@ that meets a reset is in Kuusamo-CE interface, section Resets.
 The paths between ``clk`` and ``hclk`` pass synchronizers or the surface
 table's handshake only. The SDC bounds them to one ``clk`` period with
 ``set_max_delay -ignore_clock_latency`` and drops their hold checks.
-Sign-off's crossing check passed on R30's top.
+Sign-off's crossing check passed on R32's top.
 
 Scan
 ----
@@ -531,7 +530,7 @@ test enable. In mode ``shift`` both clocks run at 10 ns (100 MHz), and
 ``scan_en`` and ``test_mode`` are 1. Each lane chain passes one retiming
 register in the west strip at each end. ASAP7 scan flops have only an
 inverted output, so a chain may invert. ``make check-scan-shift`` shifted
-every chain of R30's routed netlists, 4 of 4 in the lane (11,428 flops) and
+every chain of R32's routed netlists, 4 of 4 in the lane (11,428 flops) and
 29 of 29 at the top (82,683 flops, through the lanes' chains), and measured
 these:
 
@@ -612,7 +611,7 @@ When all eight destination tiles are written, ``desc_done`` pulses with
 Known limitations
 -----------------
 
-The lane is signed off and the top is not. Each open item of R30's top
+The lane is signed off and the top is not. Each open item of R32's top
 stands in signoff/pending under the key given here, with its figure or
 reason. The top's release sign-off cannot pass while a pending row stands.
 The items without a key have no row there.
@@ -636,18 +635,21 @@ The items without a key have no row there.
        strips. ``make check-nested-markers`` found all 6 inside the lanes'
        SRAMs.
    * - ``kuusamo:slack``
-     - Setup misses by 35.6 ps at SS, from ``axi_rvalid`` into the read
-       arbiter's ``beat_lane[2]`` (16 of 33,185 endpoints, 192 ps in all).
-       Output setup misses by 34.7 ps at SS, from the AR port's read
-       pointer to ``axi_araddr[23]`` (2 of 722 endpoints). Hold misses by
-       13.7 ps at FF in both modes, at ``u_status.any_busy``'s scan input (1
-       endpoint). Setup at TT and FF and hold at SS and TT are met.
+     - Setup misses by 36.5 ps at SS, from ``axi_rvalid`` into the read
+       arbiter's ``beat_lane[2]`` (30 of 33,185 endpoints, 385 ps in all).
+       After the input's 490 ps budget the path takes 318 ps of wire and
+       logic from the west pins to ``beat_lane``. The second ECO delays
+       that leaf's clock by 33.4 ps of the 98.9 ps it wants, where the late
+       bound of its port-skew window stops it. Run R33, with a bound 19 ps
+       later, read -19.2 ps and failed port skew (50.4 ps against 44.4 ps).
+       Output setup, setup at TT and FF and hold at every corner (+8.0 ps
+       at FF) are met.
    * - ``kuusamo:electrical``
-     - In both modes 6 pins exceed their slew limit at SS. The worst is
-       ``u_read_return.g_column[0].column_data_n[37]``'s data input at
-       0.3706 ns against 0.32 ns, behind a hold cell of the second ECO.
-       ``g_lane[0].u_lane/rret_data[243]`` reads 0.0836 ns against the lane
-       view's 0.08 ns. TT, FF and capacitance are met.
+     - In both modes one pin exceeds its slew limit at SS:
+       ``g_lane[0].u_lane/rret_data[243]`` reads 0.0837 ns against the lane
+       view's 0.08 ns. R30's top read 0.0836 ns there, so the edge comes
+       from the layout before the second ECO. Its cause was not traced.
+       TT, FF and capacitance are met.
    * - ``kuusamo:goals:bench_mismatched_cycles_per_tile``
      - A mismatched copy takes 105.20 cycles a tile at six lanes against at
        most 96, in the bench's workload run at commits d051133 and f9b99e3
@@ -657,14 +659,14 @@ The items without a key have no row there.
        the descriptor add about 1,000 cycles, and each further row's lead-in
        job 80 to 120. The RTL has not been changed for it.
    * - ``flat_timing``
-     - ``make check-flat-timing`` fails at SS in ``func``. Whole-design setup
-       is -56.9 ps (the output ``axi_araddr[23]``, 28 endpoints), and
-       boundary setup -2.3 ps from lane 5 into the top and -1.4 ps into
-       lane 3. Insertion is 723.0 ps against 595 ps
-       and skew 146.0 ps against 100 ps, in both modes. At FF hold misses by
-       13.7 ps in both modes (``any_busy``'s scan input), where skew is 98.0
-       ps and insertion 453.7 ps. Boundary hold (+3.2 ps at SS, +3.7 ps at
-       FF) and setup in ``shift`` are met.
+     - ``make check-flat-timing`` fails at SS. In ``func`` whole-design
+       setup is -21.0 ps (the output ``axi_araddr[6]``, 32 endpoints), and
+       boundary setup -18.0 ps from lane 4 into the top (13 endpoints),
+       -5.7 ps into lane 3 and -4.6 ps from lane 5. Insertion is 724.5 ps
+       against 595 ps and skew 145.9 ps against 100 ps, in both modes,
+       behind the specification's BUFx2 at the clock port. At FF every item
+       is met (hold +3.7 ps, skew 98.1 ps, insertion 454.6 ps). Boundary
+       hold (+2.9 ps at SS) and setup in ``shift`` are met.
    * - ``floorplan_lane_routed``
      - The routed lane's cells and macros take 59.1% of its 20,065 um2 core,
        against the 56% +/- 2 that ``make check-floorplan`` allows. After
@@ -675,11 +677,11 @@ The items without a key have no row there.
        take 33.9 um2), read from R28L's database after each stage. The lane has not been
        built again for it.
    * - ``kuusamo:record``
-     - The recorded figures are R22's but for the bench figures. R30's cell
-       area (11,093 against 8,482.8 um2), power (252.64 against 237.63 mW),
-       setup (-35.6 against -80.5 ps), synthesized cells (39,734 against
+     - The recorded figures are R22's but for the bench figures. R32's cell
+       area (11,105 against 8,482.8 um2), power (252.71 against 237.63 mW),
+       setup (-36.5 against -80.5 ps), synthesized cells (39,734 against
        36,651), timed endpoints (67,818 against 56,704) and wire length
-       (2.145e6 against 1.570e6 um) differ. They are to be recorded
+       (2.146e6 against 1.570e6 um) differ. They are to be recorded
        (``signoff run --record``) from a top that sign-off passes.
    * - none, estimates
      - The SRAMs are the kit's fakeram macros, with abstract views and

@@ -11,13 +11,14 @@ Fourteenth pass) built both levels again on a new machine from an empty
 build folder and repeated R28 through the top's first ECO; its lane
 passed ``signoff run`` with R28L's figures. Run R32 (runs, Fifteenth
 pass) did so again and took the top through the second ECO of commit
-81d47e8, which bounds its clock changes by the port skew. Its whole
-``signoff run`` reads SIGNOFF OPEN: clocks pass (port skew 40.8 ps at SS
-against 44.4 ps), setup misses by 36.5 ps at SS on 30 endpoints, one
-slew pin is over, and hold and output setup pass. R30's sign-off
-leaves slack, electrical, the mismatched goal, record and the tool's two
-drc rows unmet, and passes clocks. Release 1.0 has not been cut. signoff/pending lists every check
-that has not passed, with its figure or reason.
+81d47e8, which bounds its clock changes by the port skew; it is the top
+that ``make top-final`` builds at the head. Its whole ``signoff run``
+reads SIGNOFF OPEN: clocks pass, and slack, electrical, the mismatched
+goal, record and the tool's two drc rows are open. Run R33 (runs,
+Sixteenth pass) counted the ECO's late bound from the mean over every
+register and failed port skew, so the head does not build it. Release 1.0
+has not been cut. signoff/pending lists every check that has not passed,
+with its figure or reason.
 
 The lane
 --------
@@ -62,49 +63,51 @@ sign-off. R29 added the second ECO, which starts from the first one's
 layout and sign-off's extraction of it, delays leaves whose port registers
 stand early or miss setup from an input, splits far clock sinks, repeats
 long wires and repairs again, and R30 split the far sinks by quadrant and
-put the repeaters halfway. R30's sign-off reads:
+put the repeaters halfway. Commit 81d47e8 bounded the second ECO's clock
+changes by the port skew, and R32 built it from an empty build folder.
+R32's sign-off reads:
 
 ========================= ==========================================
-item                      R30, after its second ECO
+item                      R32, after its second ECO
 ========================= ==========================================
-setup at SS               -35.6 ps (16 of 33,185 endpoints)
-setup at TT               +50.5 ps
-output setup at SS        -34.7 ps (2 of 722 endpoints)
-hold at FF                -13.7 ps (1 endpoint)
-slew                      6 pins at SS, worst 0.3706 ns
-port skew (clocks)        42.9 ps at SS, passes (44.4 ps)
-clock pin slew at TT      43.0 ps, passes (60 ps)
+setup at SS               -36.5 ps (30 of 33,185 endpoints)
+setup at TT               +46.7 ps
+output setup at SS        +2.6 ps
+hold at FF                +8.0 ps
+slew                      1 pin at SS, 0.0837 ns against 0.08 ns
+port skew (clocks)        40.8 ps at SS, passes (44.4 ps)
+clock pin slew at TT      41.4 ps, passes (60 ps)
 die                       195,141 um2 (624.672 x 312.39 um)
 synthesized cells         39,734
-cell area                 11,093 um2
-power                     252.64 mW
+cell area                 11,105 um2
+power                     252.71 mW
 static IR drop            2.33%
-hold buffers              3.38% (4,854)
-SLVT                      6.14%
+hold buffers              3.37% (4,849)
+SLVT                      6.21%
 ========================= ==========================================
 
 Setup binds on ``axi_rvalid`` into the read arbiter's ``beat_lane``
-registers, whose data path crosses 200 um from the west pins, and on the
-AR port's read pointer into ``axi_araddr``. The hold miss is
-``any_busy``'s scan input, which the second ECO's far-sink buffer clocks
-later. The slew misses are at two of its hold cells.
+registers, whose data path crosses 200 um from the west pins, and whose
+leaf the second ECO can delay only as far as the port skew's late bound.
+The slew miss is lane 0's ``rret_data[243]`` pin, which R30 read too.
 
-The own checks on the same layout pass on tap spread (19.7 ps at SS, 22.8 ps at FF), ring hops,
-read latency (the check's 4 cycles, 5 for a beat's high row), scan shift,
-four-state reset, hold buffers, SLVT and the top's floorplan. Flat timing
-fails: at SS whole-design setup -56.9 ps at ``axi_araddr[23]``, boundary
-setup -2.3 ps out of lane 5 and -1.4 ps into lane 3, insertion 723.0 ps against 595 ps and skew 146.0 ps against 100 ps,
-and at FF hold -13.7 ps.
+The own checks on the same layout pass on tap spread (19.3 ps at SS, 22.7
+ps at FF), ring hops, read latency (the check's 4 cycles, 5 for a beat's
+high row), scan shift, four-state reset, hold buffers, SLVT, the nested drc
+markers and the top's floorplan. Flat timing fails at SS: whole-design
+setup -21.0 ps at ``axi_araddr[6]``, boundary setup -18.0 ps out of lane 4,
+insertion 724.5 ps against 595 ps and skew 145.9 ps against 100 ps. At FF
+it passes.
 
 .. image:: ../doc/images/top_routed.png
 
-The picture is R30's routed top, with the M8 and M9 mesh hidden.
+The picture is R32's routed top, with the M8 and M9 mesh hidden.
 
 Two of the drc rows are the tool's. The top's drc reads the SRAMs nested in
 each lane from the lane's GDS as empty cells, while the lane's own drc takes
 them as black boxes. ``make check-nested-markers`` stands in for those two
 rules and fails on any marker of a failed rule outside an SRAM's outline.
-On R30's drc it found all 930 M4.W.3 markers and all 6 M4.S.2 markers
+On R32's drc it found all 930 M4.W.3 markers and all 6 M4.S.2 markers
 inside the lanes' SRAMs, and drc had no other failed rule.
 
 Limits
@@ -123,7 +126,7 @@ level               goal                     figure                  verdict
 ``kuusamo``         mismatched, at most 96   105.20 cycles a tile,   misses (open)
                     cycles a tile            bench workload at
                                              f9b99e3
-``kuusamo``         die, at most 195,142     195,141 um2, R30        meets
+``kuusamo``         die, at most 195,142     195,141 um2, R32        meets
                     um2 (624.672 x 312.39)
 ``kuusamo_lane``    die, at most 20,113      20,112.2 um2, R28L      meets
                     um2 (173.232 x 116.1)

@@ -12,7 +12,7 @@ set `LANES` to 6.
 
 ![The routed top](doc/images/top_routed.png)
 
-The routed top of run R30 after its second ECO, 624.672 x 312.39 um,
+The routed top of run R32, 624.672 x 312.39 um,
 with the M8 and M9 supply mesh hidden: the buses on M6 along the 79.92 um
 spine, the six lanes above and below it, and the 89.4 um west strip at the
 left, whose pins stand on the west edge. `make routed-pictures` draws it.
@@ -21,33 +21,35 @@ left, whose pins stand on the west edge. `make routed-pictures` draws it.
 
 Every figure names the run or commit that gave it. R28 is `make signoff`'s
 stages in a clean clone, finished at commit f9b99e3 (runs, Twelfth pass):
-its lane (R28L) equals R24L's and R25L's and is signed off. R30 is R28's
-top through a second ECO on sign-off's extraction, at commit 7ae89ac (runs,
-Thirteenth pass), and is the top layout that this README reports. The
-other runs are older layouts, named only in `runs/`.
+its lane (R28L) equals R24L's and R25L's and is signed off. R32 is the top
+that `make top-final` builds at the head: both levels built again from an
+empty build folder, which repeated R28 through the top's first ECO, and
+the second ECO of commit 81d47e8 (runs, Fifteenth pass; its own checks in
+runs, Sixteenth pass). It is the top layout that this README reports.
+The other runs are older layouts, named only in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock, lane | 1.125 GHz (888.89 ps) at SS | setup +5.6 ps at SS, hold +6.8 ps at FF, at the frozen outline; `signoff run` passes (29 checks) | R28L |
-| engine clock, top | 1.125 GHz (888.89 ps) at SS | missed (open): in sign-off, setup -35.6 ps at SS (16 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`), output setup -34.7 ps at SS (2 `axi_araddr` bits), hold -13.7 ps at FF (1 endpoint, `any_busy`'s scan input); setup at TT (+50.5 ps) and hold at SS and TT met | R30 |
+| engine clock, top | 1.125 GHz (888.89 ps) at SS | missed (open): in sign-off, setup -36.5 ps at SS (30 endpoints, `axi_rvalid` into the read arbiter's `beat_lane`); output setup, setup at TT (+46.7 ps) and FF and hold at every corner (+8.0 ps at FF) met | R32 |
 | matched throughput | at least 60 B a cycle | 62.66 B a cycle | bench workload, `make function` at f9b99e3 |
 | mismatched throughput | at most 96 cycles a tile at six lanes (72 at eight) | missed (open): 105.20 cycles a tile on the workload's copy of 64 tiles, whose source tiles hold 96 stored rows (code 2 in every block) | bench workload, `make function` at f9b99e3 |
-| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) | R30 |
+| die area | at most 195,142 um2 (624.672 x 312.39 um), fixed at RTL freeze | 624.672 x 312.39 um (195,141 um2) | R32 |
 | lane die area | at most 20,113 um2 (173.232 x 116.1 um), fixed at RTL freeze | 20,112.2 um2 (173.232 x 116.1 um) | R28L |
 | lane utilization | 56% | 55.7% after placement and repair and 59.1% routed, cells and macros over the 20,065 um2 core (`make check-floorplan`: the routed figure misses the 56% +/- 2 that the check allows) | R28L |
 | lane cells | 24,000 planned, 72,000 at most | 48,897 synthesized | R28L |
-| top cells | 14,000 planned, 42,000 at most | 39,734 synthesized | R28, R30 |
-| channels between lanes | at most 8 um | 7.776 um, by construction | R30 |
-| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation (sign-off's routing check) | R28L, R30 |
-| read data to the farthest tile buffer | at most 5 cycles | 5 cycles, at the limit: a beat's low row is written on the fourth edge after the port and its high row on the fifth; `make check-read-latency` counts the register stages from `axi_rdata` to the SRAM's data pins on the routed netlists (3 in every lane) and adds the SRAM write, so it sees the low row only | R30 |
-| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; flat hold at FF (`make check-flat-timing`) misses only inside the top, so every hop meets it | R30 |
-| scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,683 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R30 |
-| hold buffers | under 10% of cell area | lane 3.58% (4,246), top 3.38% (4,854), after the top's second ECO (`make check-cells`) | R28L, R30 |
-| SLVT | at most 35% of cells | lane 9.34%, top 6.14% (`make check-cells`) | R28L, R30 |
-| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | with the specification's BUFx2 at the clock port: taps spread by 19.7 ps at SS and 22.8 ps at FF (`make check-tap-spread`, pass); flat insertion 723.0 ps and skew 146.0 ps at SS (`make check-flat-timing`, open), skew 98.0 ps at FF | R30 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.38%, top 2.33%, the worst net of each, fed at the bumps' M9 strap points, each lane at the power of its own sign-off (sign-off's ir) | R28L, R30 |
+| top cells | 14,000 planned, 42,000 at most | 39,734 synthesized | R28, R32 |
+| channels between lanes | at most 8 um | 7.776 um, by construction | R32 |
+| layers | lane M1 to M5, top to M7, M8 and M9 for power | lane routed on M2 to M5 and top on M2 to M7, both with no violation (sign-off's routing check) | R28L, R32 |
+| read data to the farthest tile buffer | at most 5 cycles | 5 cycles, at the limit: a beat's low row is written on the fourth edge after the port and its high row on the fifth; `make check-read-latency` counts the register stages from `axi_rdata` to the SRAM's data pins on the routed netlists (3 in every lane) and adds the SRAM write, so it sees the low row only | R32 |
+| ring hops flop to flop | no logic | no logic cell on any of 786 hop bits, `make check-ring-hops` on the routed netlists; flat hold at FF (`make check-flat-timing`) met on every hop, +40.6 ps at the worst (hop 0 to 1) | R32 |
+| scan shift | every chain shifts | lane 4 of 4 chains (11,428 flops), top 29 of 29 chains (82,683 flops, through the lanes' chains) on the routed netlists (`make check-scan-shift`) | R32 |
+| hold buffers | under 10% of cell area | lane 3.58% (4,246), top 3.37% (4,849), after the top's second ECO (`make check-cells`) | R28L, R32 |
+| SLVT | at most 35% of cells | lane 9.34%, top 6.21% (`make check-cells`) | R28L, R32 |
+| clock tap spread, skew, insertion | 25 ps, 100 ps, 595 ps | with the specification's BUFx2 at the clock port: taps spread by 19.3 ps at SS and 22.7 ps at FF (`make check-tap-spread`, pass); flat insertion 724.5 ps and skew 145.9 ps at SS (`make check-flat-timing`, open), skew 98.1 ps and insertion 454.6 ps at FF | R32 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.38%, top 2.33%, the worst net of each, fed at the bumps' M9 strap points, each lane at the power of its own sign-off (sign-off's ir) | R28L, R32 |
 | bench | all runs pass, under 40 s together | 12 of 12 pass, in 19.3 s of RTL simulation at the top and 13.7 s at the lane | `make function` at f9b99e3 |
-| four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, on the RTL) | R30 (7ae89ac) |
+| four-state reset | no control output unknown after reset | 0 of 12 lane and 0 of 9 top control outputs unknown (`make check-four-state`, on the RTL) | `make own-checks` at 3ff21db |
 | coverage | 90% of lines and branches | top 99.75% lines (1,622 of 1,626), 99.71% branches (694 of 696); lane 100% and 100% | `make function` at f9b99e3 |
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 8, 9, 21, 97 and 108 change no output (Kuusamo-CE verification) | `make function` at f9b99e3 |
 | mutants, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 5, 23 and 105 change no output (Kuusamo-CE verification) | `make function` at f9b99e3 |
@@ -64,27 +66,31 @@ sections Mismatched tiles and Write beats and responses).
 ## What is signed off
 
 The lane is signed off at the frozen outline: R28's lane passed `signoff
-run`, SIGNOFF PASS with 29 checks, with the figures of R24 and R25.
+run`, SIGNOFF PASS with 29 checks, with the figures of R24 and R25, and
+R32's lane, built again from an empty build folder, passed with the same
+figures.
 
-The top is not. R30's top, R28's layout through a second ECO on sign-off's
-own extraction, routed with no violation. Its whole `signoff run` passed
-24 checks (bench, coverage, mutants, equiv, lvs, ir and the rest) and
-failed only on the clocks row of `signoff/pending`, whose items all
-passed; with the row taken out, `signoff run --only lock,clocks` passes.
-Slack is open (setup -35.6 ps at SS, output setup -34.7 ps, hold -13.7 ps
-at FF on one endpoint), and electrical is open (6 pins over their slew
-limit at SS, behind hold cells of the second ECO). The mismatched
-throughput goal is open, record is open (its figures are R22's), and drc
-is open only on the two rules that the tool counts inside the lanes' SRAMs
-(930 and 6 markers, all inside them by `make check-nested-markers`, which
-stands in). Of the project's own checks, flat timing fails on setup
-(-56.9 ps), insertion (723.0 ps) and skew (146.0 ps) at SS and hold at FF,
-and the routed lane's utilization fails its check (59.1% against 56% +/-
-2); tap spread, ring hops, read latency, scan shift, four-state reset, hold
-buffers, SLVT and the top's floorplan pass. No top layout has SIGNOFF PASS,
-and release 1.0 has not been cut. `signoff/pending` lists every check that
-has not passed with its figure or reason. runs, Thirteenth pass and runs,
-Status have the details.
+The top is not. R32's top routed with no violation. Its whole `signoff
+run` reads SIGNOFF OPEN: 25 checks passed (bench, coverage, mutants,
+equiv, lvs, clocks, ir and the rest), and five are open, each on its row
+of `signoff/pending`: slack (setup -36.5 ps at SS), electrical (one lane
+pin over its slew limit at SS, 0.0837 ns against 0.08 ns), the
+mismatched throughput goal, record (its figures are R22's) and drc, on
+the two rules that the tool counts inside the lanes' SRAMs (930 and 6
+markers, all inside them by `make check-nested-markers`, which stands
+in). Clocks pass, with the port registers within 40.8 ps of the mean at
+SS against 44.4 ps. Of the project's own checks (`make own-checks` on
+R32), flat timing fails at SS on setup (-21.0 ps), insertion (724.5 ps)
+and skew (145.9 ps), and the routed lane's utilization fails its check
+(59.1% against 56% +/- 2); tap spread, ring hops, read latency, scan
+shift, four-state reset, hold buffers, SLVT, the nested drc markers and
+the placed lane's and the top's floorplan pass. No top layout has SIGNOFF
+PASS, and release 1.0 has not been cut. `signoff/pending` lists every check
+that has not passed with its figure or reason, and Kuusamo-CE integration,
+section Known limitations, gives the figures of each. runs, Fifteenth pass
+and Sixteenth pass, have the details, and runs, Sixteenth pass, has run
+R33, whose later bound on the port registers gave setup -19.2 ps at SS
+and failed port skew, so the head does not build it.
 
 ## Tools
 
@@ -118,7 +124,7 @@ constraints, macros and supplies, `signoff run --early` on both levels, and
 | `make bench` | the bench at both levels through `signoff` |
 | `make lane-placed`, `make lane-report`, `make lane-check` | the lane through placement and timing repair, its timing report and its floorplan and scan checks |
 | `make lane-cts`, `make lane-route`, `make lane-final`, `make lane-eco`, `make lane-abstract` | the lane's clock tree, routing and GDS, the repair of the routed lane on its extracted parasitics, and its abstract and timing views for the top |
-| `make top-placed`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final`, `make top-abstract` | the top through placement with the lane's abstract, its H-tree, routing and GDS; the first ECO, on the flow's extraction of the routed top by the lane's ECO script; the second ECO, in two rounds, each on sign-off's extraction of the layout before it (flow variants `signoff_eco_1` and then `signoff_eco`, whose final files are the top's; R30 ran the one round of commit 7ae89ac) (`top-final` includes both ECOs); and the top's abstract |
+| `make top-placed`, `make top-cts`, `make top-route`, `make top-eco`, `make top-final`, `make top-abstract` | the top through placement with the lane's abstract, its H-tree, routing and GDS; the first ECO, on the flow's extraction of the routed top by the lane's ECO script; the second ECO, in two rounds, each on sign-off's extraction of the layout before it (flow variants `signoff_eco_1` and then `signoff_eco`, whose final files are the top's) (`top-final` includes both ECOs); and the top's abstract |
 | `make bumps` | writes the top's bump feed points for the drop analysis from the die size |
 | `make routed-pictures` | draws the routed lane and top for this README (needs `xvfb-run`) |
 
